@@ -667,9 +667,8 @@ Edges are counted from the edge T that loads a valid token.
      - the framer sends the payload as a DATA flit when it is first in the
        FIFO
 
-The array has a one-cycle turnaround. It registers ``net_slot`` at T+1 and
-drives that slot's nets on ``net_bus`` during the cycle after, so that they are
-captured at T+2.
+The array drives the nets of the slot it registered at T+1 on ``net_bus``
+during the next cycle, the one-cycle turnaround assumed below.
 
 Schedule word
 ~~~~~~~~~~~~~
@@ -715,11 +714,15 @@ A payload that arrives while the receive payload buffer holds 16, a push into
 a full scatter queue and a push into a full TX payload FIFO each fail the link.
 None of them is reached in correct use, and each is an RTL assertion.
 
-A slot's ``net_out`` word reaches the pins at most 40 tokens after its token,
-so nets needed at the next emulated edge must be scheduled at least 40 slots
-before the wrap (slots 0 to N - 40). This holds for ``queue_limit`` up to 29,
-which covers every setting the rule below gives. With the reset value 34 the
-bound is 43 tokens.
+The 40-token bound of the emulated-cycle rule (see Assumptions for the chip
+team) holds for ``queue_limit`` up to 29, which covers every setting that the
+freeze rules give. A queue that never holds more than limit + 5 entries pops a
+token's fields at the latest at the edge that pushes the fields of the token
+limit + 5 places later, which is 3 edges after that token issues. The top's
+pin register loads the word one edge after the pop, so with a limit of 29 the
+word is out by the edge of the 38th token after its own. With the reset value
+34 it can take 43 tokens. Slots 0
+to N - 40 meet the rule.
 
 
 Freeze
@@ -965,6 +968,14 @@ Where requests meet
    * - sequencer
      - run rising while ``hold_in`` is 1
      - No token until the freeze register is 0. The first token is slot 0.
+   * - core registers
+     - an AHB transfer and the assertion of ``core_rst_n``
+     - The transfer is carried out after the core side leaves reset, so its
+       effect is as if it came after the reset.
+   * - link of port p
+     - ``core_rst_n`` and ``rx_rst_n`` of port p, in any order
+     - Each acts as it would alone. The link trains once both have ended, and
+       the order of release is free.
 
 
 Assumptions for the chip team

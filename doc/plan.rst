@@ -387,6 +387,15 @@ and its valid 97, ``sts_*`` 36, ``cfg_*`` 8, ``frz_req`` 2, ``core_clk`` and
 ``core_rst_n`` 2, scan and test 15), 1,069 in all. Every span fits with pins
 no closer than every second track.
 
+No pins stand on the east and west edges at either level, so the horizontal
+layers M4 (0.048 um) and M6 (0.064 um) carry none. At the top the south edge
+repeats each partition's 258 lane pins directly under it, and the north edge
+carries the other 806 pins (``net_bus`` 256, ``net_out`` and its valid 388,
+``net_slot`` and its valid 9, AHB 90, scan and test 57, ``hold_*`` 2, clocks
+and resets 4). Its 585.9 um hold 12,206 M5 tracks, so M5 alone at every fourth
+track gives 3,051 places (26% used). M7 (0.064 um) is left to the supply
+straps.
+
 Top outline
 ~~~~~~~~~~~
 
