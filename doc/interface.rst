@@ -424,7 +424,8 @@ A flit is 128 bits wide and moves in one core cycle.
      - no
 
 ``TRAIN_MARKER`` is ``96'h5A3C_96E1_0FF0_C3A5_7E81_1EE1``. Any other type code
-with a good CRC counts as a CRC error.
+with a good CRC counts as a CRC error. The receiver checks the payload of
+IDLE, REPLAY and TRAIN flits through the CRC only.
 
 The CRC is CRC-16/CCITT with polynomial 0x1021, initial value 0xFFFF, no
 reflection and no final XOR, over the 112 bits ``flit[127:16]`` taken from bit
