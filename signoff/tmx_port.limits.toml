@@ -1,0 +1,32 @@
+# Babusar-TMX port partition (tmx_port), hardened once and placed four times.
+kind = "block"
+kit = "asap7"
+cells = 52000                  # ceiling: twice the planned 26,000 cells
+
+[limits]
+ir_drop_pct = 1.0              # the partition's share of the 3% static drop; the top holds the other 2%
+
+[routing]
+top_layer = "M6"               # partitions route M1 to M6
+
+[timing]
+max_delay_ns = 0.888           # longest bound on a crossing or an asynchronous input: one core period
+
+# Scan shift first, so that no functional entry binds in shift mode.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0               # 100 MHz
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.888              # 1.125 GHz
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 0.888              # 1.125 GHz, recovered by the SerDes, asynchronous
+uncertainty_ns = [0.010, 0.027]
