@@ -1,0 +1,10 @@
+# SYNTHESIS AND LAYOUT TOOLS OF THE TOP
+TOP_LAYOUT = $(ROUTER) -threads $(TOP_THREADS) -no_splash -no_init -exit
+
+$(TOP_BUILD)/synth/tmx_top.v: $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth_top.tcl flow/tmx_top/config.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) > $(@D)/files.txt
+	TOP_LIBS="$(TOP_SLOW_LIBS)" THREADS=$(TOP_THREADS) \
+	    $(SYNTHESIS) tools/synth_top.tcl $@ $(TOP_FUNC_SDC) $(@D)/files.txt $(@D)/reports > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
