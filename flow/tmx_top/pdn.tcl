@@ -1,0 +1,34 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# The grid ends on M7, whose straps are the supply pins. VDD straps run at
+# x = 5 + 10k um and VSS straps at x = 10k um, so every 40 um drop point of
+# the chip grid lands on a strap of its net.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 4.728
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default via array between M6 and M7 breaks the cut spacing rule.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMS
+# Rails on M4 across the macro, joined by the M5 straps that cross it.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+    -orient {R0 MY MX R180} -halo {1.0 0.0 1.0 0.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# PARTITIONS
+# Supplies arrive on M6 and are joined to the M7 straps overhead.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells tmx_port
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

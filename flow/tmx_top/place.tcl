@@ -1,0 +1,44 @@
+# LIBRARIES AND FLOORPLAN
+foreach lib $::env(TOP_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(TOP_OUT)/floorplan.odb
+read_sdc $::env(TOP_SDC)
+source $::env(TOP_PLATFORM)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+set out $::env(TOP_OUT)
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+write_db $out/global.odb
+write_def $out/global.def
+
+# PORT BUFFERS AND REPAIR
+# Each net_bus bit runs from one register to all four partitions, about 400 um
+# end to end, so long wires are split before they are timed.
+estimate_parasitics -placement
+buffer_ports
+repair_design -max_wire_length 150
+write_db $out/repaired.odb
+write_def $out/repaired.def
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+write_db $out/placed.odb
+write_def $out/placed.def
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

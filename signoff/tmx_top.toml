@@ -1,0 +1,127 @@
+include = "signoff/tmx_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tmx_top/synth/tmx_top.v"
+def = "build/tmx_top/place/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmx_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# The partition is hardened once and placed four times. Its views are added
+# here once its layout writes them.
+[[macro]]
+name = "tmx_port"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after placement; the RTL ties the scan outputs low"
+
+# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
+# The specification budgets the scan ports in shift mode and the functional
+# ports in functional mode. The rest get the same driver and load, the scan
+# ports the lane budget in functional mode, and every port the scan budget in
+# shift mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "hold_*"
+modes = ["shift"]
+load_ff = 10.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core reset pin, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req"]
+reason = "bridge request from hclk into core_clk, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "register file acknowledge from core_clk into hclk, four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
+reason = "held in hclk from before the request rises until the acknowledge returns; read in core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "held in core_clk while the acknowledge is high; read in hclk only after the synchronized acknowledge"
+
+# POWER
+# Drop points of the chip grid on the top's M7 straps, every 40 um each way and
+# staggered between the rails. Points inside the keep-out have no strap.
+[power]
+sources.VDD = [
+    ["M7", 25.0, 20.0], ["M7", 25.0, 60.0], ["M7", 25.0, 100.0], ["M7", 25.0, 140.0],
+    ["M7", 65.0, 20.0], ["M7", 65.0, 60.0], ["M7", 65.0, 100.0], ["M7", 65.0, 140.0],
+    ["M7", 105.0, 20.0], ["M7", 105.0, 60.0], ["M7", 105.0, 100.0], ["M7", 105.0, 140.0],
+    ["M7", 145.0, 20.0], ["M7", 145.0, 60.0], ["M7", 145.0, 100.0], ["M7", 145.0, 140.0],
+    ["M7", 185.0, 20.0], ["M7", 185.0, 60.0], ["M7", 185.0, 100.0], ["M7", 185.0, 140.0],
+    ["M7", 225.0, 20.0], ["M7", 225.0, 60.0], ["M7", 225.0, 100.0], ["M7", 225.0, 140.0],
+    ["M7", 265.0, 20.0], ["M7", 265.0, 60.0], ["M7", 265.0, 100.0], ["M7", 265.0, 140.0],
+    ["M7", 305.0, 20.0], ["M7", 305.0, 60.0], ["M7", 305.0, 100.0], ["M7", 305.0, 140.0],
+    ["M7", 345.0, 20.0], ["M7", 345.0, 60.0], ["M7", 345.0, 100.0], ["M7", 345.0, 140.0],
+    ["M7", 385.0, 20.0], ["M7", 385.0, 60.0], ["M7", 385.0, 140.0], ["M7", 425.0, 20.0],
+    ["M7", 425.0, 60.0], ["M7", 425.0, 100.0], ["M7", 425.0, 140.0], ["M7", 465.0, 20.0],
+    ["M7", 465.0, 60.0], ["M7", 465.0, 100.0], ["M7", 465.0, 140.0], ["M7", 505.0, 20.0],
+    ["M7", 505.0, 60.0], ["M7", 505.0, 100.0], ["M7", 505.0, 140.0], ["M7", 545.0, 20.0],
+    ["M7", 545.0, 60.0], ["M7", 545.0, 100.0], ["M7", 545.0, 140.0], ["M7", 585.0, 20.0],
+    ["M7", 585.0, 60.0], ["M7", 585.0, 100.0], ["M7", 585.0, 140.0], ["M7", 625.0, 20.0],
+    ["M7", 625.0, 60.0], ["M7", 625.0, 100.0], ["M7", 625.0, 140.0],
+]
+sources.VSS = [
+    ["M7", 40.0, 40.0], ["M7", 40.0, 80.0], ["M7", 40.0, 120.0], ["M7", 40.0, 160.0],
+    ["M7", 80.0, 40.0], ["M7", 80.0, 80.0], ["M7", 80.0, 120.0], ["M7", 80.0, 160.0],
+    ["M7", 120.0, 40.0], ["M7", 120.0, 80.0], ["M7", 120.0, 120.0], ["M7", 120.0, 160.0],
+    ["M7", 160.0, 40.0], ["M7", 160.0, 80.0], ["M7", 160.0, 120.0], ["M7", 160.0, 160.0],
+    ["M7", 200.0, 40.0], ["M7", 200.0, 80.0], ["M7", 200.0, 120.0], ["M7", 200.0, 160.0],
+    ["M7", 240.0, 40.0], ["M7", 240.0, 80.0], ["M7", 240.0, 120.0], ["M7", 240.0, 160.0],
+    ["M7", 280.0, 40.0], ["M7", 280.0, 80.0], ["M7", 280.0, 120.0], ["M7", 280.0, 160.0],
+    ["M7", 320.0, 40.0], ["M7", 320.0, 80.0], ["M7", 320.0, 120.0], ["M7", 320.0, 160.0],
+    ["M7", 360.0, 40.0], ["M7", 360.0, 80.0], ["M7", 360.0, 120.0], ["M7", 360.0, 160.0],
+    ["M7", 400.0, 40.0], ["M7", 400.0, 80.0], ["M7", 400.0, 120.0], ["M7", 400.0, 160.0],
+    ["M7", 440.0, 40.0], ["M7", 440.0, 80.0], ["M7", 440.0, 120.0], ["M7", 440.0, 160.0],
+    ["M7", 480.0, 40.0], ["M7", 480.0, 80.0], ["M7", 480.0, 120.0], ["M7", 480.0, 160.0],
+    ["M7", 520.0, 40.0], ["M7", 520.0, 80.0], ["M7", 520.0, 120.0], ["M7", 520.0, 160.0],
+    ["M7", 560.0, 40.0], ["M7", 560.0, 80.0], ["M7", 560.0, 120.0], ["M7", 560.0, 160.0],
+    ["M7", 600.0, 40.0], ["M7", 600.0, 80.0], ["M7", 600.0, 120.0], ["M7", 600.0, 160.0],
+]
