@@ -85,9 +85,11 @@ module tmx_regs (
   logic [3:0]  write_part;
   logic        sram_write;
   logic        sram_read;
+  logic [15:0] read_word;      // one-hot {port, part} of a schedule read
   logic        decode_error;
   logic [31:0] read_data;
   logic [31:0] sched_part;
+  logic        respond;
 
   logic [3:0]  ahb_ce;
   logic [3:0]  ahb_we;
@@ -102,18 +104,19 @@ module tmx_regs (
   );
 
   // HOLD-OFF AFTER CORE RESET
-  // A core reset can drop ack after the bridge has seen it but before the
-  // bridge's request has fallen here. Requests are ignored for 15 cycles after
-  // the reset so that such a request is never served twice.
+  // A core reset can clear ack after the bridge has seen it and before its
+  // request has fallen here. Requests are ignored for 15 cycles after the
+  // reset, so such a request is not served again and its ack is never taken
+  // for the answer to the bridge's next transfer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wake_count <= 4'd0;
+      awake <= 1'b0;
     end else if (!awake) begin
       wake_count <= wake_count + 4'd1;
+      awake <= (wake_count == 4'd14);
     end
   end
-
-  assign awake = (wake_count == 4'hF);
 
   // REQUEST CAPTURE
   assign accept = (state == IDLE) & awake & req_sync;
@@ -164,20 +167,22 @@ module tmx_regs (
       write_part <= 4'd0;
       sram_write <= 1'b0;
       sram_read <= 1'b0;
+      read_word <= 16'd0;
       decode_error <= 1'b0;
     end else if (state == DECODE) begin
-      select_ctrl <= is_ctrl;
-      select_slots <= is_slots;
-      select_status <= is_status;
-      select_cfg <= is_port_cfg;
-      select_port_status <= is_port_status;
-      select_port_counts <= is_port_counts;
+      select_ctrl <= ~access_write & is_ctrl;
+      select_slots <= ~access_write & is_slots;
+      select_status <= ~access_write & is_status;
+      select_cfg <= ~access_write & is_port_cfg;
+      select_port_status <= ~access_write & is_port_status;
+      select_port_counts <= ~access_write & is_port_counts;
       write_ctrl <= access_write & is_ctrl;
       write_slots <= access_write & is_slots & ~access_error;
       write_cfg <= access_write & is_port_cfg;
       write_part <= {4{access_write & is_sched & ~access_error}} & (4'd1 << part);
       sram_write <= access_write & is_sched & ~access_error & (part == 2'd3);
       sram_read <= ~access_write & is_sched & ~access_error;
+      read_word <= {16{~access_write & is_sched & ~access_error}} & (16'd1 << {sched_port, part});
       decode_error <= access_error;
     end else begin
       write_ctrl <= 1'b0;
@@ -190,6 +195,7 @@ module tmx_regs (
   end
 
   // READ DATA
+  // Selects are set for reads only, so writes and refused accesses answer 0.
   always_comb begin
     read_data = 32'd0;
     if (select_ctrl) begin
@@ -223,15 +229,21 @@ module tmx_regs (
     end
   end
 
-  assign sched_part = sched_rdata[sched_port][part * 32 +: 32];
+  // SCHEDULE READ DATA
+  // The SRAM outputs also feed the partitions, so this mux takes registered
+  // one-hot selects to keep its own load on them small and its depth short.
+  always_comb begin
+    sched_part = 32'd0;
+    for (int i = 0; i < 16; i++) begin
+      sched_part = sched_part | ({32{read_word[i]}} & sched_rdata[i / 4][(i % 4) * 32 +: 32]);
+    end
+  end
 
   // ACCESS SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       ack <= 1'b0;
-      ack_rdata <= 32'd0;
-      ack_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -243,17 +255,11 @@ module tmx_regs (
           state <= EXECUTE;
         end
         EXECUTE: begin
-          ack_error <= decode_error;
           if (sram_read) begin
             state <= SRAM_READ;
           end else begin
             state <= HOLD;
             ack <= 1'b1;
-            if (decode_error | access_write) begin
-              ack_rdata <= 32'd0;
-            end else begin
-              ack_rdata <= read_data;
-            end
           end
         end
         SRAM_READ: begin
@@ -262,7 +268,6 @@ module tmx_regs (
         SRAM_DATA: begin
           state <= HOLD;
           ack <= 1'b1;
-          ack_rdata <= sched_part;
         end
         default: begin  // HOLD
           if (!req_sync) begin
@@ -271,6 +276,20 @@ module tmx_regs (
           end
         end
       endcase
+    end
+  end
+
+  // RESPONSE
+  // Held with ack until the request falls.
+  assign respond = ((state == EXECUTE) & ~sram_read) | (state == SRAM_DATA);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_rdata <= 32'd0;
+      ack_error <= 1'b0;
+    end else if (respond) begin
+      ack_rdata <= read_data | sched_part;
+      ack_error <= decode_error;
     end
   end
 
