@@ -31,10 +31,10 @@ module tmx_ahb (
     ERROR_LAST     // second cycle of an ERROR response
   } state_t;
 
-  // Hold-off after an AHB reset, in hclk cycles. An acknowledge to a request
-  // that the reset cut short can still rise about 7 core cycles after the
-  // reset and takes up to 3 hclk edges through the synchronizer, so a new
-  // request waits until that has settled.
+  // Hold-off after an AHB reset, in hclk cycles. The acknowledge to a request
+  // that the reset cut short can still rise and fall up to 9 core cycles
+  // (8 ns) after the reset and takes up to 3 hclk edges through the
+  // synchronizer, so no request is raised before it has settled.
   localparam logic [2:0] SETTLE_CYCLES = 3'd6;
 
   state_t      state;
