@@ -32,8 +32,9 @@ set_output_delay {*}$scan -min 0 [get_ports {scan_out*}]
 # FUNCTIONAL PORTS
 # Registers on scan_clk still drive the functional outputs while the chains
 # shift, and the inputs still reach the partitions, so both are timed with the
-# scan ports' budget rather than left open.
-set functional_inputs [get_ports {lane_rx* net_bus* hold_in ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# scan ports' budget rather than left open. The rx clocks count among the
+# inputs here, because each partition's own mux passes scan_clk in their place.
+set functional_inputs [get_ports {rx_clk* lane_rx* net_bus* hold_in ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set_input_delay {*}$scan -max 4000 $functional_inputs
 set_input_delay {*}$scan -min 0 $functional_inputs
 set functional_outputs [get_ports {lane_tx* net_slot* net_out* hold_out ahb_hrdata* ahb_hreadyout ahb_hresp}]

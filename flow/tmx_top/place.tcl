@@ -18,7 +18,7 @@ write_def $out/global.def
 # end to end, so long wires are split before they are timed.
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_wire_length 150
+repair_design -max_wire_length 200
 write_db $out/repaired.odb
 write_def $out/repaired.def
 
