@@ -15,7 +15,6 @@ module tmx_elastic (
 
   localparam int DEPTH = 8;
 
-
   // POINTERS
   logic [3:0] write_bin;
   logic [3:0] write_gray;
@@ -78,7 +77,6 @@ module tmx_elastic (
   assign read_rst_n = core_rst_n && write_ready_core && write_ready_core_q && write_cycled;
 
   // WRITE POINTER
-
   tmx_sync #(.WIDTH(4)) u_read_gray_sync (
     .clk (rx_clk),
     .d   (read_gray),
