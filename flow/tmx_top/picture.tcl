@@ -7,5 +7,5 @@ read_lef $::env(PORT_LEF)
 read_def $::env(TOP_DEF)
 
 # Supply straps hide everything under them, so they are left out.
-save_image -resolution 0.25 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+save_image -resolution 0.27 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     $::env(TOP_IMAGE)

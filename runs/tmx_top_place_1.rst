@@ -1,0 +1,109 @@
+Top placement, first runs
+=========================
+
+The top was synthesized with the partition as a black box and taken through
+floorplan, power grid and placement at the real clock (888 ps), with the 5%
+derates and 3% setup uncertainty of the functional constraints, at the slow
+corner. The top RTL is the committed one. The partition had no views yet, so
+its LEF and Liberty were stand-ins made from the shared geometry: the
+partition's own outline (117.504 x 79.92 um), its pins on the north and south
+edges where its floorplan puts them, and fixed setup times (450 ps for
+``net_bus``, 300 ps for ``sched_word`` and ``hist_rdata``) and 100 ps
+clock-to-output. Every figure on a partition path is therefore an estimate.
+
+Floorplan
+---------
+
+The die is 630.342 x 180.090 um (3.5:1). The partitions stand on the south
+edge, the SRAM pairs north of them, as the geometry places them.
+
+============  ============  ===========  ===========
+instance      x (um)        y (um)       orientation
+============  ============  ===========  ===========
+u_port0       62.640        2.160        R0
+u_port1       191.808       2.160        R0
+u_port2       320.976       2.160        R0
+u_port3       450.144       2.160        R0
+u_sched0      64.908        94.056       MX
+u_hist0       81.628        94.056       R180
+u_sched1      194.076       94.056       MX
+u_hist1       210.796       94.056       R180
+u_sched2      323.244       94.056       MX
+u_hist2       339.964       94.056       R180
+u_sched3      452.412       94.056       MX
+u_hist3       469.132       94.056       R180
+============  ============  ===========  ===========
+
+- The gaps between partitions are 11.664 um and the channel above them
+  11.976 um, both under the 12 um limit.
+- The keep-out is the box (368.205, 82.080) to (388.205, 102.080). It runs
+  from the partitions' north edge 8 um into the SRAM row, clear of every SRAM,
+  and is both a placement blockage and an obstruction on M1 to M7. Its shadow
+  on the partition's north edge, 3 um wider on each side, is x = 44.229 to
+  70.229 um in partition coordinates.
+- The grid's VDD straps on M7 run at x = 5 + 10k um and VSS straps at
+  x = 10k um, so every 40 um drop point lands on a strap of its net. Points
+  that fall inside the keep-out are left out of the sources.
+
+The geometry's own check was seen to fail on a bad outline: a 150 um wide
+partition gives "the partition row does not fit the die".
+
+Synthesis
+---------
+
+The top's own logic came to 3,756 cells with 1,104 registers, against the
+17,000 that the plan estimated. The estimate counted far more top logic than
+the RTL holds. Placement adds 1,817 port buffers and some 1,700 repair
+buffers, for 7,286 standard cells (835 um2) and 0.6% SLVT.
+
+Cause and fix
+-------------
+
+The first placement missed setup by 46 ps. Every worst path ran from a
+``net_bus_q`` register to a far partition::
+
+    net_bus_q[16]$_SDFF_PP0_/QN     71.7   71.7 v
+    rebuffer250/Y (BUFx6f)          40.0  136.6 ^
+    u_port3/net_bus[16]            320.8  457.4 ^   slew 720 ps, 70.5 fF
+    library setup time            -450.0  411.0
+    slack                                   -46.4
+
+Each ``net_bus`` bit leaves one register at the middle of the die and reaches
+all four partitions, about 400 um end to end, and the single buffer drove the
+whole tree. We split wires over 200 um in ``repair_design`` and added a
+``repair_timing`` pass after legalization.
+
+==================================  ==========  ==========
+figure                              run 1       run 2
+==================================  ==========  ==========
+setup WNS, slow corner (ps)         -46.4       +93.0
+setup TNS (ps)                      -240.0      0
+==================================  ==========  ==========
+
+Worst paths after the fix, functional mode:
+
+===========================  ======================  =======  ==========================
+start                        end                     slack    RTL
+===========================  ======================  =======  ==========================
+net_bus_q[170]               u_port0/net_bus         93.0     tmx_top, net bus register
+net_bus_q[244]               u_port3/net_bus         97.4     tmx_top, net bus register
+u_freeze.hold_out            hold_out                100.6    tmx_freeze, hold register
+u_sched3.u_ram               u_regs.ack_rdata[4]     106.6    tmx_regs, schedule read
+ahb_haddr[10]                u_ahb.hrdata[18]        451.2    tmx_ahb, read data
+lane_rx0[79]                 u_port0/lane_rx         373.1    lanes, straight through
+===========================  ======================  =======  ==========================
+
+Run times on four threads: synthesis 4 s, floorplan and grid 3 s, placement
+22 s.
+
+Not checked
+-----------
+
+- Hold, clock tree, routing and IR drop were not run; these figures use ideal
+  clocks and wire estimates.
+- The partition's real views do not exist yet, so every path into or out of a
+  partition rests on the stand-in Liberty.
+- The early sign-off passed on this DEF only in a scratch copy that had the
+  stand-in views and stubs for the partition RTL that had not landed. In the
+  repository it runs on the synthesized netlist.
+- The scan chains are not stitched; ``scan_out`` is still tied low.
