@@ -53,13 +53,13 @@ Synthesis
 
 The top's own logic came to 3,756 cells with 1,104 registers, against the
 17,000 that the plan estimated. The estimate counted far more top logic than
-the RTL holds. Placement adds 1,817 port buffers and some 1,700 repair
-buffers, for 7,286 standard cells (835 um2) and 0.6% SLVT.
+the RTL holds. Placement adds 794 port buffers and the repair buffers, for
+6,637 standard cells (783 um2, taps aside) with 1.3% SLVT.
 
 Cause and fix
 -------------
 
-The first placement missed setup by 46 ps. Every worst path ran from a
+The first placement missed setup by 46 ps (run 1). Every worst path ran from a
 ``net_bus_q`` register to a far partition::
 
     net_bus_q[16]$_SDFF_PP0_/QN     71.7   71.7 v
@@ -71,30 +71,41 @@ The first placement missed setup by 46 ps. Every worst path ran from a
 Each ``net_bus`` bit leaves one register at the middle of the die and reaches
 all four partitions, about 400 um end to end, and the single buffer drove the
 whole tree. We split wires over 200 um in ``repair_design`` and added a
-``repair_timing`` pass after legalization.
+``repair_timing`` pass after legalization (run 2).
 
-==================================  ==========  ==========
-figure                              run 1       run 2
-==================================  ==========  ==========
-setup WNS, slow corner (ps)         -46.4       +93.0
-setup TNS (ps)                      -240.0      0
-==================================  ==========  ==========
+A check of the floorplan DEF then found 157 signal pins on top of supply
+straps: 338 north pins had been placed on M7 before the grid existed, and
+every lane pin under a partition sat on the stubs of the M5 straps in the
+2 um strip below it. We now build the grid before placing pins, so the pin
+placer avoids the straps, and we start the core at the partitions' south
+edge, so the strip under them holds only the lanes' straight wires. The lane
+and rx reset nets are kept out of port buffering, because they drop straight
+onto partition pins that have port buffers of their own. Afterwards no pin
+overlaps a strap (run 3).
+
+==================================  ==========  ==========  ==========
+figure                              run 1       run 2       run 3
+==================================  ==========  ==========  ==========
+setup WNS, slow corner (ps)         -46.4       +93.0       +99.0
+setup TNS (ps)                      -240.0      0           0
+pins on a supply strap              not run     157         0
+standard cells, taps aside          not run     7,286       6,637
+==================================  ==========  ==========  ==========
 
 Worst paths after the fix, functional mode:
 
 ===========================  ======================  =======  ==========================
 start                        end                     slack    RTL
 ===========================  ======================  =======  ==========================
-net_bus_q[170]               u_port0/net_bus         93.0     tmx_top, net bus register
-net_bus_q[244]               u_port3/net_bus         97.4     tmx_top, net bus register
-u_freeze.hold_out            hold_out                100.6    tmx_freeze, hold register
-u_sched3.u_ram               u_regs.ack_rdata[4]     106.6    tmx_regs, schedule read
-ahb_haddr[10]                u_ahb.hrdata[18]        451.2    tmx_ahb, read data
-lane_rx0[79]                 u_port0/lane_rx         373.1    lanes, straight through
+u_freeze.hold_out            hold_out                99.0     tmx_freeze, hold register
+net_bus_q[222]               u_port3/net_bus         104.4    tmx_top, net bus register
+net_bus_q[125]               u_port0/net_bus         117.2    tmx_top, net bus register
+ahb_haddr[12]                u_ahb.hrdata[5]         312.4    tmx_ahb, read data
+lane_rx0                     u_port0/lane_rx         403.4    lanes, straight through
 ===========================  ======================  =======  ==========================
 
 Run times on four threads: synthesis 4 s, floorplan and grid 3 s, placement
-22 s.
+20 s (global placement 12 s, timing repair 3 s).
 
 Not checked
 -----------

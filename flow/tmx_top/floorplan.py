@@ -69,7 +69,9 @@ def write(path):
     # DIE
     add("# DIE")
     add(f"# Outline from the partition's {g['outline_source']} outline")
-    add(f"initialize_floorplan -site $::env(TOP_SITE) -die_area {box(die)} -core_area {box(die)}")
+    core = [die[0], g["ports"][0]["y"], die[2], die[3]]
+    add("# The strip under the partitions is outside the core: lane wires only.")
+    add(f"initialize_floorplan -site $::env(TOP_SITE) -die_area {box(die)} -core_area {box(core)}")
     add("source $::env(TOP_PLATFORM)/openRoad/make_tracks.tcl")
     add("")
 

@@ -18,16 +18,16 @@ source $::env(TOP_GENERATED)
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 
 # TAPS
-# One row of halo above and below each macro keeps the rails off its edge, and
-# leaves the rows under the partitions for the lane port buffers.
+# One row of halo above and below each macro keeps the rails off its edge.
 tapcell -distance 25 -tapcell_master $::env(TOP_TAP_CELL) -endcap_master $::env(TOP_TAP_CELL) \
     -halo_width_x 1.0 -halo_width_y 0.27
 
-# PINS
-source [file dirname [info script]]/pins.tcl
-
 # POWER GRID
 source [file dirname [info script]]/pdn.tcl
+
+# PINS
+# After the grid, so that no pin lands on a strap.
+source [file dirname [info script]]/pins.tcl
 
 # SAVE
 set out $::env(TOP_OUT)

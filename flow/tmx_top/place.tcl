@@ -14,6 +14,11 @@ write_db $out/global.odb
 write_def $out/global.def
 
 # PORT BUFFERS AND REPAIR
+# The lanes and rx resets drop straight onto the partition pins, whose own port
+# buffers drive them, so their nets stay untouched.
+foreach port [get_ports {lane_rx* lane_tx* rx_rst_n*}] {
+    set_dont_touch [get_nets -of_objects $port]
+}
 # Each net_bus bit runs from one register to all four partitions, about 400 um
 # end to end, so long wires are split before they are timed.
 estimate_parasitics -placement
