@@ -54,7 +54,7 @@ Synthesis
 The top's own logic came to 3,756 cells with 1,104 registers, against the
 17,000 that the plan estimated. The estimate counted far more top logic than
 the RTL holds. Placement adds 794 port buffers and the repair buffers, for
-6,637 standard cells (783 um2, taps aside) with 1.3% SLVT.
+6,512 standard cells (776 um2, taps aside) with 5.5% SLVT in run 4.
 
 Cause and fix
 -------------
@@ -83,25 +83,31 @@ and rx reset nets are kept out of port buffering, because they drop straight
 onto partition pins that have port buffers of their own. Afterwards no pin
 overlaps a strap (run 3).
 
-==================================  ==========  ==========  ==========
-figure                              run 1       run 2       run 3
-==================================  ==========  ==========  ==========
-setup WNS, slow corner (ps)         -46.4       +93.0       +99.0
-setup TNS (ps)                      -240.0      0           0
-pins on a supply strap              not run     157         0
-standard cells, taps aside          not run     7,286       6,637
-==================================  ==========  ==========  ==========
+Run 4 took the partition's LEF from an abstract of its first placed DEF, so
+the partition pins stand where the partition's floorplan put them (lanes and
+north pins on M3 and M5). The Liberty stayed the stand-in. Nothing else
+changed.
 
-Worst paths after the fix, functional mode:
+==================================  ========  ========  ========  ========
+figure                              run 1     run 2     run 3     run 4
+==================================  ========  ========  ========  ========
+setup WNS, slow corner (ps)         -46.4     +93.0     +99.0     +103.2
+setup TNS (ps)                      -240.0    0         0         0
+pins on a supply strap              not run   157       0         0
+standard cells, taps aside          not run   7,286     6,637     6,512
+SLVT share of those cells           not run   0.6%      1.3%      5.5%
+==================================  ========  ========  ========  ========
+
+Worst paths of run 4, functional mode:
 
 ===========================  ======================  =======  ==========================
 start                        end                     slack    RTL
 ===========================  ======================  =======  ==========================
-u_freeze.hold_out            hold_out                99.0     tmx_freeze, hold register
-net_bus_q[222]               u_port3/net_bus         104.4    tmx_top, net bus register
-net_bus_q[125]               u_port0/net_bus         117.2    tmx_top, net bus register
-ahb_haddr[12]                u_ahb.hrdata[5]         312.4    tmx_ahb, read data
-lane_rx0                     u_port0/lane_rx         403.4    lanes, straight through
+net_bus_q[120]               u_port3/net_bus         103.2    tmx_top, net bus register
+net_bus_q[36]                u_port0/net_bus         107.1    tmx_top, net bus register
+u_sched0.u_ram               u_regs.ack_rdata[30]    115.7    tmx_regs, schedule read
+ahb_haddr[12]                u_ahb.hrdata[15]        487.1    tmx_ahb, read data
+lane_rx0[126]                u_port0/lane_rx         403.4    lanes, straight through
 ===========================  ======================  =======  ==========================
 
 Run times on four threads: synthesis 4 s, floorplan and grid 3 s, placement
