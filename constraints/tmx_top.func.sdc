@@ -64,11 +64,21 @@ set_output_delay {*}$bus -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}
 
 # SCAN PORTS
 # The chains are idle in functional mode, but their ends still toggle with the
-# registers behind them, so they get the lane budget on core_clk.
-set_input_delay {*}$core -max 355 [get_ports {scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in*}]
-set_output_delay {*}$core -max 355 [get_ports {scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+# registers behind them, so each gets the lane budget on its own chain's clock.
+# Chains 6p to 6p+3 and 24, 25 run on core_clk, 6p+4 and 6p+5 on rx_clkp, 26 on hclk.
+for {set chain 0} {$chain < 27} {incr chain} {
+    if {$chain == 26} {
+        set reference $bus
+    } elseif {$chain < 24 && $chain % 6 >= 4} {
+        set reference [at_mean_arrival rx_clk[expr {$chain / 6}]]
+    } else {
+        set reference $core
+    }
+    set_input_delay {*}$reference -max 355 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$reference -max 355 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # RESET INPUTS
 # Asserted asynchronously and released through a reset synchronizer, so only a

@@ -34,7 +34,7 @@ set_output_delay {*}$scan -min 0 [get_ports {scan_out*}]
 # shift, and the inputs still reach the partitions, so both are timed with the
 # scan ports' budget rather than left open. The rx clocks count among the
 # inputs here, because each partition's own mux passes scan_clk in their place.
-set functional_inputs [get_ports {rx_clk* lane_rx* net_bus* hold_in ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set functional_inputs [get_ports {rx_clk* lane_rx* net_bus* hold_in ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set_input_delay {*}$scan -max 4000 $functional_inputs
 set_input_delay {*}$scan -min 0 $functional_inputs
 set functional_outputs [get_ports {lane_tx* net_slot* net_out* hold_out ahb_hrdata* ahb_hreadyout ahb_hresp}]
@@ -45,5 +45,6 @@ set_output_delay {*}$scan -min 0 $functional_outputs
 # The reset synchronizers are bypassed in test mode, so the tester drives the
 # resets directly. They are held steady while the chains shift and need only a
 # bound of one core period.
-set_max_delay 888 -from [get_ports {core_rst_n rx_rst_n* ahb_hresetn}]
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n* ahb_hresetn}]
+set_max_delay 888 -from [get_ports {core_rst_n rx_rst_n*}]
+# No hold check from a reset pin that stays steady during shift.
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n*}]
