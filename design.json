@@ -40,12 +40,25 @@
   ],
   "bench": {
     "top": "tmx_tb",
-    "files": ["tb/fakeram_256x128.sv", "tb/tmx_tb.sv"],
+    "files": ["tb/fakeram_256x128.sv", "tb/tmx_tb_pkg.sv", "tb/tmx_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=errors_one",
+      "+test=errors_all",
+      "+test=idle_error",
+      "+test=long_freeze",
+      "+test=partner_lag",
+      "+test=long_link",
+      "+test=rx_reset",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=sched_access",
+      "+test=hold_echo"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tmx_model.py",

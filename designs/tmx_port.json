@@ -54,6 +54,7 @@
       "rtl/tmx_regs.sv",
       "rtl/tmx_top.sv",
       "tb/fakeram_256x128.sv",
+      "tb/tmx_tb_pkg.sv",
       "tb/tmx_tb.sv"
     ],
     "inc": [],
@@ -61,7 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors_one",
+      "+test=errors_all",
+      "+test=idle_error",
+      "+test=long_freeze",
+      "+test=partner_lag",
+      "+test=long_link",
+      "+test=rx_reset",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=sched_access",
+      "+test=hold_echo"
     ],
     "instance": "dut.u_port0"
   },
