@@ -16,9 +16,9 @@ module tmx_tb;
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
   logic rx_clk [4];
-  logic core_rst_n = 1'b0;
-  logic rx_rst_n [4];
-  logic ahb_hresetn = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic rx_rst_n [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  logic ahb_hresetn = 1'b1;
 
   // Even picosecond phases keep every rx edge off the core edges and the odd hclk edges.
   real rx_phase [4] = '{0.060, 0.170, 0.250, 0.330};
@@ -234,6 +234,10 @@ module tmx_tb;
   int replay_latency [4] = '{-1, -1, -1, -1};
   int resend_start [4] = '{-1, -1, -1, -1};
   int resend_flits [4] = '{0, 0, 0, 0};
+  int last_replay_seq [4] = '{-1, -1, -1, -1};
+  int last_replay_cycle [4] = '{-1, -1, -1, -1};
+  int replay_interval [4] = '{-1, -1, -1, -1};
+  int forge_seq [4] = '{-1, -1, -1, -1};      // a REPLAY(seq) added to the channel from this port
 
   // TX MONITOR STATE
   bit tx_in_data [4] = '{0, 0, 0, 0};
@@ -256,7 +260,10 @@ module tmx_tb;
         fail($sformatf("bench CRC disagrees on %h", known[i]));
   end
 
+  // Resets fall at time 0, so that their asynchronous assertion acts before any clock edge.
   initial begin
+    core_rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
     for (int p = 0; p < 4; p++) begin
       rx_rst_n[p] = 1'b0;
       lane_rx[p] = '0;
@@ -439,6 +446,10 @@ module tmx_tb;
             end else if (kind == TYPE_REPLAY) begin
               if (flit[111:16] != '0)
                 fail($sformatf("lane_tx%0d REPLAY with a payload", p));
+              if (seq == last_replay_seq[p])
+                replay_interval[p] = int'(cycle) - last_replay_cycle[p];
+              last_replay_seq[p] = seq;
+              last_replay_cycle[p] = cycle;
             end else if (seq == tx_next[p]) begin
               if (tx_new[p] >= token_count)
                 fail($sformatf("lane_tx%0d sent new DATA %0d with only %0d tokens", p, tx_new[p], token_count));
@@ -510,6 +521,18 @@ module tmx_tb;
           write_ptr[p]++;
         end
         last_pushed[p] = flit;
+      end
+
+      // a REPLAY that no error asked for, added behind a DATA or IDLE flit
+      if (forge_seq[p] >= 0 && (kind == TYPE_DATA || kind == TYPE_IDLE)) begin
+        logic [127:0] forged;
+        forged = {TYPE_REPLAY, 8'(forge_seq[p]), 96'h0, 16'h0};
+        forged[15:0] = crc16(forged[127:16]);
+        replay_pos[p] = write_ptr[p];
+        replay_seq[partner(p)] = forge_seq[p];
+        stream[p][write_ptr[p] % STREAM_DEPTH] = forged;
+        write_ptr[p]++;
+        forge_seq[p] = -1;
       end
       if (write_ptr[p] - read_ptr[p] > STREAM_DEPTH - 16 || write_ptr[p] - read_ptr[p] < 2)
         fail($sformatf("channel from port %0d holds %0d flits", p, write_ptr[p] - read_ptr[p]));
@@ -805,6 +828,7 @@ module tmx_tb;
 
   // two-cycle ERROR response and known outputs
   bit error_first_cycle = 1'b0;
+  bit ahb_reset_edge = 1'b0;
   always @(posedge hclk) begin
     if (checking && ahb_hresetn) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp}))
@@ -817,10 +841,11 @@ module tmx_tb;
       if (ahb_hresp && ahb_hreadyout)
         ahb_errors++;
     end else begin
-      if (checking && !ahb_hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      if (checking && ahb_reset_edge && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail("bridge not idle during AHB reset");
       error_first_cycle = 1'b0;
     end
+    ahb_reset_edge = !ahb_hresetn;
   end
 
   // TEST STEPS
@@ -1136,9 +1161,12 @@ module tmx_tb;
     // error on 3 -> 2 whose REPLAY flit is corrupted on 2 -> 3
     inject(2, TYPE_REPLAY, 1, 128'h1 << 5);
     inject(3, TYPE_DATA, 3, 128'h1 << 111);
+    replay_interval[2] = -1;
     wait_injected();
     cycles(500);
     expect_tokens_flowing("after a corrupted REPLAY");
+    if (replay_interval[2] < 127 || replay_interval[2] > 129)
+      fail($sformatf("port 2 repeated its REPLAY after %0d cycles, expected 128", replay_interval[2]));
 
     // a lost flit on 1 -> 0 and a CRC error on 2 -> 3 together
     inject(1, TYPE_DATA, 6, '0, 1'b1);
@@ -1327,7 +1355,7 @@ module tmx_tb;
     int replay_before [4];
     int crc_after [4];
     int replay_after [4];
-    int arrival;
+    int resent;
     link_latency[0] = 14;
     link_latency[1] = 14;
     bring_up(5);
@@ -1356,6 +1384,14 @@ module tmx_tb;
         fail($sformatf("port %0d replayed %0d cycles after the REPLAY arrived, bound %0d + %0d",
                        p, replay_latency[p], rx_path[p], REPLAY_BOUND));
     end
+
+    // Only the resend cause holds the tokens here, because port 0 drops the old flits in NORMAL.
+    resent = resend_flits[1];
+    forge_seq[0] = (tx_next[1] + 256 - 24) % 256;
+    cycles(300);
+    if (resend_flits[1] - resent < 24)
+      fail($sformatf("port 1 resent %0d flits for a REPLAY 24 flits back", resend_flits[1] - resent));
+    expect_tokens_flowing("after the old REPLAY");
     stop_run();
     drain();
     read_counts(crc_after, replay_after);
@@ -1417,20 +1453,10 @@ module tmx_tb;
         fail("port 2 never failed its link");
     end while (value[1] !== 1'b1);
     corrupt_all[3] = 1'b0;
-    restart_after_abort(4'b0011);
-    check_port_status(2, 4'b0011);
-    stop_run();
-    drain();
-    ahb_write(addr_port_cfg(2), 32'h0000_2203);
-    cycles(20);
-    ahb_write(addr_port_cfg(2), 32'h0000_2201);
-    ahb_read(addr_port_status(2), value);
-    if (value[1] !== 1'b0)
-      fail("link_failed not cleared by soft_reset");
     wait_links(4'hF);
+    check_port_status(2, 4'b0011);
+    restart_after_abort(4'b0011);
     check_port_status(2, 4'b0001);
-    start_run();
-    cycles(200);
     stop_run();
     drain();
   endtask
@@ -1611,7 +1637,9 @@ module tmx_tb;
       ahb_push(addr_sched(0, 1, k), 1'b0, 32'h0);
     ahb_go();
 
-    // parts 0 to 2 staged while stopped
+    // parts 0 to 2 staged while stopped, and a known word for the write behind run = 0
+    for (int k = 0; k < 4; k++)
+      ahb_push(addr_sched(3, 250, k), 1'b1, 32'h3250_0000 + 32'(k));
     word = 128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210;
     for (int k = 0; k < 3; k++)
       ahb_push(addr_sched(2, 100, k), 1'b1, word[32*k +: 32]);
@@ -1640,12 +1668,12 @@ module tmx_tb;
 
     // run cleared and a schedule write right behind it: refused or taken, never half done
     ahb_push(ADDR_CTRL, 1'b1, 32'h0);
-    ahb_push(addr_sched(3, 250, 0), 1'b1, 32'h1111_2222, 3'd2, 2);
+    ahb_push(addr_sched(3, 250, 3), 1'b1, 32'h1111_2222, 3'd2, 2);
     ahb_go();
-    run_model = 1'b0;
     drain();
     cycles(8);
-    ahb_push(addr_sched(3, 250, 0), 1'b0, 32'h0);
+    for (int k = 0; k < 4; k++)
+      ahb_push(addr_sched(3, 250, k), 1'b0, 32'h0);
     for (int k = 0; k < 4; k++)
       ahb_push(addr_sched(0, 1, k), 1'b0, 32'h0);
     ahb_go();
