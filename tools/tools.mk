@@ -1,0 +1,19 @@
+# TEAM TOOLS
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+TOOL_THREADS := 8
+
+# SYNTHESIS
+# Arguments: output folder, SDC, DESKEW_DEPTH (or "default"), RTL files.
+SYNTH_PORT = $(SYNTHESIS) tools/synth_port.tcl
+
+# LAYOUT
+# The stock flow runs on the router, which takes OpenROAD's commands and Tcl.
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(TOOL_THREADS)
+PNR_SCRIPT = $(ROUTER) -exit -no_init -threads $(TOOL_THREADS)
+
+# EQUIVALENCE
+# Arguments: work folder, RTL netlist reference inputs; see the script.
+EQ_PORT = tools/eq_port.sh
