@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# Each partition's own mux passes scan_clk to its rx domain, but its timing view
+# clocks that domain at its rx_clk pin. The rx clock ports therefore carry the
+# scan clock's waveform here, so that the partitions' rx registers shift on it.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
@@ -32,9 +35,8 @@ set_output_delay {*}$scan -min 0 [get_ports {scan_out*}]
 # FUNCTIONAL PORTS
 # Registers on scan_clk still drive the functional outputs while the chains
 # shift, and the inputs still reach the partitions, so both are timed with the
-# scan ports' budget rather than left open. The rx clocks count among the
-# inputs here, because each partition's own mux passes scan_clk in their place.
-set functional_inputs [get_ports {rx_clk* lane_rx* net_bus* hold_in ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# scan ports' budget rather than left open.
+set functional_inputs [get_ports {lane_rx* net_bus* hold_in ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set_input_delay {*}$scan -max 4000 $functional_inputs
 set_input_delay {*}$scan -min 0 $functional_inputs
 set functional_outputs [get_ports {lane_tx* net_slot* net_out* hold_out ahb_hrdata* ahb_hreadyout ahb_hresp}]

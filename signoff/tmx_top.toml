@@ -17,10 +17,12 @@ sdc = ["constraints/tmx_top.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
-# The partition is hardened once and placed four times. Its views are added
-# here once its layout writes them.
+# The partition is hardened once and placed four times. Its GDS joins these
+# views once it is routed.
 [[macro]]
 name = "tmx_port"
+lef = "build/tmx_port/views/tmx_port.lef"
+lib = { slow = "build/tmx_port/views/tmx_port_slow.lib", typical = "build/tmx_port/views/tmx_port_typical.lib", fast = "build/tmx_port/views/tmx_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -65,6 +67,11 @@ load_ff = 10.0
 scheme = "reset"
 from = ["core_rst_n"]
 reason = "core reset pin, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+reason = "rx reset pins go straight to the partitions, which synchronize them at their rx clock roots; checked at the partition level"
 
 [[crossing]]
 scheme = "synchroniser"

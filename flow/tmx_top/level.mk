@@ -15,6 +15,10 @@ top_environment = TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" 
 
 synth-top: $(TOP_NETLIST)
 
+# PARTITION VIEWS
+$(PORT_LEF) $(PORT_SLOW_LIB):
+	$(MAKE) --no-print-directory port-views
+
 # FLOORPLAN
 $(TOP_BUILD)/floorplan/generated.tcl: flow/tmx_top/floorplan.py flow/geometry.py $(wildcard flow/tmx_port/outline.json)
 	mkdir -p $(@D)
@@ -46,5 +50,5 @@ picture-top: $(TOP_BUILD)/place/placed.def
 # netlist. Give TOP_EARLY=$(TOP_BUILD)/place/placed.def after a placement.
 TOP_EARLY ?= $(TOP_NETLIST)
 
-early-top: $(TOP_EARLY)
+early-top: $(TOP_EARLY) $(PORT_LEF) $(PORT_SLOW_LIB)
 	signoff run signoff/tmx_top.toml --early $(TOP_EARLY) --out $(TOP_BUILD)/early
