@@ -1,0 +1,118 @@
+# PATHS
+PORT_BUILD := build/tmx_port
+PORT_FLOW := flow/tmx_port
+PORT_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tmx_port.json'))['files']))")
+PORT_DESKEW_DEPTH ?= default
+PORT_NETLIST := $(PORT_BUILD)/synth/tmx_port.v
+PORT_WORK := $(CURDIR)/$(PORT_BUILD)/orfs
+PORT_RESULTS := $(PORT_WORK)/results/asap7/tmx_port/base
+PORT_DEF := $(PORT_BUILD)/def
+PORT_PLACED_DEF := $(PORT_DEF)/3_place.def
+
+# The platform's list is replaced on the command line, since its config.mk overwrites DONT_USE_CELLS.
+# DFFHQx4 and DFFLQx4 have no scan twin.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+PORT_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(PORT_WORK) \
+    DONT_USE_CELLS='$(PORT_DONT_USE)' $(PORT_FLOW_EXTRA)
+
+.PHONY: port-synth port-floorplan port-place port-def port-outline port-check-place port-views port-picture \
+    ci-port eq-port early-port check-floorplan
+
+# SYNTHESIS
+$(PORT_NETLIST): $(PORT_RTL) constraints/tmx_port.func.sdc tools/synth_port.tcl
+	@mkdir -p $(@D)
+	$(SYNTH_PORT) $(@D) constraints/tmx_port.func.sdc $(PORT_DESKEW_DEPTH) $(PORT_RTL) > $(@D)/synth.log 2>&1 \
+	    || { tail -30 $(@D)/synth.log; exit 1; }
+	python3 $(PORT_FLOW)/cells.py $@ | tee $(@D)/cells.txt
+
+port-synth: $(PORT_NETLIST)
+
+# Sizes the outline from the netlist; run by hand when the design's area moves, and commit outline.json.
+port-outline: $(PORT_NETLIST)
+	python3 $(PORT_FLOW)/floorplan.py outline $(PORT_NETLIST) --write
+	python3 $(PORT_FLOW)/floorplan.py tcl
+
+# FLOORPLAN AND PLACEMENT
+$(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk: $(PORT_FLOW)/floorplan.py $(PORT_FLOW)/outline.json flow/geometry.py
+	python3 $(PORT_FLOW)/floorplan.py tcl
+
+# The flow takes the netlist as its synthesis result; a new netlist restarts every stage.
+$(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST)
+	@mkdir -p $(@D)
+	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
+	cp $< $@
+
+$(PORT_RESULTS)/1_2_yosys.sdc: constraints/tmx_port.func.sdc
+	@mkdir -p $(@D)
+	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
+	cp $< $@
+
+PORT_FLOW_INPUTS = $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc \
+    $(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk
+PORT_KEEP = -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
+
+port-floorplan: $(PORT_FLOW_INPUTS)
+	$(PNR_FLOW) $(PORT_FLOW_ARGS) $(PORT_KEEP) floorplan
+	$(MAKE) --no-print-directory port-def PORT_STAGES="2_floorplan"
+
+port-place: $(PORT_FLOW_INPUTS)
+	$(PNR_FLOW) $(PORT_FLOW_ARGS) $(PORT_KEEP) place
+	$(MAKE) --no-print-directory port-def PORT_STAGES="2_floorplan 3_3_place_gp 3_place"
+
+# A DEF of each stage, for sign-off and the open tools, which can't read the router's database.
+PORT_STAGES ?= 2_floorplan 3_3_place_gp 3_place
+port-def:
+	@mkdir -p $(PORT_DEF)
+	for stage in $(PORT_STAGES); do \
+	    STAGE_DB=$(PORT_RESULTS)/$$stage.odb STAGE_DEF=$(PORT_DEF)/$$stage.def \
+	        $(PNR_SCRIPT) $(PORT_FLOW)/write_def.tcl > $(PORT_DEF)/$$stage.log 2>&1 || exit 1; \
+	done
+
+# CHECKS
+# Placement gate: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies.
+PORT_CHECK_SDC ?= constraints/tmx_port.func.sdc
+port-check-place:
+	@mkdir -p $(PORT_BUILD)/reports
+	STAGE_DB=$(PORT_RESULTS)/3_place.odb REPORT_DIR=$(PORT_BUILD)/reports SDC=$(PORT_CHECK_SDC) $(PORT_CHECK_FAULT) \
+	    $(PNR_SCRIPT) $(PORT_FLOW)/check_place.tcl > $(PORT_BUILD)/reports/check_place.log 2>&1; \
+	    status=$$?; grep -E "^(placement:|PASS|FAIL|unconnected)" $(PORT_BUILD)/reports/check_place.log; \
+	    if grep -E "\[WARNING STA-[0-9]+\] .* not found" $(PORT_BUILD)/reports/check_place.log; then \
+	        echo "FAIL a constraint matches nothing"; exit 1; fi; \
+	    exit $$status
+
+ci-port:
+	rm -rf $(PORT_WORK) $(PORT_DEF)
+	$(MAKE) --no-print-directory port-place PORT_FLOW_EXTRA="SKIP_REPORT_METRICS=1"
+	$(MAKE) --no-print-directory port-check-place
+
+PORT_EQ_NETLIST := $(PORT_DEF)/3_place.v
+eq-port:
+	@mkdir -p $(PORT_DEF)
+	STAGE_DB=$(PORT_RESULTS)/3_place.odb STAGE_DEF=$(PORT_DEF)/3_place.def STAGE_NETLIST=$(PORT_EQ_NETLIST) \
+	    $(PNR_SCRIPT) $(PORT_FLOW)/write_def.tcl > $(PORT_DEF)/3_place_netlist.log 2>&1
+	$(EQ_PORT) $(PORT_BUILD)/eq $(PORT_EQ_NETLIST) $(PORT_NETLIST) $(PORT_BUILD)/synth/stages \
+	    $(PORT_DESKEW_DEPTH) $(PORT_RTL)
+
+early-port: $(PORT_PLACED_DEF)
+	signoff run signoff/tmx_port.toml --early $(PORT_PLACED_DEF) --out $(PORT_BUILD)/early
+
+check-floorplan: $(PORT_PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) $(if $(TOP_PLACED_DEF),--top-def $(TOP_PLACED_DEF))
+
+# VIEWS FOR THE TOP
+# Timing views come one corner a session, from constraints without the driving cells, which
+# write_timing_model would count into every arc.
+PORT_VIEWS_DIR := $(PORT_BUILD)/views
+port-views:
+	@mkdir -p $(PORT_VIEWS_DIR)
+	grep -v set_driving_cell constraints/tmx_port.func.sdc > $(PORT_VIEWS_DIR)/func_views.sdc
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner STAGE_DB=$(PORT_RESULTS)/3_place.odb VIEW_SDC=$(PORT_VIEWS_DIR)/func_views.sdc \
+	        VIEW_DIR=$(PORT_VIEWS_DIR) $(PNR_SCRIPT) $(PORT_FLOW)/views.tcl > $(PORT_VIEWS_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(PORT_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+
+port-picture: $(PORT_PLACED_DEF)
+	@mkdir -p $(PORT_BUILD)/pictures
+	STAGE_DEF=$(PORT_PLACED_DEF) IMAGE=$(PORT_BUILD)/pictures/place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init $(PORT_FLOW)/picture.tcl > $(PORT_BUILD)/pictures/picture.log 2>&1

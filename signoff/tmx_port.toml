@@ -1,0 +1,163 @@
+include = "signoff/tmx_port.limits.toml"
+design = "designs/tmx_port.json"
+
+[vars]
+layout = "build/tmx_port/def/6_final.def"
+
+[files]
+synth = "build/tmx_port/synth/tmx_port.v"
+def = "$layout"
+gds = "build/tmx_port/orfs/results/asap7/tmx_port/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tmx_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmx_port.shift.sdc"]
+
+# PORT BUDGETS
+# Functional budgets come from the top's paths to the partition's pins; see the plan, Port budgets of the partition.
+[[timing.port]]
+name = "lane_rx*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lane_tx*"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "net_bus*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "net_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sched_word*"
+modes = ["func"]
+input_ns = [0.130, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "hist_rdata*"
+modes = ["func"]
+input_ns = [0.130, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "hist_*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sched_valid"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "frz_req*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, the asynchronous rx reset and the mode pins carry no budget, only the driver.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rx_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rx_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Shift mode: 40% of the scan period on every port, as at the top.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement"
