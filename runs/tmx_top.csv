@@ -3,3 +3,4 @@ place_1_run1,placement,-46.4,-240.0,,,,,partition stand-in views; no wire split 
 place_1_run2,placement,93.0,0.0,,,,835.2,wires split at 200 um and timing repair; 157 pins on supply straps
 place_1_run3,placement,99.0,0.0,,,,782.7,grid before pins; core starts at the partitions; lanes unbuffered
 place_1_run4,placement,103.2,0.0,,,,776.1,partition LEF from an abstract of its placed DEF; stand-in Liberty
+place_1_run5,placement,62.5,0.0,,,,1481.4,partition views from its placed layout

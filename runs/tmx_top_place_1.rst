@@ -4,12 +4,12 @@ Top placement, first runs
 The top was synthesized with the partition as a black box and taken through
 floorplan, power grid and placement at the real clock (888 ps), with the 5%
 derates and 3% setup uncertainty of the functional constraints, at the slow
-corner. The top RTL is the committed one. The partition had no views yet, so
-its LEF and Liberty were stand-ins made from the shared geometry: the
-partition's own outline (117.504 x 79.92 um), its pins on the north and south
-edges where its floorplan puts them, and fixed setup times (450 ps for
-``net_bus``, 300 ps for ``sched_word`` and ``hist_rdata``) and 100 ps
-clock-to-output. Every figure on a partition path is therefore an estimate.
+corner. The top RTL is the committed one. For runs 1 to 4 the partition had no
+views yet, so its LEF and Liberty were stand-ins made from the shared
+geometry: the partition's own outline (117.504 x 79.92 um), its pins on the
+north and south edges, and fixed setup times (450 ps for ``net_bus``, 300 ps
+for ``sched_word`` and ``hist_rdata``) and 100 ps clock-to-output. Run 5 used
+the partition's own views.
 
 Floorplan
 ---------
@@ -86,41 +86,52 @@ overlaps a strap (run 3).
 Run 4 took the partition's LEF from an abstract of its first placed DEF, so
 the partition pins stand where the partition's floorplan put them (lanes and
 north pins on M3 and M5). The Liberty stayed the stand-in. Nothing else
-changed.
+changed. Run 5 read the partition's own views, written from its placed
+layout, with its real setup times (349 ps at ``net_bus``). Timing-driven
+placement and repair then built deeper buffer trees on the 256 ``net_bus``
+nets, which roughly doubled the top's cell count.
 
-==================================  ========  ========  ========  ========
-figure                              run 1     run 2     run 3     run 4
-==================================  ========  ========  ========  ========
-setup WNS, slow corner (ps)         -46.4     +93.0     +99.0     +103.2
-setup TNS (ps)                      -240.0    0         0         0
-pins on a supply strap              not run   157       0         0
-standard cells, taps aside          not run   7,286     6,637     6,512
-SLVT share of those cells           not run   0.6%      1.3%      5.5%
-==================================  ========  ========  ========  ========
+==================================  ========  ========  ========  ========  ========
+figure                              run 1     run 2     run 3     run 4     run 5
+==================================  ========  ========  ========  ========  ========
+setup WNS, slow corner (ps)         -46.4     +93.0     +99.0     +103.2    +62.5
+setup TNS (ps)                      -240.0    0         0         0         0
+pins on a supply strap              not run   157       0         0         0
+standard cells, taps aside          not run   7,286     6,637     6,512     13,866
+SLVT share of those cells           not run   0.6%      1.3%      5.5%      2.6%
+==================================  ========  ========  ========  ========  ========
 
-Worst paths of run 4, functional mode:
+Worst paths of run 5, functional mode:
 
 ===========================  ======================  =======  ==========================
 start                        end                     slack    RTL
 ===========================  ======================  =======  ==========================
-net_bus_q[120]               u_port3/net_bus         103.2    tmx_top, net bus register
-net_bus_q[36]                u_port0/net_bus         107.1    tmx_top, net bus register
-u_sched0.u_ram               u_regs.ack_rdata[30]    115.7    tmx_regs, schedule read
-ahb_haddr[12]                u_ahb.hrdata[15]        487.1    tmx_ahb, read data
-lane_rx0[126]                u_port0/lane_rx         403.4    lanes, straight through
+net_bus_q[135]               u_port3/net_bus[135]    62.5     tmx_top, net bus register
+u_sched3.u_ram               u_regs.ack_rdata[21]    63.3     tmx_regs, schedule read
+net_bus_q[138]               u_port3/net_bus[138]    63.4     tmx_top, net bus register
+ahb_haddr[11]                u_ahb.hrdata[19]        479.7    tmx_ahb, read data
+u_port0 (chain 5 end)        scan_out[5]             97.7     tmx_port, rx scan chain end
 ===========================  ======================  =======  ==========================
 
+The ``net_bus`` path to the far partition spends 360 ps in six buffers
+between the register and the partition pin, against a setup time of 349 ps
+inside the partition.
+
 Run times on four threads: synthesis 4 s, floorplan and grid 3 s, placement
-20 s (global placement 12 s, timing repair 3 s).
+about 25 s (global placement 11 s, timing repair 4 s).
 
 Not checked
 -----------
 
 - Hold, clock tree, routing and IR drop were not run; these figures use ideal
   clocks and wire estimates.
-- The partition's real views do not exist yet, so every path into or out of a
-  partition rests on the stand-in Liberty.
-- The early sign-off passed on this DEF only in a scratch copy that had the
-  stand-in views and stubs for the partition RTL that had not landed. In the
-  repository it runs on the synthesized netlist.
+- Runs 1 to 4 rest on the stand-in Liberty. Run 5 uses the partition's views
+  from its placed layout, before its clock tree, so the partition side of
+  every path crossing its edge is an estimate.
+- The early sign-off passed on the run 5 DEF with the partition's views, but
+  only in a scratch copy with stubs for the partition RTL that had not landed.
+- The crossings check fails on ``core_rst_n``: the reset synchronizer's test
+  bypass is synthesized as an OA222 with a consensus term, so the raw reset
+  still reaches every synchronously reset register and the partitions'
+  ``core_rst_n`` pins in functional mode.
 - The scan chains are not stitched; ``scan_out`` is still tied low.
