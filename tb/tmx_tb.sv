@@ -330,7 +330,9 @@ module tmx_tb;
       if ($isunknown({net_slot_valid, net_out_valid, hold_out, scan_out}) ||
           $isunknown({lane_tx[0], lane_tx[1], lane_tx[2], lane_tx[3]}) ||
           (net_slot_valid && $isunknown(net_slot)))
-        fail("a control output of tmx_top is unknown");
+        fail($sformatf("unknown control output: net_slot_valid %b net_out_valid %b hold_out %b scan_out %b lane_tx %b%b%b%b",
+                       net_slot_valid, net_out_valid, hold_out, scan_out, $isunknown(lane_tx[3]),
+                       $isunknown(lane_tx[2]), $isunknown(lane_tx[1]), $isunknown(lane_tx[0])));
     end
 
     hold_in_seen = {hold_in_seen[2:0], hold_in};
