@@ -15,7 +15,24 @@ module tmx_reset_sync (
       stage <= {stage[0], 1'b1};
   end
 
-  // Test mode hands the reset to the tester, since shift runs on scan_clk.
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  // TEST MODE BYPASS
+  // Test mode hands the reset to the tester, since shift runs on scan_clk. The
+  // select is one named AND-OR cell, so that with test_mode held at 0 the raw
+  // reset reaches nothing past the synchronizer; synthesis built the plain
+  // mux with a redundant term that kept that path open.
+  logic func_select;
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (stage[1]),
+    .A2 (func_select),
+    .B1 (rst_n_in),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
