@@ -677,6 +677,10 @@ module tmx_tb;
       request_expect[index] = expected_response(request_addr[index], request_write[index], request_size[index]);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
+    // a run of consecutive words goes out as an incrementing burst
+    if (index > 0 && request_addr[index] == request_addr[index - 1] + 16'd4 &&
+        request_write[index] == request_write[index - 1] && request_size[index] == 3'd2)
+      ahb_htrans = 2'b11;
     ahb_hwrite = request_write[index];
     ahb_haddr = request_addr[index];
     ahb_hsize = request_size[index];
@@ -849,6 +853,26 @@ module tmx_tb;
     end
     ahb_reset_edge = !ahb_hresetn;
   end
+
+  // IDLE and BUSY with hsel set get a zero-wait OKAY and do nothing
+  task automatic ahb_idle_and_busy();
+    for (int i = 0; i < 4; i++) begin
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_htrans = i[0] ? 2'b01 : 2'b00;
+      ahb_hwrite = 1'b1;
+      ahb_haddr = ADDR_CTRL;
+      ahb_hwdata = 32'h1;
+      @(posedge hclk);
+      if (ahb_hreadyout !== 1'b1 || (i > 0 && ahb_hresp !== 1'b0))
+        fail("IDLE or BUSY transfer not answered with a zero-wait OKAY");
+    end
+    @(negedge hclk);
+    ahb_drive_idle();
+    @(posedge hclk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("IDLE or BUSY transfer not answered with a zero-wait OKAY");
+  endtask
 
   // TEST STEPS
   task automatic cycles(input int count);
@@ -1394,6 +1418,28 @@ module tmx_tb;
     if (resend_flits[1] - resent < 24)
       fail($sformatf("port 1 resent %0d flits for a REPLAY 24 flits back", resend_flits[1] - resent));
     expect_tokens_flowing("after the old REPLAY");
+
+    // a second REPLAY in the middle of a resend restarts the walk
+    resent = resend_flits[0];
+    forge_seq[1] = (tx_next[0] + 256 - 30) % 256;
+    cycles(30);
+    forge_seq[1] = (tx_next[0] + 256 - 40) % 256;
+    cycles(300);
+    if (resend_flits[0] - resent < 40)
+      fail($sformatf("port 0 resent %0d flits for two REPLAY flits", resend_flits[0] - resent));
+
+    // REPLAY(next) and a REPLAY newer than next resend nothing
+    resent = resend_flits[1];
+    hold_force = 1'b1;
+    cycles(60);
+    forge_seq[0] = tx_next[1];
+    cycles(40);
+    forge_seq[0] = (tx_next[1] + 9) % 256;
+    cycles(40);
+    hold_force = 1'b0;
+    if (resend_flits[1] != resent)
+      fail("port 1 resent flits for REPLAY(next) or a newer REPLAY");
+    expect_tokens_flowing("after REPLAY(next)");
     stop_run();
     drain();
     read_counts(crc_after, replay_after);
@@ -1597,6 +1643,7 @@ module tmx_tb;
   endtask
 
   task automatic test_sched_access();
+    logic [31:0] value;
     logic [127:0] word;
     int status_index;
     reset_all();
@@ -1618,8 +1665,10 @@ module tmx_tb;
     ahb_push(ADDR_CTRL, 1'b0, 32'h0);
     ahb_push(ADDR_SLOTS, 1'b0, 32'h0);
     ahb_go();
+    ahb_idle_and_busy();
+    ahb_read(ADDR_CTRL, value);
 
-    // refused accesses: size, unmapped, read-only
+    // refused accesses: size, alignment, unmapped, read-only
     ahb_push(ADDR_CTRL, 1'b1, 32'h1, 3'd0);
     ahb_push(ADDR_SLOTS, 1'b1, 32'h7, 3'd1);
     ahb_push(addr_sched(0, 1, 0), 1'b1, 32'hFFFF_FFFF, 3'd0);
@@ -1630,6 +1679,7 @@ module tmx_tb;
     ahb_push(16'h0800, 1'b1, 32'h1);
     ahb_push(16'h5000, 1'b0, 32'h0);
     ahb_push(16'hF010, 1'b1, 32'h0);
+    ahb_push(16'h0006, 1'b0, 32'h0);
     ahb_push(ADDR_STATUS, 1'b1, 32'hFFFF_FFFF);
     ahb_push(addr_port_status(2), 1'b1, 32'hFFFF_FFFF);
     ahb_push(addr_port_counts(3), 1'b1, 32'hFFFF_FFFF);
