@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tools/eq_port.sh WORK LAYOUT_NETLIST SYNTH_NETLIST STAGES DESKEW_DEPTH RTL...
+# EQ_JOBS=layout runs only the second proof.
 set -euo pipefail
 work=$1 netlist=$2 synthesized=$3 stages=$4 depth=$5
 shift 5
@@ -60,7 +61,7 @@ write_job rtl "'in/ref.v', 'in/ref.v.boxes'" "'in/synth.v', 'in/ref.v.boxes'" \
 write_job layout "'in/synth.v'" "'in/layout.v'" "registers: paired" "polarity: same"
 
 cd "$work"
-for job in rtl layout; do
+for job in ${EQ_JOBS:-rtl layout}; do
     status=0
     eqcheck --config $job.yaml > $job.run.log 2>&1 || status=$?
     grep -i "verdict" $job.run.log | tail -1
