@@ -331,7 +331,7 @@ def main():
     outline = json.loads(pathlib.Path(args.outline).read_text())
     shadow = geometry.load()["shadow"]
     settings = read_settings(args.settings)
-    generated = pathlib.Path(args.settings).parent / "generated" / "floorplan.mk"
+    generated = REPO / "flow/tmx_port/generated/floorplan.mk"
     if generated.exists():
         settings.update(read_settings(generated))
 

@@ -16,7 +16,7 @@ PORT_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(PORT
     DONT_USE_CELLS='$(PORT_DONT_USE)' $(PORT_FLOW_EXTRA)
 
 .PHONY: port-synth port-floorplan port-place port-def port-outline port-check-place port-views port-picture \
-    ci-port eq-port early-port check-floorplan
+    ci-port eq-port early-port check-floorplan test-checks
 
 # SYNTHESIS
 $(PORT_NETLIST): $(PORT_RTL) constraints/tmx_port.func.sdc tools/synth_port.tcl
@@ -116,3 +116,30 @@ port-picture: $(PORT_PLACED_DEF)
 	@mkdir -p $(PORT_BUILD)/pictures
 	STAGE_DEF=$(PORT_PLACED_DEF) IMAGE=$(PORT_BUILD)/pictures/place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init $(PORT_FLOW)/picture.tcl > $(PORT_BUILD)/pictures/picture.log 2>&1
+
+# BAD INPUTS
+# Every case in tests/cases must make its check fail, each for its own reason.
+PORT_CASES := $(PORT_BUILD)/cases
+expect_failure = { $(1) > $(PORT_CASES)/$(2).log 2>&1 && { echo "FAIL $(2): the check passed"; exit 1; }; \
+    grep -q -- "$(3)" $(PORT_CASES)/$(2).log || { echo "FAIL $(2): no '$(3)' in its report"; exit 1; }; \
+    echo "pass  $(2) fails as it should ($(3))"; }
+
+test-checks: $(PORT_PLACED_DEF)
+	@mkdir -p $(PORT_CASES)
+	@$(call expect_failure,$(MAKE) --no-print-directory port-check-place PORT_CHECK_SDC=tests/cases/port_unmatched.sdc,port_unmatched,a constraint matches nothing)
+	@$(call expect_failure,$(MAKE) --no-print-directory port-check-place PORT_CHECK_SDC=tests/cases/port_unconstrained.sdc,port_unconstrained,unconstrained endpoints)
+	@$(call expect_failure,$(MAKE) --no-print-directory port-check-place PORT_CHECK_FAULT=FAULT=tests/cases/port_unconnected_supply.tcl,port_unconnected_supply,supply pins are unconnected)
+	@$(call expect_failure,$(MAKE) --no-print-directory port-check-place PORT_CHECK_FAULT=FAULT=tests/cases/port_illegal_macro.tcl,port_illegal_macro,turned by 90 degrees)
+	@for case in pin_in_shadow pin_on_east chain_mixed chain_ends_on_sync; do \
+	    python3 tests/cases/floorplan_$$case.py < $(PORT_PLACED_DEF) > $(PORT_CASES)/floorplan_$$case.def || exit 1; \
+	done
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_CASES)/floorplan_pin_in_shadow.def,floorplan_pin_in_shadow,pins in the keep-out's shadow: net_bus)
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_CASES)/floorplan_pin_on_east.def,floorplan_pin_on_east,pins on the wrong edge: lane_rx)
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_CASES)/floorplan_chain_mixed.def,floorplan_chain_mixed,scan chain)
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_CASES)/floorplan_chain_ends_on_sync.def,floorplan_chain_ends_on_sync,ends on a synchronizer's first stage)
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --settings tests/cases/floorplan_layers.mk,floorplan_layers,tmx_port routes M2 to M7)
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --outline tests/cases/floorplan_outline_sparse.json,floorplan_outline_sparse,starting utilization 45.0%)
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --top-def tests/cases/floorplan_top_sram_turned.def,floorplan_top_sram_turned,SRAMs turned or unplaced: u_hist0)
+	@python3 tests/cases/eq_swapped_gate.py < $(PORT_EQ_NETLIST) > $(PORT_CASES)/eq_swapped_gate.v
+	@$(call expect_failure,EQ_JOBS=layout $(EQ_PORT) $(PORT_CASES)/eq $(PORT_CASES)/eq_swapped_gate.v $(PORT_NETLIST) \
+	    $(PORT_BUILD)/synth/stages $(PORT_DESKEW_DEPTH) $(PORT_RTL),eq_swapped_gate,failed with exit)
