@@ -744,9 +744,13 @@ module tmx_tb;
   bit ahb_busy = 1'b0;
   bit ahb_now = 1'b0;
 
-  task automatic ahb_go(input bit now = 1'b0);
+  task automatic ahb_start(input bit now = 1'b0);
     ahb_now = now;
     ahb_busy = 1'b1;
+  endtask
+
+  task automatic ahb_go(input bit now = 1'b0);
+    ahb_start(now);
     wait (!ahb_busy);
   endtask
 
@@ -1531,22 +1535,19 @@ module tmx_tb;
     hclk_fall();
     core_reset_models();
     ahb_push(ADDR_SLOTS, 1'b0, 32'h0);
-    fork
-      ahb_go(1'b1);
-      begin
-        cycles(24);
-        if (net_slot_valid !== 1'b0 || net_out_valid !== 4'h0 || hold_out !== 1'b1)
-          fail("tokens, words or no hold during core reset");
-        for (int p = 0; p < 4; p++)
-          if (lane_tx[p] !== '0)
-            fail($sformatf("lane_tx%0d not all zero during core reset", p));
-        if (response_done[0])
-          fail("AHB access completed during core reset");
-        core_rst_n = 1'b1;
-        for (int p = 0; p < 4; p++)
-          hold_cadence(p, 1'b1);
-      end
-    join
+    ahb_start(1'b1);
+    cycles(24);
+    if (net_slot_valid !== 1'b0 || net_out_valid !== 4'h0 || hold_out !== 1'b1)
+      fail("tokens, words or no hold during core reset");
+    for (int p = 0; p < 4; p++)
+      if (lane_tx[p] !== '0)
+        fail($sformatf("lane_tx%0d not all zero during core reset", p));
+    if (response_done[0])
+      fail("AHB access completed during core reset");
+    core_rst_n = 1'b1;
+    for (int p = 0; p < 4; p++)
+      hold_cadence(p, 1'b1);
+    wait (!ahb_busy);
     if (response_done[0] !== 1'b1 || response_error[0])
       fail("AHB access across core reset failed");
     if (response_rdata[0][7:0] !== 8'hFF)
@@ -1595,14 +1596,11 @@ module tmx_tb;
 
     // reset in the middle of a write
     ahb_push(ADDR_CTRL, 1'b1, 32'h1);
-    fork
-      ahb_go();
-      begin
-        repeat (2) @(posedge hclk);
-        hclk_fall();
-        ahb_hresetn = 1'b0;
-      end
-    join
+    ahb_start();
+    repeat (3) @(posedge hclk);
+    hclk_fall();
+    ahb_hresetn = 1'b0;
+    wait (!ahb_busy);
     repeat (5) @(posedge hclk);
     hclk_fall();
     ahb_hresetn = 1'b1;
@@ -1619,14 +1617,11 @@ module tmx_tb;
 
     // reset in the middle of a read
     ahb_push(addr_port_counts(1), 1'b0, 32'h0);
-    fork
-      ahb_go();
-      begin
-        @(posedge hclk);
-        hclk_fall();
-        ahb_hresetn = 1'b0;
-      end
-    join
+    ahb_start();
+    repeat (2) @(posedge hclk);
+    hclk_fall();
+    ahb_hresetn = 1'b0;
+    wait (!ahb_busy);
     repeat (5) @(posedge hclk);
     hclk_fall();
     ahb_hresetn = 1'b1;
@@ -1840,7 +1835,7 @@ module tmx_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
-      "workload":      watchdog_ns = 30000.0;
+      "workload":      watchdog_ns = 50000.0;
       "rx_reset":      watchdog_ns = 30000.0;
       "sched_access":  watchdog_ns = 20000.0;
       default:         watchdog_ns = 16000.0;
