@@ -81,7 +81,7 @@ set_output_delay {*}$rx_edge -min 0 [get_ports {scan_out[4] scan_out[5]}]
 # Bound each path to one period so that pointer bits stay within one edge of each other; hold has no meaning here.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-# Read pointer and the core side's reset going back into the rx domain, bounded the same way.
+# Read pointer, relock request and the registered core reset going back into the rx domain, bounded the same way.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
@@ -89,6 +89,3 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # rx_rst_n is asserted at any time and released into its reset synchronizer; bound the wire to one period.
 set_max_delay 888 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
-# core_rst_n also enters the rx domain's reset synchronizer, to which it is asynchronous.
-set_max_delay 888 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks rx_clk]

@@ -5,16 +5,18 @@ import sys
 
 # The threshold share is the specification's target: SLVT at most 28% of the cells of each level.
 SLVT_LIMIT = 0.28
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 def main(path):
     counts = collections.Counter()
     flavours = collections.Counter()
-    pattern = re.compile(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(")
+    # A netlist instance line, or a DEF component line.
+    pattern = re.compile(r"^\s*(?:- \S+ )?(\w+)_ASAP7_75t_(R|L|SL)\b(?:\s+\S+\s*\(| \+| ;)")
     with open(path) as text:
         for line in text:
             found = pattern.match(line)
-            if found:
+            if found and not found.group(1).startswith(PHYSICAL):
                 counts[found.group(1)] += 1
                 flavours[found.group(2)] += 1
     total = sum(counts.values())
@@ -29,6 +31,7 @@ def main(path):
         print(f"SLVT share {100 * share:.1f}% is over the {100 * SLVT_LIMIT:.0f}% target")
         return 1
     return 0
+
 
 
 if __name__ == "__main__":

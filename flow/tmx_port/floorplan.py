@@ -77,6 +77,10 @@ def snap_up(value, grid):
     return math.ceil(round(value / grid, 6)) * grid
 
 
+def snap_down(value, grid):
+    return math.floor(round(value / grid, 6)) * grid
+
+
 def make_outline(netlist):
     platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
     sizes = lef_sizes(sorted(platform.glob("asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -84,13 +88,19 @@ def make_outline(netlist):
     area = scan_area(cells, sizes)
 
     # CORE
+    # Both edges snap to their grids. Of the two heights around the 1.5:1 one, take the
+    # outline whose utilization comes nearest the target.
     core_area = area / UTILIZATION
-    core_height = math.sqrt(core_area / ASPECT)
-    core_width = ASPECT * core_height
+    ideal_height = math.sqrt(core_area / ASPECT) + 2 * CORE_MARGIN_Y
+    choices = []
+    for height in (snap_down(ideal_height, HEIGHT_GRID), snap_up(ideal_height, HEIGHT_GRID)):
+        core_height = height - 2 * CORE_MARGIN_Y
+        ideal_width = core_area / core_height + 2 * CORE_MARGIN_X
+        for width in (snap_down(ideal_width, WIDTH_GRID), snap_up(ideal_width, WIDTH_GRID)):
+            utilization = area / ((width - 2 * CORE_MARGIN_X) * core_height)
+            choices.append((abs(utilization - UTILIZATION), round(width, 3), round(height, 3)))
+    _, width, height = min(choices)
 
-    # DIE
-    width = round(snap_up(core_width + 2 * CORE_MARGIN_X, WIDTH_GRID), 3)
-    height = round(snap_up(core_height + 2 * CORE_MARGIN_Y, HEIGHT_GRID), 3)
     core = [CORE_MARGIN_X, CORE_MARGIN_Y,
             round(width - CORE_MARGIN_X, 3), round(height - CORE_MARGIN_Y, 3)]
     core_box_area = (core[2] - core[0]) * (core[3] - core[1])
