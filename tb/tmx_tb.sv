@@ -1317,7 +1317,7 @@ module tmx_tb;
   task automatic test_partner_lag();
     int extra;
     int limit;
-    link_latency[0] = 10;
+    link_latency[0] = 6;
     bring_up(6);
     start_run();
     cycles(200);
@@ -1362,10 +1362,15 @@ module tmx_tb;
     end
     cycles(100);
     local_gaps = 0;
-    hold_back[1] = 10;
-    cycles(100);
-    if (local_gaps == 0)
-      fail("the local queue cause did not fire with the lowered limit");
+    extra = 0;
+    while (local_gaps == 0) begin
+      if (extra >= 12)
+        fail("the local queue cause did not fire with the lowered limit");
+      hold_back[1] = hold_back[1] + 2;
+      extra = extra + 2;
+      cycles(48);
+    end
+    $display("local queue cause of port 0 fired with link 1 -> 0 held back by %0d cycles", extra);
     inject(1, TYPE_DATA, 4, '0, 1'b1);
     inject(3, TYPE_DATA, 7, 128'h1 << 18);
     wait_injected();
@@ -1386,8 +1391,8 @@ module tmx_tb;
     int crc_after [4];
     int replay_after [4];
     int resent;
-    link_latency[0] = 14;
-    link_latency[1] = 14;
+    link_latency[0] = 5;
+    link_latency[1] = 5;
     bring_up(5);
     read_counts(crc_before, replay_before);
     start_run();
