@@ -161,3 +161,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.write_gray", "u_elastic.read_gray", "u_checker.relock_req"]
+reason = "Gray pointers of the elastic buffer, one bit changing an edge, and the checker's relock request, held 8 core cycles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic.g_entry[*].data"]
+to = ["u_elastic.read_flit"]
+reason = "elastic buffer words, read only once the synchronized write pointer covers them, so they are held for two edges or more before read_flit loads them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage"]
+modes = ["func"]
+reason = "outside pin, asserted at any time and released through the rx reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n", "u_elastic.write_ready", "u_rx_reset_sync.stage[1]"]
+reason = "each domain's reset state into the other through two-flop synchronizers: the registered core reset holds the elastic buffer's write side, its write-ready releases the read side, and the synchronized rx reset restarts the link"
