@@ -2,11 +2,11 @@ MODEL_DIR := model
 MODEL_BUILD := build/model
 MODEL_TIMEOUT := 300
 MODEL_THREADS := 2
-MURPHI_MODELS := link
+MURPHI_MODELS := link pipeline
 
 # Each entry is model:CONSTANT:expected error, entries split by "|". The constant
 # is set to false, which brings back a rule that the models showed to be wrong.
-MURPHI_FAULTS := link:RESTART_GUARD:TRAIN(aligned) after the partner
+MURPHI_FAULTS := link:RESTART_GUARD:TRAIN(aligned) after the partner|pipeline:HOLD_OUT_WITHOUT_ECHO:every run finishes|pipeline:RESEND_HOLDS_TOKENS:TX payload FIFO overflow|pipeline:REWIND_ON_REPLAY_FLIT:first replayed flit later than the bound
 
 .PHONY: model model-faults vectors $(addprefix model-,$(MURPHI_MODELS))
 
@@ -22,7 +22,7 @@ $(MODEL_BUILD)/%: $(MODEL_DIR)/murphi/%.m | $(MODEL_BUILD)
 # A run that hits the time limit exits non-zero, so it fails like an error
 $(addprefix model-,$(MURPHI_MODELS)): model-%: $(MODEL_BUILD)/%
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || { tail -40 $(MODEL_BUILD)/$*.log; exit 1; }
-	sed -n "/Status:/,$$$$p" $(MODEL_BUILD)/$*.log
+	sed -n '/Status:/,$$p' $(MODEL_BUILD)/$*.log
 
 model-faults: | $(MODEL_BUILD)
 	printf '%s\n' "$(MURPHI_FAULTS)" | tr '|' '\n' | while IFS=: read -r name constant message; do \
