@@ -144,6 +144,7 @@ module tmx_framer
   logic [7:0] walk_step;
   logic       walk_open;
   logic       reading;
+  logic       walking_next;
 
   assign replay_distance = replay_seq - next;
   assign replay_equal = (replay_distance == 8'd0);
@@ -177,6 +178,10 @@ module tmx_framer
 
   assign reading = walking_after && walk_open;
 
+  // The walk goes on until its last read has left the SRAM pipeline.
+  assign walking_next = walking_after && (reading || (issue_valid && !restart_walk)
+                                          || (sram_valid && !restart_walk));
+
   // HISTORY READ PIPELINE
   // Address registered at the decode edge, SRAM read one edge later, its data
   // registered one edge after that and sent at the next.
@@ -188,8 +193,7 @@ module tmx_framer
       sram_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      walking <= walking_after && (reading || (issue_valid && !restart_walk)
-                                   || (sram_valid && !restart_walk));
+      walking <= walking_next;
       walk <= reading ? walk_step : walk_after;
       issue_valid <= reading;
       sram_valid <= issue_valid && !restart_walk;
@@ -245,10 +249,7 @@ module tmx_framer
   // Held from the decode until the walk has ended and the TX payload FIFO is
   // empty, so the tokens stay stopped while the FIFO drains.
   logic resend_after;
-  logic walking_next;
 
-  assign walking_next = walking_after && (reading || (issue_valid && !restart_walk)
-                                          || (sram_valid && !restart_walk));
   assign resend_after = resend || (decode && !replay_equal);
 
   always_comb begin
