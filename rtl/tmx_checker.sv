@@ -304,6 +304,19 @@ module tmx_checker
   end
 
   // ASSERTIONS
+  // Late TRAIN(aligned = 1) copies of the handshake always arrive ahead of the
+  // partner's first IDLE, DATA or REPLAY. One after them means that the restart
+  // guard was too short for the link.
+  logic partner_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_data)
+      partner_data <= 1'b0;
+    else if (good && (is_idle || is_data || is_replay))
+      partner_data <= 1'b1;
+  end
+
+  a_no_late_handshake : assert property (@(posedge clk) disable iff (!rst_n) !(link_data && partner_data && good && is_train && replay_seq[0]));
   a_tries_bound : assert property (@(posedge clk) disable iff (!rst_n) tries <= 4'(MAX_TRIES));
   a_request_in_data : assert property (@(posedge clk) disable iff (!rst_n) !(replay_request && !link_data));
 
