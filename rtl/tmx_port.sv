@@ -58,11 +58,23 @@ module tmx_port #(
   );
 
   // CORE RESET
+  // Each unit takes its own registered copy of the top's reset, to split the
+  // fan-out of about a thousand synchronous resets among registers placed
+  // beside their units.
   logic core_reset_n;
+  logic checker_reset_n;
+  logic framer_reset_n;
+  logic scatter_reset_n;
+  logic gather_reset_n;
   logic rx_ready;
 
-  always_ff @(posedge core_clk)
+  always_ff @(posedge core_clk) begin
     core_reset_n <= core_rst_n;
+    checker_reset_n <= core_rst_n;
+    framer_reset_n <= core_rst_n;
+    scatter_reset_n <= core_rst_n;
+    gather_reset_n <= core_rst_n;
+  end
 
   tmx_sync u_rx_ready_sync (
     .clk (core_clk),
@@ -118,7 +130,7 @@ module tmx_port #(
 
   tmx_checker u_checker (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (checker_reset_n),
     .scan_en        (scan_en),
     .flit           (flit),
     .flit_valid     (flit_valid),
@@ -155,7 +167,7 @@ module tmx_port #(
 
   tmx_gather u_gather (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (gather_reset_n),
     .scan_en        (scan_en),
     .sched_word     (sched_word),
     .sched_valid    (sched_valid),
@@ -176,7 +188,7 @@ module tmx_port #(
 
   tmx_scatter u_scatter (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (scatter_reset_n),
     .scan_en       (scan_en),
     .flush         (!link_data),
     .fields        (scatter_fields),
@@ -194,7 +206,7 @@ module tmx_port #(
 
   tmx_framer u_framer (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (framer_reset_n),
     .scan_en        (scan_en),
     .link_data      (link_data),
     .aligned        (aligned),
