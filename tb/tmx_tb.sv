@@ -179,6 +179,7 @@ module tmx_tb;
   int delivered [4] = '{0, 0, 0, 0};
   int tx_new [4] = '{0, 0, 0, 0};
   int max_lateness = 0;
+  logic [95:0] last_net_out [4];
   bit use_vectors = 1'b0;
   int vector_checks [4] = '{0, 0, 0, 0};
   logic [95:0] vectors0 [VECTOR_WORDS];
@@ -211,7 +212,8 @@ module tmx_tb;
   logic [127:0] last_pushed [4];
   int hold_back [4] = '{0, 0, 0, 0};
   int shrink [4] = '{0, 0, 0, 0};
-  bit corrupt_all [4] = '{0, 0, 0, 0};
+  bit near_markers = 1'b0;                    // training gaps carry lane words one bit off the marker
+  int near_bit = 0;
 
   // error injection: flip inject_mask in the inject_nth flit of inject_type, or drop it
   bit inject_armed [4] = '{0, 0, 0, 0};
@@ -237,6 +239,9 @@ module tmx_tb;
   int last_replay_seq [4] = '{-1, -1, -1, -1};
   int last_replay_cycle [4] = '{-1, -1, -1, -1};
   int replay_interval [4] = '{-1, -1, -1, -1};
+  int replay_streak [4] = '{0, 0, 0, 0};
+  int replay_odd_intervals [4] = '{0, 0, 0, 0};
+  int streak_at_restart [4] = '{0, 0, 0, 0};
   int forge_seq [4] = '{-1, -1, -1, -1};      // a REPLAY(seq) added to the channel from this port
 
   // TX MONITOR STATE
@@ -284,6 +289,21 @@ module tmx_tb;
       token_cycle[t] = 0;
     end
   end
+
+  // Each lane gets its marker with one compared bit inverted, a different bit each time.
+  function automatic logic [127:0] near_marker_flit(input int count);
+    logic [127:0] flit;
+    int lane0_bit;
+    int lane3_bit;
+    flit = {8'hC3, 8'h00, 16'h5A3C, 32'h96E1_0FF0, 32'hC3A5_7E81, 16'h1EE1, 16'h0000};
+    lane0_bit = 16 + count % 16;
+    lane3_bit = count % 24 < 16 ? count % 24 : count % 24 + 8;
+    flit[lane0_bit] = ~flit[lane0_bit];
+    flit[32 + count % 32] = ~flit[32 + count % 32];
+    flit[64 + (count + 7) % 32] = ~flit[64 + (count + 7) % 32];
+    flit[96 + lane3_bit] = ~flit[96 + lane3_bit];
+    return flit;
+  endfunction
 
   function automatic int max_skew(input int source);
     int result;
@@ -379,6 +399,8 @@ module tmx_tb;
     // DELIVERIES
     if (checking && !core_in_reset) begin
       for (int q = 0; q < 4; q++) begin
+        if (!net_out_valid[q] && net_out[96*q +: 96] !== last_net_out[q])
+          fail($sformatf("net_out of port %0d changed without net_out_valid", q));
         if (net_out_valid[q]) begin
           logic [95:0] got;
           logic [95:0] want;
@@ -407,6 +429,9 @@ module tmx_tb;
       end
     end
 
+    for (int q = 0; q < 4; q++)
+      last_net_out[q] = net_out[96*q +: 96];
+
     // TX MONITOR AND CHANNEL INPUT
     for (int p = 0; p < 4; p++) begin
       flit = lane_tx[p];
@@ -420,6 +445,8 @@ module tmx_tb;
 
       if (checking && !core_in_reset) begin
         if (flit == '0) begin
+          if (tx_in_data[p])
+            streak_at_restart[p] = replay_streak[p];
           tx_in_data[p] = 1'b0;
         end else begin
           if (!flit_good(flit) || !type_known(kind))
@@ -431,6 +458,8 @@ module tmx_tb;
                 int'(cycle) - tx_last_train[p] != 16)
               fail($sformatf("lane_tx%0d TRAIN flits %0d cycles apart", p, int'(cycle) - tx_last_train[p]));
             tx_last_train[p] = cycle;
+            if (tx_in_data[p])
+              streak_at_restart[p] = replay_streak[p];
             tx_in_data[p] = 1'b0;
           end else begin
             if (!tx_in_data[p]) begin
@@ -448,8 +477,14 @@ module tmx_tb;
             end else if (kind == TYPE_REPLAY) begin
               if (flit[111:16] != '0)
                 fail($sformatf("lane_tx%0d REPLAY with a payload", p));
-              if (seq == last_replay_seq[p])
+              if (seq == last_replay_seq[p]) begin
                 replay_interval[p] = int'(cycle) - last_replay_cycle[p];
+                replay_streak[p]++;
+                if (replay_interval[p] < 127 || replay_interval[p] > 129)
+                  replay_odd_intervals[p]++;
+              end else begin
+                replay_streak[p] = 1;
+              end
               last_replay_seq[p] = seq;
               last_replay_cycle[p] = cycle;
             end else if (seq == tx_next[p]) begin
@@ -483,8 +518,10 @@ module tmx_tb;
       // corruption and drops
       skip = 1'b0;
       push_twice = 1'b0;
-      if (corrupt_all[p] && flit != '0)
-        flit = flit ^ {8'h00, 8'h00, 96'h0, 16'h8001};
+      if (near_markers && flit == '0) begin
+        flit = near_marker_flit(near_bit);
+        near_bit++;
+      end
       if (inject_armed[p] && kind == inject_type[p] && flit != '0) begin
         if (inject_nth[p] <= 1) begin
           if (inject_drop[p]) begin
@@ -1390,7 +1427,7 @@ module tmx_tb;
     int replay_before [4];
     int crc_after [4];
     int replay_after [4];
-    int resent;
+    int resent [4];
     link_latency[0] = 5;
     link_latency[1] = 5;
     bring_up(5);
@@ -1420,35 +1457,58 @@ module tmx_tb;
                        p, replay_latency[p], rx_path[p], REPLAY_BOUND));
     end
 
-    // Only the resend cause holds the tokens here, because port 0 drops the old flits in NORMAL.
-    resent = resend_flits[1];
-    forge_seq[0] = (tx_next[1] + 256 - 24) % 256;
+    // REPLAY flits that no error asked for, into every port. Only the resend cause holds the
+    // tokens here, because the receivers drop the old flits in NORMAL.
+    resent = resend_flits;
+    for (int p = 0; p < 4; p++)
+      forge_seq[partner(p)] = (tx_next[p] + 256 - 24) % 256;
     cycles(300);
-    if (resend_flits[1] - resent < 24)
-      fail($sformatf("port 1 resent %0d flits for a REPLAY 24 flits back", resend_flits[1] - resent));
-    expect_tokens_flowing("after the old REPLAY");
+    for (int p = 0; p < 4; p++)
+      if (resend_flits[p] - resent[p] < 24)
+        fail($sformatf("port %0d resent %0d flits for a REPLAY 24 flits back", p, resend_flits[p] - resent[p]));
+    expect_tokens_flowing("after the old REPLAY flits");
 
-    // a second REPLAY in the middle of a resend restarts the walk
-    resent = resend_flits[0];
-    forge_seq[1] = (tx_next[0] + 256 - 30) % 256;
-    cycles(30);
-    forge_seq[1] = (tx_next[0] + 256 - 40) % 256;
-    cycles(300);
-    if (resend_flits[0] - resent < 40)
-      fail($sformatf("port 0 resent %0d flits for two REPLAY flits", resend_flits[0] - resent));
-
-    // REPLAY(next) and a REPLAY newer than next resend nothing
-    resent = resend_flits[1];
+    // with the tokens held: a second REPLAY in the middle of a resend restarts the walk
     hold_force = 1'b1;
     cycles(60);
-    forge_seq[0] = tx_next[1];
+    resent = resend_flits;
+    for (int p = 0; p < 4; p++)
+      forge_seq[partner(p)] = (tx_next[p] + 256 - 30) % 256;
+    cycles(10);
+    for (int p = 0; p < 4; p++)
+      forge_seq[partner(p)] = (tx_next[p] + 256 - 40) % 256;
+    cycles(150);
+    for (int p = 0; p < 4; p++)
+      if (resend_flits[p] - resent[p] < 41)
+        fail($sformatf("port %0d resent %0d flits for REPLAY flits 30 and then 40 back", p, resend_flits[p] - resent[p]));
+
+    // REPLAY(next) in the middle of a resend ends the walk
+    resent = resend_flits;
+    for (int p = 0; p < 4; p++)
+      forge_seq[partner(p)] = (tx_next[p] + 256 - 60) % 256;
+    cycles(20);
+    for (int p = 0; p < 4; p++)
+      forge_seq[partner(p)] = tx_next[p];
+    cycles(150);
+    for (int p = 0; p < 4; p++)
+      if (resend_flits[p] - resent[p] < 10 || resend_flits[p] - resent[p] > 20 + REPLAY_BOUND)
+        fail($sformatf("port %0d resent %0d flits of a 60-flit walk ended by REPLAY(next) 20 cycles later",
+                       p, resend_flits[p] - resent[p]));
+
+    // REPLAY(next) and a REPLAY newer than next resend nothing
+    resent = resend_flits;
+    for (int p = 0; p < 4; p++)
+      forge_seq[partner(p)] = tx_next[p];
     cycles(40);
-    forge_seq[0] = (tx_next[1] + 9) % 256;
+    for (int p = 0; p < 4; p++)
+      forge_seq[partner(p)] = (tx_next[p] + 9) % 256;
     cycles(40);
     hold_force = 1'b0;
-    if (resend_flits[1] != resent)
-      fail("port 1 resent flits for REPLAY(next) or a newer REPLAY");
+    for (int p = 0; p < 4; p++)
+      if (resend_flits[p] != resent[p])
+        fail($sformatf("port %0d resent flits for REPLAY(next) or a newer REPLAY", p));
     expect_tokens_flowing("after REPLAY(next)");
+
     stop_run();
     drain();
     read_counts(crc_after, replay_after);
@@ -1483,6 +1543,11 @@ module tmx_tb;
   task automatic test_rx_reset();
     logic [31:0] value;
     int start;
+    int crc_before [4];
+    int replay_before [4];
+    int crc_after [4];
+    int replay_after [4];
+    near_markers = 1'b1;
     bring_up(5);
     start_run();
     cycles(200);
@@ -1500,20 +1565,40 @@ module tmx_tb;
       restart_after_abort(p < 2 ? 4'b1100 : 4'b0011);
     end
 
-    // a link that fails after 8 tries: every flit 3 -> 2 corrupted until port 2 gives up
-    corrupt_all[3] = 1'b1;
+    // A lane slips by two words on every link direction. Each port sends 8 REPLAY flits
+    // 128 cycles apart, fails its link, and measures its taps again after 256 cycles in
+    // TRAIN without a good TRAIN flit.
+    read_counts(crc_before, replay_before);
+    for (int p = 0; p < 4; p++) begin
+      replay_streak[p] = 0;
+      replay_odd_intervals[p] = 0;
+      streak_at_restart[p] = 0;
+    end
+    skew[0][1] = skew[0][1] + 2;
+    skew[1][1] = skew[1][1] + 2;
+    skew[2][2] = skew[2][2] + 2;
+    skew[3][2] = skew[3][2] + 2;
     start = cycle;
     do begin
       cycles(100);
-      ahb_read(addr_port_status(2), value);
-      if (int'(cycle) - start > 3000)
-        fail("port 2 never failed its link");
-    end while (value[1] !== 1'b1);
-    corrupt_all[3] = 1'b0;
+      ahb_read(ADDR_STATUS, value);
+      if (int'(cycle) - start > 2500)
+        fail("the links did not fail after a lane slip");
+    end while (value[3] !== 1'b1);
     wait_links(4'hF);
-    check_port_status(2, 4'b0011);
-    restart_after_abort(4'b0011);
-    check_port_status(2, 4'b0001);
+    for (int p = 0; p < 4; p++) begin
+      check_port_status(p, 4'b0011);
+      if (streak_at_restart[p] != 8 || replay_odd_intervals[p] != 0)
+        fail($sformatf("port %0d sent %0d REPLAY flits in the wait that failed, %0d not 128 cycles apart",
+                       p, streak_at_restart[p], replay_odd_intervals[p]));
+    end
+    read_counts(crc_after, replay_after);
+    for (int p = 0; p < 4; p++)
+      if (replay_after[p] - replay_before[p] < 8 || replay_after[p] - replay_before[p] > 9)
+        fail($sformatf("port %0d counted %0d REPLAY flits for a failed wait", p, replay_after[p] - replay_before[p]));
+    restart_after_abort(4'b0000);
+    for (int p = 0; p < 4; p++)
+      check_port_status(p, 4'b0001);
     stop_run();
     drain();
   endtask
@@ -1542,8 +1627,8 @@ module tmx_tb;
     ahb_push(ADDR_SLOTS, 1'b0, 32'h0);
     ahb_start(1'b1);
     cycles(24);
-    if (net_slot_valid !== 1'b0 || net_out_valid !== 4'h0 || hold_out !== 1'b1)
-      fail("tokens, words or no hold during core reset");
+    if (net_slot_valid !== 1'b0 || net_out_valid !== 4'h0 || hold_out !== 1'b1 || net_out !== '0)
+      fail("tokens, words, net_out or no hold during core reset");
     for (int p = 0; p < 4; p++)
       if (lane_tx[p] !== '0)
         fail($sformatf("lane_tx%0d not all zero during core reset", p));
