@@ -42,7 +42,7 @@
     "top": "tmx_tb",
     "files": ["tb/fakeram_256x128.sv", "tb/tmx_tb_pkg.sv", "tb/tmx_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tb/vectors"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

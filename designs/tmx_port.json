@@ -58,7 +58,7 @@
       "tb/tmx_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": ["tb/vectors"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
