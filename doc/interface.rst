@@ -273,11 +273,11 @@ are derived in the Babusar-TMX plan, section Port budgets of the partition.
      - north
      - top ``net_out_valid[p]`` pin register
    * - ``sched_word``
-     - 128
+     - 120
      - in
      - core_clk
      - north, west 38 um
-     - schedule SRAM read data
+     - bits 119:0 of the schedule SRAM read data (the flags stay in the top)
    * - ``sched_valid``
      - 1
      - in
@@ -363,8 +363,8 @@ are derived in the Babusar-TMX plan, section Port budgets of the partition.
      - north
      - chains 0 to 3 core_clk, 4 and 5 rx_clk
 
-The parameter ``DESKEW_DEPTH`` (default 8) sets the deskew shift registers.
-No pin stands in the shadow of the top's keep-out on any copy (see the plan,
+The parameter ``DESKEW_DEPTH`` (default 8) sets the deskew shift registers,
+and the partition is hardened with 8. No pin stands in the shadow of the top's keep-out on any copy (see the plan,
 section Partition pins).
 
 
@@ -518,6 +518,15 @@ Every CRC error in DATA increments ``sts_crc_errors``, which saturates at
 0xFFFF. Errors in TRAIN are not counted. An accepted payload goes to the
 receive payload buffer.
 
+The counters are not 0 after a clean training. A port that enters DATA
+before its partner reads the zero lane words that the partner sent from
+TRAIN as CRC errors, one a cycle until the partner's first flit from DATA
+arrives. The first of them puts it in WAIT, and its REPLAY(0) is answered by
+the partner's first IDLE(0), so nothing is resent. Both ends of a link can
+count in this way. In the bench at commit 6c4605c every port counted 17 CRC
+errors and 1 REPLAY at link-up. Software reads ``PORTp_COUNTS`` once the link
+is up and takes that value as its base.
+
 Entering WAIT requests a REPLAY(expected) flit, sets tries to 1 and starts a
 128-cycle timer. When the timer runs out in WAIT the port sends
 REPLAY(expected) again, adds one to tries and restarts the timer. When tries
@@ -525,6 +534,14 @@ would pass 8 the link fails, so a wait sends at most 8 REPLAY flits and the
 link fails 1024 cycles after the wait began. A failed link sets the sticky
 ``sts_link_failed`` and restarts. Every REPLAY flit sent increments
 ``sts_replays``, which saturates at 0xFFFF.
+
+The 128-cycle timer must exceed the round trip from the error to the first
+replayed flit, and that round trip includes the REPLAY flit's own trip to the
+partner. With the one-way latency L of at most 24 cycles it is at most
+2 + L + 9 + L = 59 cycles (REPLAY flit on the lanes at edge 2, the partner's
+9-cycle bound, the replayed flit's trip back). A timer shorter than the round
+trip sends a retry that can arrive after its wait has ended, when the partner
+may have moved more than half a window on.
 
 Replay at the transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -540,9 +557,20 @@ A good REPLAY(s) decoded in DATA is handled by comparing s with next:
 
 A REPLAY(s) decoded during a resend restarts the walk at s, or ends it when
 s = next. Resend in progress lasts from the REPLAY decode until the walk has
-ended and the TX payload FIFO is empty again. The first resent flit reaches the
-TX lane registers at most 9 cycles after the REPLAY flit is in the elastic
-buffer's output register (4 planned, see the plan's replay latency table).
+ended and the TX payload FIFO is empty again, together with the one payload
+that the framer holds staged in front of its CRC. The first resent flit
+reaches the TX lane registers at most 9 cycles after the REPLAY flit is in the
+elastic buffer's output register. It takes 4 cycles, or 7 when the port's own
+REPLAY flit takes the lane just as the first resent flit leaves the history
+read pipeline. That pipeline cannot stall, so the walk then rewinds to the
+displaced flit and reads it again (Babusar-TMX plan, section Freeze and replay
+latency).
+
+The history SRAM has one port, and the replay read is issued at the decode
+edge. To keep that edge free of a write, the framer takes no new payload at
+the edge after any flit whose type field reads REPLAY reaches the elastic
+buffer's output register, whatever its CRC, and sends IDLE or a resend flit
+in that cycle instead.
 
 Each cycle the framer sends the first of these that has something to send:
 
@@ -579,13 +607,23 @@ TRAIN every push into the scatter queue and into the TX payload FIFO is
 dropped. The elastic buffer is cleared by the resets only, because it carries
 the TRAIN flits. History contents from before a restart are never sent again.
 
+A port ignores every received flit for 64 core cycles after it enters TRAIN,
+counted from the last cycle of a level cause. Flits that either end sent
+before the restart are still in flight for up to a round trip, and a port
+that counted them could finish a handshake that its partner has already left.
+The guard must therefore exceed twice the one-way latency (64 > 2 x 24).
+Ignored flits are not checked and not counted.
+
 In TRAIN the port sends TRAIN(aligned) in every 16th cycle. Aligned is 1 once
-it has received a good TRAIN flit since it entered TRAIN. It enters DATA when,
+it has received a good TRAIN flit after its guard ended. It enters DATA when,
 after that first good TRAIN, it receives either a good TRAIN with aligned = 1
 or any good IDLE, DATA or REPLAY flit (the partner is already in DATA). On
-entering DATA, next = 0, expected = 0 and the receiver is NORMAL. A good TRAIN
-with aligned = 1 that arrives in DATA is a late copy from the handshake and is
-ignored.
+entering DATA, next = 0, expected = 0 and the receiver is NORMAL. The flit
+that completes training only moves the port into DATA and is not checked
+further, so a DATA(0) that completes it is dropped and comes back by replay
+after the sequence error that follows. A good TRAIN with aligned = 1 that
+arrives in DATA is a late copy from the handshake and is ignored. Late copies
+always arrive ahead of the partner's first IDLE, DATA or REPLAY flit.
 
 Lane deskew runs in rx_clk. Each lane has a shift register of
 ``DESKEW_DEPTH`` 32-bit words, and lane k's output is its input delayed by
@@ -614,11 +652,14 @@ TRAIN markers on the raw lane words:
 
 tap_k is the arrival of the latest lane's marker minus the arrival of lane k's
 marker, in rx_clk cycles, provided all four markers arrive within
-``DESKEW_DEPTH`` - 1 cycles. The rx side locks once a TRAIN flit is seen on all
-four tapped outputs in the same cycle. The taps are then held until the next
-rx reset, or until the core side asks for a new measurement, which it does
-after 256 cycles in TRAIN without a good TRAIN flit. Lane-to-lane skew of up
-to ``DESKEW_DEPTH`` - 1 words is removed.
+min(``DESKEW_DEPTH`` - 1, 7) cycles. The window stops at 7 because TRAIN
+repeats every 16 cycles, and a larger skew would look like a negative one. The
+rx side locks once a TRAIN flit is seen on all four tapped outputs in the same
+cycle. The taps are then held until the next rx reset, or until the core side
+asks for a new measurement. It asks after 256 cycles in TRAIN without a good
+TRAIN flit, holds the request for 8 cycles, and asks again every 264 cycles
+while none arrives. Lane-to-lane skew of up to min(``DESKEW_DEPTH`` - 1, 7)
+words is removed, which is 7 for the depth of 8.
 
 The elastic buffer moves flits from rx_clk into core_clk. It is read in every
 core cycle and never holds a flit back, so IDLE, REPLAY and TRAIN flits never
@@ -664,9 +705,12 @@ Edges are counted from the edge T that loads a valid token.
      - the gathered payload is written into the TX payload FIFO and the scatter
        fields ``{en[11:0], ssel}`` are pushed into the scatter queue, for a
        valid token with the link in DATA only
-   * - later
-     - the framer sends the payload as a DATA flit when it is first in the
-       FIFO
+   * - T+4 or later
+     - the framer moves the payload from the FIFO into its staging register
+       when the stage is free
+   * - T+5 or later
+     - the payload leaves as a DATA flit in the TX lane registers, and its
+       history write is issued with it
 
 The array drives the nets of the slot it registered at T+1 on ``net_bus``
 during the next cycle, the one-cycle turnaround assumed below.
@@ -705,6 +749,11 @@ partition's ``net_out`` register with ``net_out_valid`` = 1 for one cycle.
 Byte j of ``net_out`` (``net_out[8j+7:8j]``) is payload byte ``ssel_j`` when
 ``en_j`` = 1 and ``ssel_j`` < 12, and 0 otherwise. ``net_out`` holds its value
 while ``net_out_valid`` = 0. The top's pin registers follow one edge later.
+
+A DATA flit in the elastic buffer's output register at edge 0 is accepted at
+edge 1 and enters the receive payload buffer at edge 2. When its scatter
+fields are already waiting, it is popped and registered in the partition's
+``net_out`` at edge 3 and reaches the top's pins at edge 4.
 
 The i-th valid token's scatter fields therefore always meet the link
 partner's i-th accepted payload, before and after any replay, and the i-th word
@@ -750,7 +799,8 @@ Each partition registers two causes at its boundary:
 ``hold_in`` is never folded into ``hold_out``, so the network's echo of
 ``hold_out`` cannot hold the block by itself. ``hold_out`` resets to 1.
 Aborted is set when the ``sts_link_up`` of a port with enable = 1 falls while
-run = 1, and is cleared when software writes run = 0.
+run = 1, two edges after the fall (the link status is registered twice on its
+way across the partition row), and is held at 0 while run = 0.
 
 At the pins, when ``hold_in`` is sampled at 1 at edge E, the token loaded at
 E+1 is the last one, and no token issues from E+2 on while it stays at 1. When
@@ -766,6 +816,15 @@ Software sets ``queue_limit`` to the link's one-way latency (from a token to
 its flit in the partner's checker, in cycles) plus 5. The leading block then
 waits once it is about 8 tokens ahead of its partner.
 
+A global freeze stops the block that raised it at once, but its link partners
+only once the hold has crossed the chip network, and all of them resume
+together. Each such freeze therefore gives the partners a lead of the
+network's delay plus 2 tokens, which the partners' ``queue_limit`` takes back
+only while their local cause holds them. When freezes raised on one side
+follow each other faster than that, the lead is bounded by the partner's
+``queue_limit`` alone, and the 16-entry receive payload buffer is not shown to
+hold it at full size (Babusar-TMX plan, section Receive payload buffer).
+
 Starting a run
 ~~~~~~~~~~~~~~
 
@@ -775,15 +834,23 @@ every queue empty in every block of the chip:
 
 #. Restart every enabled link, by core reset or by setting and clearing
    ``soft_reset`` on every enabled port, with run = 0 in every block.
-#. Wait for ``link_up`` on every enabled port.
+#. Wait for ``link_up`` on every enabled port, and read ``PORTp_COUNTS`` as
+   the base of the counters.
 #. Write ``SLOTS`` and the schedules.
+#. Write ``queue_limit`` = L + 5 for each port, with enable = 1 and
+   soft_reset = 0 in the same write, because ``PORTp_CFG`` is written whole.
 #. Set run in every block. Each block's ``hold_out`` falls when its links are
    up and run is set, and the sequencers of all blocks start together when
    ``hold_in`` falls.
 
 A link restart during a run aborts it. Aborted holds ``hold_out`` at 1 and so
 stops every block. Software clears run in every block and starts again from
-step 1. Stopping a run by clearing run follows the same procedure.
+step 1. Schedules, ``SLOTS`` and ``queue_limit`` are kept and need not be
+written again. Stopping a run by clearing run follows the same procedure.
+
+Software changes enable only while run = 0. A port disabled during a run
+drops out of its own block's causes and does not abort it, so the run then
+stops only through the abort of its partner's block.
 
 
 Registers
@@ -853,7 +920,8 @@ The bridge decides the first three cases on hclk alone. Every other transfer
 crosses into core_clk through a four-phase request and acknowledge handshake,
 so it always has wait states (``ahb_hreadyout`` = 0). A testbench must accept
 any number of them. With both clocks running and no reset asserted, a transfer
-ends within 16 hclk cycles. ``ahb_hrdata`` is 0 with an ERROR response.
+ends within 16 hclk cycles. The first transfer after a reset can take longer
+(see Resets). ``ahb_hrdata`` is 0 with an ERROR response.
 
 Schedule writes go through a 96-bit staging register in core_clk. A write to
 part k = 0, 1 or 2 of any SCHEDp word stores ``ahb_hwdata`` in bits
@@ -888,21 +956,24 @@ in the first cycle after a reset ends is taken.
      - While asserted
      - After it ends
    * - ``core_rst_n``
-     - Every core_clk register resets, run = 0, ``hold_out`` = 1,
-       ``net_slot_valid`` = 0, ``net_out_valid`` = 0, ``lane_tx`` carries
-       all-zero words and ``net_bus`` is ignored. Each elastic buffer's write
-       side is held through a synchronized copy of the reset. Deskew taps are
-       kept. AHB transfers to core registers wait with ``ahb_hreadyout`` = 0,
-       and transfers the bridge refuses by itself still get ERROR.
+     - Every core_clk register resets, run = 0, ``hold_out`` = 1, the freeze
+       register and ``hold_in_q`` = 1, ``net_slot_valid`` = 0,
+       ``net_out_valid`` = 0, ``lane_tx`` carries all-zero words and
+       ``net_bus`` is ignored. Each elastic buffer's write side is held
+       through a synchronized copy of the reset. Deskew taps are kept. AHB
+       transfers to core registers wait with ``ahb_hreadyout`` = 0, and
+       transfers the bridge refuses by itself still get ERROR.
      - All four links train again and their partners restart on the first
-       TRAIN with aligned = 0. A waiting AHB transfer completes, and one that
-       starts in the first hclk cycle after the pin rises is taken. SRAM
-       contents are kept and history is never replayed.
+       TRAIN with aligned = 0. The register file takes no request in the
+       first 15 core cycles, so that a request from before the reset is not
+       answered with a stale acknowledge. A waiting AHB transfer then
+       completes, and one that starts in the first hclk cycle after the pin
+       rises is taken. SRAM contents are kept and history is never replayed.
    * - ``rx_rst_n`` of port p
      - Port p's deskew (taps included) and elastic write side reset and
-       ``lane_rxp`` is ignored. The core side restarts the link in every
-       cycle, which also clears the elastic read side, and sends TRAIN with
-       aligned = 0. Other ports carry on.
+       ``lane_rxp`` is ignored. The elastic read side follows through a
+       synchronized copy. The core side restarts the link in every cycle and
+       sends TRAIN with aligned = 0. Other ports carry on.
      - The lane words from the first rx_clk edge after the synchronized
        release are taken, taps are measured again and the link trains. With
        run = 1 the run is aborted.
@@ -912,8 +983,10 @@ in the first cycle after a reset ends is taken.
        either wholly or not at all, and its response is lost. Core registers
        and the transport are not touched.
      - An address phase in the first hclk cycle after the pin rises is taken.
-       The bridge waits until the core side's acknowledge matches its
-       request before it sends the transfer on, which can add wait states.
+       The bridge raises no request in the first 6 hclk cycles, so that an
+       acknowledge to a request that the reset cut short has settled, and
+       then waits until the acknowledge matches its request. Both can add
+       wait states.
 
 Resets asserted together act as the sum of each alone, and the order of their
 release is free.
@@ -949,11 +1022,18 @@ Where requests meet
    * - TX lane register
      - TRAIN, REPLAY, resend, DATA, IDLE
      - Priority in that order. A REPLAY request waits at most one cycle.
+   * - TX lane register, resend walk
+     - the port's own REPLAY flit against a resend flit leaving the read data
+       register
+     - The REPLAY flit is sent. The resend flit and the reads behind it are
+       dropped, and the walk restarts at that flit, which reaches the lanes 3
+       edges later.
    * - resend walk
      - REPLAY(s) during a resend
-     - The walk restarts at s, or ends when s = next. Flits of the old walk
-       already read from the SRAM may still be sent (order free), because the
-       receiver accepts only its expected seq.
+     - The walk restarts at s, or ends when s = next. The old walk's flit in
+       the read data register at the decode edge is still sent and the reads
+       behind it are dropped. The receiver accepts only its expected seq, so
+       that flit does no harm.
    * - scatter queue, receive payload buffer, TX payload FIFO
      - push and pop at one edge
      - Both take effect.
@@ -971,8 +1051,11 @@ Where requests meet
      - No token until the freeze register is 0. The first token is slot 0.
    * - core registers
      - an AHB transfer and the assertion of ``core_rst_n``
-     - The transfer is carried out after the core side leaves reset, so its
-       effect is as if it came after the reset.
+     - Order free. The transfer takes effect before the reset, which then
+       clears what it wrote to registers, or after the core side leaves
+       reset, or both. A schedule write that meets a core reset must be
+       written again, all four parts, because the reset clears the staging
+       register.
    * - link of port p
      - ``core_rst_n`` and ``rx_rst_n`` of port p, in any order
      - Each acts as it would alone. The link trains once both have ended, and
@@ -987,13 +1070,18 @@ Assumptions for the chip team
   nets are captured at T+2.
 * The one-way link latency, from a token to its flit in the partner's checker,
   is at most 24 cycles, and link partners' tokens differ by at most 8. The
-  round trip from an error to its replay stays under 128 flits.
-* Lane-to-lane skew at the SerDes is at most ``DESKEW_DEPTH`` - 1 words
-  (7 for the planned depth of 8).
+  round trip from an error to its replay stays under 128 flits. With these
+  figures the restart guard of 64 cycles exceeds twice the one-way latency,
+  and the retry timer of 128 cycles exceeds the round trip of at most 59
+  cycles.
+* Lane-to-lane skew at the SerDes is at most min(``DESKEW_DEPTH`` - 1, 7)
+  words, which is 7 for the depth of 8.
 * ``hold_in`` is the chip hold network's OR of every block's ``hold_out``
-  and reaches every block on core_clk.
+  and reaches every block on core_clk, with the same delay to every block.
 * The chip grid's drop points on M7 stand every 40 um in each direction, and
   the top's M7 supply pins are placed under them.
+* The Babusar-TMX integration notes give these assumptions with the clocks,
+  the hold network, the power grid and the software sequence in full.
 * A slot's ``net_out`` appears at most 40 tokens after its token, so nets
   needed at the next emulated edge must be scheduled at least 40 slots before
   the wrap.
