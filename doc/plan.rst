@@ -53,8 +53,8 @@ Units
    * - tmx_port
      - ``tmx_framer``
      - core_clk
-     - header, sequence number, CRC-16, history write, replay walk, TX lane
-       registers
+     - payload staging register, header, sequence number, CRC-16, history
+       write, replay walk, TX lane registers
    * - tmx_top
      - ``tmx_sequencer``
      - core_clk
@@ -121,6 +121,21 @@ Even a link as short as the 3-cycle push delay gives 13, so 16 entries leave 3
 spare. The start of a run is covered by the same bound, because the chip's
 skew between blocks is at most 8.
 
+This bound counts only the partner's local cause (finding P4 of the protocol
+models). A global freeze stops the block that raised it at once, but its
+partner only once the hold has crossed the chip network, and both resume
+together. With d register stages in the network, each freeze raised on one
+side adds d + 2 tokens to the partner's lead, and the partner's local cause
+takes that lead back only while it holds the partner. When freezes raised on
+the same side follow each other faster than that, the lead passes 13 and is
+bounded by the partner's ``queue_limit`` alone. The pipeline
+model overflowed an 8-entry buffer where this bound gives 7 (``queue_limit``
+at L + 1 with L = 5, 4 errors, 18 tokens), and a search with a 10-entry buffer
+did not finish. We keep 16 entries, but their margin at full size is not
+proven. An overflow fails the link and aborts the run, so the fault is loud.
+The bench run ``partner_lag`` is its test. As it stands it spreads its errors
+over both sides, and repeated errors on one side only are still to be added.
+
 TX payload FIFO
 ~~~~~~~~~~~~~~~
 
@@ -130,7 +145,10 @@ the tokens at edge 2, whose gather is written at edge 5. The payloads that wait
 are those of the tokens loaded at edges -3 to 2, which is 6. A REPLAY flit of
 the port's own can hold one more payload back by a cycle, giving 7 at worst.
 8 entries cover this, and the resend cause keeps the tokens stopped until the
-FIFO is empty again.
+FIFO is empty again. The framer holds one more payload in a staging register
+in front of its CRC, because the FIFO's read mux settles late. The stage is
+counted with the FIFO when the resend cause clears, and it adds one edge to
+the DATA flit's path, which leaves at T+5 at the earliest.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -143,13 +161,16 @@ again as margin. The buffer is read in every cycle and never stalls.
 Deskew depth
 ~~~~~~~~~~~~
 
-A depth of D words removes D - 1 words of lane-to-lane skew. We plan D = 8,
-which removes 7. Each word of depth costs 128 flops and 128 mux inputs, about
-260 cells or 1% of the partition (estimate). The depth is set from the first
-synthesis count of the complete partition. 8 stays if the partition is within
-its 26,000-cell estimate, and otherwise it drops by one word for each 260 cells
-to save, down to 6. The skew limit stated for the chip team follows the depth
-chosen. Any depth from 6 to 12 is accepted.
+A depth of D words removes up to min(D - 1, 7) words of lane-to-lane skew.
+TRAIN repeats every 16 cycles, so the tap measurement stops at 7 words, and a
+larger skew would look like a negative one. A depth above 8 therefore adds no
+range. Each word of depth costs 128 flops and 128 mux inputs, about 260 cells
+or 1% of the partition (estimate). The depth was to be set from the first
+synthesis count of the complete partition: 8 if the partition stayed within
+its 26,000-cell estimate, one word less for each 260 cells to save, down to 6.
+That synthesis gave 18,837 cells (commit 6761046), so D stays 8, the RTL's
+default, which the partition's synthesis uses. The chip team is given a skew
+limit of 7 words.
 
 
 Freeze and replay latency
@@ -157,7 +178,9 @@ Freeze and replay latency
 
 Both loops count from cycle 0, the edge at which the errored or REPLAY flit is
 in the elastic buffer's output register. A REPLAY flit's own trip through the
-lanes, deskew and synchronizers (4 to 5 cycles) is not counted.
+lanes, deskew and synchronizers (4 to 5 cycles, plus the deskew tap) is not
+counted. The bench's ``long_link`` run measured 7 cycles for it at commit
+6c4605c.
 
 .. list-table:: Freeze, bound 6 cycles to every gather
    :header-rows: 1
@@ -181,7 +204,12 @@ lanes, deskew and synchronizers (4 to 5 cycles) is not counted.
      - its gather written into the TX payload FIFO, the last one
 
 The freeze takes 5 cycles against a bound of 6. A local cause or ``hold_in``
-follows the same table from the edge at which it is registered (edge 1).
+follows the same table from the edge at which it is registered (edge 1). The
+figure follows from the RTL as written, where ``frz_req[0]`` is registered
+from the checker's and framer's next state and ``tmx_freeze`` has one stage.
+No assertion measures it from the elastic output register yet. The bench
+checks only, at the pins, that no token issues at the edge after ``hold_out``
+rises.
 
 .. list-table:: Replay at the transmitter, bound 9 cycles to the first flit on the lanes
    :header-rows: 1
@@ -202,8 +230,44 @@ follows the same table from the edge at which it is registered (edge 1).
    * - 4
      - flit s in the TX lane registers, then one flit per cycle
 
-The replay takes 4 cycles against a bound of 9, or 5 when the port's own
-REPLAY flit takes edge 4. Both bounds are checked by RTL assertions.
+The replay takes 4 cycles against a bound of 9. The SRAM read pipeline cannot
+stall, so when the port's own REPLAY flit takes the lane at edge 4 (its
+request registered at edge 3), flit s would be lost (finding P1). The walk
+then rewinds instead:
+
+.. list-table:: Replay with the port's own REPLAY flit at edge 4
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 4
+     - the port's own REPLAY flit in the TX lane registers; flit s and the
+       reads behind it are dropped; ``hist_addr`` = s registered again
+   * - 5
+     - the history SRAM reads word s
+   * - 6
+     - read data registered in the partition
+   * - 7
+     - flit s in the TX lane registers, then one flit per cycle
+
+The first flit then leaves at edge 7, inside the bound with 2 cycles to spare.
+The bound is checked by an RTL assertion in the framer, counted from the
+decode, and the bench's ``long_link`` run measured 4 cycles at commit 6c4605c.
+A second own REPLAY flit at edge 7 rewinds the walk once more and would bring
+flit s to edge 10. That needs two errors on the port's own receive path, three
+flits apart with a good IDLE between them, while the port resends. A probe of
+the framer alone at commit 6c4605c fails the assertion in that case. It is
+open (Babusar-TMX design review, case A1).
+
+A receiver that waits repeats its REPLAY every 128 cycles. The timer must
+exceed the round trip from the error to the first replayed flit, and that
+includes the REPLAY flit's own trip (finding M3): 2 edges to the REPLAY flit
+on the lanes, at most L = 24 to the partner's checker, 9 to the partner's
+first replayed flit and at most 24 back, 59 cycles in all. In the same way
+the 64-cycle restart guard, during which a port that enters TRAIN ignores
+every flit it receives, must exceed twice the one-way latency, 48 cycles
+(findings M1 and M2).
 
 
 Clocks
@@ -298,7 +362,10 @@ with the test enable on ``scan_en``.
 
 Chains never mix functional domains, so no lockup latch is needed. The
 partition has six chains (four core_clk, two rx_clk) and the top three of its
-own (two core_clk, one hclk), 27 at the top pins in all.
+own (two core_clk, one hclk), 27 at the top pins in all. The partition's
+chains are stitched by location after its global placement. On the netlist
+of commit 6761046 they came to about 1,490 flops on each core_clk chain and
+1,117 on each rx_clk chain. The top's chains are not stitched yet.
 
 Each domain has its own reset. ``core_rst_n`` and ``rx_rst_n*`` pass through
 ``tmx_reset_sync`` at their roots (the top for core_clk, the partition pin for
@@ -314,26 +381,69 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition is wire-bound by its two crossbars, so it starts at 54%
-utilization. With 26,000 cells taking 3,650 um2 including scan flops
-(estimate), the core is 3,650 / 0.54 = 6,760 um2, and at 1.5:1 it is about
-101 x 67 um. These figures are estimates to be corrected from the first
-synthesis of the complete partition. For a cell area A the outline is
-W = sqrt(1.5 A / 0.54) and H = W / 1.5, and the top below follows from H.
+utilization. For a cell area A, scan flops included, the core is
+W = sqrt(1.5 A / 0.54) wide and H = W / 1.5 tall. Both edges are then snapped
+to the grids on which every copy lands its pins and rows on the top's tracks
+(0.432 um across, 2.16 um up), and of the snapped outlines around 1.5:1 the
+one nearest 54% is taken. A margin of 0.864 um at the sides and 1.08 um at
+the top and bottom lies between core and die.
+
+The first plan estimated 26,000 cells of 3,650 um2, which gave a core of
+about 101 x 67 um. The first synthesis of the complete partition is smaller in
+count but larger in area, because the scan flops are bigger than the
+estimate allowed for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First plan (estimate)
+     - Synthesis, commit 6761046
+   * - cells
+     - 26,000
+     - 18,837
+   * - registers
+     -
+     - 8,195
+   * - cell area before scan
+     -
+     - 3,598 um2
+   * - cell area with scan flops
+     - 3,650 um2
+     - 4,205 um2
+   * - core
+     - about 101 x 67 um
+     - 109.296 x 71.28 um (7,791 um2)
+   * - die
+     -
+     - 111.024 x 73.44 um
+   * - utilization
+     - 54%
+     - 53.97%
+
+The partition has not been synthesized again since that commit. Every figure
+below that depends on the outline uses 111.024 x 73.44 um.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 The TX path runs north to south, from the ``net_bus`` and ``sched_*`` pins to
 ``lane_tx``, and the RX path south to north, from ``lane_rx`` to ``net_out``.
+The spans below are in partition coordinates and come from the pin
+constraints generated for the outline of commit 6761046.
 
-* South edge: ``lane_rx``, ``lane_tx``, ``rx_clk`` and ``rx_rst_n``.
-* North edge, west 38 um (local x 0 to 38): ``sched_*`` and ``hist_*``, under
-  the partition's SRAM pair. ``sched_*`` take the western half under the
-  schedule SRAM and ``hist_*`` the eastern half under the history SRAM.
-* North edge, local x 39.5 to 65.5: no pins on any copy. This is the shadow of
+* South edge: ``lane_tx`` on the west half (x 0.5 to 54.5), ``rx_clk`` and
+  ``rx_rst_n`` in the middle (54.8 to 56.3) and ``lane_rx`` on the east half
+  (56.5 to 110.5).
+* North edge, west 38 um: ``sched_*`` under the schedule SRAM (0.5 to 18.7)
+  and ``hist_*`` under the history SRAM (19.2 to 38.0).
+* North edge, x 41.821 to 67.821: no pins on any copy. This is the shadow of
   the keep-out on partition 2, widened by 3 um on each side (derived below).
   The partition is hardened once, so every copy keeps it free.
-* North edge, east of 65.5 um: every other top-facing pin.
+* North edge, east of the shadow: ``net_bus`` (68.3 to 93.7), then the clock,
+  reset, ``cfg_*``, ``sts_*``, ``frz_req`` and scan pins (94.2 to 100.4), then
+  ``net_out`` and its valid (100.9 to 110.5).
 * East and west edges: no pins.
 
 Pins on the north and south edges stand on the vertical layers M3 (pitch
@@ -350,64 +460,74 @@ Pins on the north and south edges stand on the vertical layers M3 (pitch
      - M5 tracks
      - Fit
    * - south, all
-     - 101 um
+     - 111.0 um
      - 258
-     - 2,805
-     - 2,104
-     - M5 alone at every fourth track gives 526 places (49% used)
+     - 3,084
+     - 2,313
+     - M5 alone at every fourth track gives 578 places (45% used)
    * - north, x 0 to 19
      - 19 um
-     - 129
+     - 121
      - 527
      - 395
-     - M5 alone at every second track gives 197 places (65% used)
+     - M5 alone at every second track gives 197 places (61% used)
    * - north, x 19 to 38
      - 19 um
      - 266
      - 527
      - 395
      - M3 and M5 each at every second track give 460 places (58% used)
-   * - north, x 39.5 to 65.5
-     - 26 um
+   * - north, x 38 to 67.8
+     - 29.8 um
      - 0
      -
      -
-     - keep-out shadow
-   * - north, x 65.5 to 101
-     - 35.5 um
+     - keep-out shadow from 41.8, and 3.8 um west of it
+   * - north, x 67.8 to 111.0
+     - 43.2 um
      - 416
-     - 986
-     - 739
-     - M3 and M5 each at every second track give 862 places (48% used)
+     - 1,200
+     - 900
+     - M3 and M5 each at every second track give 1,050 places (40% used)
 
 The counts come from the port list: 258 on the south edge (128 + 128 + 2),
-129 for ``sched_word`` and ``sched_valid``, 266 for ``hist_*``
+121 for ``sched_word`` and ``sched_valid``, 266 for ``hist_*``
 (8 + 1 + 1 + 128 + 128), and 416 for the rest (``net_bus`` 256, ``net_out``
 and its valid 97, ``sts_*`` 36, ``cfg_*`` 8, ``frz_req`` 2, ``core_clk`` and
-``core_rst_n`` 2, scan and test 15), 1,069 in all. Every span fits with pins
+``core_rst_n`` 2, scan and test 15), 1,061 in all. Every span fits with pins
 no closer than every second track.
 
 No pins stand on the east and west edges at either level, so the horizontal
 layers M4 (0.048 um) and M6 (0.064 um) carry none. At the top the south edge
-repeats each partition's 258 lane pins directly under it, and the north edge
-carries the other 806 pins (``net_bus`` 256, ``net_out`` and its valid 388,
-``net_slot`` and its valid 9, AHB 90, scan and test 57, ``hold_*`` 2, clocks
-and resets 4). Its 585.9 um hold 12,206 M5 tracks, so M5 alone at every fourth
-track gives 3,051 places (26% used). M7 (0.064 um) is left to the supply
-straps.
+repeats each partition's 258 lane pins directly under it, on the layer of the
+partition pin, so each wire is a straight drop. The north edge carries the
+other 806 pins (``net_bus`` 256, ``net_out`` and its valid 388, ``net_slot``
+and its valid 9, AHB 90, scan and test 57, ``hold_*`` 2, clocks and resets
+4). Its 607.6 um hold 12,658 M5 tracks, so M5 alone at every fourth track
+gives 3,164 places (25% used). ``net_bus`` enters over the middle 56 um of the
+die, because it fans out to all four partitions, and there 256 pins take 44%
+of M5 at every second track. The top's north pins stand on M5 and M7, placed
+after the power grid so that none lands on an M7 strap (run record Top
+placement, first runs, run 3).
 
 Top outline
 ~~~~~~~~~~~
 
-The SRAM's height sets the top's. From south to north the top holds a 2 um
-margin for the lane pins' wires, 67 um of partition, a 12 um channel, 84 um of
-SRAM row and 2 um above, which is 167 um. The 3.5:1 ratio makes it about
-585 um wide. After snapping to the row and site grids the floorplan uses
-585.9 x 167.4 um.
+The SRAM's height sets the top's. From south to north the top holds a margin
+of 2.16 um (2 um on the row grid) for the lane pins' wires, 73.44 um of
+partition, an 11.976 um channel, 84 um of SRAM row and 2 um above, which is
+173.61 um on the row grid. The channel is 12 um less the step that puts the
+SRAM pins on M4 tracks. The 3.5:1 ratio makes the die 607.608 um wide. These
+figures come from the floorplan geometry with the partition outline of
+commit 6761046. The top has not been placed on them yet. Its last placement
+(run record Top placement, first runs, run 5) used the outline of an earlier
+partial netlist, 117.504 x 79.92 um, and a die of 630.342 x 180.090 um.
 
-The four partitions form a row on the south edge, 12 um apart and centered.
-The row is 4 x 101 + 3 x 12 = 440 um wide, leaving 72.5 um on each side, so
-the partitions start at x = 72.5, 185.5, 298.5 and 411.5 um, at y = 2 um.
+The four partitions form a row on the south edge. Their pitch is the
+partition width plus 12 um, rounded down to the 0.432 um grid, 122.688 um, so
+the gaps are 11.664 um. The row is 3 x 122.688 + 111.024 = 479.088 um wide and
+centered, so the partitions start at x = 64.368, 187.056, 309.744 and
+432.432 um, at y = 2.16 um.
 
 ``fakeram_256x128`` is 16.72 x 84 um with its pins on M4 along its west edge
 (read data at the south end, then write data, then address, enables and clock
@@ -415,52 +535,69 @@ at the north end) and obstructions on M1 to M4 only. M4 is horizontal, so the
 macro is placed R0, MY, MX or R180 and never turned by 90 degrees. Each
 partition's pair stands back to back directly north of its ``sched_*`` and
 ``hist_*`` pins, at the same offset in all four, centered on the west 38 um
-(2.28 um in from the partition's west edge). The schedule SRAM is placed MX
+(2.268 um in from the partition's west edge). The schedule SRAM is placed MX
 with its pins on the west, the history SRAM R180 with its pins on the east.
 Both flips bring address, enables and clock to the south end, nearest the
 partition. Their wires drop over the macros on M5 and above and through the
-channel to the partition pins. The SRAM row runs from y = 81 to 165 um.
+channel to the partition pins. The SRAM row runs from y = 87.576 to
+171.576 um.
 
 The top's own logic fills the SRAM row between the pairs and the two side
 margins: the ``net_bus`` and ``net_out`` pin registers near the north pins,
 ``tmx_ahb`` at the north edge, and ``tmx_sequencer`` and ``tmx_freeze`` in the
-channel near the row's center. At 17,000 cells (about 2,400 um2, estimate) the
-top's logic uses a small part of the free area, because the outline is set by
-the SRAMs and the partitions rather than by cells.
+channel near the row's center. The first plan estimated 17,000 cells (about
+2,400 um2) for it. Synthesis of the top with the partition as a black box
+gave 3,756 cells, 1,104 of them registers (run record Top placement, first
+runs). The estimate had counted far more top logic than the RTL holds, which
+is the sequencer, the freeze stage, the bridge, the register file and the pin
+registers. After placement the top held 13,866 standard cells of 1,481 um2
+(run 5, estimate with ideal clocks), most of them port buffers and the
+buffer trees of the 256 ``net_bus`` wires. The outline is set by the SRAMs
+and the partitions, not by cells, so the smaller count changes nothing in it.
+The whole block comes to 4 x 18,837 + 3,756 = 79,104 cells after synthesis,
+where the first estimate was about 121,000 placed cells.
 
 Keep-out
 ~~~~~~~~
 
 The 20 x 20 um keep-out for the chip's thermal and process monitor is
-centered at 60% of the width, x = 351 um, so it covers x = 341 to 361 um. It
-runs from the partitions' north edge (y = 69 um) through the 12 um channel and
-8 um into the SRAM row (y = 89 um), where no SRAM stands. The nearest SRAMs
-are the history SRAM of partition 2, whose east edge is at x = 334.2 um, and
-the schedule SRAM of partition 3 at x = 413.8 um.
+centered at 60% of the width, x = 364.565 um, so it covers x = 354.565 to
+374.565 um. It runs from the partitions' north edge (y = 75.6 um) through the
+channel and 8 um into the SRAM row (y = 95.6 um), where no SRAM stands. The
+nearest SRAMs are the history SRAM of partition 2, whose east edge is at
+x = 345.452 um, and the schedule SRAM of partition 3 at x = 434.7 um. The
+keep-out is a placement blockage and an obstruction on M1 to M7.
 
-It shadows the north edge of partition 2 (x = 298.5 to 399.5 um) at local
-x = 42.5 to 62.5 um, and with 3 um on each side the pin-free span is 39.5 to
-65.5 um. In general partition 2 starts at Wt / 2 + g / 2 for a top width Wt
-and a gap g, so the shadow's center lies at local x = 0.1 Wt - g / 2 whatever
-the partition's width. It stays clear of the west 38 um while
-Wt ≥ 570 um, that is for partitions at least 94.3 um wide. Should synthesis
-give a narrower partition, the top is kept at 570 x 163 um and the spare height
-goes to the margin above the SRAM row. After snapping, the floorplan places
-the shadow at 39.6 to 65.6 um.
+It shadows the north edge of partition 2 (x = 309.744 to 420.768 um) at local
+x = 44.821 to 64.821 um, and with 3 um on each side the pin-free span is
+41.821 to 67.821 um. In general partition 2 starts at Wt / 2 + g / 2 for a top
+width Wt and a gap g, so the shadow's center lies at local x = 0.1 Wt - g / 2
+whatever the partition's width. It stays clear of the west 38 um while
+Wt ≥ 510 + 5 g, which is 568.3 um for g = 11.664 um. The top is 607.6 um wide,
+which leaves 3.8 um. Wt follows the partition's height, and the rule holds for
+partitions at least about 62 um tall. Should a later synthesis give a shorter
+partition, the top is kept at 570 um wide and the spare height goes to the
+margin above the SRAM row.
 
 Power grid
 ~~~~~~~~~~
 
 The partition's grid has M1 and M2 rails along the rows, M5 straps running
-north to south and M6 straps running east to west. The M6 straps are its
-supply pins, and the top lands on them from M7.
+north to south and M6 straps running east to west, both at a 5.4 um pitch.
+The M6 straps are its supply pins, and the top lands on them from M7.
 
 The top's grid ends at M7, because the chip owns the layers above. It has the
 same rails and M5 and M6 straps in its own logic and over the SRAMs, whose
-M4 rails connect up through M5. The M7 straps stand under the chip grid's drop
-points, which we assume every 40 um in each direction, and carry the top's
-supply pins. The IR analysis feeds the grid at those points only, with 5 mW
-for each SRAM.
+M4 rails connect up through M5. The M7 straps run north to south over the
+whole height, 0.544 um wide, VDD at x = 5 + 10k um and VSS at x = 10k um, and
+carry the top's supply pins. We assume the chip grid's drop points every
+40 um in each direction, at places that land each on a strap of its own
+net. The IR analysis feeds VDD at (25 + 40i, 20 + 40j) um and VSS at
+(40i, 40 + 40j) um, with 5 mW for each SRAM. No strap crosses the keep-out, so
+a point inside it has no source. The sign-off's list of points was written
+for the 630 um die of the last top placement. On the 607.6 um outline the
+points at x = 625 um lie off the die and the VSS point at (360, 80) um lies in
+the keep-out, so the list must follow the outline before the next top run.
 
 The static IR limit of 3% per rail is shared between the levels because their
 drops add: 1% in each partition and 2% at the top.
@@ -473,9 +610,15 @@ The partition's budgets come from the top's paths to and from its pins. They
 count from the mean clock arrival at the registers, like the top's own. The
 figures use 50 ps clock to output and 30 ps setup for a flop, 218 ps access
 and 50 ps setup for the SRAM with 10% added for its typical-only view, and
-about 0.9 ps/um for a repeated wire on M5 and M6 at the slow corner. All of
-these are estimates until the first top placement. The partition keeps the
-period less 27 ps of uncertainty and the top's share.
+about 0.9 ps/um for a repeated wire on M5 and M6 at the slow corner. The
+partition keeps the period less 27 ps of uncertainty and the top's share.
+
+The first top placements met every path across the partition's edge at the
+slow corner with ideal clocks (run record Top placement, first runs). In
+run 5, on the partition's views from its placed layout, the least slack was
+62.5 ps, on ``net_bus`` to the far partition, with 360 ps in six buffers
+against a setup of 349 ps inside the partition. That run used the earlier
+outline, so the budgets remain estimates until both levels have clock trees.
 
 .. list-table::
    :header-rows: 1
@@ -551,7 +694,8 @@ Targets
 -------
 
 Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF. The
-measured column is filled in from the routed runs.
+measured column will hold the routed runs. Until then it gives the earliest
+figure we have with its source, and nothing has been routed.
 
 .. list-table::
    :header-rows: 1
@@ -562,19 +706,21 @@ measured column is filled in from the routed runs.
      - Measured
    * - clock
      - 1.125 GHz (888 ps), both modes closed
-     - not yet built
+     - not routed; top placement +62.5 ps setup with ideal clocks, functional
+       mode only (top run 5, estimate)
    * - SLVT cells
      - at most 28% of cells, per level
-     - not yet built
+     - not routed; partition 1.1% after synthesis (commit 6761046), top 2.6%
+       after placement (top run 5)
    * - hold buffers
      - under 8% of standard-cell area, per level
      - not yet built
    * - partition starting utilization
      - 54%
-     - not yet built
+     - 53.97% (outline of commit 6761046)
    * - top channels
      - at most 12 um
-     - not yet built
+     - gaps 11.664 um, channel 11.976 um (geometry of commit 6761046)
    * - insertion delay
      - core_clk 595 ps top pin to partition flops, rx_clk and hclk 350 ps
      - not yet built
@@ -586,20 +732,23 @@ measured column is filled in from the routed runs.
      - not yet built
    * - static IR drop
      - 1% in the partition, 2% at the top
-     - not yet built
+     - not yet run
    * - throughput
      - 108 Gb/s on the lowest port, from the workload run
-     - not yet run
+     - 108.11 Gb/s (``workload`` at commit 6c4605c, RTL)
    * - freeze and replay
      - 6 and 9 cycles
-     - not yet run
+     - freeze 5 by the RTL as written, not measured; replay 4 in
+       ``long_link`` and the assertion quiet in all twelve runs (commit
+       6c4605c), with the open case A1
 
 
 Changes from the first plan
 ---------------------------
 
-The plan review and a second review of the interface changed these points.
-The review table is in the Babusar-TMX design review.
+The plan review and a second review of the interface changed these points,
+and so did the protocol models and the first RTL. The review table, with the
+models' findings, is in the Babusar-TMX design review.
 
 * The ``net_slot`` pin register loads with the token at T. The array
   registers it at T+1 and its nets are captured at T+2, so the nets meet the
@@ -620,4 +769,18 @@ The review table is in the Babusar-TMX design review.
   appears at most 40 tokens after its token, so nets needed at the next
   emulated edge must be scheduled at least 40 slots before the wrap.
 * The first plan counted about 880 pins for the rest of the north edge. The
-  final port list puts 416 there and 395 in the west 38 um.
+  final port list puts 416 there and 387 in the west 38 um.
+* The partition's ``sched_word`` is bits 119:0. The flags are read only over
+  AHB and stay in the top.
+* The deskew removes up to min(D - 1, 7) words of skew, 7 for D = 8.
+* A port that enters TRAIN ignores every received flit for 64 cycles, more
+  than twice the one-way latency (findings M1 and M2). The retry timer of
+  128 cycles must exceed the round trip including the REPLAY's own trip
+  (finding M3).
+* When the port's own REPLAY flit displaces the first resend flit, the walk
+  rewinds to that flit, which leaves at edge 7 instead of 4 (finding P1).
+* The receive payload buffer's margin under repeated freezes on one side is
+  not proven (finding P4) and stays open.
+* The partition is sized from its synthesized design, 111.024 x 73.44 um, and
+  the top from that outline, 607.608 x 173.61 um. The top's own logic came to
+  3,756 cells, not 17,000.
