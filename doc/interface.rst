@@ -523,8 +523,8 @@ before its partner reads the zero lane words that the partner sent from
 TRAIN as CRC errors, one a cycle until the partner's first flit from DATA
 arrives. The first of them puts it in WAIT, and its REPLAY(0) is answered by
 the partner's first IDLE(0), so nothing is resent. Both ends of a link can
-count in this way. In the bench at commit 6c4605c every port counted 17 CRC
-errors and 1 REPLAY at link-up. Software reads ``PORTp_COUNTS`` once the link
+count in this way. In the bench at commit 55d426d every port counted 17 or 18
+CRC errors and 1 REPLAY at link-up. Software reads ``PORTp_COUNTS`` once the link
 is up and takes that value as its base.
 
 Entering WAIT requests a REPLAY(expected) flit, sets tries to 1 and starts a

@@ -168,9 +168,11 @@ range. Each word of depth costs 128 flops and 128 mux inputs, about 260 cells
 or 1% of the partition (estimate). The depth was to be set from the first
 synthesis count of the complete partition: 8 if the partition stayed within
 its 26,000-cell estimate, one word less for each 260 cells to save, down to 6.
-That synthesis gave 18,837 cells (commit 6761046), so D stays 8, the RTL's
-default, which the partition's synthesis uses. The chip team is given a skew
-limit of 7 words.
+Every accepted depth synthesized to between 18,050 cells (D = 6) and 20,091
+cells (D = 12), and 19,117 at D = 8 (run record Partition size against
+DESKEW_DEPTH). None comes near the estimate, and a depth above 8 buys no
+range, so D stays 8, the RTL's default. The chip team is given a skew limit
+of 7 words.
 
 
 Freeze and replay latency
@@ -180,7 +182,7 @@ Both loops count from cycle 0, the edge at which the errored or REPLAY flit is
 in the elastic buffer's output register. A REPLAY flit's own trip through the
 lanes, deskew and synchronizers (4 to 5 cycles, plus the deskew tap) is not
 counted. The bench's ``long_link`` run measured 7 cycles for it at commit
-6c4605c.
+55d426d.
 
 .. list-table:: Freeze, bound 6 cycles to every gather
    :header-rows: 1
@@ -253,11 +255,11 @@ then rewinds instead:
 
 The first flit then leaves at edge 7, inside the bound with 2 cycles to spare.
 The bound is checked by an RTL assertion in the framer, counted from the
-decode, and the bench's ``long_link`` run measured 4 cycles at commit 6c4605c.
+decode, and the bench's ``long_link`` run measured 4 cycles at commit 55d426d.
 A second own REPLAY flit at edge 7 rewinds the walk once more and would bring
 flit s to edge 10. That needs two errors on the port's own receive path, three
 flits apart with a good IDLE between them, while the port resends. A probe of
-the framer alone at commit 6c4605c fails the assertion in that case. It is
+the framer alone at commit 55d426d fails the assertion in that case. It is
 open (Babusar-TMX design review, case A1).
 
 A receiver that waits repeats its REPLAY every 128 cycles. The timer must
@@ -363,9 +365,10 @@ with the test enable on ``scan_en``.
 Chains never mix functional domains, so no lockup latch is needed. The
 partition has six chains (four core_clk, two rx_clk) and the top three of its
 own (two core_clk, one hclk), 27 at the top pins in all. The partition's
-chains are stitched by location after its global placement. On the netlist
-of commit 6761046 they came to about 1,490 flops on each core_clk chain and
-1,117 on each rx_clk chain. The top's chains are not stitched yet.
+chains are stitched by location after its global placement. The first
+placement of the whole partition gave 1,490 flops on each core_clk chain and
+1,117 on each rx_clk chain (run record Partition placement, whole design).
+The top's chains are not stitched yet.
 
 Each domain has its own reset. ``core_rst_n`` and ``rx_rst_n*`` pass through
 ``tmx_reset_sync`` at their roots (the top for core_clk, the partition pin for
@@ -390,8 +393,9 @@ the top and bottom lies between core and die.
 
 The first plan estimated 26,000 cells of 3,650 um2, which gave a core of
 about 101 x 67 um. The first synthesis of the complete partition is smaller in
-count but larger in area, because the scan flops are bigger than the
-estimate allowed for:
+count but larger in area. Flops make up 43% of its cells, and they are larger
+than the estimate allowed for. The outline was sized at commit 6761046 from
+the depth-8 synthesis of the run record Partition size against DESKEW_DEPTH:
 
 .. list-table::
    :header-rows: 1
@@ -399,16 +403,16 @@ estimate allowed for:
 
    * - Figure
      - First plan (estimate)
-     - Synthesis, commit 6761046
+     - Synthesis at D = 8
    * - cells
      - 26,000
-     - 18,837
+     - 19,117
    * - registers
      -
-     - 8,195
+     - 8,127
    * - cell area before scan
      -
-     - 3,598 um2
+     - 3,612 um2
    * - cell area with scan flops
      - 3,650 um2
      - 4,205 um2
@@ -422,8 +426,10 @@ estimate allowed for:
      - 54%
      - 53.97%
 
-The partition has not been synthesized again since that commit. Every figure
-below that depends on the outline uses 111.024 x 73.44 um.
+The flow's own synthesis of the same day gave 18,837 cells and 3,598 um2,
+and its first placement met 888 ps by 73.0 ps with ideal clocks at 56.5%
+placed utilization (run record Partition placement, whole design). Every
+figure below that depends on the outline uses 111.024 x 73.44 um.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -706,12 +712,12 @@ figure we have with its source, and nothing has been routed.
      - Measured
    * - clock
      - 1.125 GHz (888 ps), both modes closed
-     - not routed; top placement +62.5 ps setup with ideal clocks, functional
-       mode only (top run 5, estimate)
+     - not routed; with ideal clocks in functional mode, partition placement
+       +73.0 ps, top placement +62.5 ps (top run 5), both estimates
    * - SLVT cells
      - at most 28% of cells, per level
-     - not routed; partition 1.1% after synthesis (commit 6761046), top 2.6%
-       after placement (top run 5)
+     - not routed; partition 1.1% and top 2.6% after placement (partition
+       placement record, top run 5)
    * - hold buffers
      - under 8% of standard-cell area, per level
      - not yet built
@@ -735,12 +741,12 @@ figure we have with its source, and nothing has been routed.
      - not yet run
    * - throughput
      - 108 Gb/s on the lowest port, from the workload run
-     - 108.11 Gb/s (``workload`` at commit 6c4605c, RTL)
+     - 108.11 Gb/s (``workload`` at commit 55d426d, RTL)
    * - freeze and replay
      - 6 and 9 cycles
      - freeze 5 by the RTL as written, not measured; replay 4 in
        ``long_link`` and the assertion quiet in all twelve runs (commit
-       6c4605c), with the open case A1
+       55d426d), with the open case A1
 
 
 Changes from the first plan
