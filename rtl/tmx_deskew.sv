@@ -2,7 +2,7 @@
 module tmx_deskew
   import tmx_pkg::*;
 #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 12
 ) (
   input  logic         clk,          // rx_clk
   input  logic         rst_n,        // synchronized rx reset
@@ -12,9 +12,9 @@ module tmx_deskew
   output logic         locked
 );
 
-  // TRAIN repeats every 16 cycles, so a lane skew above 7 words looks the same as
-  // a negative one. The measurement window stops there even for deeper lines.
-  localparam int SKEW_LIMIT = (DESKEW_DEPTH - 1 < 7) ? DESKEW_DEPTH - 1 : 7;
+  // A lane skew of half the TRAIN period or more looks the same as a negative
+  // one, so the measurement window never reaches that far.
+  localparam int SKEW_LIMIT = (DESKEW_DEPTH - 1 < TRAIN_PERIOD / 2 - 1) ? DESKEW_DEPTH - 1 : TRAIN_PERIOD / 2 - 1;
   localparam int TAP_WIDTH  = $clog2(DESKEW_DEPTH);
   localparam int AGE_WIDTH  = $clog2(SKEW_LIMIT + 2);
   localparam logic [AGE_WIDTH-1:0] AGE_LIMIT = AGE_WIDTH'(SKEW_LIMIT);

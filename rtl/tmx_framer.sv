@@ -41,17 +41,19 @@ module tmx_framer
 
   // TRAINING SLOT
   // The slot counter runs freely through restarts, only a core reset clears it.
-  logic [3:0] train_count;
-  logic       train_slot;
+  localparam int TRAIN_COUNT_WIDTH = $clog2(TRAIN_PERIOD);
+
+  logic [TRAIN_COUNT_WIDTH-1:0] train_count;
+  logic                         train_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       train_count <= '0;
     else
-      train_count <= train_count + 4'd1;
+      train_count <= train_count + 1'b1;
   end
 
-  assign train_slot = (train_count == 4'hF);
+  assign train_slot = (train_count == TRAIN_COUNT_WIDTH'(TRAIN_PERIOD - 1));
 
   // RESEND STATE
   logic       walking;

@@ -24,7 +24,10 @@ package tmx_pkg;
   localparam logic [7:0] TYPE_TRAIN  = 8'hC3;
 
   // TRAIN MARKER
+  // TRAIN goes out once every TRAIN_PERIOD cycles. The period must exceed twice
+  // the largest lane skew, or a skewed marker aliases with the next one.
   localparam logic [95:0] TRAIN_MARKER = 96'h5A3C_96E1_0FF0_C3A5_7E81_1EE1;
+  localparam int          TRAIN_PERIOD = 32;
 
   // Lane k of a TRAIN flit matches TRAIN_LANES[32k+31:32k] where TRAIN_LANE_MASK is set.
   // The seq byte (aligned bit) and the CRC are masked because they differ between TRAIN flits.

@@ -1,6 +1,6 @@
 // Port partition: one link end with its deskew, elastic buffer, checker, gather, scatter and framer.
 module tmx_port #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 12
 ) (
   // SOUTH EDGE
   input  logic         rx_clk,
