@@ -455,7 +455,7 @@ module tmx_tb;
             if (flit[111:16] != TRAIN_MARKER || flit[119:113] != '0)
               fail($sformatf("lane_tx%0d sent a malformed TRAIN flit %h", p, flit));
             if (!tx_in_data[p] && tx_last_train[p] >= 0 && int'(cycle) > cadence_hold[p] &&
-                int'(cycle) - tx_last_train[p] != 16)
+                int'(cycle) - tx_last_train[p] != TRAIN_PERIOD)
               fail($sformatf("lane_tx%0d TRAIN flits %0d cycles apart", p, int'(cycle) - tx_last_train[p]));
             tx_last_train[p] = cycle;
             if (tx_in_data[p])

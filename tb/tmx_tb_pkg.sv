@@ -8,6 +8,7 @@ package tmx_tb_pkg;
   localparam logic [7:0] TYPE_REPLAY = 8'h5A;
   localparam logic [7:0] TYPE_TRAIN = 8'hC3;
   localparam logic [95:0] TRAIN_MARKER = 96'h5A3C_96E1_0FF0_C3A5_7E81_1EE1;
+  localparam int TRAIN_PERIOD = 32;
 
   // REGISTER MAP
   localparam logic [15:0] ADDR_CTRL = 16'h0000;
