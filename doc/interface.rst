@@ -845,8 +845,9 @@ every queue empty in every block of the chip:
 
 A link restart during a run aborts it. Aborted holds ``hold_out`` at 1 and so
 stops every block. Software clears run in every block and starts again from
-step 1. Schedules, ``SLOTS`` and ``queue_limit`` are kept and need not be
-written again. Stopping a run by clearing run follows the same procedure.
+step 1. A restart by ``soft_reset`` keeps the schedules, ``SLOTS`` and
+``queue_limit``. A core reset keeps only the schedules. Stopping a run by
+clearing run follows the same procedure.
 
 Software changes enable only while run = 0. A port disabled during a run
 drops out of its own block's causes and does not abort it, so the run then

@@ -599,8 +599,8 @@ whole height, 0.544 um wide, VDD at x = 5 + 10k um and VSS at x = 10k um, and
 carry the top's supply pins. We assume the chip grid's drop points every
 40 um in each direction, at places that land each on a strap of its own
 net. The IR analysis feeds VDD at (25 + 40i, 20 + 40j) um and VSS at
-(40i, 40 + 40j) um, with 5 mW for each SRAM. No strap crosses the keep-out, so
-a point inside it has no source. The sign-off's list of points was written
+(40 + 40i, 40 + 40j) um, with 5 mW for each SRAM. The keep-out is an
+obstruction on every layer of the top, so a point inside it has no source. The sign-off's list of points was written
 for the 630 um die of the last top placement. On the 607.6 um outline the
 points at x = 625 um lie off the die and the VSS point at (360, 80) um lies in
 the keep-out, so the list must follow the outline before the next top run.
