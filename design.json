@@ -22,27 +22,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "rx_clk0", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "rx_clk1", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "rx_clk2", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "rx_clk3", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false},
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "tmx_tb",
-    "files": ["tb/fakeram_256x128.sv", "tb/tmx_tb_pkg.sv", "tb/tmx_tb.sv"],
+    "files": [
+      "tb/fakeram_256x128.sv",
+      "tb/tmx_tb_pkg.sv",
+      "tb/tmx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": [
+      "tb/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -62,9 +120,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/tmx_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128",
+    "tmx_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tmx_top/config.mk", "sdc": ["constraints/tmx_top.func.sdc"]},
-  "goal": {"figure": "bench_net_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tmx_top/config.mk",
+    "sdc": [
+      "constraints/tmx_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_net_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
