@@ -10,13 +10,24 @@ followed had the same kind of review, rows S1 to S4. Every fix is in the
 Babusar-TMX plan or the Babusar-TMX interface document, and none of them eases
 a requirement.
 
-The last column names what covers each row: a testbench run (``+test=``), an
-RTL assertion, a Murphi model (the message model or the pipeline model) or the
-floorplan check in CI. Their results are kept with the run records.
+The protocol models then found seven more cases, rows M1 to M3 from the
+message model and P1 to P4 from the pipeline model (Babusar-TMX protocol
+models, section Findings). Reading the first RTL against the specification,
+with one probe of the framer alone, added rows A1 to A4.
 
-.. list-table::
+The "covered by" column names a testbench run (``+test=``), an RTL assertion,
+a Murphi model or the floorplan check in CI. The outcome gives the state of
+the design at commit 55d426d. There all twelve bench runs pass on the RTL with
+assertions on, both Murphi models report no error, and the floorplan check
+passes on the partition's placed layout of the outline of commit 6761046. The
+models' variants with one rule switched off were not run again, and their
+results are those in the Babusar-TMX protocol models, section Results. Hold,
+routing, static IR and the top's placement on the current outline have not
+been run.
+
+.. list-table:: Plan and interface reviews
    :header-rows: 1
-   :widths: 5 29 9 29 20 8
+   :widths: 5 29 9 27 18 12
 
    * - ID
      - Failing case
@@ -32,7 +43,7 @@ floorplan check in CI. Their results are kept with the run records.
      - IDLE carries the next seq, a good IDLE with the expected seq ends the
        wait, and REPLAY(next) resends nothing.
      - ``idle_error``, Murphi message model
-     - fixed
+     - fixed, passes
    * - R2
      - ``hold_in`` folded into ``hold_out`` latches through the network's
        echo. Carrying the queue cause on ``hold_out`` deadlocks two blocks
@@ -42,7 +53,7 @@ floorplan check in CI. Their results are kept with the run records.
        ``hold_in`` and the queue cause act locally, ``hold_out`` resets to 1
        and all sequencers start when ``hold_in`` falls.
      - ``hold_echo``, Murphi pipeline model
-     - fixed
+     - fixed, passes
    * - R3
      - Errors both ways within one round trip leave each receiver dropping
        the other's REPLAY, so neither resends and the link fails.
@@ -50,7 +61,7 @@ floorplan check in CI. Their results are kept with the run records.
      - Only DATA is dropped while waiting. A good REPLAY or TRAIN is decoded
        in every state.
      - ``errors_all``, Murphi message model
-     - fixed
+     - fixed, passes
    * - R4
      - A reset of one domain in mid traffic restarts one side at seq 0, so
        payloads are lost silently or stale history is replayed, and a lone
@@ -62,7 +73,7 @@ floorplan check in CI. Their results are kept with the run records.
        never replayed.
      - ``rx_reset``, ``core_reset``, ``ahb_reset``, each with an access in
        the first cycle after the reset ends
-     - fixed
+     - fixed, passes
    * - R5
      - An elastic buffer that stalls on an empty scatter queue fills with
        IDLE after a long freeze, never drains, and hides a REPLAY behind DATA.
@@ -70,7 +81,7 @@ floorplan check in CI. Their results are kept with the run records.
      - The elastic buffer is read every cycle. Early DATA waits in a 16-entry
        receive payload buffer, whose overflow fails the link.
      - ``long_freeze``, Murphi pipeline model
-     - fixed
+     - fixed, passes
    * - R6
      - A queue-full freeze cause fires 4 to 5 pushes late, so a 32-entry queue
        drops entries and later payloads meet the wrong scatter fields.
@@ -78,7 +89,7 @@ floorplan check in CI. Their results are kept with the run records.
      - 40 entries with the cause 6 below full. One-way latency at most 24 and
        partner skew at most 8 are stated for the chip team.
      - ``partner_lag``, RTL assertion on scatter queue overflow
-     - fixed
+     - fixed, passes
    * - R7
      - The hold releases when the first replayed flit lands while the
        transmitter is still resending, and new payloads overflow the TX
@@ -88,7 +99,7 @@ floorplan check in CI. Their results are kept with the run records.
        empty again.
      - ``long_link``, ``errors_one``, RTL assertion on TX payload FIFO
        overflow
-     - fixed
+     - fixed, passes
    * - R8
      - The keep-out lands on partition 2's sched and hist pins, and at 20 um
        tall it cannot sit in a 12 um channel without covering a partition.
@@ -97,7 +108,7 @@ floorplan check in CI. Their results are kept with the run records.
        ``sched_*`` and ``hist_*`` take the west 38 um, and the shadow plus
        3 um has no pins on any copy.
      - CI floorplan check (keep-out, pin sides)
-     - fixed
+     - fixed, passes with the shadow at 41.821 to 67.821 um
    * - R9
      - ``net_slot`` loaded one edge after the token returns the nets one slot
        late, and the gather uses one slot's selects on the previous slot's
@@ -106,16 +117,16 @@ floorplan check in CI. Their results are kept with the run records.
      - ``net_slot`` loads at the token's edge. The array's one-cycle
        turnaround is an assumption for the chip team.
      - ``workload``, every ``net_out`` word against the reference model
-     - fixed
+     - fixed, passes
    * - R10
      - The replay bound of 9 had no stated start, and counted from the lane
        pins it came to 9 or 10.
      - moderate
      - Both loops count from the elastic buffer's output register, and the
        history address is registered at the decode edge (first flit at 4).
-     - RTL assertions on the 6 and 9 cycle bounds, Murphi pipeline model,
-       ``errors_one``
-     - fixed
+     - RTL assertion on the 9-cycle bound, ``long_link``, Murphi pipeline
+       model
+     - replay fixed, 4 cycles in ``long_link``; freeze open (A2)
    * - R11
      - A grid on M8 and M9 fed at bumps contradicted the top's M1 to M7 and
        assumed sources the block does not have.
@@ -123,7 +134,7 @@ floorplan check in CI. Their results are kept with the run records.
      - The top's grid ends at M7 with supply pins at the chip's drop points,
        assumed every 40 um, where the IR analysis feeds it.
      - CI floorplan check (routing layers), static IR in sign-off at the top
-     - fixed
+     - fixed in the plan; IR not run (A4)
    * - R12
      - The first AHB access after ``ahb_hresetn`` was lost, because a reset
        synchronizer held the bridge while ``ahb_hreadyout`` was already 1.
@@ -131,7 +142,7 @@ floorplan check in CI. Their results are kept with the run records.
      - ``ahb_hresetn`` is used as the fabric releases it, within the AHB
        budget.
      - ``ahb_reset``
-     - fixed
+     - fixed, passes
    * - R13
      - The outline sum was wrong (67 + 12 + 84 is 163, not 167), and MX and
        R180 were missing from the SRAM's legal orientations.
@@ -139,7 +150,7 @@ floorplan check in CI. Their results are kept with the run records.
      - The height includes its two 2 um margins. R0, MY, MX and R180 are
        allowed, never a 90 degree turn.
      - CI floorplan check (outline, macro orientation)
-     - fixed
+     - fixed; the top is not yet placed on the current outline
    * - S1
      - An rx reset of one port in mid run retrains the link but leaves the
        slot counters and the TX payload FIFO as they were. After the hold
@@ -150,7 +161,7 @@ floorplan check in CI. Their results are kept with the run records.
        writes run = 0. Training also empties the TX payload FIFO, and the
        slot counter restarts at 0 with run.
      - ``rx_reset``, ``core_reset``
-     - fixed in the interface
+     - fixed, passes
    * - S2
      - With the ``net_slot`` pin register loading one edge after the token,
        the array would have to return nets before it is asked for them.
@@ -158,7 +169,7 @@ floorplan check in CI. Their results are kept with the run records.
      - ``net_slot`` loads with the token at T, the array registers it at T+1
        and its nets are captured at T+2.
      - ``workload`` with the array model's one-cycle turnaround
-     - fixed in the interface
+     - fixed, passes
    * - S3
      - Each receive error leaves a block further behind its partner until
        the 16-entry receive payload buffer overflows, with the fixed
@@ -168,7 +179,8 @@ floorplan check in CI. Their results are kept with the run records.
        the leading block waits once it is about 8 tokens ahead.
      - ``partner_lag``, ``errors_all``, RTL assertion on receive payload
        buffer overflow
-     - fixed in the plan and the interface
+     - fixed for errors spread over both sides; repeated freezes on one
+       side open (P4)
    * - S4
      - The next emulated cycle can start before the last nets of the cycle
        have arrived, and no limit was given.
@@ -176,5 +188,142 @@ floorplan check in CI. Their results are kept with the run records.
      - A slot's ``net_out`` appears at most 40 tokens after its token, so
        nets needed at the next emulated edge are scheduled at least 40 slots
        before the wrap.
-     - ``long_link``, bench check of the 40-token bound on every word
-     - rule stated for the chip team
+     - ``long_link``, bench check of every word's lateness against its
+       queue limit
+     - rule stated; latest word 38 tokens after its token (``partner_lag``)
+
+.. list-table:: Protocol model findings
+   :header-rows: 1
+   :widths: 5 29 9 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - M1
+     - Port B restarts while A's late TRAIN(aligned = 1) copies of the
+       handshake are in flight. B takes them as the answer, enters DATA on
+       A's next IDLE, and A never restarts, so A replays from a history that
+       B never saw.
+     - serious
+     - A port that enters TRAIN ignores every received flit for 64 cycles.
+     - Murphi message model (fails without the guard), ``rx_reset``, RTL
+       assertion on a TRAIN(aligned = 1) after the partner's first flit in
+       DATA
+     - fixed, passes
+   * - M2
+     - With the guard at B's own restart only, A still completes training on
+       flits that B sent before its restart, while B trains again on A's
+       later flits.
+     - serious
+     - The guard must exceed twice the one-way latency (64 > 2 x 24), stated
+       as a link rule.
+     - Murphi message model, ``rx_reset``, ``core_reset``
+     - fixed, passes
+   * - M3
+     - A retry REPLAY(e) arrives after the wait it belongs to has ended and
+       the partner has moved more than half a window on.
+     - moderate
+     - The 128-cycle retry timer must exceed the round trip including the
+       REPLAY's own trip, at most 59 cycles for a one-way latency of 24.
+     - Murphi message model, ``long_link`` at a one-way latency of about 23
+     - rule stated, holds with 69 cycles to spare
+   * - P1
+     - The port's own REPLAY flit takes the lane as the first resend flit
+       leaves the read data register. The read pipeline cannot stall, so the
+       flit is lost and the partner waits for a retry.
+     - moderate
+     - The walk rewinds to the displaced flit, which leaves at edge 7 instead
+       of 4, inside the bound of 9.
+     - Murphi pipeline model (fails without the rewind), ``errors_all``, RTL
+       assertion on the replay bound
+     - fixed for one rewind; a second is open (A1)
+   * - P2
+     - Without the resend cause the TX payload FIFO overflows once the
+       receiver's wait ends on the first replayed flit.
+     - serious
+     - Resend in progress is a global cause from the decode until the walk
+       has ended and the FIFO and the framer's staging register are empty.
+     - Murphi pipeline model (fails without the cause), ``long_link``,
+       ``errors_one``, RTL assertion on TX payload FIFO overflow
+     - fixed, passes
+   * - P3
+     - ``hold_in`` folded into ``hold_out`` keeps both blocks held for good
+       after the first freeze.
+     - serious
+     - ``hold_in`` reaches only the local freeze register.
+     - Murphi pipeline model (fails with the fold), ``hold_echo``
+     - fixed, passes
+   * - P4
+     - Repeated errors on one side overflow the receive payload buffer. Each
+       global freeze gives the partner of the freezing block a lead of the
+       network delay plus 2 tokens, and the model overflowed an 8-entry
+       buffer where the plan's bound gives 7.
+     - serious
+     - None proven. ``queue_limit`` = L + 5 is set before run, and the lead is
+       then bounded by the partner's ``queue_limit`` alone. The 16 entries
+       are kept without a proof of their margin at full size.
+     - ``partner_lag``, once it repeats errors on one side only; RTL
+       assertion on receive payload buffer overflow
+     - open
+
+.. list-table:: Found against the first RTL
+   :header-rows: 1
+   :widths: 5 29 9 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - A1
+     - After a rewind (P1) the port's own REPLAY flit can come again at
+       edge 7, three flits after the first, and rewinds the walk once more,
+       so the first replayed flit would leave at edge 10. It needs an error
+       on the partner's receive path and two on this port's, with a good
+       IDLE between the two. Nothing is lost, but the 9-cycle bound is
+       broken. The pipeline model restarts its count at each rewind and so
+       does not see it.
+     - moderate
+     - None yet. A REPLAY request may wait one cycle, so it can yield to the
+       first flit of a rewound walk and rewind the walk to the next flit
+       instead.
+     - RTL assertion on the replay bound, which fails in a probe of the
+       framer alone with REPLAY flits at edges 4 and 7; no bench run reaches
+       the case
+     - open
+   * - A2
+     - Review row R10 names RTL assertions on both bounds, but only the
+       9-cycle replay bound has one. The 6-cycle freeze bound is not measured
+       from the elastic output register by any assertion or run, and rests on
+       the RTL as written (last gather at edge 5).
+     - minor
+     - An assertion in the partition, or a bench check that counts from the
+       errored flit's arrival, on the last gather.
+     - the bench's pin rule that no token issues at the edge after
+       ``hold_out`` rises
+     - open
+   * - A3
+     - A core reset asserted while an AHB transfer is in the core side can
+       clear the transfer's effect after the bridge has taken its
+       acknowledge, or repeat the transfer after the reset. The interface
+       had said the effect was always as if after the reset.
+     - minor
+     - The interface states the order as free and asks software to write
+       again, in all four parts, a schedule word whose write met a core reset.
+     - none yet; ``core_reset`` starts its transfers during and after the
+       reset, not before it
+     - fixed in the interface, not run
+   * - A4
+     - The static IR sources in the top's sign-off were set for the 630 um
+       die of the last top placement. On the 607.6 um outline the points at
+       x = 625 um lie off the die and the VSS point at (360, 80) um lies in
+       the keep-out.
+     - minor
+     - Derive the sources from the outline and the M7 strap positions before
+       the next top run.
+     - static IR in sign-off at the top
+     - open

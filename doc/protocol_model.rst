@@ -329,8 +329,10 @@ We had to fix these points, which the specification left open:
   expected value of that cycle.
 * After a rewind (P1) the first replayed flit leaves 3 edges later, at edge 7
   counted from the REPLAY rather than the plan's 5. A second own REPLAY flit
-  during the same walk rewinds it again. The 9-edge bound held in every run
-  of the model (3 errors), and the 7-edge figure did not.
+  during the same walk rewinds it again. The model starts its count again at
+  each rewind, so it does not check the 9-edge bound counted from the
+  REPLAY. A second own REPLAY flit at edge 7 would
+  bring the first flit to edge 10 (Babusar-TMX design review, case A1).
 
 
 What the models leave out
