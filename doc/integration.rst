@@ -4,14 +4,13 @@ Babusar-TMX integration notes
 Babusar-TMX is the block ``tmx_top``, placed six times on the interconnect
 chip. Each copy carries four time-multiplexed SerDes links, each to a port of
 another Babusar-TMX block, and exchanges one slot of nets with the emulation
-array in every core cycle.
-It is built in ASAP7 at 1.125 GHz as two levels. The partition ``tmx_port`` is
-hardened once and placed four times in a row on the south edge, and the top
-holds the eight SRAMs and the shared control north of them. With the
-partition outline of commit 6761046 the die is 607.608 x 173.61 um. The top
-has not been placed on that outline yet, and its last placement used a die of
-630.342 x 180.090 um on an earlier partition outline. The block routes M1 to
-M7 and leaves M8 and above to the chip.
+array in every core cycle. It is built in ASAP7 at 1.125 GHz as two levels.
+The partition ``tmx_port`` is hardened once and placed four times in a row on
+the south edge, and the top holds the eight SRAMs and the shared control north
+of them. With the partition outline of commit 6761046 the die is 607.608 x
+173.61 um. The top has not been placed on that outline yet, and its last
+placement used a die of 630.342 x 180.090 um on an earlier partition outline.
+The block routes M1 to M7 and leaves M8 and above to the chip.
 
 The ports, registers and link rules are specified in the Babusar-TMX interface
 document, and sizes, clocking and floorplan are derived in the Babusar-TMX
@@ -126,9 +125,9 @@ Hold network
 The chip's hold network must deliver to every block's ``hold_in`` the OR of
 the ``hold_out`` of every block that runs the same emulated cycle, which is
 the six blocks of this chip and every block that their links reach.
-``hold_out`` comes from a register beside
-its pin and ``hold_in`` goes into one, each with 480 ps outside the pin, so the
-network will need registers of its own to cross the die. The rules are:
+``hold_out`` comes from a register beside its pin and ``hold_in`` goes into
+one, each with 480 ps outside the pin, so the network will need registers of
+its own to cross the die. The rules are:
 
 * The OR reaches every block with the same number of register stages d.
   The blocks start their sequencers on the fall of ``hold_in`` and resume on
@@ -146,8 +145,8 @@ such freeze therefore gives the partners of the freezing block a lead of
 d + 2 tokens. The protocol models used d = 1 and 2. Repeated freezes on one
 side can add these leads up until only ``queue_limit`` bounds them, and the
 receive payload buffer is not shown to hold that lead at full size (plan,
-section Receive payload buffer). We therefore ask for d to be as small as the
-chip allows and to be stated to us.
+section Receive payload buffer). The network's d should therefore be as small
+as the chip allows, and its value is needed to check that buffer.
 
 
 Links
@@ -238,10 +237,8 @@ Power
 
 The top's supply pins are its M7 straps, 0.544 um wide, which run north to
 south over the whole height, VDD at x = 5 + 10k um and VSS at x = 10k um in
-the block's coordinates. The keep-out at x = 354.565 to 374.565 um,
-y = 75.6 to 95.6 um is an obstruction on every layer of the top. We assume that the chip's grid drops onto
-them every 40 um in each direction. The IR analysis places its sources at
-these points:
+the block's coordinates. We assume that the chip's grid drops onto them every
+40 um in each direction. The IR analysis places its sources at these points:
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +254,13 @@ these points:
      - (40 + 40i, 40 + 40j)
      - x = 10k
 
-Here i and j count from 0 within the die. A point inside the keep-out gets
-no source. The static IR
-limit of 3% per rail is counted from these points and shared as 2% at the top
-and 1% in each partition, with 5 mW for each SRAM (an estimate). The chip's
-own drop above M7 is not part of it. The partition's supplies are its M6
-straps, which the top joins to M7. The IR analysis has not been run yet.
+Here i and j count from 0 within the die. The keep-out at x = 354.565 to
+374.565 um, y = 75.6 to 95.6 um is an obstruction on every layer of the top,
+and a point inside it gets no source. The static IR limit of 3% per rail is
+counted from these points and shared as 2% at the top and 1% in each
+partition, with 5 mW for each SRAM (an estimate). The chip's own drop above M7
+is not part of it. The partition's supplies are its M6 straps, which the top
+joins to M7. The IR analysis has not been run yet.
 
 
 Pins

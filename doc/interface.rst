@@ -364,8 +364,8 @@ are derived in the Babusar-TMX plan, section Port budgets of the partition.
      - chains 0 to 3 core_clk, 4 and 5 rx_clk
 
 The parameter ``DESKEW_DEPTH`` (default 8) sets the deskew shift registers,
-and the partition is hardened with 8. No pin stands in the shadow of the top's keep-out on any copy (see the plan,
-section Partition pins).
+and the partition is hardened with 8. No pin stands in the shadow of the
+top's keep-out on any copy (see the plan, section Partition pins).
 
 
 Flits
@@ -519,13 +519,13 @@ Every CRC error in DATA increments ``sts_crc_errors``, which saturates at
 receive payload buffer.
 
 The counters are not 0 after a clean training. A port that enters DATA
-before its partner reads the zero lane words that the partner sent from
+before its partner reads the zero lane words that the partner still sends in
 TRAIN as CRC errors, one a cycle until the partner's first flit from DATA
-arrives. The first of them puts it in WAIT, and its REPLAY(0) is answered by
-the partner's first IDLE(0), so nothing is resent. Both ends of a link can
-count in this way. In the bench at commit 55d426d every port counted 17 or 18
-CRC errors and 1 REPLAY at link-up. Software reads ``PORTp_COUNTS`` once the link
-is up and takes that value as its base.
+arrives. The first of them puts it in WAIT and sends REPLAY(0), which asks
+for nothing to be resent, and the partner's first IDLE(0) ends the wait. Both
+ends of a link can count in this way. In the bench at commit 55d426d every
+port counted 17 or 18 CRC errors and 1 REPLAY at link-up. Software reads
+``PORTp_COUNTS`` once the link is up and takes that value as its base.
 
 Entering WAIT requests a REPLAY(expected) flit, sets tries to 1 and starts a
 128-cycle timer. When the timer runs out in WAIT the port sends
