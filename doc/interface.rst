@@ -899,8 +899,11 @@ and ignore writes.
      - bits ``[32k+31:32k]`` of word w (0 to 255) of port p's schedule
 
 link_failed is sticky and is cleared while soft_reset = 1 and by core reset.
-The counters are cleared by core reset only. ``queue_limit`` values above 35
-can overflow the scatter queue and are not supported.
+The counters are cleared by core reset only, and they are not 0 after a clean
+training, because a port that enters DATA first counts its partner's zero
+lane words (see Link, Normal operation). Software reads ``PORTp_COUNTS`` at
+link-up and takes that value as the base. ``queue_limit`` values above 35 can
+overflow the scatter queue and are not supported.
 
 Transfers
 ~~~~~~~~~
