@@ -303,7 +303,7 @@ been run.
      - minor
      - An assertion in the partition, or a bench check that counts from the
        errored flit's arrival, on the last gather.
-     - the bench's pin rule that no token issues at the edge after
+     - the bench's pin rule that no token is loaded at the edge after
        ``hold_out`` rises
      - open
    * - A3

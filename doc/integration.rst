@@ -139,11 +139,11 @@ its own to cross the die. The rules are:
 * ``hold_out`` resets to 1 and stays 1 until run is set and every enabled link
   is up, so the network holds every block until the last one is ready.
 
-A block that raises a global cause issues its last token at the edge that
-sets ``hold_out``, and the other blocks issue theirs d + 2 edges later. Every
+A block that raises a global cause loads its last token at the edge that
+sets ``hold_out``, and the other blocks load theirs d + 2 edges later. Every
 such freeze therefore gives the partners of the freezing block a lead of
 d + 2 tokens. The protocol models used d = 1 and 2. Repeated freezes on one
-side can add these leads up until only ``queue_limit`` bounds them, and the
+side can add to the lead until only ``queue_limit`` bounds it, and the
 receive payload buffer is not shown to hold that lead at full size (plan,
 section Receive payload buffer). The network's d should therefore be as small
 as the chip allows, and its value is needed to check that buffer.

@@ -566,7 +566,7 @@ read pipeline. That pipeline cannot stall, so the walk then rewinds to the
 displaced flit and reads it again (Babusar-TMX plan, section Freeze and replay
 latency).
 
-The history SRAM has one port, and the replay read is issued at the decode
+The history SRAM has one port, and the replay read starts at the decode
 edge. To keep that edge free of a write, the framer takes no new payload at
 the edge after any flit whose type field reads REPLAY reaches the elastic
 buffer's output register, whatever its CRC, and sends IDLE or a resend flit
@@ -710,7 +710,7 @@ Edges are counted from the edge T that loads a valid token.
        when the stage is free
    * - T+5 or later
      - the payload leaves as a DATA flit in the TX lane registers, and its
-       history write is issued with it
+       history write goes out with it
 
 The array drives the nets of the slot it registered at T+1 on ``net_bus``
 during the next cycle, the one-cycle turnaround assumed below.

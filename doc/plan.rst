@@ -84,8 +84,8 @@ Queue and buffer depths
 -----------------------
 
 We write L for the one-way link latency, from a token to its flit in the
-partner's checker, and δ for the number of tokens by which one block leads its
-partner. The chip team's figures are L ≤ 24 and δ ≤ 8.
+partner's checker, and δ for the number of tokens by which one block is ahead
+of its partner. The chip team's figures are L ≤ 24 and δ ≤ 8.
 
 Scatter queue
 ~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ Receive payload buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A payload waits when it arrives before its scatter fields, which happens only
-while the partner leads by more than L - 3 tokens. With the partner's limit at
+while the partner is more than L - 3 tokens ahead. With the partner's limit at
 L + 5 its lead stops at 8 + 5 = 13, so at most 13 - (L - 3) payloads wait.
 Even a link as short as the 3-cycle push delay gives 13, so 16 entries leave 3
 spare. The start of a run is covered by the same bound, because the chip's
@@ -210,7 +210,7 @@ follows the same table from the edge at which it is registered (edge 1). The
 figure follows from the RTL as written, where ``frz_req[0]`` is registered
 from the checker's and framer's next state and ``tmx_freeze`` has one stage.
 No assertion measures it from the elastic output register yet. The bench
-checks only, at the pins, that no token issues at the edge after ``hold_out``
+checks only, at the pins, that no token is loaded at the edge after ``hold_out``
 rises.
 
 .. list-table:: Replay at the transmitter, bound 9 cycles to the first flit on the lanes
@@ -593,17 +593,18 @@ north to south and M6 straps running east to west, both at a 5.4 um pitch.
 The M6 straps are its supply pins, and the top lands on them from M7.
 
 The top's grid ends at M7, because the chip owns the layers above. It has the
-same rails and M5 and M6 straps in its own logic and over the SRAMs, whose
-M4 rails connect up through M5. The M7 straps run north to south over the
-whole height, 0.544 um wide, VDD at x = 5 + 10k um and VSS at x = 10k um, and
-carry the top's supply pins. We assume the chip grid's drop points every
-40 um in each direction, at places that land each on a strap of its own
-net. The IR analysis feeds VDD at (25 + 40i, 20 + 40j) um and VSS at
-(40 + 40i, 40 + 40j) um, with 5 mW for each SRAM. The keep-out is an
-obstruction on every layer of the top, so a point inside it has no source. The sign-off's list of points was written
-for the 630 um die of the last top placement. On the 607.6 um outline the
-points at x = 625 um lie off the die and the VSS point at (360, 80) um lies in
-the keep-out, so the list must follow the outline before the next top run.
+same rails and M5 and M6 straps in its own logic and over the SRAMs, whose M4
+rails connect up through M5. The M7 straps run north to south over the whole
+height, 0.544 um wide, VDD at x = 5 + 10k um and VSS at x = 10k um, and carry
+the top's supply pins. We assume the chip grid's drop points every 40 um in
+each direction, at places that land each on a strap of its own net. The IR
+analysis feeds VDD at (25 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j)
+um, with 5 mW for each SRAM. The keep-out is an obstruction on every layer of
+the top, so a point inside it has no source. The sign-off's list of points was
+written for the 630 um die of the last top placement. On the 607.6 um outline
+the points at x = 625 um lie off the die and the VSS point at (360, 80) um
+lies in the keep-out, so the list must follow the outline before the next top
+run.
 
 The static IR limit of 3% per rail is shared between the levels because their
 drops add: 1% in each partition and 2% at the top.
