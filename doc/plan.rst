@@ -171,8 +171,8 @@ its 26,000-cell estimate, one word less for each 260 cells to save, down to 6.
 Every accepted depth synthesized to between 18,050 cells (D = 6) and 20,091
 cells (D = 12), and 19,117 at D = 8 (run record Partition size against
 DESKEW_DEPTH). None comes near the estimate, and a depth above 8 buys no
-range, so D stays 8, the RTL's default. The chip team is given a skew limit
-of 7 words.
+range, so D stays 8. Choosing a deeper line to come nearer the estimate would
+only add cells. The chip team is given a skew limit of 7 words.
 
 
 Freeze and replay latency
