@@ -180,6 +180,7 @@ module tmx_tb;
   int tx_new [4] = '{0, 0, 0, 0};
   int max_lateness = 0;
   logic [95:0] last_net_out [4];
+  int reset_edges = 0;
   bit use_vectors = 1'b0;
   int vector_checks [4] = '{0, 0, 0, 0};
   logic [95:0] vectors0 [VECTOR_WORDS];
@@ -212,8 +213,9 @@ module tmx_tb;
   logic [127:0] last_pushed [4];
   int hold_back [4] = '{0, 0, 0, 0};
   int shrink [4] = '{0, 0, 0, 0};
-  bit near_markers = 1'b0;                    // training gaps carry lane words one bit off the marker
-  int near_bit = 0;
+  // Training gaps carry lane words one bit off the marker. The bit stays for a whole training
+  // and moves on at each link up, from a start that differs by run and by link direction.
+  int near_bit [4] = '{0, 5, 10, 15};
 
   // error injection: flip inject_mask in the inject_nth flit of inject_type, or drop it
   bit inject_armed [4] = '{0, 0, 0, 0};
@@ -243,6 +245,7 @@ module tmx_tb;
   int replay_odd_intervals [4] = '{0, 0, 0, 0};
   int streak_at_restart [4] = '{0, 0, 0, 0};
   int forge_seq [4] = '{-1, -1, -1, -1};      // a REPLAY(seq) added to the channel from this port
+  int forge_type [4] = '{-1, -1, -1, -1};     // a flit of an unknown type with a good CRC
 
   // TX MONITOR STATE
   bit tx_in_data [4] = '{0, 0, 0, 0};
@@ -302,6 +305,7 @@ module tmx_tb;
     flit[32 + count % 32] = ~flit[32 + count % 32];
     flit[64 + (count + 7) % 32] = ~flit[64 + (count + 7) % 32];
     flit[96 + lane3_bit] = ~flit[96 + lane3_bit];
+    flit[15:0] = ~crc16(flit[127:16]);
     return flit;
   endfunction
 
@@ -432,6 +436,21 @@ module tmx_tb;
     for (int q = 0; q < 4; q++)
       last_net_out[q] = net_out[96*q +: 96];
 
+    // CORE RESET AT THE PINS
+    // The top's pin registers reset at the first edge of the synchronized reset and the
+    // partitions one edge later; one more edge is allowed for each.
+    if (core_rst_n)
+      reset_edges = 0;
+    else
+      reset_edges++;
+    if (checking && reset_edges >= 3 &&
+        (net_slot_valid !== 1'b0 || net_out_valid !== 4'h0 || hold_out !== 1'b1 || net_out !== '0))
+      fail("net_slot_valid, net_out_valid, net_out or hold_out not at its reset value in core reset");
+    if (checking && reset_edges >= 4)
+      for (int p = 0; p < 4; p++)
+        if (lane_tx[p] !== '0)
+          fail($sformatf("lane_tx%0d not all zero in core reset", p));
+
     // TX MONITOR AND CHANNEL INPUT
     for (int p = 0; p < 4; p++) begin
       flit = lane_tx[p];
@@ -464,6 +483,7 @@ module tmx_tb;
           end else begin
             if (!tx_in_data[p]) begin
               tx_in_data[p] = 1'b1;
+              near_bit[p]++;
               tx_next[p] = 0;
               for (int w = 0; w < 256; w++)
                 tx_history_valid[p][w] = 1'b0;
@@ -518,10 +538,8 @@ module tmx_tb;
       // corruption and drops
       skip = 1'b0;
       push_twice = 1'b0;
-      if (near_markers && flit == '0) begin
-        flit = near_marker_flit(near_bit);
-        near_bit++;
-      end
+      if (flit == '0)
+        flit = near_marker_flit(near_bit[p]);
       if (inject_armed[p] && kind == inject_type[p] && flit != '0) begin
         if (inject_nth[p] <= 1) begin
           if (inject_drop[p]) begin
@@ -572,6 +590,14 @@ module tmx_tb;
         stream[p][write_ptr[p] % STREAM_DEPTH] = forged;
         write_ptr[p]++;
         forge_seq[p] = -1;
+      end
+      if (forge_type[p] >= 0 && kind == TYPE_DATA) begin
+        logic [127:0] forged;
+        forged = {8'(forge_type[p]), flit[119:16], 16'h0};
+        forged[15:0] = crc16(forged[127:16]);
+        stream[p][write_ptr[p] % STREAM_DEPTH] = forged;
+        write_ptr[p]++;
+        forge_type[p] = -1;
       end
       if (write_ptr[p] - read_ptr[p] > STREAM_DEPTH - 16 || write_ptr[p] - read_ptr[p] < 2)
         fail($sformatf("channel from port %0d holds %0d flits", p, write_ptr[p] - read_ptr[p]));
@@ -1209,6 +1235,7 @@ module tmx_tb;
   endtask
 
   task automatic test_errors_all();
+    int near_types [4] = '{8'h3D, 8'h0E, 8'h5B, 8'hC2};
     int crc_before [4];
     int replay_before [4];
     int crc_after [4];
@@ -1235,6 +1262,14 @@ module tmx_tb;
     if (replay_interval[2] < 127 || replay_interval[2] > 129)
       fail($sformatf("port 2 repeated its REPLAY after %0d cycles, expected 128", replay_interval[2]));
 
+    // type codes one bit off the four known ones, with good CRCs, into every port
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++)
+        forge_type[p] = near_types[(p + round) % 4];
+      cycles(150);
+    end
+    expect_tokens_flowing("after flits of unknown types");
+
     // a lost flit on 1 -> 0 and a CRC error on 2 -> 3 together
     inject(1, TYPE_DATA, 6, '0, 1'b1);
     inject(2, TYPE_DATA, 5, 128'h1 << 126);
@@ -1245,14 +1280,14 @@ module tmx_tb;
     stop_run();
     drain();
     read_counts(crc_after, replay_after);
-    if (crc_after[0] - crc_before[0] != 1 || crc_after[1] - crc_before[1] != 1 ||
-        crc_after[2] - crc_before[2] != 1 || crc_after[3] - crc_before[3] != 2)
-      fail($sformatf("CRC errors counted %0d %0d %0d %0d, expected 1 1 1 2",
+    if (crc_after[0] - crc_before[0] != 5 || crc_after[1] - crc_before[1] != 5 ||
+        crc_after[2] - crc_before[2] != 5 || crc_after[3] - crc_before[3] != 6)
+      fail($sformatf("CRC errors counted %0d %0d %0d %0d, expected 5 5 5 6",
                      crc_after[0] - crc_before[0], crc_after[1] - crc_before[1],
                      crc_after[2] - crc_before[2], crc_after[3] - crc_before[3]));
-    if (replay_after[0] - replay_before[0] < 2 || replay_after[1] - replay_before[1] < 1 ||
-        replay_after[2] - replay_before[2] < 2 || replay_after[3] - replay_before[3] < 2)
-      fail($sformatf("REPLAY flits sent %0d %0d %0d %0d, expected at least 2 1 2 2",
+    if (replay_after[0] - replay_before[0] < 6 || replay_after[1] - replay_before[1] < 5 ||
+        replay_after[2] - replay_before[2] < 6 || replay_after[3] - replay_before[3] < 6)
+      fail($sformatf("REPLAY flits sent %0d %0d %0d %0d, expected at least 6 5 6 6",
                      replay_after[0] - replay_before[0], replay_after[1] - replay_before[1],
                      replay_after[2] - replay_before[2], replay_after[3] - replay_before[3]));
     for (int p = 0; p < 4; p++)
@@ -1547,7 +1582,6 @@ module tmx_tb;
     int replay_before [4];
     int crc_after [4];
     int replay_after [4];
-    near_markers = 1'b1;
     bring_up(5);
     start_run();
     cycles(200);
@@ -1627,11 +1661,6 @@ module tmx_tb;
     ahb_push(ADDR_SLOTS, 1'b0, 32'h0);
     ahb_start(1'b1);
     cycles(24);
-    if (net_slot_valid !== 1'b0 || net_out_valid !== 4'h0 || hold_out !== 1'b1 || net_out !== '0)
-      fail("tokens, words, net_out or no hold during core reset");
-    for (int p = 0; p < 4; p++)
-      if (lane_tx[p] !== '0)
-        fail($sformatf("lane_tx%0d not all zero during core reset", p));
     if (response_done[0])
       fail("AHB access completed during core reset");
     core_rst_n = 1'b1;
@@ -1932,8 +1961,11 @@ module tmx_tb;
     endcase
     $display("test %s", test_name);
     for (int t = 0; t < 13; t++)
-      if (test_names[t] == test_name)
+      if (test_names[t] == test_name) begin
+        for (int p = 0; p < 4; p++)
+          near_bit[p] = 7 * t + 5 * p;
         test_id = t;
+      end
     if (test_id < 0)
       fail($sformatf("unknown test %s", test_name));
     wait (test_done);
