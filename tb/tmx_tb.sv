@@ -213,9 +213,11 @@ module tmx_tb;
   logic [127:0] last_pushed [4];
   int hold_back [4] = '{0, 0, 0, 0};
   int shrink [4] = '{0, 0, 0, 0};
-  // Training gaps carry lane words one bit off the marker. The bit stays for a whole training
-  // and moves on at each link up, from a start that differs by run and by link direction.
+  // Training gaps carry lane words one bit off the marker. The first seven words after a TRAIN
+  // flit, where a false marker would upset the taps, carry seven different bits that stay for
+  // a whole training, and the set moves on at each link up from a start that differs by run.
   int near_bit [4] = '{0, 5, 10, 15};
+  int gap_position [4] = '{0, 0, 0, 0};
 
   // error injection: flip inject_mask in the inject_nth flit of inject_type, or drop it
   bit inject_armed [4] = '{0, 0, 0, 0};
@@ -483,7 +485,7 @@ module tmx_tb;
           end else begin
             if (!tx_in_data[p]) begin
               tx_in_data[p] = 1'b1;
-              near_bit[p]++;
+              near_bit[p] = near_bit[p] + 7;
               tx_next[p] = 0;
               for (int w = 0; w < 256; w++)
                 tx_history_valid[p][w] = 1'b0;
@@ -538,8 +540,9 @@ module tmx_tb;
       // corruption and drops
       skip = 1'b0;
       push_twice = 1'b0;
+      gap_position[p] = kind == TYPE_TRAIN ? 0 : gap_position[p] + 1;
       if (flit == '0)
-        flit = near_marker_flit(near_bit[p]);
+        flit = near_marker_flit(near_bit[p] + gap_position[p]);
       if (inject_armed[p] && kind == inject_type[p] && flit != '0) begin
         if (inject_nth[p] <= 1) begin
           if (inject_drop[p]) begin
