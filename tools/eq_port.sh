@@ -56,8 +56,17 @@ write_job() {
         printf '%s\n' "$@"
     } > "$work/$job.yaml"
 }
+# An x of the RTL (a read past the end of an array, a default that no case reaches) lets the netlist take
+# any value there, as the reference's findings advise; the findings are printed so that the weaker claim shows.
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" > "$work/x_findings.txt"; then
+    golden_x=dont_care
+    echo "the reference holds x, so golden_x is dont_care:"
+    sed 's/^/  /' "$work/x_findings.txt"
+    grep -h 'SV-276' "$work/ref.log" | sed 's/^/  /' || true
+fi
 write_job rtl "'in/ref.v', 'in/ref.v.boxes'" "'in/synth.v', 'in/ref.v.boxes'" \
-    "mode: replace" "golden_x: free" "coarse_cells: true" "hints: ['in/stages']"
+    "mode: replace" "golden_x: $golden_x" "coarse_cells: true" "hints: ['in/stages']"
 write_job layout "'in/synth.v'" "'in/layout.v'" "registers: paired" "polarity: same"
 
 cd "$work"
