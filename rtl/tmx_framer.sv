@@ -65,6 +65,8 @@ module tmx_framer
   logic [7:0] read_seq;
   logic [127:0] read_flit;
   logic [7:0] next;
+  logic       request_waiting;
+  logic       replay_send;
 
   // STAGED PAYLOAD
   // The FIFO head settles late through its 8:1 mux, so it is registered here
@@ -114,16 +116,32 @@ module tmx_framer
   assign replay_header = {TYPE_REPLAY, expected, 96'd0};
   assign replay_flit = {replay_header, crc16(replay_header)};
 
+  // OWN REPLAY REQUEST
+  // A request that meets the first flit of a rewound walk waits one cycle, and its REPLAY
+  // then rewinds the walk to the flit behind. Sent at once, it would rewind the same flit
+  // a second time and hold it back to edge 10, past the 9-cycle bound.
+  logic rewound_read;
+  logic replay_yield;
+
+  assign replay_yield = replay_request && rewound_read;
+  assign replay_send = (replay_request && !replay_yield) || request_waiting;
+  assign replay_sent = link_data && replay_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_data)
+      request_waiting <= 1'b0;
+    else
+      request_waiting <= replay_yield;
+  end
+
   // TX LANE REGISTER
   // Priority: TRAIN slot, own REPLAY request, resend flit, new DATA, IDLE.
-  assign replay_sent = link_data && replay_request;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       lane_tx <= '0;
     else if (!link_data)
       lane_tx <= !train_slot ? '0 : (aligned ? TRAIN_FLIT_1 : TRAIN_FLIT_0);
-    else if (replay_request)
+    else if (replay_send)
       lane_tx <= replay_flit;
     else if (read_valid)
       lane_tx <= read_flit;
@@ -155,7 +173,7 @@ module tmx_framer
 
   // An own REPLAY flit that takes the lane from a resend flit sends the walk
   // back to that flit, and the reads behind it are dropped.
-  assign rewind = link_data && replay_request && read_valid;
+  assign rewind = link_data && replay_send && read_valid;
   assign restart_walk = decode || rewind;
 
   // The increments and compares are made ahead of the select, which arrives late from the CRC.
@@ -180,9 +198,10 @@ module tmx_framer
 
   assign reading = walking_after && walk_open;
 
-  // The walk goes on until its last read has left the SRAM pipeline.
-  assign walking_next = walking_after && (reading || (issue_valid && !restart_walk)
-                                          || (sram_valid && !restart_walk));
+  // The walk goes on until its last read has left the SRAM pipeline. A yielding REPLAY
+  // request keeps it open one cycle more, so no new DATA takes the waiting REPLAY's slot.
+  assign walking_next = (walking_after && (reading || (issue_valid && !restart_walk)
+                                           || (sram_valid && !restart_walk))) || replay_yield;
 
   // HISTORY READ PIPELINE
   // Address registered at the decode edge, SRAM read one edge later, its data
@@ -206,6 +225,22 @@ module tmx_framer
   always_ff @(posedge clk) begin
     sram_seq <= hist_addr;
     read_seq <= sram_seq;
+  end
+
+  // First read after a rewind
+  logic rewound_issue;
+  logic rewound_sram;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_data) begin
+      rewound_issue <= 1'b0;
+      rewound_sram <= 1'b0;
+      rewound_read <= 1'b0;
+    end else begin
+      rewound_issue <= rewind && !decode;
+      rewound_sram <= rewound_issue && !restart_walk;
+      rewound_read <= rewound_sram && !restart_walk;
+    end
   end
 
   logic read_clk;
@@ -276,7 +311,7 @@ module tmx_framer
   logic [3:0] replay_age;
   logic       resend_to_lane;
 
-  assign resend_to_lane = link_data && !replay_request && read_valid;
+  assign resend_to_lane = link_data && !replay_send && read_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_data || resend_to_lane)
@@ -289,5 +324,9 @@ module tmx_framer
 
   a_replay_latency : assert property (@(posedge clk) disable iff (!rst_n) !(replay_age >= 4'd8 && !resend_to_lane));
   a_history_port : assert property (@(posedge clk) disable iff (!rst_n) !(reading && take));
+
+  // The checker spaces its requests two cycles or more apart, so a waiting request always
+  // goes out in the next cycle.
+  a_request_waits_once : assert property (@(posedge clk) disable iff (!rst_n) !(request_waiting && replay_request));
 
 endmodule
