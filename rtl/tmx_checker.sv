@@ -208,6 +208,9 @@ module tmx_checker
 
   assign replay_wait = waiting;
 
+  // A CRC or sequence error in DATA holds the tokens from the next edge, by WAIT or a restart.
+  a_error_holds : assert property (@(posedge clk) disable iff (!rst_n) !$past(link_data && (bad || (good && (is_data || is_idle) && newer))) || waiting || !link_data);
+
   // RESTART GUARD
   always_ff @(posedge clk) begin
     if (!rst_n || restart_hold || failure || restart)

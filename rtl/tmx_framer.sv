@@ -305,6 +305,9 @@ module tmx_framer
       resend <= resend_next;
   end
 
+  // A REPLAY that starts a walk raises the resend cause at the next edge.
+  a_decode_resends : assert property (@(posedge clk) disable iff (!rst_n) !$past(rst_n && decode && !replay_equal) || resend);
+
   // ASSERTIONS
   // Replay latency: counted from the REPLAY in the elastic output register (age 1
   // at the decode edge) to its first resent flit in the lane register.

@@ -44,6 +44,9 @@ module tmx_freeze (
     end
   end
 
+  // Any cause at an edge sets the freeze register at the next.
+  a_cause_freezes : assert property (@(posedge clk) disable iff (!rst_n) !$past(rst_n && ((|frz_req) || hold_in_q || !run || aborted)) || freeze);
+
   // RUN ABORT
   // The link status crosses the partition row, so it is registered twice
   // before the fall is decoded.

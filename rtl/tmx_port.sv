@@ -183,6 +183,10 @@ module tmx_port #(
     .overflow       (gather_overflow)
   );
 
+  // A gather is pushed only for a schedule word registered at the edge before, so a missing token
+  // is a missing gather.
+  a_gather_on_token : assert property (@(posedge core_clk) disable iff (!gather_reset_n) !scatter_push || $past(sched_valid));
+
   // SCATTER
   logic [5:0] queue_count;
 
@@ -241,6 +245,9 @@ module tmx_port #(
       frz_req[1] <= cfg_enable && (queue_count >= cfg_queue_limit);
     end
   end
+
+  // frz_req[0] is loaded at the same edge as the WAIT, training and resend states that it reports.
+  a_global_request : assert property (@(posedge core_clk) disable iff (!core_reset_n) !$past(core_reset_n) || frz_req[0] == ($past(cfg_enable) && (sts_replay_wait || !link_data || sts_resend)));
 
   // SCAN
   // Chains are stitched after placement.

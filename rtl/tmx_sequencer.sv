@@ -61,6 +61,9 @@ module tmx_sequencer (
     end
   end
 
+  // A set freeze register leaves the next edge without a token.
+  a_frozen_no_token : assert property (@(posedge clk) disable iff (!rst_n) !$past(freeze) || !(token_valid || net_slot_valid));
+
   // SCHEDULE VALID
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -168,6 +168,13 @@ module tmx_top (
     .aborted     (aborted)
   );
 
+  // FREEZE LATENCY
+  // After a frz_req registered at edge 1 the token of edge 2 is the last. No token loads at
+  // edge 3 and no schedule read is registered at edge 4, so no partition captures nets or
+  // gathers for a later token.
+  a_freeze_no_token : assert property (@(posedge core_clock) disable iff (!core_reset_n) !($past(|frz_req, 2) && (token_valid || net_slot_valid)));
+  a_freeze_no_read : assert property (@(posedge core_clock) disable iff (!core_reset_n) !($past(|frz_req, 3) && sched_valid));
+
   // REGISTER PORT
   // ahb_hresetn is released by the fabric in step with hclk and is used as it
   // arrives, so the first access after it is taken.
