@@ -218,6 +218,7 @@ module tmx_tb;
   // a whole training, and the set moves on at each link up from a start that differs by run.
   int near_bit [4] = '{0, 5, 10, 15};
   int gap_position [4] = '{0, 0, 0, 0};
+  bit train_crc_bad = 1'b0;
 
   // error injection: flip inject_mask in the inject_nth flit of inject_type, or drop it
   bit inject_armed [4] = '{0, 0, 0, 0};
@@ -246,6 +247,7 @@ module tmx_tb;
   int replay_streak [4] = '{0, 0, 0, 0};
   int replay_odd_intervals [4] = '{0, 0, 0, 0};
   int streak_at_restart [4] = '{0, 0, 0, 0};
+  int tx_restarts [4] = '{0, 0, 0, 0};
   int forge_seq [4] = '{-1, -1, -1, -1};      // a REPLAY(seq) added to the channel from this port
   int forge_type [4] = '{-1, -1, -1, -1};     // a flit of an unknown type with a good CRC
 
@@ -466,8 +468,10 @@ module tmx_tb;
 
       if (checking && !core_in_reset) begin
         if (flit == '0) begin
-          if (tx_in_data[p])
+          if (tx_in_data[p]) begin
             streak_at_restart[p] = replay_streak[p];
+            tx_restarts[p]++;
+          end
           tx_in_data[p] = 1'b0;
         end else begin
           if (!flit_good(flit) || !type_known(kind))
@@ -479,8 +483,10 @@ module tmx_tb;
                 int'(cycle) - tx_last_train[p] != TRAIN_PERIOD)
               fail($sformatf("lane_tx%0d TRAIN flits %0d cycles apart", p, int'(cycle) - tx_last_train[p]));
             tx_last_train[p] = cycle;
-            if (tx_in_data[p])
+            if (tx_in_data[p]) begin
               streak_at_restart[p] = replay_streak[p];
+              tx_restarts[p]++;
+            end
             tx_in_data[p] = 1'b0;
           end else begin
             if (!tx_in_data[p]) begin
@@ -541,6 +547,8 @@ module tmx_tb;
       skip = 1'b0;
       push_twice = 1'b0;
       gap_position[p] = kind == TYPE_TRAIN ? 0 : gap_position[p] + 1;
+      if (train_crc_bad && kind == TYPE_TRAIN)
+        flit[0] = ~flit[0];
       if (flit == '0)
         flit = near_marker_flit(near_bit[p] + gap_position[p]);
       if (inject_armed[p] && kind == inject_type[p] && flit != '0) begin
@@ -1581,6 +1589,7 @@ module tmx_tb;
   task automatic test_rx_reset();
     logic [31:0] value;
     int start;
+    int restarts [4];
     int crc_before [4];
     int replay_before [4];
     int crc_after [4];
@@ -1603,25 +1612,35 @@ module tmx_tb;
     end
 
     // A lane slips by two words on every link direction. Each port sends 8 REPLAY flits
-    // 128 cycles apart, fails its link, and measures its taps again after 256 cycles in
-    // TRAIN without a good TRAIN flit.
+    // 128 cycles apart and fails its link. The TRAIN flits then carry bad CRCs, so the taps
+    // measured again after 256 cycles lock without a good TRAIN flit, and a second slip
+    // after that needs the second measurement, 256 cycles later, before the link comes up.
     read_counts(crc_before, replay_before);
     for (int p = 0; p < 4; p++) begin
       replay_streak[p] = 0;
       replay_odd_intervals[p] = 0;
       streak_at_restart[p] = 0;
     end
+    restarts = tx_restarts;
+    train_crc_bad = 1'b1;
     skew[0][1] = skew[0][1] + 2;
     skew[1][1] = skew[1][1] + 2;
     skew[2][2] = skew[2][2] + 2;
     skew[3][2] = skew[3][2] + 2;
     start = cycle;
-    do begin
-      cycles(100);
-      ahb_read(ADDR_STATUS, value);
+    while (tx_restarts[0] == restarts[0] || tx_restarts[1] == restarts[1] ||
+           tx_restarts[2] == restarts[2] || tx_restarts[3] == restarts[3]) begin
+      cycles(8);
       if (int'(cycle) - start > 2500)
         fail("the links did not fail after a lane slip");
-    end while (value[3] !== 1'b1);
+    end
+    cycles(380);
+    skew[0][3] = skew[0][3] + 2;
+    skew[1][2] = skew[1][2] + 1;
+    skew[2][0] = skew[2][0] + 1;
+    skew[3][2] = skew[3][2] + 1;
+    cycles(320);
+    train_crc_bad = 1'b0;
     wait_links(4'hF);
     for (int p = 0; p < 4; p++) begin
       check_port_status(p, 4'b0011);
