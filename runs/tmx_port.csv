@@ -3,3 +3,4 @@ place_1,placement,,,,,,,flow bring-up with placeholders for the four units not y
 place_2,placement,73.0,0.0,14.0,,,4374.2,whole partition at DESKEW_DEPTH 8; outline 111.024 x 73.44 um; ideal clocks
 place_3,placement,101.3,0.0,18.3,,,4404.5,committed RTL; placed netlist proved equal to the RTL; early sign-off and crossings pass
 place_4,placement,95.7,0.0,12.3,,,4657.2,DESKEW_DEPTH 12 and TRAIN every 32 cycles; outline 114.48 x 75.60 um
+place_5,placement,86.0,0.0,18.2,,,4664.7,framer waits once for a rewound walk; same outline; worst path now the checker's sequence compare into its retry timer

@@ -5,4 +5,4 @@ foreach flavour {R L SL} {
 }
 read_def $::env(STAGE_DEF)
 
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
