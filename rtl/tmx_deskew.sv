@@ -95,13 +95,28 @@ module tmx_deskew
     end
   end
 
+  // TAP SELECT
+  // A tap code past the end of the line is never measured. It selects the last
+  // word, so that every code has a defined word and the netlist proof can be exact.
+  logic [LANES-1:0][31:0] tapped;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      tapped[k] = line[k][DESKEW_DEPTH-1];
+      for (int i = 0; i < DESKEW_DEPTH - 1; i++) begin
+        if (tap[k] == TAP_WIDTH'(i))
+          tapped[k] = line[k][i];
+      end
+    end
+  end
+
   // ALIGNED OUTPUT
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       if (!rst_n || !filled)
         flit[32*k +: 32] <= '0;
       else
-        flit[32*k +: 32] <= line[k][tap[k]];
+        flit[32*k +: 32] <= tapped[k];
     end
   end
 
