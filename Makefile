@@ -2,6 +2,17 @@ include tools/tools.mk
 -include model/model.mk
 include $(wildcard flow/*/level.mk)
 
-.PHONY: ci
+.PHONY: ci ci-function-top ci-function-port
 
-ci: ci-port eq-port early-port check-floorplan
+CI_TARGETS := model-selftest ci-function-top ci-function-port ci-port eq-port check-floorplan early-port early-top
+
+ci:
+	python3 scripts/run_ci.py $(CI_TARGETS)
+
+# FUNCTION
+# The bench at both levels, and mutants at the top, where the bench drives all of the RTL.
+ci-function-top:
+	signoff run signoff/tmx_top.toml --only lock,design,bench,mutants --out build/ci/function_top
+
+ci-function-port:
+	signoff run signoff/tmx_port.toml --only lock,design,bench --out build/ci/function_port
