@@ -209,7 +209,7 @@ module tmx_tb;
   int write_ptr [4] = '{0, 0, 0, 0};
   int read_ptr [4] = '{0, 0, 0, 0};
   int link_latency [4] = '{4, 4, 5, 4};
-  int skew [4][4] = '{'{0, 3, 7, 1}, '{5, 0, 2, 7}, '{2, 6, 0, 4}, '{7, 7, 0, 0}};
+  int skew [4][4] = '{'{0, 3, 7, 1}, '{5, 0, 2, 7}, '{2, 6, 0, 4}, '{7, 7, 0, 0}};  // set by run
   logic [127:0] last_pushed [4];
   int hold_back [4] = '{0, 0, 0, 0};
   int shrink [4] = '{0, 0, 0, 0};
@@ -219,6 +219,8 @@ module tmx_tb;
   int near_bit [4] = '{0, 5, 10, 15};
   int gap_position [4] = '{0, 0, 0, 0};
   bit train_crc_bad = 1'b0;
+  bit corrupt_all [4] = '{0, 0, 0, 0};
+  bit train_one_bad [4] = '{0, 0, 0, 0};       // the next TRAIN flit with aligned = 1
 
   // error injection: flip inject_mask in the inject_nth flit of inject_type, or drop it
   bit inject_armed [4] = '{0, 0, 0, 0};
@@ -248,6 +250,8 @@ module tmx_tb;
   int replay_odd_intervals [4] = '{0, 0, 0, 0};
   int streak_at_restart [4] = '{0, 0, 0, 0};
   int tx_restarts [4] = '{0, 0, 0, 0};
+  int train_entry_cycle [4] = '{0, 0, 0, 0};
+  int data_entry_cycle [4] = '{0, 0, 0, 0};
   int forge_seq [4] = '{-1, -1, -1, -1};      // a REPLAY(seq) added to the channel from this port
   int forge_type [4] = '{-1, -1, -1, -1};     // a flit of an unknown type with a good CRC
 
@@ -471,6 +475,7 @@ module tmx_tb;
           if (tx_in_data[p]) begin
             streak_at_restart[p] = replay_streak[p];
             tx_restarts[p]++;
+            train_entry_cycle[p] = cycle;
           end
           tx_in_data[p] = 1'b0;
         end else begin
@@ -486,12 +491,14 @@ module tmx_tb;
             if (tx_in_data[p]) begin
               streak_at_restart[p] = replay_streak[p];
               tx_restarts[p]++;
+              train_entry_cycle[p] = cycle;
             end
             tx_in_data[p] = 1'b0;
           end else begin
             if (!tx_in_data[p]) begin
               tx_in_data[p] = 1'b1;
               near_bit[p] = near_bit[p] + 7;
+              data_entry_cycle[p] = cycle;
               tx_next[p] = 0;
               for (int w = 0; w < 256; w++)
                 tx_history_valid[p][w] = 1'b0;
@@ -547,7 +554,11 @@ module tmx_tb;
       skip = 1'b0;
       push_twice = 1'b0;
       gap_position[p] = kind == TYPE_TRAIN ? 0 : gap_position[p] + 1;
-      if (train_crc_bad && kind == TYPE_TRAIN)
+      if (kind == TYPE_TRAIN && (train_crc_bad || (train_one_bad[p] && flit[112]))) begin
+        flit[0] = ~flit[0];
+        train_one_bad[p] = train_crc_bad && train_one_bad[p];
+      end
+      if (corrupt_all[p] && flit != '0)
         flit[0] = ~flit[0];
       if (flit == '0)
         flit = near_marker_flit(near_bit[p] + gap_position[p]);
@@ -1375,15 +1386,30 @@ module tmx_tb;
     inject(0, TYPE_IDLE, 4, 128'h1 << 64);
     wait_injected();
     cycles(300);
+    read_counts(crc_after, replay_after);
+    if (crc_after[1] - crc_before[1] != 1)
+      fail($sformatf("port 1 counted %0d CRC errors for 1", crc_after[1] - crc_before[1]));
+
+    // Ten bursts of 840 bad flits on every link direction. Each wait ends on the first good
+    // IDLE after 7 REPLAY flits, so every bad flit is counted and the counters pass 8192.
+    read_counts(crc_before, replay_before);
+    for (int burst = 0; burst < 10; burst++) begin
+      corrupt_all = '{1'b1, 1'b1, 1'b1, 1'b1};
+      cycles(840);
+      corrupt_all = '{1'b0, 1'b0, 1'b0, 1'b0};
+      cycles(70);
+    end
+    read_counts(crc_after, replay_after);
+    for (int p = 0; p < 4; p++)
+      if (crc_after[p] - crc_before[p] != 8400 || replay_after[p] - replay_before[p] != 70)
+        fail($sformatf("port %0d counted %0d CRC errors and %0d REPLAY flits for 8400 bad flits in 10 waits",
+                       p, crc_after[p] - crc_before[p], replay_after[p] - replay_before[p]));
     hold_force = 1'b0;
     wait_hold_clear("after the long freeze");
     cycles(400);
     expect_tokens_flowing("after the long freeze");
     stop_run();
     drain();
-    read_counts(crc_after, replay_after);
-    if (crc_after[1] - crc_before[1] != 1)
-      fail($sformatf("port 1 counted %0d CRC errors for 1", crc_after[1] - crc_before[1]));
     for (int p = 0; p < 4; p++)
       check_port_status(p, 4'b0001);
   endtask
@@ -1594,10 +1620,27 @@ module tmx_tb;
     int replay_before [4];
     int crc_after [4];
     int replay_after [4];
+    skew = '{'{0, 3, 7, 1}, '{5, 0, 2, 7}, '{2, 6, 0, 4}, '{7, 7, 0, 0}};
     bring_up(5);
+
+    // soft_reset of one port alone: it must not take its partner's IDLE flits for a TRAIN flit
+    for (int p = 0; p < 4; p++) begin
+      start = cycle;
+      ahb_write(addr_port_cfg(p), 32'h0000_2203);
+      ahb_write(addr_port_cfg(p), 32'h0000_2201);
+      wait_links(4'hF);
+      if (train_entry_cycle[partner(p)] < start || data_entry_cycle[p] <= train_entry_cycle[partner(p)])
+        fail($sformatf("port %0d came back to DATA at %0d, its partner began training at %0d",
+                       p, data_entry_cycle[p], train_entry_cycle[partner(p)]));
+    end
+    cycles(100);
+
     start_run();
     cycles(200);
     for (int p = 0; p < 4; p++) begin
+      // The first TRAIN flit with aligned = 1 from p is lost, so its partner enters DATA on
+      // the IDLE flits that follow.
+      train_one_bad[p] = 1'b1;
       rx_rst_n[p] = 1'b0;
       cycles(12);
       hclk_fall();
@@ -1978,14 +2021,19 @@ module tmx_tb;
     case (test_name)
       "workload":      watchdog_ns = 50000.0;
       "rx_reset":      watchdog_ns = 30000.0;
+      "long_freeze":   watchdog_ns = 25000.0;
       "sched_access":  watchdog_ns = 20000.0;
       default:         watchdog_ns = 16000.0;
     endcase
     $display("test %s", test_name);
     for (int t = 0; t < 13; t++)
       if (test_names[t] == test_name) begin
-        for (int p = 0; p < 4; p++)
+        // Over the runs every lane gets every tap from 0 to 7.
+        for (int p = 0; p < 4; p++) begin
           near_bit[p] = 7 * t + 5 * p;
+          for (int k = 0; k < 4; k++)
+            skew[p][k] = (5 * p + (t + 1) * k) % 8;
+        end
         test_id = t;
       end
     if (test_id < 0)
