@@ -32,6 +32,14 @@ KEEPOUT_CENTER = 0.60       # of the die width
 KEEPOUT_INTO_SRAM_ROW = 8.0
 SHADOW_MARGIN = 3.0
 
+# SUPPLY GRID
+M7_STRAP_WIDTH = 0.544
+M7_STRAP_PITCH = 10.0
+M7_VDD_X = 5.0              # VSS straps half a pitch further east
+DROP_PITCH = 40.0           # chip grid drop points, each way
+DROP_VDD = (25.0, 20.0)
+DROP_VSS = (40.0, 40.0)
+
 # GRIDS
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
@@ -141,6 +149,23 @@ def compute():
             shadow = [round(max(0.0, keepout["x0"] - port["x"] - SHADOW_MARGIN), 3),
                       round(min(port_width, keepout["x1"] - port["x"] + SHADOW_MARGIN), 3)]
 
+    # SUPPLY STRAPS AND DROP POINTS
+    # Points off the die, below the core or inside the keep-out have no strap under them.
+    straps = {"VDD": M7_VDD_X, "VSS": M7_VDD_X + M7_STRAP_PITCH / 2}
+    drops = {}
+    for net, (first_x, first_y) in (("VDD", DROP_VDD), ("VSS", DROP_VSS)):
+        points = []
+        x = first_x
+        while x + M7_STRAP_WIDTH / 2 <= width:
+            y = first_y
+            while y < height:
+                inside = keepout["x0"] <= x <= keepout["x1"] and keepout["y0"] <= y <= keepout["y1"]
+                if y > port_y and not inside:
+                    points.append([round(x, 3), round(y, 3)])
+                y += DROP_PITCH
+            x += DROP_PITCH
+        drops[net] = points
+
     geometry = {
         "outline_source": outline_source,
         "die": [0.0, 0.0, round(width, 3), round(height, 3)],
@@ -161,6 +186,9 @@ def compute():
         "hist_pins": [round(pair_offset + SRAM_WIDTH, 3), SRAM_PIN_ZONE],
         "sram_pin_x_local": {"sched": pair_offset,
                              "hist": round(pair_offset + 2 * SRAM_WIDTH, 3)},
+        # M7 strap centres: the first of each net, then every pitch.
+        "m7_straps": {"width": M7_STRAP_WIDTH, "pitch": M7_STRAP_PITCH, "x": straps},
+        "drops": drops,
     }
     check(geometry)
     return geometry
@@ -191,6 +219,16 @@ def check(geometry):
         raise ValueError("the partition row does not fit the die")
     if geometry["shadow"] and geometry["shadow"][0] < SRAM_PIN_ZONE:
         raise ValueError("the keep-out's shadow reaches the sched and hist pins")
+    straps = geometry["m7_straps"]
+    for net, points in geometry["drops"].items():
+        for x, y in points:
+            phase = (x - straps["x"][net]) / straps["pitch"]
+            if abs(phase - round(phase)) > 1e-6:
+                raise ValueError(f"{net} drop point ({x}, {y}) misses the {net} straps")
+            if not (0 <= x <= die[2] and 0 <= y <= die[3]):
+                raise ValueError(f"{net} drop point ({x}, {y}) lies off the die")
+            if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                raise ValueError(f"{net} drop point ({x}, {y}) lies in the keep-out")
 
 
 GEOMETRY = None

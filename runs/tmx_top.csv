@@ -4,3 +4,4 @@ place_1_run2,placement,93.0,0.0,,,,835.2,wires split at 200 um and timing repair
 place_1_run3,placement,99.0,0.0,,,,782.7,grid before pins; core starts at the partitions; lanes unbuffered
 place_1_run4,placement,103.2,0.0,,,,776.1,partition LEF from an abstract of its placed DEF; stand-in Liberty
 place_1_run5,placement,62.5,0.0,,,,1481.4,partition views from its placed layout
+place_2,placement,73.9,0.0,,,,1492.2,outline 114.48 x 75.60; die 615.222 x 175.770; grid and power sources from the geometry

@@ -95,7 +95,8 @@ reason = "held in core_clk while the acknowledge is high; read in hclk only afte
 
 # POWER
 # Drop points of the chip grid on the top's M7 straps, every 40 um each way and
-# staggered between the rails. Points inside the keep-out have no strap.
+# staggered between the rails. flow/tmx_top/power_sources.py writes the lists
+# from the floorplan geometry, leaving out points off the die or in the keep-out.
 [power]
 sources.VDD = [
     ["M7", 25.0, 20.0], ["M7", 25.0, 60.0], ["M7", 25.0, 100.0], ["M7", 25.0, 140.0],
@@ -107,13 +108,12 @@ sources.VDD = [
     ["M7", 265.0, 20.0], ["M7", 265.0, 60.0], ["M7", 265.0, 100.0], ["M7", 265.0, 140.0],
     ["M7", 305.0, 20.0], ["M7", 305.0, 60.0], ["M7", 305.0, 100.0], ["M7", 305.0, 140.0],
     ["M7", 345.0, 20.0], ["M7", 345.0, 60.0], ["M7", 345.0, 100.0], ["M7", 345.0, 140.0],
-    ["M7", 385.0, 20.0], ["M7", 385.0, 60.0], ["M7", 385.0, 140.0], ["M7", 425.0, 20.0],
-    ["M7", 425.0, 60.0], ["M7", 425.0, 100.0], ["M7", 425.0, 140.0], ["M7", 465.0, 20.0],
-    ["M7", 465.0, 60.0], ["M7", 465.0, 100.0], ["M7", 465.0, 140.0], ["M7", 505.0, 20.0],
-    ["M7", 505.0, 60.0], ["M7", 505.0, 100.0], ["M7", 505.0, 140.0], ["M7", 545.0, 20.0],
-    ["M7", 545.0, 60.0], ["M7", 545.0, 100.0], ["M7", 545.0, 140.0], ["M7", 585.0, 20.0],
-    ["M7", 585.0, 60.0], ["M7", 585.0, 100.0], ["M7", 585.0, 140.0], ["M7", 625.0, 20.0],
-    ["M7", 625.0, 60.0], ["M7", 625.0, 100.0], ["M7", 625.0, 140.0],
+    ["M7", 385.0, 20.0], ["M7", 385.0, 60.0], ["M7", 385.0, 100.0], ["M7", 385.0, 140.0],
+    ["M7", 425.0, 20.0], ["M7", 425.0, 60.0], ["M7", 425.0, 100.0], ["M7", 425.0, 140.0],
+    ["M7", 465.0, 20.0], ["M7", 465.0, 60.0], ["M7", 465.0, 100.0], ["M7", 465.0, 140.0],
+    ["M7", 505.0, 20.0], ["M7", 505.0, 60.0], ["M7", 505.0, 100.0], ["M7", 505.0, 140.0],
+    ["M7", 545.0, 20.0], ["M7", 545.0, 60.0], ["M7", 545.0, 100.0], ["M7", 545.0, 140.0],
+    ["M7", 585.0, 20.0], ["M7", 585.0, 60.0], ["M7", 585.0, 100.0], ["M7", 585.0, 140.0],
 ]
 sources.VSS = [
     ["M7", 40.0, 40.0], ["M7", 40.0, 80.0], ["M7", 40.0, 120.0], ["M7", 40.0, 160.0],
@@ -124,11 +124,11 @@ sources.VSS = [
     ["M7", 240.0, 40.0], ["M7", 240.0, 80.0], ["M7", 240.0, 120.0], ["M7", 240.0, 160.0],
     ["M7", 280.0, 40.0], ["M7", 280.0, 80.0], ["M7", 280.0, 120.0], ["M7", 280.0, 160.0],
     ["M7", 320.0, 40.0], ["M7", 320.0, 80.0], ["M7", 320.0, 120.0], ["M7", 320.0, 160.0],
-    ["M7", 360.0, 40.0], ["M7", 360.0, 80.0], ["M7", 360.0, 120.0], ["M7", 360.0, 160.0],
-    ["M7", 400.0, 40.0], ["M7", 400.0, 80.0], ["M7", 400.0, 120.0], ["M7", 400.0, 160.0],
-    ["M7", 440.0, 40.0], ["M7", 440.0, 80.0], ["M7", 440.0, 120.0], ["M7", 440.0, 160.0],
-    ["M7", 480.0, 40.0], ["M7", 480.0, 80.0], ["M7", 480.0, 120.0], ["M7", 480.0, 160.0],
-    ["M7", 520.0, 40.0], ["M7", 520.0, 80.0], ["M7", 520.0, 120.0], ["M7", 520.0, 160.0],
-    ["M7", 560.0, 40.0], ["M7", 560.0, 80.0], ["M7", 560.0, 120.0], ["M7", 560.0, 160.0],
-    ["M7", 600.0, 40.0], ["M7", 600.0, 80.0], ["M7", 600.0, 120.0], ["M7", 600.0, 160.0],
+    ["M7", 360.0, 40.0], ["M7", 360.0, 120.0], ["M7", 360.0, 160.0], ["M7", 400.0, 40.0],
+    ["M7", 400.0, 80.0], ["M7", 400.0, 120.0], ["M7", 400.0, 160.0], ["M7", 440.0, 40.0],
+    ["M7", 440.0, 80.0], ["M7", 440.0, 120.0], ["M7", 440.0, 160.0], ["M7", 480.0, 40.0],
+    ["M7", 480.0, 80.0], ["M7", 480.0, 120.0], ["M7", 480.0, 160.0], ["M7", 520.0, 40.0],
+    ["M7", 520.0, 80.0], ["M7", 520.0, 120.0], ["M7", 520.0, 160.0], ["M7", 560.0, 40.0],
+    ["M7", 560.0, 80.0], ["M7", 560.0, 120.0], ["M7", 560.0, 160.0], ["M7", 600.0, 40.0],
+    ["M7", 600.0, 80.0], ["M7", 600.0, 120.0], ["M7", 600.0, 160.0],
 ]

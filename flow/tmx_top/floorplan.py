@@ -151,6 +151,14 @@ def write(path):
         add(f"split_rows {box(gap)}")
     add("")
 
+    # SUPPLY STRAPS
+    add("# SUPPLY STRAPS")
+    add("# Strap centres on M7, so that every drop point of the chip grid lands on a strap of its net")
+    straps = g["m7_straps"]
+    add(f"set m7_straps {{width {straps['width']:.3f} pitch {straps['pitch']:.3f} "
+        f"vdd {straps['x']['VDD']:.3f} vss {straps['x']['VSS']:.3f}}}")
+    add("")
+
     # NORTH PINS
     add("# NORTH PINS")
     add("# Ports by name, with a bit range such as net_out[191:96] spelled out")

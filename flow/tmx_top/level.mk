@@ -16,7 +16,9 @@ top_environment = TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" 
 synth-top: $(TOP_NETLIST)
 
 # PARTITION VIEWS
+# From a fresh clone the partition is placed first, since its views come from its placement.
 $(PORT_LEF) $(PORT_SLOW_LIB):
+	test -f $(PORT_RESULTS)/3_place.odb || $(MAKE) --no-print-directory port-place
 	$(MAKE) --no-print-directory port-views
 
 # FLOORPLAN
@@ -28,6 +30,7 @@ $(TOP_BUILD)/floorplan/floorplan.def: $(TOP_NETLIST) $(TOP_BUILD)/floorplan/gene
         flow/tmx_top/floorplan.tcl flow/tmx_top/pins.tcl flow/tmx_top/pdn.tcl
 	$(top_environment) TOP_GENERATED=$(TOP_BUILD)/floorplan/generated.tcl TOP_OUT=$(@D) \
 	    $(TOP_LAYOUT) -log $(@D)/floorplan.log flow/tmx_top/floorplan.tcl > /dev/null
+	python3 flow/tmx_top/power_sources.py check signoff/tmx_top.toml --def $@
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.def
 
@@ -44,11 +47,13 @@ picture-top: $(TOP_BUILD)/place/placed.def
 	QT_QPA_PLATFORM=offscreen TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" \
 	    TOP_SRAM_LEF=$(TOP_SRAM_LEF) PORT_LEF=$(PORT_LEF) TOP_DEF=$< TOP_IMAGE=$(TOP_BUILD)/place/placed.png \
 	    openroad -no_splash -exit flow/tmx_top/picture.tcl > $(TOP_BUILD)/place/picture.log
+	$(PYTHON_EXE) flow/tmx_top/shrink_png.py $(TOP_BUILD)/place/placed.png $(TOP_BUILD)/place/placed_small.png
 
 # EARLY SIGN-OFF
-# CI has no partition views, so it checks the constraints on the synthesized
-# netlist. Give TOP_EARLY=$(TOP_BUILD)/place/placed.def after a placement.
+# CI checks the constraints on the synthesized netlist. Give
+# TOP_EARLY=$(TOP_BUILD)/place/placed.def after a placement.
 TOP_EARLY ?= $(TOP_NETLIST)
 
 early-top: $(TOP_EARLY) $(PORT_LEF) $(PORT_SLOW_LIB)
+	python3 flow/tmx_top/power_sources.py check signoff/tmx_top.toml
 	signoff run signoff/tmx_top.toml --early $(TOP_EARLY) --out $(TOP_BUILD)/early

@@ -5,15 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
-# The grid ends on M7, whose straps are the supply pins. VDD straps run at
-# x = 5 + 10k um and VSS straps at x = 10k um, so every 40 um drop point of
-# the chip grid lands on a strap of its net.
+# The grid ends on M7, whose straps are the supply pins. Their centres come
+# from the floorplan geometry, VDD first.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 4.728
+set strap_width [dict get $m7_straps width]
+set strap_pitch [dict get $m7_straps pitch]
+# The offset places the centre of the first strap, not its edge.
+add_pdn_stripe -grid top -layer M7 -width $strap_width -pitch $strap_pitch -starts_with POWER \
+    -spacing [expr {[dict get $m7_straps vss] - [dict get $m7_straps vdd] - $strap_width}] \
+    -offset [dict get $m7_straps vdd]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+import geometry
+
+BLOCK_START = re.compile(r"^sources\.VDD = \[$")
+BLOCK_END = re.compile(r"^\]$")
+PER_LINE = 4
+
+
+def source_lines(drops):
+    lines = []
+    for net in ("VDD", "VSS"):
+        lines.append(f"sources.{net} = [")
+        points = [f'["M7", {x:.1f}, {y:.1f}]' for x, y in drops[net]]
+        for start in range(0, len(points), PER_LINE):
+            lines.append("    " + ", ".join(points[start:start + PER_LINE]) + ",")
+        lines.append("]")
+    return lines
+
+
+def split_config(text):
+    """The config's lines before, inside and after its two sources lists."""
+    lines = text.splitlines()
+    start = next((index for index, line in enumerate(lines) if BLOCK_START.match(line)), None)
+    if start is None:
+        raise SystemExit("no sources.VDD list in the configuration")
+    end = start
+    closed = 0
+    while closed < 2:
+        end += 1
+        if end >= len(lines):
+            raise SystemExit("the sources lists are not closed")
+        if BLOCK_END.match(lines[end]):
+            closed += 1
+    return lines[:start], lines[start:end + 1], lines[end + 1:]
+
+
+def def_straps(path):
+    """M7 rectangles of each supply net in a DEF, in um."""
+    text = pathlib.Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
+    straps = {}
+    for block in section.split("\n    - ")[1:]:
+        net = block.split()[0]
+        boxes = straps.setdefault(net, [])
+        for match in re.finditer(r"M7 (\d+) (?:\+ SHAPE \w+ )?\( (\S+) (\S+) \) \( (\S+) (\S+) \)", block):
+            half = int(match.group(1)) / 2
+            x0, y0 = int(match.group(2)), int(match.group(3))
+            x1 = x0 if match.group(4) == "*" else int(match.group(4))
+            y1 = y0 if match.group(5) == "*" else int(match.group(5))
+            if x0 == x1:
+                box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            else:
+                box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            boxes.append(tuple(value / scale for value in box))
+    return straps
+
+
+def check_layout(drops, path):
+    """Each point must lie on an M7 strap of its net, clear of the strap's edges."""
+    straps = def_straps(path)
+    margin = 0.01
+    missed = []
+    for net, points in drops.items():
+        for x, y in points:
+            if not any(x0 + margin <= x <= x1 - margin and y0 <= y <= y1 for x0, y0, x1, y1 in straps.get(net, [])):
+                missed.append(f"{net} ({x}, {y})")
+    return missed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power sources of the top's sign-off, from the floorplan geometry")
+    parser.add_argument("action", choices=["write", "check"])
+    parser.add_argument("config", help="the top's sign-off configuration")
+    parser.add_argument("--def", dest="layout", help="also find every point on an M7 strap of its net in this DEF")
+    args = parser.parse_args()
+
+    drops = geometry.load()["drops"]
+    path = pathlib.Path(args.config)
+    before, block, after = split_config(path.read_text())
+    wanted = source_lines(drops)
+
+    if args.action == "write":
+        path.write_text("\n".join(before + wanted + after) + "\n")
+        print(f"{path}: {len(drops['VDD'])} VDD and {len(drops['VSS'])} VSS sources")
+    elif block != wanted:
+        print(f"FAIL {path}: the power sources differ from the floorplan geometry; "
+              f"run flow/tmx_top/power_sources.py write {path}")
+        return 1
+
+    if args.layout:
+        missed = check_layout(drops, args.layout)
+        if missed:
+            print(f"FAIL {len(missed)} drop points lie on no M7 strap of their net in {args.layout}: "
+                  + ", ".join(missed[:6]))
+            return 1
+        print(f"power sources: all {sum(len(points) for points in drops.values())} drop points lie on M7 straps of their net")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
