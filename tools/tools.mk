@@ -14,6 +14,10 @@ SYNTH_PORT = $(SYNTHESIS) tools/synth_port.tcl
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(shell command -v $(ROUTER)) NUM_CORES=$(TOOL_THREADS)
 PNR_SCRIPT = $(ROUTER) -exit -no_init -threads $(TOOL_THREADS)
 
+# The router's tree builder spends skew on timing unless it is bounded. 40 ps leaves half of the
+# 80 ps domain target for routing; flow/tmx_port/config.mk adds this to its CTS_ARGS.
+export CTS_SKEW_ARGS = -max_skew 40
+
 # EQUIVALENCE
 # Arguments: work folder, RTL netlist reference inputs; see the script.
 EQ_PORT = tools/eq_port.sh
