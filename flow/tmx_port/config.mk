@@ -28,3 +28,27 @@ export POST_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PORT_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
+
+# TIMING CORNERS
+# From the tree on, setup and hold are repaired at the slow and the fast corner together.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(PORT_FLOW_DIR)/wire_rc.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# CLOCK TREE
+# BUFx12f at the root and along the trunks; the leaves size down to BUFx4f by load. The skew
+# bound and the leaf clusters keep the gated branches behind the 76 clock gates within reach
+# of the free ones.
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list "BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R" \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+    -repair_clock_nets $(CTS_SKEW_ARGS)
+# Timing repair waits for the port budgets, which follow the tree; see post_cts.tcl.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
+export PORT_FLOW_DIR
+export PORT_SDC = $(PROJECT_DIR)/constraints/tmx_port.func.sdc
+

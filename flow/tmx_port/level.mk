@@ -15,7 +15,7 @@ PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 PORT_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(PORT_WORK) \
     DONT_USE_CELLS='$(PORT_DONT_USE)' $(PORT_FLOW_EXTRA)
 
-.PHONY: port-synth port-floorplan port-place port-def port-outline port-check-place port-views port-picture \
+.PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-eco port-final port-layout port-def port-outline port-check-place port-views port-picture \
     ci-port eq-port early-port check-floorplan test-checks
 
 # SYNTHESIS
@@ -58,6 +58,44 @@ port-floorplan: $(PORT_FLOW_INPUTS)
 port-place: $(PORT_FLOW_INPUTS)
 	$(PNR_FLOW) $(PORT_FLOW_ARGS) $(PORT_KEEP) place
 	$(MAKE) --no-print-directory port-def PORT_STAGES="2_floorplan 3_3_place_gp 3_place"
+
+# CLOCK TREE, ROUTING, ECO AND GDS
+# Each stage starts from the saved database of the one before, so a change reruns only what follows it.
+port-cts: $(PORT_FLOW_INPUTS)
+	$(PNR_FLOW) $(PORT_FLOW_ARGS) $(PORT_KEEP) cts
+	$(MAKE) --no-print-directory port-def PORT_STAGES="4_cts"
+
+port-grt: $(PORT_FLOW_INPUTS)
+	$(PNR_FLOW) $(PORT_FLOW_ARGS) $(PORT_KEEP) grt
+
+port-route: $(PORT_FLOW_INPUTS)
+	$(PNR_FLOW) $(PORT_FLOW_ARGS) $(PORT_KEEP) $(PORT_RESULTS)/5_3_fillcell.odb
+	$(MAKE) --no-print-directory port-def PORT_STAGES="5_3_fillcell"
+
+# The ECO repairs the routed and filled database, first in shift mode, whose port inputs have no
+# hold budget and which the flow's repairs never see, then in functional mode. It saves 5_4_eco;
+# the flow's finishing steps read 5_route, so that copy is replaced (5_3_fillcell keeps the route).
+PORT_ECO_ENV = ECO_DONT_USE='$(PORT_DONT_USE)' PORT_FLOW_DIR=$(CURDIR)/$(PORT_FLOW) \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+port-eco:
+	@mkdir -p $(PORT_BUILD)/logs
+	$(PORT_ECO_ENV) ECO_DB=$(PORT_RESULTS)/5_3_fillcell.odb ECO_OUT=$(PORT_RESULTS)/5_4_eco_shift.odb \
+	    ECO_SDC=constraints/tmx_port.shift.sdc ECO_REPORTS=$(PORT_BUILD)/reports/eco_shift \
+	    $(PNR_SCRIPT) $(PORT_FLOW)/eco.tcl > $(PORT_BUILD)/logs/eco_shift.log 2>&1 \
+	    || { tail -30 $(PORT_BUILD)/logs/eco_shift.log; exit 1; }
+	$(PORT_ECO_ENV) ECO_DB=$(PORT_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(PORT_RESULTS)/5_4_eco.odb \
+	    ECO_SDC=constraints/tmx_port.func.sdc ECO_REPORTS=$(PORT_BUILD)/reports/eco_func \
+	    $(PNR_SCRIPT) $(PORT_FLOW)/eco.tcl > $(PORT_BUILD)/logs/eco_func.log 2>&1 \
+	    || { tail -30 $(PORT_BUILD)/logs/eco_func.log; exit 1; }
+	grep -h "^eco" $(PORT_BUILD)/logs/eco_shift.log $(PORT_BUILD)/logs/eco_func.log
+	cp $(PORT_RESULTS)/5_4_eco.odb $(PORT_RESULTS)/5_route.odb
+	cp $(PORT_RESULTS)/5_1_grt.sdc $(PORT_RESULTS)/5_route.sdc
+
+port-final:
+	$(PNR_FLOW) $(PORT_FLOW_ARGS) do-finish do-gds
+	cp $(PORT_RESULTS)/6_final.def $(PORT_DEF)/6_final.def
+
+port-layout: port-place port-cts port-grt port-route port-eco port-final port-views
 
 # A DEF of each stage, for sign-off and the open tools, which can't read the router's database.
 PORT_STAGES ?= 2_floorplan 3_3_place_gp 3_place
@@ -107,10 +145,12 @@ port-views:
 	@mkdir -p $(PORT_VIEWS_DIR)
 	grep -v set_driving_cell constraints/tmx_port.func.sdc > $(PORT_VIEWS_DIR)/func_views.sdc
 	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner STAGE_DB=$(PORT_RESULTS)/3_place.odb VIEW_SDC=$(PORT_VIEWS_DIR)/func_views.sdc \
-	        VIEW_DIR=$(PORT_VIEWS_DIR) $(PNR_SCRIPT) $(PORT_FLOW)/views.tcl > $(PORT_VIEWS_DIR)/$$corner.log 2>&1 \
+	    VIEW_CORNER=$$corner STAGE_DB=$(PORT_RESULTS)/6_final.odb VIEW_SPEF=$(PORT_RESULTS)/6_final.spef \
+	        VIEW_SDC=$(PORT_VIEWS_DIR)/func_views.sdc VIEW_DIR=$(PORT_VIEWS_DIR) \
+	        $(PNR_SCRIPT) $(PORT_FLOW)/views.tcl > $(PORT_VIEWS_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(PORT_VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS_DIR)/tmx_port.gds
 
 port-picture: $(PORT_PLACED_DEF)
 	@mkdir -p $(PORT_BUILD)/pictures

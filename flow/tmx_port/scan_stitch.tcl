@@ -2,6 +2,9 @@
 # Chains 0 to 3 take the core_clk flops and chains 4 and 5 the rx_clk flops, so no chain crosses a clock
 # domain and none needs a lockup latch. Flops are ordered by their global placement, in bands that run
 # east and west in turn, and each domain's order is cut into equal chains.
+# The flops behind each clock gate are kept together, in the order in which the bands first reach the
+# gate's group. The tree balances gated branches only coarsely, so a hop from one gate's flops to
+# another's costs hold buffers, and the first placement spent over 4,000 of them on such hops.
 set block [ord::get_db_block]
 set chains_per_domain {core_clk {0 1 2 3} rx_clk {4 5}}
 set band_height [ord::microns_to_dbu 5.4]
@@ -103,11 +106,24 @@ proc is_first_stage {inst} {
     expr {[lindex [synchronizer_stage $inst] 0] eq "meta"}
 }
 
+# The clock gate in front of a flop, or nothing for a flop on the root's net.
+proc clock_gate {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 # STITCHING
 foreach {domain chains} $chains_per_domain {
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops($domain)]]] {
-        lindex $entry 3
-    }]
+    set groups [dict create]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops($domain)]]] {
+        set inst [lindex $entry 3]
+        dict lappend groups [clock_gate $inst] $inst
+    }
+    set order [concat {*}[dict values $groups]]
     set order [follow_synchronizers $order]
     set count [llength $order]
     set start 0

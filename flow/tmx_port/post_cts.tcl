@@ -1,0 +1,36 @@
+# SMALL GATED NETS
+# The tree builder can leave a gated net of ten registers or fewer without a tree cell, which
+# sign-off counts as no tree. Give each such net a buffer of its own.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[regexp {^(SDF|DFF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} { incr registers } { incr others }
+    }
+    if {$others > 0 || $registers == 0 || $registers > 10} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
+        -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
+    puts "post_cts: buffered [$net getName] ($registers registers)"
+}
+
+# PORT BUDGETS ON THE TREE
+# The budgets count from the registers' mean clock arrival, which exists only now, so the
+# constraints are read again on the finished tree.
+set ::clock_tree_built 1
+source $::env(PORT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(PORT_FLOW_DIR)/clock_report.tcl
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR AT BOTH CORNERS
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
