@@ -218,9 +218,9 @@ module tmx_tb;
   // a whole training, and the set moves on at each link up from a start that differs by run.
   int near_bit [4] = '{0, 5, 10, 15};
   int gap_position [4] = '{0, 0, 0, 0};
-  bit train_crc_bad = 1'b0;
+  bit train_bad [4] = '{0, 0, 0, 0};           // every TRAIN flit gets a bad CRC
   bit corrupt_all [4] = '{0, 0, 0, 0};
-  bit train_one_bad [4] = '{0, 0, 0, 0};       // the next TRAIN flit with aligned = 1
+  bit train_one_bad [4] = '{0, 0, 0, 0};       // the next TRAIN(1) sent beside the partner's TRAIN(1)
 
   // error injection: flip inject_mask in the inject_nth flit of inject_type, or drop it
   bit inject_armed [4] = '{0, 0, 0, 0};
@@ -252,6 +252,8 @@ module tmx_tb;
   int tx_restarts [4] = '{0, 0, 0, 0};
   int train_entry_cycle [4] = '{0, 0, 0, 0};
   int data_entry_cycle [4] = '{0, 0, 0, 0};
+  int first_train_entry [4] = '{-1, -1, -1, -1};   // the first since the test cleared them
+  int first_data_entry [4] = '{-1, -1, -1, -1};
   int forge_seq [4] = '{-1, -1, -1, -1};      // a REPLAY(seq) added to the channel from this port
   int forge_type [4] = '{-1, -1, -1, -1};     // a flit of an unknown type with a good CRC
 
@@ -354,6 +356,7 @@ module tmx_tb;
     logic [7:0] kind;
     int seq;
     bit push_twice;
+    bit partner_train_one;
     bit skip;
 
     cycle = cycle + 1;
@@ -476,6 +479,8 @@ module tmx_tb;
             streak_at_restart[p] = replay_streak[p];
             tx_restarts[p]++;
             train_entry_cycle[p] = cycle;
+            if (first_train_entry[p] < 0)
+              first_train_entry[p] = cycle;
           end
           tx_in_data[p] = 1'b0;
         end else begin
@@ -492,6 +497,8 @@ module tmx_tb;
               streak_at_restart[p] = replay_streak[p];
               tx_restarts[p]++;
               train_entry_cycle[p] = cycle;
+              if (first_train_entry[p] < 0)
+                first_train_entry[p] = cycle;
             end
             tx_in_data[p] = 1'b0;
           end else begin
@@ -499,6 +506,8 @@ module tmx_tb;
               tx_in_data[p] = 1'b1;
               near_bit[p] = near_bit[p] + 7;
               data_entry_cycle[p] = cycle;
+              if (first_data_entry[p] < 0)
+                first_data_entry[p] = cycle;
               tx_next[p] = 0;
               for (int w = 0; w < 256; w++)
                 tx_history_valid[p][w] = 1'b0;
@@ -554,9 +563,10 @@ module tmx_tb;
       skip = 1'b0;
       push_twice = 1'b0;
       gap_position[p] = kind == TYPE_TRAIN ? 0 : gap_position[p] + 1;
-      if (kind == TYPE_TRAIN && (train_crc_bad || (train_one_bad[p] && flit[112]))) begin
+      partner_train_one = lane_tx[partner(p)][127:112] === {TYPE_TRAIN, 8'h01};
+      if (kind == TYPE_TRAIN && (train_bad[p] || (train_one_bad[p] && flit[112] && partner_train_one))) begin
         flit[0] = ~flit[0];
-        train_one_bad[p] = train_crc_bad && train_one_bad[p];
+        train_one_bad[p] = train_bad[p] && train_one_bad[p];
       end
       if (corrupt_all[p] && flit != '0)
         flit[0] = ~flit[0];
@@ -828,6 +838,7 @@ module tmx_tb;
   // phase is sampled by the next rising edge.
   bit ahb_busy = 1'b0;
   bit ahb_now = 1'b0;
+  int hclk_since_reset = 0;     // the first transfer after a reset can wait longer
 
   task automatic ahb_start(input bit now = 1'b0);
     ahb_now = now;
@@ -877,7 +888,7 @@ module tmx_tb;
         end
         if (data_index >= 0)
           data_wait++;
-        if (data_index >= 0 && data_wait > AHB_WAIT_LIMIT && !reset_seen)
+        if (data_index >= 0 && data_wait > AHB_WAIT_LIMIT && !reset_seen && hclk_since_reset > 40)
           fail($sformatf("AHB transfer to %h still waiting after %0d hclk cycles", request_addr[data_index], data_wait));
         if (ahb_hreadyout) begin
           if (data_index >= 0) begin
@@ -925,6 +936,10 @@ module tmx_tb;
   bit error_first_cycle = 1'b0;
   bit ahb_reset_edge = 1'b0;
   always @(posedge hclk) begin
+    if (!ahb_hresetn || !core_rst_n)
+      hclk_since_reset = 0;
+    else
+      hclk_since_reset++;
     if (checking && ahb_hresetn) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp}))
         fail("ahb_hreadyout or ahb_hresp is unknown");
@@ -1592,7 +1607,7 @@ module tmx_tb;
   endtask
 
   // an aborted run: software clears run, waits for the links and starts again from slot 0
-  task automatic restart_after_abort(input logic [3:0] kept);
+  task automatic restart_after_abort(input logic [3:0] kept, input bit failures_allowed = 1'b0);
     logic [31:0] value;
     cycles(20);
     ahb_read(ADDR_STATUS, value);
@@ -1606,6 +1621,9 @@ module tmx_tb;
     for (int q = 0; q < 4; q++)
       if (kept[q] && (delivered[q] != token_count || tx_new[q] != token_count))
         fail($sformatf("port %0d lost words in an abort that did not touch its link", q));
+    if (!failures_allowed)
+      for (int q = 0; q < 4; q++)
+        check_port_status(q, 4'b0001);
     restart_links();
     start_run();
     cycles(250);
@@ -1623,23 +1641,55 @@ module tmx_tb;
     skew = '{'{0, 3, 7, 1}, '{5, 0, 2, 7}, '{2, 6, 0, 4}, '{7, 7, 0, 0}};
     bring_up(5);
 
-    // soft_reset of one port alone: it must not take its partner's IDLE flits for a TRAIN flit
-    for (int p = 0; p < 4; p++) begin
+    // hold_in low at a single edge lets exactly one token through, so every port's next
+    // sequence number and its IDLE flits become odd
+    hold_force = 1'b1;
+    start_run();
+    cycles(30);
+    hold_force = 1'b0;
+    cycles(1);
+    hold_force = 1'b1;
+    cycles(30);
+    stop_run();
+    drain();
+    if (token_count != 1)
+      fail($sformatf("hold_in low at one edge let %0d tokens through", token_count));
+    hold_force = 1'b0;
+
+    // A soft reset of ports 0 and 2, then of 1 and 3, with their TRAIN flits lost. Their
+    // partners stay in DATA, sending IDLE, until 8 tries run out, and the reset ports must
+    // not take those IDLE flits for a TRAIN flit.
+    for (int first = 0; first < 2; first++) begin
+      restarts = tx_restarts;
       start = cycle;
-      ahb_write(addr_port_cfg(p), 32'h0000_2203);
-      ahb_write(addr_port_cfg(p), 32'h0000_2201);
+      first_train_entry = '{-1, -1, -1, -1};
+      first_data_entry = '{-1, -1, -1, -1};
+      for (int p = first; p < 4; p += 2) begin
+        train_bad[p] = 1'b1;
+        ahb_push(addr_port_cfg(p), 1'b1, 32'h0000_2203);
+      end
+      for (int p = first; p < 4; p += 2)
+        ahb_push(addr_port_cfg(p), 1'b1, 32'h0000_2201);
+      ahb_go();
+      while (tx_restarts[first ^ 1] == restarts[first ^ 1] || tx_restarts[first ^ 3] == restarts[first ^ 3]) begin
+        cycles(8);
+        if (int'(cycle) - start > 2000)
+          fail("the partners of a lone soft reset did not restart");
+      end
+      train_bad = '{1'b0, 1'b0, 1'b0, 1'b0};
       wait_links(4'hF);
-      if (train_entry_cycle[partner(p)] < start || data_entry_cycle[p] <= train_entry_cycle[partner(p)])
-        fail($sformatf("port %0d came back to DATA at %0d, its partner began training at %0d",
-                       p, data_entry_cycle[p], train_entry_cycle[partner(p)]));
+      for (int p = first; p < 4; p += 2)
+        if (first_data_entry[p] <= first_train_entry[partner(p)])
+          fail($sformatf("port %0d came back to DATA at %0d, its partner began training at %0d",
+                         p, first_data_entry[p], first_train_entry[partner(p)]));
     end
-    cycles(100);
+    restart_links();
 
     start_run();
     cycles(200);
     for (int p = 0; p < 4; p++) begin
-      // The first TRAIN flit with aligned = 1 from p is lost, so its partner enters DATA on
-      // the IDLE flits that follow.
+      // Both ends send TRAIN(1) in the same slot and the one from p is lost. p enters DATA on
+      // its partner's TRAIN(1), and the partner, already aligned, on the IDLE flits that follow.
       train_one_bad[p] = 1'b1;
       rx_rst_n[p] = 1'b0;
       cycles(12);
@@ -1656,8 +1706,9 @@ module tmx_tb;
 
     // A lane slips by two words on every link direction. Each port sends 8 REPLAY flits
     // 128 cycles apart and fails its link. The TRAIN flits then carry bad CRCs, so the taps
-    // measured again after 256 cycles lock without a good TRAIN flit, and a second slip
-    // after that needs the second measurement, 256 cycles later, before the link comes up.
+    // measured again 256 cycles into TRAIN lock without a good TRAIN flit. A second slip
+    // 380 cycles in needs the second measurement, 264 cycles after the first, and the CRCs
+    // are repaired 40 cycles after that slip.
     read_counts(crc_before, replay_before);
     for (int p = 0; p < 4; p++) begin
       replay_streak[p] = 0;
@@ -1665,7 +1716,7 @@ module tmx_tb;
       streak_at_restart[p] = 0;
     end
     restarts = tx_restarts;
-    train_crc_bad = 1'b1;
+    train_bad = '{1'b1, 1'b1, 1'b1, 1'b1};
     skew[0][1] = skew[0][1] + 2;
     skew[1][1] = skew[1][1] + 2;
     skew[2][2] = skew[2][2] + 2;
@@ -1682,10 +1733,14 @@ module tmx_tb;
     skew[1][2] = skew[1][2] + 1;
     skew[2][0] = skew[2][0] + 1;
     skew[3][2] = skew[3][2] + 1;
-    cycles(320);
-    train_crc_bad = 1'b0;
+    cycles(40);
+    train_bad = '{1'b0, 1'b0, 1'b0, 1'b0};
     wait_links(4'hF);
     for (int p = 0; p < 4; p++) begin
+      // the taps are held from the first request, 256 cycles into TRAIN, to the second, 264 later
+      if (data_entry_cycle[p] - train_entry_cycle[p] < 516)
+        fail($sformatf("port %0d came back to DATA %0d cycles into TRAIN, before its second tap measurement",
+                       p, data_entry_cycle[p] - train_entry_cycle[p]));
       check_port_status(p, 4'b0011);
       if (streak_at_restart[p] != 8 || replay_odd_intervals[p] != 0)
         fail($sformatf("port %0d sent %0d REPLAY flits in the wait that failed, %0d not 128 cycles apart",
@@ -1695,7 +1750,7 @@ module tmx_tb;
     for (int p = 0; p < 4; p++)
       if (replay_after[p] - replay_before[p] < 8 || replay_after[p] - replay_before[p] > 9)
         fail($sformatf("port %0d counted %0d REPLAY flits for a failed wait", p, replay_after[p] - replay_before[p]));
-    restart_after_abort(4'b0000);
+    restart_after_abort(4'b0000, 1'b1);
     for (int p = 0; p < 4; p++)
       check_port_status(p, 4'b0001);
     stop_run();
