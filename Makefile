@@ -2,9 +2,9 @@ include tools/tools.mk
 -include model/model.mk
 include $(wildcard flow/*/level.mk)
 
-.PHONY: ci ci-function-top ci-function-port
+.PHONY: ci ci-function-top ci-function-port ci-early-top
 
-CI_TARGETS := model-selftest ci-function-top ci-function-port ci-port eq-port check-floorplan early-port early-top
+CI_TARGETS := model-selftest ci-function-top ci-function-port ci-port eq-port check-floorplan early-port ci-early-top
 
 ci:
 	python3 scripts/run_ci.py $(CI_TARGETS)
@@ -16,3 +16,10 @@ ci-function-top:
 
 ci-function-port:
 	signoff run signoff/tmx_port.toml --only lock,design,bench --out build/ci/function_port
+
+# EARLY SIGN-OFF OF THE TOP
+# CI does not place the top, so its early run takes the synthesized netlist.
+# The partition's paths are left out there, because its views come from its
+# routed layout.
+ci-early-top: $(TOP_NETLIST)
+	signoff run signoff/tmx_top.toml --early $(TOP_NETLIST) --out build/ci/early_top
