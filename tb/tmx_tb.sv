@@ -1707,8 +1707,9 @@ module tmx_tb;
     // A lane slips by two words on every link direction. Each port sends 8 REPLAY flits
     // 128 cycles apart and fails its link. The TRAIN flits then carry bad CRCs, so the taps
     // measured again 256 cycles into TRAIN lock without a good TRAIN flit. A second slip
-    // 380 cycles in needs the second measurement, 264 cycles after the first, and the CRCs
-    // are repaired 40 cycles after that slip.
+    // 380 cycles in, on the links into ports 0 and 2 only, needs their second measurement,
+    // 264 cycles after the first, while their partners see clean lanes, and the CRCs are
+    // repaired 40 cycles after that slip.
     read_counts(crc_before, replay_before);
     for (int p = 0; p < 4; p++) begin
       replay_streak[p] = 0;
@@ -1729,9 +1730,7 @@ module tmx_tb;
         fail("the links did not fail after a lane slip");
     end
     cycles(380);
-    skew[0][3] = skew[0][3] + 2;
     skew[1][2] = skew[1][2] + 1;
-    skew[2][0] = skew[2][0] + 1;
     skew[3][2] = skew[3][2] + 1;
     cycles(40);
     train_bad = '{1'b0, 1'b0, 1'b0, 1'b0};
