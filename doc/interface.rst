@@ -363,8 +363,8 @@ are derived in the Babusar-TMX plan, section Port budgets of the partition.
      - north
      - chains 0 to 3 core_clk, 4 and 5 rx_clk
 
-The parameter ``DESKEW_DEPTH`` (default 8) sets the deskew shift registers,
-and the partition is hardened with 8. No pin stands in the shadow of the
+The parameter ``DESKEW_DEPTH`` (default 12) sets the deskew shift registers,
+and the partition is hardened with 12. No pin stands in the shadow of the
 top's keep-out on any copy (see the plan, section Partition pins).
 
 
@@ -566,6 +566,22 @@ read pipeline. That pipeline cannot stall, so the walk then rewinds to the
 displaced flit and reads it again (Babusar-TMX plan, section Freeze and replay
 latency).
 
+A REPLAY request of the port's own that meets the first flit of a rewound
+walk waits one cycle. The rewound flit is sent, and the REPLAY flit follows
+in the next cycle and rewinds the walk to the flit after it. Sent at once, it
+would rewind the same flit a second time and push it past the 9-cycle bound.
+A REPLAY that waits carries the expected sequence number of the cycle in
+which it is sent, not of the cycle in which it was requested. No new DATA
+flit takes the lane in the cycle of the wait. A request never meets a waiting
+one, because the receiver spaces its requests two cycles or more apart.
+
+A rewind that hits any flit of the walk after the first, and the walk rewound
+by a waiting request, leave two IDLE flits on the lanes while the history
+read pipeline refills. The partner receives an IDLE newer than
+its expected number, counts a sequence error and sends one REPLAY more than
+the errors asked for. Nothing is lost, and the resend that follows is an
+ordinary one.
+
 The history SRAM has one port, and the replay read starts at the decode
 edge. To keep that edge free of a write, the framer takes no new payload at
 the edge after any flit whose type field reads REPLAY reaches the elastic
@@ -574,14 +590,14 @@ in that cycle instead.
 
 Each cycle the framer sends the first of these that has something to send:
 
-#. in TRAIN, the TRAIN flit of the 16-cycle training slot;
+#. in TRAIN, the TRAIN flit of the 32-cycle training slot;
 #. a requested REPLAY flit;
 #. a resend flit;
 #. a new DATA flit;
 #. IDLE(next).
 
-In TRAIN the cycles between TRAIN flits carry all-zero lane words. A REPLAY
-request waits at most one cycle.
+In TRAIN the 31 cycles between TRAIN flits carry all-zero lane words. A
+REPLAY request waits at most one cycle.
 
 Training
 ~~~~~~~~
@@ -598,7 +614,7 @@ A port enters TRAIN from any state on any of these restart causes:
 
 A cause that is a level (a reset, soft_reset, enable = 0) restarts the link in
 every cycle while it lasts, so the port keeps sending TRAIN with aligned = 0
-and its partner cannot leave TRAIN either. The 16-cycle training slot counter
+and its partner cannot leave TRAIN either. The 32-cycle training slot counter
 runs freely and is not cleared by a restart.
 
 Entering TRAIN clears next, expected, the scatter queue, the receive payload
@@ -614,7 +630,7 @@ that counted them could finish a handshake that its partner has already left.
 The guard must therefore exceed twice the one-way latency (64 > 2 x 24).
 Ignored flits are not checked and not counted.
 
-In TRAIN the port sends TRAIN(aligned) in every 16th cycle. Aligned is 1 once
+In TRAIN the port sends TRAIN(aligned) in every 32nd cycle. Aligned is 1 once
 it has received a good TRAIN flit after its guard ended. It enters DATA when,
 after that first good TRAIN, it receives either a good TRAIN with aligned = 1
 or any good IDLE, DATA or REPLAY flit (the partner is already in DATA). On
@@ -652,14 +668,15 @@ TRAIN markers on the raw lane words:
 
 tap_k is the arrival of the latest lane's marker minus the arrival of lane k's
 marker, in rx_clk cycles, provided all four markers arrive within
-min(``DESKEW_DEPTH`` - 1, 7) cycles. The window stops at 7 because TRAIN
-repeats every 16 cycles, and a larger skew would look like a negative one. The
-rx side locks once a TRAIN flit is seen on all four tapped outputs in the same
+min(``DESKEW_DEPTH`` - 1, 15) cycles, which is 11 for the depth of 12. The
+window can never reach 16, because TRAIN repeats every 32 cycles and a skew of
+half that period or more would look like a negative one. The tap code is 4
+bits wide. Codes 11 to 15 are never measured and select the line's last word.
+The rx side locks once a TRAIN flit is seen on all four tapped outputs in the same
 cycle. The taps are then held until the next rx reset, or until the core side
 asks for a new measurement. It asks after 256 cycles in TRAIN without a good
 TRAIN flit, holds the request for 8 cycles, and asks again every 264 cycles
-while none arrives. Lane-to-lane skew of up to min(``DESKEW_DEPTH`` - 1, 7)
-words is removed, which is 7 for the depth of 8.
+while none arrives. Lane-to-lane skew of up to 11 words is removed.
 
 The elastic buffer moves flits from rx_clk into core_clk. It is read in every
 core cycle and never holds a flit back, so IDLE, REPLAY and TRAIN flits never
@@ -1031,7 +1048,9 @@ Where requests meet
        register
      - The REPLAY flit is sent. The resend flit and the reads behind it are
        dropped, and the walk restarts at that flit, which reaches the lanes 3
-       edges later.
+       edges later. When the resend flit is the first of a rewound walk, the
+       REPLAY request waits one cycle instead and then rewinds the walk to
+       the next flit.
    * - resend walk
      - REPLAY(s) during a resend
      - The walk restarts at s, or ends when s = next. The old walk's flit in
@@ -1078,8 +1097,7 @@ Assumptions for the chip team
   figures the restart guard of 64 cycles exceeds twice the one-way latency,
   and the retry timer of 128 cycles exceeds the round trip of at most 59
   cycles.
-* Lane-to-lane skew at the SerDes is at most min(``DESKEW_DEPTH`` - 1, 7)
-  words, which is 7 for the depth of 8.
+* Lane-to-lane skew at the SerDes is at most 11 words.
 * ``hold_in`` is the chip hold network's OR of every block's ``hold_out``
   and reaches every block on core_clk, with the same delay to every block.
 * The chip grid's drop points on M7 stand every 40 um in each direction, and
