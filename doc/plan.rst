@@ -161,18 +161,26 @@ again as margin. The buffer is read in every cycle and never stalls.
 Deskew depth
 ~~~~~~~~~~~~
 
-A depth of D words removes up to min(D - 1, 7) words of lane-to-lane skew.
-TRAIN repeats every 16 cycles, so the tap measurement stops at 7 words, and a
-larger skew would look like a negative one. A depth above 8 therefore adds no
-range. Each word of depth costs 128 flops and 128 mux inputs, about 260 cells
-or 1% of the partition (estimate). The depth was to be set from the first
-synthesis count of the complete partition: 8 if the partition stayed within
-its 26,000-cell estimate, one word less for each 260 cells to save, down to 6.
-Every accepted depth synthesized to between 18,050 cells (D = 6) and 20,091
-cells (D = 12), and 19,117 at D = 8 (run record Partition size against
-DESKEW_DEPTH). None comes near the estimate, and a depth above 8 buys no
-range, so D stays 8. Choosing a deeper line to come nearer the estimate would
-only add cells. The chip team is given a skew limit of 7 words.
+A depth of D words removes up to min(D - 1, P / 2 - 1) words of lane-to-lane
+skew, where P is the TRAIN period. A skew of half the period or more would
+alias with the next marker and look like a negative one. Each word of depth
+costs 128 flops and a wider tap mux, about 130 to 350 cells (run record
+Partition size against DESKEW_DEPTH).
+
+The depth was to be the accepted one (6 to 12) that brings the partition
+nearest its planned 26,000 cells. None comes near. The first synthesis of the
+whole partition gave 18,050 cells at D = 6 and 20,091 at D = 12, with TRAIN
+every 16 cycles. At that period the taps reach only 7 words, so words 8 and up
+would have been padding. We therefore took D = 12 and moved TRAIN to every 32
+cycles (``TRAIN_PERIOD`` in ``tmx_pkg``, commit 4f186d2). The taps then reach
+min(11, 15) = 11 words, every word of the line can be used, and the extra
+four words buy four more words of skew tolerance. The chip team is given a
+skew limit of 11 words. The tap code is 4 bits wide, and codes 11 to 15, which
+are never measured, select the last word (commit 173a326), so that every code
+selects a defined word.
+
+The bench runs set lane skews of 0 to 7 words only, so skews of 8 to 11
+words have not been simulated.
 
 
 Freeze and replay latency
@@ -206,12 +214,23 @@ counted. The bench's ``long_link`` run measured 7 cycles for it at commit
      - its gather written into the TX payload FIFO, the last one
 
 The freeze takes 5 cycles against a bound of 6. A local cause or ``hold_in``
-follows the same table from the edge at which it is registered (edge 1). The
-figure follows from the RTL as written, where ``frz_req[0]`` is registered
-from the checker's and framer's next state and ``tmx_freeze`` has one stage.
-No assertion measures it from the elastic output register yet. The bench
-checks only, at the pins, that no token is loaded at the edge after ``hold_out``
-rises.
+follows the same table from the edge at which it is registered (edge 1).
+Since commit f0401ca each stage has an assertion beside its logic, so the
+bound is checked edge by edge in every bench run:
+
+* checker: a CRC or sequence error in DATA leaves the checker in WAIT or out
+  of DATA at the next edge;
+* framer: a REPLAY that starts a walk sets the resend cause at the next edge;
+* partition: ``frz_req[0]`` loads at the same edge as the WAIT, training and
+  resend states that it reports, and a gather is pushed only for a schedule
+  word registered at the edge before;
+* ``tmx_freeze``: any cause at an edge sets the freeze register at the next;
+* sequencer: a set freeze register leaves the next edge without a token;
+* top: after a ``frz_req`` registered at edge 1, no token loads at edge 3 and
+  no schedule read is registered at edge 4.
+
+With a fault put by hand into each stage in turn, the matching assertion fired
+in ``errors_one`` or ``hold_echo``.
 
 .. list-table:: Replay at the transmitter, bound 9 cycles to the first flit on the lanes
    :header-rows: 1
@@ -254,13 +273,28 @@ then rewinds instead:
      - flit s in the TX lane registers, then one flit per cycle
 
 The first flit then leaves at edge 7, inside the bound with 2 cycles to spare.
+A second own REPLAY request at edge 7, which needs errors on both receive
+paths while the port resends, would rewind the walk once more and hold flit s
+back to edge 10. Since commit d8100e0 a request that meets the first flit of a
+rewound walk waits one cycle instead. Flit s leaves at edge 7, the REPLAY flit
+follows at edge 8 and rewinds the walk to s+1, and the walk is held open for
+that cycle so that no new DATA takes the slot. The first replayed flit
+therefore leaves at edge 7 at worst and at edge 4 in the normal case.
+
 The bound is checked by an RTL assertion in the framer, counted from the
-decode, and the bench's ``long_link`` run measured 4 cycles at commit 55d426d.
-A second own REPLAY flit at edge 7 rewinds the walk once more and would bring
-flit s to edge 10. That needs two errors on the port's own receive path, three
-flits apart with a good IDLE between them, while the port resends. A probe of
-the framer alone at commit 55d426d fails the assertion in that case. It is
-open (Babusar-TMX design review, case A1).
+decode, and a second assertion checks that no new request meets a waiting
+one. The bench's ``long_link`` run measured 4 cycles at commit 55d426d. A
+directed test of the framer alone, outside the project's bench, with the
+partner's REPLAY at edge 1 and the port's own requests in up to three of
+cycles 0 to 13 (1,252 cases), failed the assertion in 36 cases before the
+change and passed all after it, with the first flit at edge 4 in 1,020 cases
+and at edge 7 in 232. No run of the project's bench reaches a waiting request
+yet.
+
+A rewind that hits a flit of the walk after the first, and the walk rewound
+by a waiting request, leave two IDLE flits on the lanes. The partner counts a
+sequence error and sends one extra REPLAY. Nothing is lost, and we make no
+fix (Babusar-TMX design review, case A5).
 
 A receiver that waits repeats its REPLAY every 128 cycles. The timer must
 exceed the round trip from the error to the first replayed flit, and that
@@ -365,9 +399,11 @@ with the test enable on ``scan_en``.
 Chains never mix functional domains, so no lockup latch is needed. The
 partition has six chains (four core_clk, two rx_clk) and the top three of its
 own (two core_clk, one hclk), 27 at the top pins in all. The partition's
-chains are stitched by location after its global placement. The first
-placement of the whole partition gave 1,490 flops on each core_clk chain and
-1,117 on each rx_clk chain (run record Partition placement, whole design).
+chains are stitched by location after its global placement. At deskew depth
+12 the placement gave 1,497 flops on each core_clk chain and 1,375 on each
+rx_clk chain (run record Partition placement at deskew depth 12). Since
+commit ee51b78 the chains keep each clock gate's flops together. The chain
+lengths of that order are not recorded in a run record.
 The top's chains are not stitched yet.
 
 Each domain has its own reset. ``core_rst_n`` and ``rx_rst_n*`` pass through
