@@ -342,10 +342,12 @@ Clocks
 Setup uncertainty is 3% of the period (27 ps at 888 ps) and hold uncertainty
 10 ps. Of the 595 ps on core_clk we give the partition's own tree about
 250 ps from its pin to its flops and the top about 345 ps from its pin to the
-partition pins (estimate, to be set from the first partition clock tree). The
-top's own core_clk sinks are balanced to the same 595 ps. rx_clk enters the
-partition 2 um from the top pin, so the partition's rx_clk tree takes the
-whole 350 ps.
+partition pins (estimate). The top's own core_clk sinks are balanced to the
+same 595 ps. rx_clk enters the partition 2 um from the top pin, so the
+partition's rx_clk tree may take the whole 350 ps. The partition's first
+clock tree (commit ee51b78, the flow's own clock report, not a sign-off run)
+reaches the core_clk registers at 255 ps with 14 ps of skew and the rx_clk
+registers at 204 ps with 7 ps.
 
 Skew targets, offsets excluded, are 80 ps within each partition domain and
 100 ps for core_clk across the hierarchy, between any two sinks of the top and
@@ -428,10 +430,11 @@ one nearest 54% is taken. A margin of 0.864 um at the sides and 1.08 um at
 the top and bottom lies between core and die.
 
 The first plan estimated 26,000 cells of 3,650 um2, which gave a core of
-about 101 x 67 um. The first synthesis of the complete partition is smaller in
-count but larger in area. Flops make up 43% of its cells, and they are larger
-than the estimate allowed for. The outline was sized at commit 6761046 from
-the depth-8 synthesis of the run record Partition size against DESKEW_DEPTH:
+about 101 x 67 um. The synthesized partition is smaller in count but larger in
+area, because flops make up 43% of its cells and are larger than the estimate
+allowed for. We correct the planned size to the measured one. The outline was
+sized at commit ad81509 from the depth-12 synthesis (run record Partition
+placement at deskew depth 12):
 
 .. list-table::
    :header-rows: 1
@@ -439,33 +442,33 @@ the depth-8 synthesis of the run record Partition size against DESKEW_DEPTH:
 
    * - Figure
      - First plan (estimate)
-     - Synthesis at D = 8
+     - Synthesis at D = 12
    * - cells
      - 26,000
-     - 19,117
+     - 20,378
    * - registers
      -
-     - 8,127
+     - 8,742
    * - cell area before scan
      -
-     - 3,612 um2
+     - 3,830 um2
    * - cell area with scan flops
      - 3,650 um2
-     - 4,205 um2
+     - 4,467 um2
    * - core
      - about 101 x 67 um
-     - 109.296 x 71.28 um (7,791 um2)
+     - 112.752 x 73.44 um (8,280 um2)
    * - die
      -
-     - 111.024 x 73.44 um
+     - 114.48 x 75.60 um
    * - utilization
      - 54%
-     - 53.97%
+     - 53.95%
 
-The flow's own synthesis of the same day gave 18,837 cells and 3,598 um2,
-and its first placement met 888 ps by 73.0 ps with ideal clocks at 56.5%
-placed utilization (run record Partition placement, whole design). Every
-figure below that depends on the outline uses 111.024 x 73.44 um.
+The framer's waiting request (commit d8100e0) added 51 cells. The floorplan
+input now holds 20,429 cells and 4,475 um2 with scan flops, 54.0% of the same
+core, and the outline is unchanged (commit 8cc5fbc). Every figure below that
+depends on the outline uses 114.48 x 75.60 um.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -473,19 +476,19 @@ Partition pins
 The TX path runs north to south, from the ``net_bus`` and ``sched_*`` pins to
 ``lane_tx``, and the RX path south to north, from ``lane_rx`` to ``net_out``.
 The spans below are in partition coordinates and come from the pin
-constraints generated for the outline of commit 6761046.
+constraints generated for the 114.48 x 75.60 um outline.
 
-* South edge: ``lane_tx`` on the west half (x 0.5 to 54.5), ``rx_clk`` and
-  ``rx_rst_n`` in the middle (54.8 to 56.3) and ``lane_rx`` on the east half
-  (56.5 to 110.5).
+* South edge: ``lane_tx`` on the west half (x 0.5 to 56.2), ``rx_clk`` and
+  ``rx_rst_n`` in the middle (56.5 to 58.0) and ``lane_rx`` on the east half
+  (58.2 to 114.0).
 * North edge, west 38 um: ``sched_*`` under the schedule SRAM (0.5 to 18.7)
   and ``hist_*`` under the history SRAM (19.2 to 38.0).
-* North edge, x 41.821 to 67.821: no pins on any copy. This is the shadow of
+* North edge, x 42.501 to 68.501: no pins on any copy. This is the shadow of
   the keep-out on partition 2, widened by 3 um on each side (derived below).
   The partition is hardened once, so every copy keeps it free.
-* North edge, east of the shadow: ``net_bus`` (68.3 to 93.7), then the clock,
-  reset, ``cfg_*``, ``sts_*``, ``frz_req`` and scan pins (94.2 to 100.4), then
-  ``net_out`` and its valid (100.9 to 110.5).
+* North edge, east of the shadow: ``net_bus`` (69.0 to 96.1), then the clock,
+  reset, ``cfg_*``, ``sts_*``, ``frz_req`` and scan pins (96.6 to 103.2), then
+  ``net_out`` and its valid (103.7 to 114.0).
 * East and west edges: no pins.
 
 Pins on the north and south edges stand on the vertical layers M3 (pitch
@@ -502,11 +505,11 @@ Pins on the north and south edges stand on the vertical layers M3 (pitch
      - M5 tracks
      - Fit
    * - south, all
-     - 111.0 um
+     - 114.48 um
      - 258
-     - 3,084
-     - 2,313
-     - M5 alone at every fourth track gives 578 places (45% used)
+     - 3,180
+     - 2,385
+     - M5 alone at every fourth track gives 596 places (43% used)
    * - north, x 0 to 19
      - 19 um
      - 121
@@ -519,18 +522,18 @@ Pins on the north and south edges stand on the vertical layers M3 (pitch
      - 527
      - 395
      - M3 and M5 each at every second track give 460 places (58% used)
-   * - north, x 38 to 67.8
-     - 29.8 um
+   * - north, x 38 to 68.5
+     - 30.5 um
      - 0
      -
      -
-     - keep-out shadow from 41.8, and 3.8 um west of it
-   * - north, x 67.8 to 111.0
-     - 43.2 um
+     - keep-out shadow from 42.5, and 4.5 um west of it
+   * - north, x 68.5 to 114.48
+     - 46.0 um
      - 416
-     - 1,200
-     - 900
-     - M3 and M5 each at every second track give 1,050 places (40% used)
+     - 1,277
+     - 957
+     - M3 and M5 each at every second track give 1,116 places (37% used)
 
 The counts come from the port list: 258 on the south edge (128 + 128 + 2),
 121 for ``sched_word`` and ``sched_valid``, 266 for ``hist_*``
@@ -545,31 +548,31 @@ repeats each partition's 258 lane pins directly under it, on the layer of the
 partition pin, so each wire is a straight drop. The north edge carries the
 other 806 pins (``net_bus`` 256, ``net_out`` and its valid 388, ``net_slot``
 and its valid 9, AHB 90, scan and test 57, ``hold_*`` 2, clocks and resets
-4). Its 607.6 um hold 12,658 M5 tracks, so M5 alone at every fourth track
-gives 3,164 places (25% used). ``net_bus`` enters over the middle 56 um of the
+4). Its 615.2 um hold 12,817 M5 tracks, so M5 alone at every fourth track
+gives 3,204 places (25% used). ``net_bus`` enters over the middle 56 um of the
 die, because it fans out to all four partitions, and there 256 pins take 44%
 of M5 at every second track. The top's north pins stand on M5 and M7, placed
 after the power grid so that none lands on an M7 strap (run record Top
-placement, first runs, run 3).
+placement, first runs, run 3). The count of 1,061 partition pins (north 803,
+south 258) is that of the placed partition.
 
 Top outline
 ~~~~~~~~~~~
 
 The SRAM's height sets the top's. From south to north the top holds a margin
-of 2.16 um (2 um on the row grid) for the lane pins' wires, 73.44 um of
-partition, an 11.976 um channel, 84 um of SRAM row and 2 um above, which is
-173.61 um on the row grid. The channel is 12 um less the step that puts the
-SRAM pins on M4 tracks. The 3.5:1 ratio makes the die 607.608 um wide. These
-figures come from the floorplan geometry with the partition outline of
-commit 6761046. The top has not been placed on them yet. Its last placement
-(run record Top placement, first runs, run 5) used the outline of an earlier
-partial netlist, 117.504 x 79.92 um, and a die of 630.342 x 180.090 um.
+of 2.16 um (2 um on the row grid) for the lane pins' wires, 75.60 um of
+partition, an 11.976 um channel, 84 um of SRAM row and about 2 um above,
+which is 175.77 um on the row grid. The channel is 12 um less the step that
+puts the SRAM pins on M4 tracks. The 3.5:1 ratio makes the die 615.222 um
+wide. These figures come from the floorplan geometry with the partition
+outline of commit ad81509, and the top was placed on them at commit f542b73
+(run record Top placement on the partition's 114.48 x 75.60 um outline).
 
 The four partitions form a row on the south edge. Their pitch is the
-partition width plus 12 um, rounded down to the 0.432 um grid, 122.688 um, so
-the gaps are 11.664 um. The row is 3 x 122.688 + 111.024 = 479.088 um wide and
-centered, so the partitions start at x = 64.368, 187.056, 309.744 and
-432.432 um, at y = 2.16 um.
+partition width plus 12 um, rounded down to the 0.432 um grid, 126.144 um, so
+the gaps are 11.664 um. The row is 3 x 126.144 + 114.48 = 492.912 um wide and
+centered, so the partitions start at x = 61.344, 187.488, 313.632 and
+439.776 um, at y = 2.16 um.
 
 ``fakeram_256x128`` is 16.72 x 84 um with its pins on M4 along its west edge
 (read data at the south end, then write data, then address, enables and clock
@@ -581,8 +584,8 @@ partition's pair stands back to back directly north of its ``sched_*`` and
 with its pins on the west, the history SRAM R180 with its pins on the east.
 Both flips bring address, enables and clock to the south end, nearest the
 partition. Their wires drop over the macros on M5 and above and through the
-channel to the partition pins. The SRAM row runs from y = 87.576 to
-171.576 um.
+channel to the partition pins. The SRAM row runs from y = 89.736 to
+173.736 um.
 
 The top's own logic fills the SRAM row between the pairs and the two side
 margins: the ``net_bus`` and ``net_out`` pin registers near the north pins,
@@ -590,33 +593,33 @@ margins: the ``net_bus`` and ``net_out`` pin registers near the north pins,
 channel near the row's center. The first plan estimated 17,000 cells (about
 2,400 um2) for it. Synthesis of the top with the partition as a black box
 gave 3,756 cells, 1,104 of them registers (run record Top placement, first
-runs). The estimate had counted far more top logic than the RTL holds, which
+runs), and 3,762 at commit f542b73. The estimate had counted far more top logic than the RTL holds, which
 is the sequencer, the freeze stage, the bridge, the register file and the pin
-registers. After placement the top held 13,866 standard cells of 1,481 um2
-(run 5, estimate with ideal clocks), most of them port buffers and the
+registers. After placement at commit f542b73 the top held 14,139 standard cells of
+1,492 um2 (estimate with ideal clocks), most of them port buffers and the
 buffer trees of the 256 ``net_bus`` wires. The outline is set by the SRAMs
 and the partitions, not by cells, so the smaller count changes nothing in it.
-The whole block comes to 4 x 18,837 + 3,756 = 79,104 cells after synthesis,
+The whole block comes to 4 x 20,429 + 3,762 = 85,478 cells after synthesis,
 where the first estimate was about 121,000 placed cells.
 
 Keep-out
 ~~~~~~~~
 
 The 20 x 20 um keep-out for the chip's thermal and process monitor is
-centered at 60% of the width, x = 364.565 um, so it covers x = 354.565 to
-374.565 um. It runs from the partitions' north edge (y = 75.6 um) through the
-channel and 8 um into the SRAM row (y = 95.6 um), where no SRAM stands. The
+centered at 60% of the width, x = 369.133 um, so it covers x = 359.133 to
+379.133 um. It runs from the partitions' north edge (y = 77.76 um) through the
+channel and 8 um into the SRAM row (y = 97.76 um), where no SRAM stands. The
 nearest SRAMs are the history SRAM of partition 2, whose east edge is at
-x = 345.452 um, and the schedule SRAM of partition 3 at x = 434.7 um. The
+x = 349.34 um, and the schedule SRAM of partition 3 at x = 442.044 um. The
 keep-out is a placement blockage and an obstruction on M1 to M7.
 
-It shadows the north edge of partition 2 (x = 309.744 to 420.768 um) at local
-x = 44.821 to 64.821 um, and with 3 um on each side the pin-free span is
-41.821 to 67.821 um. In general partition 2 starts at Wt / 2 + g / 2 for a top
-width Wt and a gap g, so the shadow's center lies at local x = 0.1 Wt - g / 2
+It shadows the north edge of partition 2 (x = 313.632 to 428.112 um) at local
+x = 45.501 to 65.501 um, and with 3 um on each side the pin-free span is
+42.501 to 68.501 um. Partition 2 starts at about Wt / 2 + g / 2 for a top
+width Wt and a gap g, so the shadow's center lies near local x = 0.1 Wt - g / 2
 whatever the partition's width. It stays clear of the west 38 um while
-Wt ≥ 510 + 5 g, which is 568.3 um for g = 11.664 um. The top is 607.6 um wide,
-which leaves 3.8 um. Wt follows the partition's height, and the rule holds for
+Wt ≥ 510 + 5 g, which is 568.3 um for g = 11.664 um. The top is 615.2 um wide,
+which leaves 4.5 um. Wt follows the partition's height, and the rule holds for
 partitions at least about 62 um tall. Should a later synthesis give a shorter
 partition, the top is kept at 570 um wide and the spare height goes to the
 margin above the SRAM row.
@@ -631,15 +634,16 @@ The M6 straps are its supply pins, and the top lands on them from M7.
 The top's grid ends at M7, because the chip owns the layers above. It has the
 same rails and M5 and M6 straps in its own logic and over the SRAMs, whose M4
 rails connect up through M5. The M7 straps run north to south over the whole
-height, 0.544 um wide, VDD at x = 5 + 10k um and VSS at x = 10k um, and carry
-the top's supply pins. We assume the chip grid's drop points every 40 um in
+height, 0.544 um wide, centered at x = 5 + 10k um for VDD and 10 + 10k um for
+VSS, and carry the top's supply pins. We assume the chip grid's drop points every 40 um in
 each direction, at places that land each on a strap of its own net. The IR
 analysis feeds VDD at (25 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j)
 um, with 5 mW for each SRAM. The keep-out is an obstruction on every layer of
-the top, so a point inside it has no source. The sign-off's list of points was
-written for the 630 um die of the last top placement. On the 607.6 um outline
-the points at x = 625 um lie off the die and the VSS point at (360, 80) um
-lies in the keep-out, so the list must follow the outline before the next top
+the top, so a point inside it has no source. Since commit f542b73 the strap
+centers and the sign-off's list of points come from the floorplan geometry,
+60 VDD and 59 VSS points on the current die. A check after each floorplan
+finds all 119 on an M7 strap of their own net in the DEF, and the early
+sign-off fails when the list and the geometry differ. Static IR has not been
 run.
 
 The static IR limit of 3% per rail is shared between the levels because their
@@ -656,12 +660,14 @@ and 50 ps setup for the SRAM with 10% added for its typical-only view, and
 about 0.9 ps/um for a repeated wire on M5 and M6 at the slow corner. The
 partition keeps the period less 27 ps of uncertainty and the top's share.
 
-The first top placements met every path across the partition's edge at the
-slow corner with ideal clocks (run record Top placement, first runs). In
-run 5, on the partition's views from its placed layout, the least slack was
-62.5 ps, on ``net_bus`` to the far partition, with 360 ps in six buffers
-against a setup of 349 ps inside the partition. That run used the earlier
-outline, so the budgets remain estimates until both levels have clock trees.
+The top placements met every path across the partition's edge at the slow
+corner with ideal clocks. On the current outline (commit f542b73, run record
+Top placement on the partition's 114.48 x 75.60 um outline), with the
+partition's views from its placed layout, the least slack was 73.9 ps, on
+``net_bus`` to the far partition, with 451 ps at the partition pin after six
+buffers against a setup of 328 ps inside the partition. The budgets remain
+estimates until both levels have clock trees and routing. The constraint
+file of the partition holds the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +687,9 @@ outline, so the budgets remain estimates until both levels have clock trees.
    * - ``sched_word``, ``hist_rdata``
      - in
      - SRAM access with 10% (240), read-data pins up to 84 um up the macro plus
-       the 12 um channel (86); the early SRAM clock is not counted
-     - 330 ps
+       the 12 um channel (86); the early SRAM clock counts only in the
+       earliest arrival
+     - 330 ps, earliest 130 ps
      - 531 ps
    * - ``sched_valid``, ``cfg_*``, ``core_rst_n``
      - in
@@ -701,15 +708,10 @@ outline, so the budgets remain estimates until both levels have clock trees.
        setup (30)
      - 400 ps
      - 461 ps
-   * - ``frz_req``
+   * - ``frz_req``, ``sts_*``
      - out
      - up to about 240 um around the keep-out (216), OR of 11 causes (40),
        setup (30), less the freeze register's 60 ps late offset
-     - 400 ps
-     - 461 ps
-   * - ``sts_*``
-     - out
-     - to ``tmx_regs`` near the row's center
      - 400 ps
      - 461 ps
    * - ``lane_rx``, ``lane_tx``
@@ -749,27 +751,31 @@ figure we have with its source, and nothing has been routed.
      - Measured
    * - clock
      - 1.125 GHz (888 ps), both modes closed
-     - not routed; with ideal clocks in functional mode, partition placement
-       +73.0 ps, top placement +62.5 ps (top run 5), both estimates
+     - not signed off; with ideal clocks in functional mode at the slow
+       corner, partition placement +86.0 ps (commit 8cc5fbc) and top
+       placement +73.9 ps (commit f542b73), both estimates
    * - SLVT cells
      - at most 28% of cells, per level
-     - not routed; partition 1.1% and top 2.6% after placement (partition
-       placement record, top run 5)
+     - not signed off; partition 1.1% at depth 12 and top 11.0% after
+       placement (run records of commits ad81509 and f542b73)
    * - hold buffers
      - under 8% of standard-cell area, per level
-     - not yet built
+     - partition 250 buffers after its clock tree (commit ee51b78, the
+       flow's own report, area not recorded); top not built
    * - partition starting utilization
      - 54%
-     - 53.97% (outline of commit 6761046)
+     - 54.0% (outline of commit ad81509, 20,429 cells at commit 8cc5fbc)
    * - top channels
      - at most 12 um
-     - gaps 11.664 um, channel 11.976 um (geometry of commit 6761046)
+     - gaps 11.664 um, channel 11.976 um (geometry of commit f542b73)
    * - insertion delay
      - core_clk 595 ps top pin to partition flops, rx_clk and hclk 350 ps
-     - not yet built
+     - partition tree only, core_clk 255 ps and rx_clk 204 ps from its pins
+       (commit ee51b78, the flow's own report); top not built
    * - skew, offsets excluded
      - 80 ps per partition domain, 100 ps core_clk across the hierarchy
-     - not yet built
+     - partition core_clk 14 ps, rx_clk 7 ps (commit ee51b78, the flow's own
+       report); across the hierarchy not built
    * - scheduled offsets
      - as listed, each within 15 ps of its target
      - not yet built
@@ -781,9 +787,10 @@ figure we have with its source, and nothing has been routed.
      - 108.11 Gb/s (``workload`` at commit 55d426d, RTL)
    * - freeze and replay
      - 6 and 9 cycles
-     - freeze 5 by the RTL as written, not measured; replay 4 in
-       ``long_link`` and the assertion quiet in all twelve runs (commit
-       55d426d), with the open case A1
+     - freeze 5, checked stage by stage by assertions in all twelve runs
+       (commit f0401ca); replay 4 in ``long_link`` (commit 55d426d), 7 at
+       worst by the framer's design, and the assertion quiet in all twelve
+       runs
 
 
 Changes from the first plan
@@ -815,15 +822,19 @@ models' findings, is in the Babusar-TMX design review.
   final port list puts 416 there and 387 in the west 38 um.
 * The partition's ``sched_word`` is bits 119:0. The flags are read only over
   AHB and stay in the top.
-* The deskew removes up to min(D - 1, 7) words of skew, 7 for D = 8.
+* The deskew depth is 12 and TRAIN goes out every 32 cycles, so the deskew
+  removes up to 11 words of skew.
 * A port that enters TRAIN ignores every received flit for 64 cycles, more
   than twice the one-way latency (findings M1 and M2). The retry timer of
   128 cycles must exceed the round trip including the REPLAY's own trip
   (finding M3).
 * When the port's own REPLAY flit displaces the first resend flit, the walk
-  rewinds to that flit, which leaves at edge 7 instead of 4 (finding P1).
+  rewinds to that flit, which leaves at edge 7 instead of 4 (finding P1). A
+  later own request that meets the first flit of the rewound walk waits one
+  cycle, so the first flit never leaves after edge 7 (case A1).
 * The receive payload buffer's margin under repeated freezes on one side is
   not proven (finding P4) and stays open.
-* The partition is sized from its synthesized design, 111.024 x 73.44 um, and
-  the top from that outline, 607.608 x 173.61 um. The top's own logic came to
-  3,756 cells, not 17,000.
+* The partition is sized from its synthesized design at depth 12,
+  114.48 x 75.60 um with about 20,400 cells instead of 26,000, and the top
+  from that outline, 615.222 x 175.77 um. The top's own logic came to 3,756
+  cells, not 17,000.
