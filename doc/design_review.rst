@@ -13,17 +13,23 @@ a requirement.
 The protocol models then found seven more cases, rows M1 to M3 from the
 message model and P1 to P4 from the pipeline model (Babusar-TMX protocol
 models, section Findings). Reading the first RTL against the specification,
-with one probe of the framer alone, added rows A1 to A4.
+with one probe of the framer alone, added rows A1 to A4, and the fix of A1
+added row A5.
 
 The "covered by" column names a testbench run (``+test=``), an RTL assertion,
-a Murphi model or the floorplan check in CI. The outcome gives the state of
-the design at commit 55d426d. There all twelve bench runs pass on the RTL with
-assertions on, both Murphi models report no error, and the floorplan check
-passes on the partition's placed layout of the outline of commit 6761046. The
-models' variants with one rule switched off were not run again, and their
-results are those in the Babusar-TMX protocol models, section Results. Hold,
-routing, static IR and the top's placement on the current outline have not
-been run.
+a Murphi model or a CI check. Where no run reaches a case it says "not yet
+tested". ``make ci`` runs the model self-test, the bench at both levels with
+mutants at the top, the partition's flow through placement, the equivalence
+of its placed netlist with the RTL, the floorplan check and the early
+sign-off of both levels (the top's on its synthesized netlist). The outcome
+gives the state of the design at commit e3ad6c9 as its commits record it.
+Commit f0401ca records all twelve bench runs passing at both levels with
+assertions on. The bench has grown since (commits 9ddb33e, 5929ea2 and
+e3ad6c9), and the bench was not run again for this table. Both Murphi models
+report no error at commit 55d426d. The models' variants with one rule
+switched off were not run again, and their results are those in the
+Babusar-TMX protocol models, section Results. Static IR and the top's clock
+tree and routing have not been run.
 
 .. list-table:: Plan and interface reviews
    :header-rows: 1
@@ -108,7 +114,8 @@ been run.
        ``sched_*`` and ``hist_*`` take the west 38 um, and the shadow plus
        3 um has no pins on any copy.
      - CI floorplan check (keep-out, pin sides)
-     - fixed, passes with the shadow at 41.821 to 67.821 um
+     - fixed, passes with the shadow at 42.501 to 68.501 um (outline of
+       commit ad81509)
    * - R9
      - ``net_slot`` loaded one edge after the token returns the nets one slot
        late, and the gather uses one slot's selects on the previous slot's
@@ -124,9 +131,11 @@ been run.
      - moderate
      - Both loops count from the elastic buffer's output register, and the
        history address is registered at the decode edge (first flit at 4).
-     - RTL assertion on the 9-cycle bound, ``long_link``, Murphi pipeline
-       model
-     - replay fixed, 4 cycles in ``long_link``; freeze open (A2)
+     - RTL assertion on the 9-cycle bound, the freeze assertions stage by
+       stage (A2), ``long_link``, ``errors_one``, ``hold_echo``, Murphi
+       pipeline model
+     - fixed; replay 4 cycles in ``long_link``, freeze assertions quiet in
+       all twelve runs
    * - R11
      - A grid on M8 and M9 fed at bumps contradicted the top's M1 to M7 and
        assumed sources the block does not have.
@@ -134,7 +143,7 @@ been run.
      - The top's grid ends at M7 with supply pins at the chip's drop points,
        assumed every 40 um, where the IR analysis feeds it.
      - CI floorplan check (routing layers), static IR in sign-off at the top
-     - fixed in the plan; IR not run (A4)
+     - fixed in the plan; drop points fixed (A4); IR not run
    * - R12
      - The first AHB access after ``ahb_hresetn`` was lost, because a reset
        synchronizer held the bridge while ``ahb_hreadyout`` was already 1.
@@ -150,7 +159,7 @@ been run.
      - The height includes its two 2 um margins. R0, MY, MX and R180 are
        allowed, never a 90 degree turn.
      - CI floorplan check (outline, macro orientation)
-     - fixed; the top is not yet placed on the current outline
+     - fixed; top placed on the current outline at commit f542b73
    * - S1
      - An rx reset of one port in mid run retrains the link but leaves the
        slot counters and the TX payload FIFO as they were. After the hold
@@ -209,9 +218,10 @@ been run.
        B never saw.
      - serious
      - A port that enters TRAIN ignores every received flit for 64 cycles.
-     - Murphi message model (fails without the guard), ``rx_reset``, RTL
-       assertion on a TRAIN(aligned = 1) after the partner's first flit in
-       DATA
+     - Murphi message model (fails without the guard), ``rx_reset`` (which
+       also loses the TRAIN(aligned = 1) flit that would end the partner's
+       training, and gives each port a lone soft reset), RTL assertion on a
+       TRAIN(aligned = 1) after the partner's first flit in DATA
      - fixed, passes
    * - M2
      - With the guard at B's own restart only, A still completes training on
@@ -239,7 +249,7 @@ been run.
        of 4, inside the bound of 9.
      - Murphi pipeline model (fails without the rewind), ``errors_all``, RTL
        assertion on the replay bound
-     - fixed for one rewind; a second is open (A1)
+     - fixed; a second rewind is prevented by the waiting request (A1)
    * - P2
      - Without the resend cause the TX payload FIFO overflows once the
        receiver's wait ends on the first replayed flit.
@@ -265,8 +275,9 @@ been run.
      - None proven. ``queue_limit`` = L + 5 is set before run, and the lead is
        then bounded by the partner's ``queue_limit`` alone. The 16 entries
        are kept without a proof of their margin at full size.
-     - ``partner_lag``, once it repeats errors on one side only; RTL
-       assertion on receive payload buffer overflow
+     - not yet tested for repeated errors on one side; ``partner_lag``
+       spreads its errors over both sides; RTL assertion on receive payload
+       buffer overflow
      - open
 
 .. list-table:: Found against the first RTL
@@ -288,24 +299,29 @@ been run.
        broken. The pipeline model restarts its count at each rewind and so
        does not see it.
      - moderate
-     - None yet. A REPLAY request may wait one cycle, so it can yield to the
-       first flit of a rewound walk and rewind the walk to the next flit
-       instead.
-     - RTL assertion on the replay bound, which fails in a probe of the
-       framer alone with REPLAY flits at edges 4 and 7; no bench run reaches
-       the case
-     - open
+     - A request that meets the first flit of a rewound walk waits one
+       cycle (commit d8100e0). The flit leaves at edge 7, the REPLAY flit at
+       edge 8 rewinds the walk to the next flit, and the walk is held open
+       for that cycle. A REPLAY that waits carries the expected number of the
+       cycle in which it is sent.
+     - RTL assertions on the replay bound and on a request meeting a waiting
+       one; a directed test of the framer alone outside the project's bench
+       (1,252 cases, 36 failing before the fix, none after); no bench run
+       reaches the waiting request yet
+     - fixed; first flit at edge 7 at worst, 4 in the normal case
    * - A2
      - Review row R10 names RTL assertions on both bounds, but only the
        9-cycle replay bound has one. The 6-cycle freeze bound is not measured
        from the elastic output register by any assertion or run, and rests on
        the RTL as written (last gather at edge 5).
      - minor
-     - An assertion in the partition, or a bench check that counts from the
-       errored flit's arrival, on the last gather.
-     - the bench's pin rule that no token is loaded at the edge after
-       ``hold_out`` rises
-     - open
+     - Assertions stage by stage (commit f0401ca) in the checker, the
+       framer, the partition, ``tmx_freeze``, the sequencer and the top,
+       from the error to the missing token at edge 3 and the missing
+       schedule read at edge 4.
+     - the freeze assertions in all twelve runs; each fired in ``errors_one``
+       or ``hold_echo`` with a fault put by hand into its stage
+     - fixed, passes
    * - A3
      - A core reset asserted while an AHB transfer is in the core side can
        clear the transfer's effect after the bridge has taken its
@@ -314,16 +330,30 @@ been run.
      - minor
      - The interface states the order as free and asks software to write
        again, in all four parts, a schedule word whose write met a core reset.
-     - none yet; ``core_reset`` starts its transfers during and after the
-       reset, not before it
+     - not yet tested; ``core_reset`` starts its transfers during and after
+       the reset, not before it
      - fixed in the interface, not run
    * - A4
      - The static IR sources in the top's sign-off were set for the 630 um
-       die of the last top placement. On the 607.6 um outline the points at
-       x = 625 um lie off the die and the VSS point at (360, 80) um lies in
-       the keep-out.
+       die of an earlier top placement. On the current outline points lay off
+       the die and one in the keep-out, and the grid drew each M7 strap set
+       on the other net, so no point sat on a strap of its own net.
      - minor
-     - Derive the sources from the outline and the M7 strap positions before
-       the next top run.
-     - static IR in sign-off at the top
-     - open
+     - The strap centers and the 119 drop points come from the floorplan
+       geometry (commit f542b73). A check after each floorplan finds every
+       point on a strap of its net, and the early sign-off fails when the
+       list and the geometry differ.
+     - the drop point check in the top's flow, early sign-off of the top in
+       CI; static IR not yet run
+     - fixed; all 119 points on their nets at commit f542b73
+   * - A5
+     - With the fix of A1, a rewind that hits any flit of the walk after the
+       first, or the rewind by a waiting request, leaves two IDLE flits on
+       the lanes. The partner counts a sequence error on the newer IDLE and
+       sends one extra REPLAY.
+     - minor
+     - None. Nothing is lost, and the extra REPLAY starts an ordinary
+       resend.
+     - not yet tested in the bench; the framer's directed test outside the
+       project found every flit delivered in order
+     - accepted
