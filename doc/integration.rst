@@ -7,9 +7,8 @@ another Babusar-TMX block, and exchanges one slot of nets with the emulation
 array in every core cycle. It is built in ASAP7 at 1.125 GHz as two levels.
 The partition ``tmx_port`` is hardened once and placed four times in a row on
 the south edge, and the top holds the eight SRAMs and the shared control north
-of them. With the partition outline of commit 6761046 the die is 607.608 x
-173.61 um. The top has not been placed on that outline yet, and its last
-placement used a die of 630.342 x 180.090 um on an earlier partition outline.
+of them. The partition's outline is 114.48 x 75.60 um and the die 615.222 x
+175.770 um, on which the top was placed at commit f542b73 with ideal clocks.
 The block routes M1 to M7 and leaves M8 and above to the chip.
 
 The ports, registers and link rules are specified in the Babusar-TMX interface
@@ -180,8 +179,9 @@ of ``hold_in``, because the scatter pairs payloads with tokens by their count.
      - a restarted port ignores received flits for 64 cycles, so that flits
        from before the restart cannot finish a handshake
    * - lane-to-lane skew at the SerDes
-     - at most 7 words
-     - min(``DESKEW_DEPTH`` - 1, 7) for the depth of 8
+     - at most 11 words
+     - ``DESKEW_DEPTH`` is 12 and TRAIN repeats every 32 cycles; the bench
+       has simulated skews of up to 7 words only
    * - ``rx_clk`` of port p
      - same frequency as ``core_clk``
      - the elastic buffer only absorbs phase
@@ -254,9 +254,12 @@ the block's coordinates. We assume that the chip's grid drops onto them every
      - (40 + 40i, 40 + 40j)
      - x = 10k
 
-Here i and j count from 0 within the die. The keep-out at x = 354.565 to
-374.565 um, y = 75.6 to 95.6 um is an obstruction on every layer of the top,
-and a point inside it gets no source. The static IR limit of 3% per rail is
+Here i and j count from 0 within the die, and x and y give the strap
+centers. The keep-out at x = 359.133 to 379.133 um, y = 77.76 to 97.76 um is
+an obstruction on every layer of the top, and a point inside it gets no
+source. On the current die this gives 60 VDD and 59 VSS points, and the top's
+flow checks after each floorplan that every point lands on an M7 strap of
+its own net (commit f542b73). The static IR limit of 3% per rail is
 counted from these points and shared as 2% at the top and 1% in each
 partition, with 5 mW for each SRAM (an estimate). The chip's own drop above M7
 is not part of it. The partition's supplies are its M6 straps, which the top
@@ -268,8 +271,7 @@ Pins
 
 Every pin stands on the north or the south edge, at both levels. The
 partition's pins, in its own coordinates, come from its pin constraints for
-the outline of commit 6761046 and passed the floorplan check on its placed
-layout:
+the 114.48 x 75.60 um outline, 1,061 in all (north 803, south 258):
 
 .. list-table::
    :header-rows: 1
@@ -279,13 +281,13 @@ layout:
      - x (um)
      - Pins
    * - south
-     - 0.5 to 54.5
+     - 0.5 to 56.2
      - ``lane_tx``
    * - south
-     - 54.8 to 56.3
+     - 56.5 to 58.0
      - ``rx_clk``, ``rx_rst_n``
    * - south
-     - 56.5 to 110.5
+     - 58.2 to 114.0
      - ``lane_rx``
    * - north
      - 0.5 to 18.7
@@ -294,17 +296,17 @@ layout:
      - 19.2 to 38.0
      - ``hist_*`` (under the history SRAM)
    * - north
-     - 41.821 to 67.821
+     - 42.501 to 68.501
      - none on any copy, the keep-out's shadow on partition 2 plus 3 um
    * - north
-     - 68.3 to 93.7
+     - 69.0 to 96.1
      - ``net_bus``
    * - north
-     - 94.2 to 100.4
+     - 96.6 to 103.2
      - ``core_clk``, ``core_rst_n``, ``cfg_*``, ``sts_*``, ``frz_req``, scan
        and test
    * - north
-     - 100.9 to 110.5
+     - 103.7 to 114.0
      - ``net_out``, ``net_out_valid``
 
 The partition's signal pins are on M3 and M5. At the top each lane, ``rx_clk``
@@ -356,11 +358,11 @@ domains, so none has a lockup latch, and in shift mode every chain runs on
    * - 6p to 6p + 3
      - partition p
      - ``core_clk``
-     - 1,489 or 1,490 each
+     - 1,497 each
    * - 6p + 4, 6p + 5
      - partition p
      - ``rx_clk`` of port p
-     - 1,117 each
+     - 1,375 each
    * - 24, 25
      - top
      - ``core_clk``
@@ -370,10 +372,11 @@ domains, so none has a lockup latch, and in shift mode every chain runs on
      - ``hclk``
      - not stitched
 
-The partition's lengths are those of its first whole placement (run record
-Partition placement, whole design), where 8,193 scan flops stand on the six
-chains. The chains are stitched by location after placement and the lengths
-follow the netlist. The top's chains are still tied low in the RTL and will
+The partition's lengths are those of its placement at deskew depth 12 (run
+record Partition placement at deskew depth 12). The chains are stitched by
+location after placement and the lengths follow the netlist. Since commit
+ee51b78 they keep each clock gate's flops together, and the lengths of that
+order have no run record yet. The top's chains are still tied low in the RTL and will
 be stitched by the top's flow.
 
 
@@ -381,8 +384,13 @@ Hand-off views
 --------------
 
 Each view is to be built by a ``make`` target from a clean checkout. Neither
-level is signed off, and nothing has been routed, so only the early views
-exist.
+level is signed off. Since commit ee51b78 the partition's flow runs on
+through its clock tree, routing, a scripted ECO and GDS (``port-layout``) and
+writes its views from the routed layout, but no run record of that flow
+exists yet. ``make ci`` builds the partition only through placement, with
+its equivalence proof, the floorplan check and the early sign-off of both
+levels (the top's on its synthesized netlist), after the model self-test and
+the bench at both levels with mutants at the top.
 
 .. list-table::
    :header-rows: 1
@@ -393,13 +401,18 @@ exist.
      - Make target
      - State
    * - GDS
-     - both
+     - partition
+     - ``port-layout``
+     - written by the flow since commit ee51b78; no run record
+   * - GDS
+     - top
      - none yet
      - not built
    * - LEF
      - partition
      - ``port-views``
-     - abstract of the placed layout, used by the top's placement
+     - from the routed layout since commit ee51b78; the top's placement at
+       commit f542b73 used the abstract of the placed layout
    * - LEF
      - top
      - none yet
@@ -407,7 +420,9 @@ exist.
    * - Liberty, slow, typical and fast corners
      - partition
      - ``port-views``
-     - from the placed layout with ideal clocks, an estimate
+     - from the routed and extracted layout since commit ee51b78, one corner
+       a session; no run record, so the figures that rest on them are
+       estimates
    * - Liberty
      - top
      - none yet
@@ -437,7 +452,10 @@ exist.
      - none yet
      - not measured
 
-Not built yet: the clock trees and the offsets, routing and every view that
-follows from it (GDS, SPEF, routed netlists, the top's LEF and Liberty, the
-partition's final Liberty), the top's scan stitching, hold and IR analysis,
-and a ``make`` target that collects the hand-off views.
+Not built yet: the top's clock tree, the scheduled offsets, the top's routing
+and every view that follows from it (GDS, SPEF, routed netlist, LEF and
+Liberty of the top), the top's scan stitching, IR analysis, and a ``make``
+target that collects the hand-off views. The partition's clock tree reaches
+its core_clk registers at 255 ps with 14 ps of skew and its rx_clk registers
+at 204 ps with 7 ps (the flow's own report at commit ee51b78, not a sign-off
+run).
