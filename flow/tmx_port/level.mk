@@ -16,7 +16,7 @@ PORT_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(PORT
     DONT_USE_CELLS='$(PORT_DONT_USE)' $(PORT_FLOW_EXTRA)
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-eco port-final port-layout port-def port-outline port-check-place port-views port-picture \
-    ci-port eq-port early-port check-floorplan test-checks
+    ci-port eq-port early-port check-floorplan port-check-targets test-checks
 
 # SYNTHESIS
 $(PORT_NETLIST): $(PORT_RTL) constraints/tmx_port.func.sdc tools/synth_port.tcl
@@ -131,6 +131,13 @@ eq-port:
 	$(EQ_PORT) $(PORT_BUILD)/eq $(PORT_EQ_NETLIST) $(PORT_NETLIST) $(PORT_BUILD)/synth/stages \
 	    $(PORT_DESKEW_DEPTH) $(PORT_RTL)
 
+# Targets that sign-off doesn't measure: hold-buffer area, SLVT share, skew and insertion of each tree.
+port-check-targets:
+	@mkdir -p $(PORT_BUILD)/reports
+	STAGE_DB=$(PORT_RESULTS)/6_final.odb STAGE_SPEF=$(PORT_RESULTS)/6_final.spef SDC=constraints/tmx_port.func.sdc \
+	    $(PORT_CHECK_FAULT) $(PNR_SCRIPT) $(PORT_FLOW)/check_targets.tcl > $(PORT_BUILD)/reports/check_targets.log 2>&1; \
+	    status=$$?; grep -E "^(cells|hold|SLVT|core_clk|rx_clk|PASS|FAIL)" $(PORT_BUILD)/reports/check_targets.log; exit $$status
+
 early-port: $(PORT_PLACED_DEF)
 	signoff run signoff/tmx_port.toml --early $(PORT_PLACED_DEF) --out $(PORT_BUILD)/early
 
@@ -152,10 +159,14 @@ port-views:
 	done
 	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS_DIR)/tmx_port.gds
 
-port-picture: $(PORT_PLACED_DEF)
+# The routed layout is drawn at 0.4 um a pixel, so that its picture stays under 150 KB.
+PORT_PICTURE_STAGE ?= 6_final
+PORT_PICTURE_RESOLUTION ?= 0.4
+port-picture:
 	@mkdir -p $(PORT_BUILD)/pictures
-	STAGE_DEF=$(PORT_PLACED_DEF) IMAGE=$(PORT_BUILD)/pictures/place.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init $(PORT_FLOW)/picture.tcl > $(PORT_BUILD)/pictures/picture.log 2>&1
+	STAGE_DEF=$(PORT_DEF)/$(PORT_PICTURE_STAGE).def IMAGE=$(PORT_BUILD)/pictures/$(PORT_PICTURE_STAGE).png \
+	    RESOLUTION=$(PORT_PICTURE_RESOLUTION) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(PORT_FLOW)/picture.tcl > $(PORT_BUILD)/pictures/picture.log 2>&1
 
 # BAD INPUTS
 # Every case in tests/cases must make its check fail, each for its own reason.
@@ -180,6 +191,7 @@ test-checks: $(PORT_PLACED_DEF)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --settings tests/cases/floorplan_layers.mk,floorplan_layers,tmx_port routes M2 to M7)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --outline tests/cases/floorplan_outline_sparse.json,floorplan_outline_sparse,starting utilization 45.0%)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --top-def tests/cases/floorplan_top_sram_turned.def,floorplan_top_sram_turned,SRAMs turned or unplaced: u_hist0)
+	@$(call expect_failure,$(MAKE) --no-print-directory port-check-targets PORT_CHECK_FAULT=FAULT=tests/cases/port_hold_share.tcl,port_hold_share,hold buffers take)
 	@python3 tests/cases/eq_swapped_gate.py < $(PORT_EQ_NETLIST) > $(PORT_CASES)/eq_swapped_gate.v
 	@$(call expect_failure,EQ_JOBS=layout $(EQ_PORT) $(PORT_CASES)/eq $(PORT_CASES)/eq_swapped_gate.v $(PORT_NETLIST) \
 	    $(PORT_BUILD)/synth/stages $(PORT_DESKEW_DEPTH) $(PORT_RTL),eq_swapped_gate,failed with exit)

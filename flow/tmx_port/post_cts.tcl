@@ -17,10 +17,28 @@ foreach inst [$block getInsts] {
     puts "post_cts: buffered [$net getName] ($registers registers)"
 }
 
+# RX CLOCK INSERTION
+# The rx tree alone reaches its registers about 200 ps after the pin, against the plan's 350 ps. Buffers
+# between the pin and the scan clock mux make up the rest. They are common to every rx register, so
+# they add no skew, and only the lane inputs' hold grows with them (about 100 hold buffers).
+set ::clock_tree_built 1
+source $::env(PORT_SDC)
+estimate_parasitics -placement
+proc rx_mean_latency {} {
+    set pins [dict get [::clock_arrival::sinks rx_clk] slow]
+    expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
+}
+set delay_buffers 0
+while {[rx_mean_latency] < 340 && $delay_buffers < 12} {
+    insert_buffer -net rx_clk -buffer_cell BUFx2_ASAP7_75t_R -buffer_name rx_clk_delay -net_name rx_clk_delay
+    incr delay_buffers
+    estimate_parasitics -placement
+}
+puts [format "post_cts: %d buffers ahead of the rx clock mux, mean rx latency %.1f ps" $delay_buffers [rx_mean_latency]]
+
 # PORT BUDGETS ON THE TREE
 # The budgets count from the registers' mean clock arrival, which exists only now, so the
 # constraints are read again on the finished tree.
-set ::clock_tree_built 1
 source $::env(PORT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
