@@ -331,8 +331,12 @@ We had to fix these points, which the specification left open:
   counted from the REPLAY rather than the plan's 5. A second own REPLAY flit
   during the same walk rewinds it again. The model starts its count again at
   each rewind, so it does not check the 9-edge bound counted from the
-  REPLAY. A second own REPLAY flit at edge 7 would
-  bring the first flit to edge 10 (Babusar-TMX design review, case A1).
+  REPLAY. A second own REPLAY flit at edge 7 would bring the first flit to
+  edge 10 (Babusar-TMX design review, case A1). Since commit d8100e0 the RTL
+  makes an own request that meets the first flit of a rewound walk wait one
+  cycle, so that flit leaves at edge 7 at worst. The model was not changed
+  and still sends every request at the next edge, so it does not cover the
+  waiting request or the two-IDLE gap that follows it (case A5).
 
 
 What the models leave out
