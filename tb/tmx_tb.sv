@@ -213,8 +213,8 @@ module tmx_tb;
   logic [127:0] last_pushed [4];
   int hold_back [4] = '{0, 0, 0, 0};
   int shrink [4] = '{0, 0, 0, 0};
-  // Training gaps carry lane words one bit off the marker. The first seven words after a TRAIN
-  // flit, where a false marker would upset the taps, carry seven different bits that stay for
+  // Training gaps carry lane words one bit off the marker. The first eleven words after a TRAIN
+  // flit, where a false marker would upset the taps, carry eleven different bits that stay for
   // a whole training, and the set moves on at each link up from a start that differs by run.
   int near_bit [4] = '{0, 5, 10, 15};
   int gap_position [4] = '{0, 0, 0, 0};
@@ -706,6 +706,7 @@ module tmx_tb;
   bit response_done [AHB_MAX];
   int request_count = 0;
   bit ahb_aborted = 1'b0;
+  bit reads_load_models = 1'b0;     // after a transfer of undecided effect
   int ahb_first_wait = 0;
   int ahb_errors = 0;
 
@@ -819,6 +820,13 @@ module tmx_tb;
         else
           sched_model[port][word] = {request_wdata[index], staging_model};
       end
+    end else if (reads_load_models) begin
+      if (addr == ADDR_SLOTS)
+        slots = int'(data[7:0]) + 1;
+      else if (addr >= 16'h0100 && addr < 16'h0140 && addr[3:0] == 4'h0)
+        cfg_model[addr[5:4]] = data & 32'h0000_3F03;
+      else if (is_sched(addr))
+        sched_model[port][word][32*part +: 32] = data;
     end else begin
       if (addr == ADDR_CTRL && data[0] !== run_model)
         fail($sformatf("CTRL reads %h, run is %0d", data, run_model));
@@ -1766,6 +1774,7 @@ module tmx_tb;
       cfg_model[p] = 32'h0000_2201;
       port_enabled[p] = 1'b1;
       hold_cadence(p, 1'b0);
+      tx_last_train[p] = -1;
     end
   endtask
 
@@ -1822,6 +1831,77 @@ module tmx_tb;
     cycles(300);
     stop_run();
     drain();
+
+    // A core reset that meets a write in the core side leaves its effect from before the
+    // reset, which the reset then clears, from after it, or both. The reset falls 2 to 12
+    // core cycles after the address phase.
+    for (int cut = 0; cut < 6; cut++)
+      write_cut_by_core_reset(cut % 3, 2 + 2 * cut);
+    ahb_write(addr_port_cfg(1), 32'h0000_2201);
+    wait_links(4'hF);
+    program_schedule(4);
+    cycles(150);
+    start_run();
+    cycles(150);
+    stop_run();
+    drain();
+  endtask
+
+  // target 0 SLOTS, 1 PORT1_CFG, 2 part 3 of word 9 of SCHED2
+  task automatic write_cut_by_core_reset(input int target, input int delay);
+    logic [127:0] old_word;
+    logic [95:0] staged;
+    logic [127:0] word;
+    logic [31:0] value;
+    logic [15:0] addr;
+    logic [31:0] data;
+    staged = {32'h2222_0000, 32'h1111_0000, 32'h0000_0000} | 96'(delay);
+    old_word = sched_model[2][9];
+    if (target == 2) begin
+      for (int k = 0; k < 3; k++)
+        ahb_push(addr_sched(2, 9, k), 1'b1, staged[32*k +: 32]);
+      ahb_go();
+    end
+    case (target)
+      0: begin addr = ADDR_SLOTS; data = 32'(16 + delay); end
+      1: begin addr = addr_port_cfg(1); data = 32'h0000_1E01; end
+      default: begin addr = addr_sched(2, 9, 3); data = 32'h3333_0000 | 32'(delay); end
+    endcase
+
+    hclk_fall();
+    ahb_push(addr, 1'b1, data, 3'd2, 0);
+    ahb_start(1'b1);
+    @(posedge hclk);
+    cycles(delay);
+    core_reset_models();
+    cycles(8);
+    core_rst_n = 1'b1;
+    for (int p = 0; p < 4; p++)
+      hold_cadence(p, 1'b1);
+    wait (!ahb_busy);
+    if (!response_done[0] || response_error[0])
+      fail($sformatf("write of %h cut by a core reset %0d cycles in did not complete with OKAY", addr, delay));
+    cycles(4);
+    core_in_reset = 1'b0;
+
+    reads_load_models = 1'b1;
+    if (target == 2) begin
+      for (int k = 0; k < 4; k++)
+        ahb_push(addr_sched(2, 9, k), 1'b0, 32'h0);
+      ahb_go();
+      word = sched_model[2][9];
+      if (word !== old_word && word !== {data, staged} && word !== {data, 96'h0})
+        fail($sformatf("SCHED2 word 9 reads %h after its part-3 write met a core reset %0d cycles in", word, delay));
+    end else begin
+      ahb_read(addr, value);
+      if (target == 0 && value[7:0] !== 8'hFF && value[7:0] !== data[7:0])
+        fail($sformatf("SLOTS reads %h after a write of %h met a core reset %0d cycles in", value, data, delay));
+      if (target == 1 && value[13:0] !== 14'h2201 && value[13:0] !== data[13:0])
+        fail($sformatf("PORT1_CFG reads %h after a write of %h met a core reset %0d cycles in", value, data, delay));
+    end
+    reads_load_models = 1'b0;
+    $display("write of %h cut by a core reset %0d cycles in: reads back %h", addr, delay,
+             target == 2 ? sched_model[2][9][127:96] : value);
   endtask
 
   task automatic test_ahb_reset();
@@ -2082,11 +2162,11 @@ module tmx_tb;
     $display("test %s", test_name);
     for (int t = 0; t < 13; t++)
       if (test_names[t] == test_name) begin
-        // Over the runs every lane gets every tap from 0 to 7.
+        // Skews of 0 to 11 words, so that over the runs every lane gets every tap from 0 to 11.
         for (int p = 0; p < 4; p++) begin
           near_bit[p] = 7 * t + 5 * p;
           for (int k = 0; k < 4; k++)
-            skew[p][k] = (5 * p + (t + 1) * k) % 8;
+            skew[p][k] = (p * (5 * t + 11) + (t + 1) * k) % 12;
         end
         test_id = t;
       end
