@@ -2,19 +2,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# SIMULATOR AND INPUTS
-simulator=${SIMULATOR:-$(sed -n 's/^SIMULATOR *:= *//p' tools/tools.mk 2>/dev/null)}
-if [ -z "$simulator" ] || ! command -v "$simulator" >/dev/null; then
-  echo "four_state: no simulator (SIMULATOR='$simulator')" >&2
-  exit 2
-fi
-
+# INPUTS
+hook=tools/four_state_sim.sh
 list=scripts/four_state.f
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 libraries=("$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
            "$cells/asap7sc7p5t_AO_RVT_TT_201020.v")
 missing=0
-for file in $(cat "$list") "${libraries[@]}"; do
+for file in "$hook" $(cat "$list") "${libraries[@]}"; do
   if [ ! -f "$file" ]; then
     echo "four_state: missing $file" >&2
     missing=1
@@ -37,12 +32,8 @@ fi
 out=${BUILD_DIR:-build/bench}/four_state
 mkdir -p "$out"
 log=$out/four_state.log
-cell_options=()
-for library in "${libraries[@]}"; do
-  cell_options+=(-v "$library")
-done
-"$simulator" sim -f "$list" "${cell_options[@]}" --top tmx_tb --timescale 1ns/1ps --seed 1 \
-  +test=reset_check +period_ns=0.888 "${plusargs[@]}" > "$log" 2>&1
+"$hook" "$log" "$list" tmx_tb 1ns/1ps "${libraries[@]}" -- \
+  +test=reset_check +period_ns=0.888 "${plusargs[@]}"
 status=$?
 
 # RESULT
