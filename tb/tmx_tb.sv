@@ -256,6 +256,10 @@ module tmx_tb;
   int first_data_entry [4] = '{-1, -1, -1, -1};
   int forge_seq [4] = '{-1, -1, -1, -1};      // a REPLAY(seq) added to the channel from this port
   int forge_type [4] = '{-1, -1, -1, -1};     // a flit of an unknown type with a good CRC
+  int echo_first [4] = '{-1, -1, -1, -1};     // corrupt this flit and the third after it behind a REPLAY
+  int since_replay [4] = '{-1, -1, -1, -1};
+  int since_resend [4] = '{0, 0, 0, 0};
+  int walk_breaks [4] = '{0, 0, 0, 0};        // other flits between two resend flits
 
   // TX MONITOR STATE
   bit tx_in_data [4] = '{0, 0, 0, 0};
@@ -548,6 +552,9 @@ module tmx_tb;
                 fail($sformatf("lane_tx%0d resent seq %0d unlike its first send", p, seq));
               tx_was_resend[p] = 1'b1;
               resend_flits[p]++;
+              if (since_resend[p] > 0 && since_resend[p] < 6)
+                walk_breaks[p]++;
+              since_resend[p] = 0;
               if (replay_arrival[p] >= 0 && replay_latency[p] < 0 && seq == replay_seq[p]) begin
                 replay_latency[p] = int'(cycle) - replay_arrival[p];
                 resend_start[p] = cycle;
@@ -558,6 +565,9 @@ module tmx_tb;
           end
         end
       end
+
+      if (!tx_was_resend[p] && since_resend[p] < 1000)
+        since_resend[p]++;
 
       // corruption and drops
       skip = 1'b0;
@@ -570,6 +580,18 @@ module tmx_tb;
       end
       if (corrupt_all[p] && flit != '0)
         flit[0] = ~flit[0];
+      if (echo_first[p] >= 0) begin
+        if (kind == TYPE_REPLAY && since_replay[p] < 0)
+          since_replay[p] = 0;
+        else if (since_replay[p] >= 0)
+          since_replay[p]++;
+        if (since_replay[p] == echo_first[p] || since_replay[p] == echo_first[p] + 3)
+          flit[40] = ~flit[40];
+        if (since_replay[p] == echo_first[p] + 3) begin
+          echo_first[p] = -1;
+          since_replay[p] = -1;
+        end
+      end
       if (flit == '0)
         flit = near_marker_flit(near_bit[p] + gap_position[p]);
       if (inject_armed[p] && kind == inject_type[p] && flit != '0) begin
@@ -1449,6 +1471,11 @@ module tmx_tb;
   task automatic test_partner_lag();
     int extra;
     int limit;
+    int crc_before [4];
+    int replay_before [4];
+    int crc_after [4];
+    int replay_after [4];
+    int restarts [4];
     link_latency[0] = 6;
     bring_up(6);
     start_run();
@@ -1511,6 +1538,30 @@ module tmx_tb;
     wait_injected();
     cycles(300);
     expect_tokens_flowing("after errors with the lowered limit");
+
+    // REPEATED ERRORS ON ONE SIDE
+    // Eight errors on 0 -> 1 alone, 24 to 52 cycles apart, so that the freezes raised by port 1
+    // follow each other faster than a round trip while link 1 -> 0 is still held back. The
+    // receive payload buffers must not overflow, which would fail a link.
+    read_counts(crc_before, replay_before);
+    restarts = tx_restarts;
+    for (int error = 0; error < 8; error++) begin
+      inject(0, TYPE_DATA, 1 + error % 3, 128'h1 << (20 + 9 * error));
+      wait_injected();
+      cycles(24 + 4 * error);
+    end
+    cycles(300);
+    expect_tokens_flowing("after repeated errors on 0 -> 1");
+    read_counts(crc_after, replay_after);
+    $display("repeated errors on 0 -> 1: port 1 counted %0d CRC errors and sent %0d REPLAY flits, latest word %0d tokens after its token",
+             crc_after[1] - crc_before[1], replay_after[1] - replay_before[1], max_lateness);
+    for (int p = 0; p < 4; p++) begin
+      if (tx_restarts[p] != restarts[p])
+        fail($sformatf("port %0d restarted its link during repeated errors on 0 -> 1", p));
+      if (crc_after[p] - crc_before[p] != (p == 1 ? 8 : 0))
+        fail($sformatf("port %0d counted %0d CRC errors for %0d", p, crc_after[p] - crc_before[p], p == 1 ? 8 : 0));
+    end
+    check_status(5'b00001, 4'hF);
     stop_run();
     drain();
     for (int p = 0; p < 4; p++)
@@ -1523,7 +1574,12 @@ module tmx_tb;
     int crc_after [4];
     int replay_after [4];
     int resent [4];
-    link_latency[0] = 5;
+    int path;
+    int breaks;
+    int latency;
+    int base;
+    int start;
+    link_latency[0] = 4;
     link_latency[1] = 5;
     bring_up(5);
     read_counts(crc_before, replay_before);
@@ -1551,6 +1607,8 @@ module tmx_tb;
         fail($sformatf("port %0d replayed %0d cycles after the REPLAY arrived, bound %0d + %0d",
                        p, replay_latency[p], rx_path[p], REPLAY_BOUND));
     end
+
+    base = replay_latency[0];
 
     // REPLAY flits that no error asked for, into every port. Only the resend cause holds the
     // tokens here, because the receivers drop the old flits in NORMAL.
@@ -1610,6 +1668,57 @@ module tmx_tb;
     if (crc_after[0] - crc_before[0] != 1 || crc_after[1] - crc_before[1] != 1 ||
         replay_after[0] - replay_before[0] != 1 || replay_after[1] - replay_before[1] != 1)
       fail("ports 0 and 1 did not count exactly one CRC error and one REPLAY each");
+    for (int p = 0; p < 4; p++)
+      check_port_status(p, 4'b0001);
+
+    // OWN REPLAY REQUESTS DURING A RESEND
+    // With the tokens held, the next DATA flit on 0 -> 1 is corrupted, so port 0 resends its
+    // last few flits. Two IDLE flits that port 1 sends behind its REPLAY, three places apart,
+    // are corrupted too, so port 0 asks for REPLAY twice, three cycles apart, while it resends.
+    // The first place moves on by one in each round, which lets the first request meet the
+    // first resent flit and the second meet the rewound one.
+    path = rx_path[0];
+    start_run();
+    cycles(150);
+    for (int first = 1; first <= 6; first++) begin
+      read_counts(crc_before, replay_before);
+      breaks = walk_breaks[0];
+      hold_force = 1'b1;
+      cycles(4);
+      inject(0, TYPE_DATA, 1, 128'h1 << (30 + first));
+      echo_first[1] = first;
+      wait_injected();
+      replay_arrival[0] = -1;
+      start = cycle;
+      while (replay_arrival[0] < 0 || replay_latency[0] < 0) begin
+        cycles(1);
+        if (int'(cycle) - start > 150)
+          fail("port 0 did not resend after the error on 0 -> 1");
+      end
+      latency = replay_latency[0];
+      cycles(150);
+      if (echo_first[1] >= 0)
+        fail("port 1 sent no REPLAY for the error on 0 -> 1");
+      read_counts(crc_after, replay_after);
+      $display("own REPLAY requests %0d and %0d flits behind the partner's REPLAY: %0d cycles to the first replayed flit, %0d breaks in the walk, port 0 sent %0d REPLAY flits and port 1 %0d",
+               first, first + 3, latency, walk_breaks[0] - breaks,
+               replay_after[0] - replay_before[0], replay_after[1] - replay_before[1]);
+      // 4 cycles, or 7 when its own REPLAY flit displaced the first resent flit
+      if (latency > path + REPLAY_BOUND || (latency != base && latency != base + 3))
+        fail($sformatf("port 0 replayed %0d cycles after the REPLAY arrived, %0d or %0d expected, bound %0d + %0d",
+                       latency, base, base + 3, path, REPLAY_BOUND));
+      if (crc_after[0] - crc_before[0] != 2 || crc_after[1] - crc_before[1] != 1)
+        fail($sformatf("ports 0 and 1 counted %0d and %0d CRC errors, expected 2 and 1",
+                       crc_after[0] - crc_before[0], crc_after[1] - crc_before[1]));
+      if (replay_after[0] - replay_before[0] != 2 || replay_after[1] - replay_before[1] < 1)
+        fail($sformatf("ports 0 and 1 sent %0d and %0d REPLAY flits, expected 2 and at least 1",
+                       replay_after[0] - replay_before[0], replay_after[1] - replay_before[1]));
+      hold_force = 1'b0;
+      wait_hold_clear("after own REPLAY requests during a resend");
+      cycles(40);
+    end
+    stop_run();
+    drain();
     for (int p = 0; p < 4; p++)
       check_port_status(p, 4'b0001);
   endtask
