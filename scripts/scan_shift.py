@@ -275,7 +275,7 @@ def main():
         if args.chains is not None and count != args.chains:
             raise Failure(f"{args.top} has {count} scan inputs, {args.chains} expected")
         cells, loads, find = flatten(modules, args.top)
-        print(f"{label}: {len(cells)} cells from {', '.join(args.netlist)}, scan clock on {' '.join(clocks)}")
+        print(f"{label}: {sum(1 for _, pins in cells.values() if pins)} connected cells from {', '.join(args.netlist)}, scan clock on {' '.join(clocks)}")
 
         # Chains that do not trace are failures, but the rest still simulate.
         failures = []
@@ -296,11 +296,19 @@ def main():
         generator = random.Random(args.seed)
         patterns = [[generator.randint(0, 1) for _ in range(cycles)] for _ in chains]
         (out / "scan_tb.sv").write_text(testbench(modules, args.top, count, traced, patterns, cycles, clocks))
+        # Fill, decap and tap cells have no pins and are left out of the
+        # simulation, because a routed top holds millions of them.
+        netlists = []
+        for index, path in enumerate(args.netlist):
+            text = re.sub(r"^[ \t]*\S+[ \t]+\S+[ \t]*\([ \t]*\);[ \t]*\n", "",
+                          pathlib.Path(path).read_text(), flags=re.M)
+            netlists.append(out / f"netlist{index}.v")
+            netlists[-1].write_text(text)
         build = out / "obj"
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--x-assign", "unique", "--x-initial", "unique", "-j", "2",
                    "--top-module", "scan_tb", "--Mdir", str(build), str(out / "scan_tb.sv"),
-                   str(out / "cells.v"), str(out / "macros.v"), str(out / "own_models.v")] + args.netlist
+                   str(out / "cells.v"), str(out / "macros.v"), str(out / "own_models.v")] + [str(path) for path in netlists]
         with open(out / "verilate.log", "w") as log:
             if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
                 raise Failure(f"Verilator failed, see {out / 'verilate.log'}")
