@@ -10,9 +10,10 @@ ci:
 	python3 scripts/run_ci.py $(CI_TARGETS)
 
 # FUNCTION
-# The bench at both levels, and mutants at the top, where the bench drives all of the RTL.
+# The bench at both levels, and mutants and coverage at the top, where the bench
+# drives all of the RTL, the partition's four copies included.
 ci-function-top:
-	signoff run signoff/tmx_top.toml --only lock,design,bench,mutants --out build/ci/function_top
+	signoff run signoff/tmx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/function_top
 
 ci-function-port:
 	signoff run signoff/tmx_port.toml --only lock,design,bench --out build/ci/function_port
