@@ -7,7 +7,7 @@ buffers ahead of the rx clock mux, and an ECO stage that repairs shift mode
 before functional mode. It was built from the flow at commit 329b2e6 with
 ``make port-layout`` and signed off whole
 (``signoff run signoff/tmx_port.toml --out build/tmx_port/signoff_run2``,
-26 minutes on 8 cores). Every check passed. The verdict was still SIGNOFF
+26 minutes on 8 cores). Every check passed, but the verdict was SIGNOFF
 FAIL, because the pending list still held the rows from placement, and
 ``record`` was open because no row for the partition was in
 ``runs/signoff.csv`` yet.
@@ -85,7 +85,17 @@ Excerpt of the report::
             error run: runs/signoff.csv has no row for tmx_port: run once with --record, and commit it
     SIGNOFF FAIL tmx_port (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, ...; open: record
 
-Every failed check failed on its stale pending row alone. DRC ran on 36 of
+Every failed check failed on its stale pending row alone. With those rows
+removed, the same layout was signed off whole again with ``--record``
+(``--out build/tmx_port/signoff_run3``, 24 minutes), which wrote the
+partition's figures to ``runs/signoff.csv``::
+
+    PASS  slack        39 of 39 items passed, 249 s
+    PASS  drc          3 of 3 items passed, 1151 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tmx_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+ DRC ran on 36 of
 the die's 96 windows, and 15,947 markers of rules that stock blocks also break
 were not judged. There is no LVS deck for the kit: the GDS's metal was traced
 to the cells' pins and no device was extracted. The pin shapes stay on the

@@ -1,0 +1,15 @@
+name,figure,value
+tmx_port,bench_net_gbps,108.11
+tmx_port,cell_area_um2,4902.87
+tmx_port,core_area_um2,8280.51
+tmx_port,die_area_um2,8654.69
+tmx_port,excepted_endpoints,286
+tmx_port,exceptions,10
+tmx_port,hold_slack_ns,0.010056
+tmx_port,max_delays_ns,0.888
+tmx_port,period_ns,0.888
+tmx_port,power_mw,7.60212
+tmx_port,setup_slack_ns,0.050045
+tmx_port,synth_cells,20427
+tmx_port,timed_endpoints,35933
+tmx_port,wire_length_um,169430
