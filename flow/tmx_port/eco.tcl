@@ -20,12 +20,13 @@ set_dont_use $::env(ECO_DONT_USE)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own SPEF is read where a run on this same route left one; else the route is extracted here.
+# Sign-off's own SPEF (SS and FF) is read where a run on this same route left one; else the route is
+# extracted here.
 proc load_parasitics {spef_dir} {
     global platform reports
     if {$spef_dir ne ""} {
-        read_spef -corner slow $spef_dir/slow.spef
-        read_spef -corner fast $spef_dir/fast.spef
+        read_spef -corner slow $spef_dir/SS.spef
+        read_spef -corner fast $spef_dir/FF.spef
         return
     }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -75,11 +75,14 @@ port-route: $(PORT_FLOW_INPUTS)
 # The ECO repairs the routed and filled database, first in shift mode, whose port inputs have no
 # hold budget and which the flow's repairs never see, then in functional mode. It saves 5_4_eco;
 # the flow's finishing steps read 5_route, so that copy is replaced (5_3_fillcell keeps the route).
+# Given sign-off's parasitics (ECO_SPEF_DIR=OUT/parasitics), it starts from the final database that
+# sign-off judged, and port-final must follow.
+PORT_ECO_INPUT = $(if $(ECO_SPEF_DIR),6_final,5_3_fillcell)
 PORT_ECO_ENV = ECO_DONT_USE='$(PORT_DONT_USE)' PORT_FLOW_DIR=$(CURDIR)/$(PORT_FLOW) \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 port-eco:
 	@mkdir -p $(PORT_BUILD)/logs
-	$(PORT_ECO_ENV) ECO_DB=$(PORT_RESULTS)/5_3_fillcell.odb ECO_OUT=$(PORT_RESULTS)/5_4_eco_shift.odb \
+	$(PORT_ECO_ENV) ECO_DB=$(PORT_RESULTS)/$(PORT_ECO_INPUT).odb ECO_OUT=$(PORT_RESULTS)/5_4_eco_shift.odb \
 	    ECO_SDC=constraints/tmx_port.shift.sdc ECO_REPORTS=$(PORT_BUILD)/reports/eco_shift \
 	    $(PNR_SCRIPT) $(PORT_FLOW)/eco.tcl > $(PORT_BUILD)/logs/eco_shift.log 2>&1 \
 	    || { tail -30 $(PORT_BUILD)/logs/eco_shift.log; exit 1; }
