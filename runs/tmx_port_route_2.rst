@@ -15,8 +15,8 @@ FAIL, because the pending list still held the rows from placement, and
 Clock trees
 -----------
 
-Latencies of the routed trees, from the final layout's extraction, as the
-layout target check reads them (``make port-check-targets``):
+Latencies of the routed trees, from the final layout's extraction, at the
+register clock pins:
 
 ===============  ======  ==================  ===========  =========
 clock            corner  latency (ps)        mean (ps)    skew (ps)

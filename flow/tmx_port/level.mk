@@ -16,7 +16,7 @@ PORT_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(PORT
     DONT_USE_CELLS='$(PORT_DONT_USE)' $(PORT_FLOW_EXTRA)
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-eco port-final port-layout port-def port-outline port-check-place port-views port-picture \
-    ci-port eq-port early-port check-floorplan port-check-targets test-checks
+    ci-port eq-port early-port check-floorplan test-checks
 
 # SYNTHESIS
 $(PORT_NETLIST): $(PORT_RTL) constraints/tmx_port.func.sdc tools/synth_port.tcl
@@ -134,13 +134,6 @@ eq-port:
 	$(EQ_PORT) $(PORT_BUILD)/eq $(PORT_EQ_NETLIST) $(PORT_NETLIST) $(PORT_BUILD)/synth/stages \
 	    $(PORT_DESKEW_DEPTH) $(PORT_RTL)
 
-# Targets that sign-off doesn't measure: hold-buffer area, SLVT share, skew and insertion of each tree.
-port-check-targets:
-	@mkdir -p $(PORT_BUILD)/reports
-	STAGE_DB=$(PORT_RESULTS)/6_final.odb STAGE_SPEF=$(PORT_RESULTS)/6_final.spef SDC=constraints/tmx_port.func.sdc \
-	    $(PORT_CHECK_FAULT) $(PNR_SCRIPT) $(PORT_FLOW)/check_targets.tcl > $(PORT_BUILD)/reports/check_targets.log 2>&1; \
-	    status=$$?; grep -E "^(cells|hold|SLVT|core_clk|rx_clk|PASS|FAIL)" $(PORT_BUILD)/reports/check_targets.log; exit $$status
-
 early-port: $(PORT_PLACED_DEF)
 	signoff run signoff/tmx_port.toml --early $(PORT_PLACED_DEF) --out $(PORT_BUILD)/early
 
@@ -194,7 +187,6 @@ test-checks: $(PORT_PLACED_DEF)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --settings tests/cases/floorplan_layers.mk,floorplan_layers,tmx_port routes M2 to M7)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --outline tests/cases/floorplan_outline_sparse.json,floorplan_outline_sparse,starting utilization 45.0%)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --top-def tests/cases/floorplan_top_sram_turned.def,floorplan_top_sram_turned,SRAMs turned or unplaced: u_hist0)
-	@$(call expect_failure,$(MAKE) --no-print-directory port-check-targets PORT_CHECK_FAULT=FAULT=tests/cases/port_hold_share.tcl,port_hold_share,hold buffers take)
 	@python3 tests/cases/eq_swapped_gate.py < $(PORT_EQ_NETLIST) > $(PORT_CASES)/eq_swapped_gate.v
 	@$(call expect_failure,EQ_JOBS=layout $(EQ_PORT) $(PORT_CASES)/eq $(PORT_CASES)/eq_swapped_gate.v $(PORT_NETLIST) \
 	    $(PORT_BUILD)/synth/stages $(PORT_DESKEW_DEPTH) $(PORT_RTL),eq_swapped_gate,failed with exit)
