@@ -47,7 +47,7 @@ ECO, functional mode    +39.1       0         +10.9       --        --     0
 The ECO rerouted 1,325 nets in shift mode and found nothing to repair in
 functional mode. The 1,288 hold buffers take 109.8 um2. The scan chains hold
 1,498, 1,498, 1,498 and 1,499 core_clk flops and 1,375 and 1,376 rx_clk flops,
-and each clock gate's flops lie on one stretch of a chain.
+and each clock gate's flops follow one another along them.
 
 Sign-off
 --------
