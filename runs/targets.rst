@@ -264,6 +264,13 @@ within 20 ps of its target.
      - +63.5 ps
      - pass
 
+On the top's placed DEF, which has no tree, the check states so and fails
+(``check-clocks: FAIL tmx_top has no clock tree in
+build/tmx_top/place/placed.def``). It still measures the partitions' own
+trees there, but the unbuffered clock nets of the top bring so slow an edge
+to the partition pins that those trees take about 2 ns, so only the rx
+domains (347.0 ps, 9.1 ps of skew) mean anything before the top's tree.
+
 The top's tree was tuned to 595 ps on placement estimates, and after routing
 and extraction the registers arrive 39 ps earlier. The SRAM pair of port 0
 misses its offset by 1.6 ps. Against the mean of the top's own registers

@@ -94,16 +94,17 @@ check-targets:
 	    --top-def "$(CHECK_TOP_DEF)" $(addprefix --lef ,$(CHECK_LEFS))
 
 # CLOCK TARGETS
-# A top without its tree gives no insertion delay to judge.
+# A top without its tree gives no insertion delay to judge. The partitions'
+# own trees are still measured from their pins, and the check fails.
 CHECK_CLOCK_ENV = $(CHECK_FLAT_ENV) FLAT_SDC=$(TOP_FUNC_SDC) FLAT_SRAM_MASTER=$(TOP_SRAM_MASTER) \
     FLAT_SRAM_OFFSET=$(TOP_SRAM_OFFSET) FLAT_FREEZE_REGISTER='$(TOP_FREEZE_REGISTER)' FLAT_FREEZE_OFFSET=$(TOP_FREEZE_OFFSET)
 check-clocks: flat-top-view
-	@case "$(CHECK_TOP_SIGNED)$(CHECK_TOP_DEF)" in \
-	    *placed.def|"") echo "check-clocks: FAIL tmx_top has no clock tree yet ($(or $(CHECK_TOP_DEF),no DEF))"; exit 1;; \
-	esac
-	@$(CHECK_CLOCK_ENV) $(CHECK_PNR) scripts/check_clocks.tcl > $(CHECKS_BUILD)/flat/clocks.log 2>&1; \
+	@tree=1; case "$(CHECK_TOP_SIGNED)$(CHECK_TOP_DEF)" in *placed.def) tree=0;; esac; \
+	    [ $$tree = 1 ] || echo "check-clocks: FAIL tmx_top has no clock tree in $(CHECK_TOP_DEF), only the partitions' own trees count"; \
+	    $(CHECK_CLOCK_ENV) $(CHECK_PNR) scripts/check_clocks.tcl > $(CHECKS_BUILD)/flat/clocks.log 2>&1; \
 	    status=$$?; grep "^check-clocks" $(CHECKS_BUILD)/flat/clocks.log \
-	    || { echo "check-clocks: FAIL no result, see $(CHECKS_BUILD)/flat/clocks.log"; exit 1; }; exit $$status
+	    || { echo "check-clocks: FAIL no result, see $(CHECKS_BUILD)/flat/clocks.log"; exit 1; }; \
+	    [ $$tree = 1 ] || exit 1; exit $$status
 
 # ALL OWN CHECKS
 four-state:
