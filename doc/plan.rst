@@ -133,8 +133,13 @@ model overflowed an 8-entry buffer where this bound gives 7 (``queue_limit``
 at L + 1 with L = 5, 4 errors, 18 tokens), and a search with a 10-entry buffer
 did not finish. We keep 16 entries, but their margin at full size is not
 proven. An overflow fails the link and aborts the run, so the fault is loud.
-The bench run ``partner_lag`` is its test. As it stands it spreads its errors
-over both sides, and repeated errors on one side only are still to be added.
+Since commit 15390fb the bench run ``partner_lag`` sets the queue limits to
+L + 5 and puts eight errors on the link from port 0 to port 1 alone. It
+checks that no link restarts, that the CRC counts are exact and that every
+payload meets its own scatter fields, and it passes. Both ends of that link
+sit in the one block of the bench, however, so a global freeze stops them at
+the same edge. The partner's later freeze through the chip network, which
+is what builds the lead, cannot occur there, and the bound stays open.
 
 TX payload FIFO
 ~~~~~~~~~~~~~~~
@@ -179,8 +184,8 @@ skew limit of 11 words. The tap code is 4 bits wide, and codes 11 to 15, which
 are never measured, select the last word (commit 173a326), so that every code
 selects a defined word.
 
-The bench runs set lane skews of 0 to 7 words only, so skews of 8 to 11
-words have not been simulated.
+Since commit 7690123 every bench run sets lane skews of 0 to 11 words,
+chosen per run so that over the runs every lane uses every tap of the line.
 
 
 Freeze and replay latency
@@ -288,13 +293,17 @@ directed test of the framer alone, outside the project's bench, with the
 partner's REPLAY at edge 1 and the port's own requests in up to three of
 cycles 0 to 13 (1,252 cases), failed the assertion in 36 cases before the
 change and passed all after it, with the first flit at edge 4 in 1,020 cases
-and at edge 7 in 232. No run of the project's bench reaches a waiting request
-yet.
+and at edge 7 in 232. Since commit 15390fb the bench's ``long_link`` run
+sends two own REPLAY requests three cycles apart during a resend, at six
+offsets, which reaches the waiting request. It checks that the resend starts
+after 4 or 7 cycles, that the counts are as expected and that no flit is
+lost.
 
 A rewind that hits a flit of the walk after the first, and the walk rewound
 by a waiting request, leave two IDLE flits on the lanes. The partner counts a
 sequence error and sends one extra REPLAY. Nothing is lost, and we make no
-fix (Babusar-TMX design review, case A5).
+fix (Babusar-TMX design review, case A5). The same ``long_link`` cases
+produce these gaps and find every flit delivered.
 
 A receiver that waits repeats its REPLAY every 128 cycles. The timer must
 exceed the round trip from the error to the first replayed flit, and that
@@ -344,10 +353,31 @@ Setup uncertainty is 3% of the period (27 ps at 888 ps) and hold uncertainty
 250 ps from its pin to its flops and the top about 345 ps from its pin to the
 partition pins (estimate). The top's own core_clk sinks are balanced to the
 same 595 ps. rx_clk enters the partition 2 um from the top pin, so the
-partition's rx_clk tree may take the whole 350 ps. The partition's first
-clock tree (commit ee51b78, the flow's own clock report, not a sign-off run)
-reaches the core_clk registers at 255 ps with 14 ps of skew and the rx_clk
-registers at 204 ps with 7 ps.
+partition's rx_clk tree may take the whole 350 ps.
+
+The partition's signed-off trees (layout built at commit 329b2e6, run record
+Partition routed, second sign-off) reach the registers from its pins as
+follows at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Clock
+     - Latency
+     - Mean
+     - Skew
+   * - core_clk
+     - 236 to 249 ps
+     - 243 ps
+     - 13.5 ps
+   * - rx_clk
+     - 342 to 352 ps
+     - 346 ps
+     - 9.1 ps
+
+The rx tree alone came to 196 ps, so six delay buffers stand ahead of the
+partition's rx clock mux to bring it to its 350 ps target.
 
 Skew targets, offsets excluded, are 80 ps within each partition domain and
 100 ps for core_clk across the hierarchy, between any two sinks of the top and
@@ -378,13 +408,22 @@ budgets count from the mean arrival.
        replay and schedule paths. The address side is one register and a
        short wire.
      - none at the SRAM inputs, where early capture eases the 50 ps hold
-     - not yet built
+     - -43.1 to -65.0 ps, **misses** for ``u_sched0`` (-43.1) and
+       ``u_hist0`` (-43.4)
    * - the freeze register in ``tmx_freeze``
      - 60 ps late
      - Its inputs come from all four partitions and route around the
        keep-out. Its output goes to the sequencer beside it.
      - about 60 ps more on its scan neighbour and on ``hold_in_q`` to it
-     - not yet built
+     - +63.5 ps, passes
+
+The achieved offsets come from the clock check on the top's routed layout
+after its first ECO, at the slow corner, each against the mean of the
+balanced core_clk sinks of the whole hierarchy (run record Own checks, first
+results). The top is not signed off, so they are not final. The SRAM pair of
+port 0 lands 1.9 and 1.6 ps outside the 15 ps window. Against the mean of the
+top's own registers alone, which is what its tree builder balanced, the pair
+would be at -50.2 ps.
 
 
 Modes and resets
@@ -401,12 +440,34 @@ with the test enable on ``scan_en``.
 Chains never mix functional domains, so no lockup latch is needed. The
 partition has six chains (four core_clk, two rx_clk) and the top three of its
 own (two core_clk, one hclk), 27 at the top pins in all. The partition's
-chains are stitched by location after its global placement. At deskew depth
-12 the placement gave 1,497 flops on each core_clk chain and 1,375 on each
-rx_clk chain (run record Partition placement at deskew depth 12). Since
-commit ee51b78 the chains keep each clock gate's flops together. The chain
-lengths of that order are not recorded in a run record.
-The top's chains are not stitched yet.
+chains are stitched after its global placement and keep each clock gate's
+flops together. A first order by location alone cut the gated groups apart
+and cost hold buffers on the scan inputs (run record Partition routed, first
+sign-off). The signed-off partition has these chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0, 1, 2
+     - core_clk
+     - 1,498 each
+   * - 3
+     - core_clk
+     - 1,499
+   * - 4
+     - rx_clk
+     - 1,375
+   * - 5
+     - rx_clk
+     - 1,376
+
+The scan shift check traces and shifts all six on the signed-off netlist. The
+top's three chains of its own are not stitched yet, so at the top 24 of the
+27 chains shift (run record Own checks, first results).
 
 Each domain has its own reset. ``core_rst_n`` and ``rx_rst_n*`` pass through
 ``tmx_reset_sync`` at their roots (the top for core_clk, the partition pin for
@@ -469,6 +530,51 @@ The framer's waiting request (commit d8100e0) added 51 cells. The floorplan
 input now holds 20,429 cells and 4,475 um2 with scan flops, 54.0% of the same
 core, and the outline is unchanged (commit 8cc5fbc). Every figure below that
 depends on the outline uses 114.48 x 75.60 um.
+
+Both levels were routed on these outlines. The partition's figures are those
+of its signed-off layout. The top's are those of its routed layout after its
+first ECO, which is not signed off.
+
+.. list-table:: Outlines as routed
+   :header-rows: 1
+   :widths: 14 10 14 14 16 32
+
+   * - Level
+     - Box
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Source
+   * - tmx_port
+     - die
+     - 114.48
+     - 75.60
+     - 8,654.69
+     - signed-off layout (build of commit 329b2e6)
+   * - tmx_port
+     - core
+     - 112.752
+     - 73.44
+     - 8,280.51
+     - same
+   * - tmx_top
+     - die
+     - 615.222
+     - 175.770
+     - 108,137.57
+     - routed DEF after the first ECO, not signed off
+   * - tmx_top
+     - core
+     - 615.222
+     - 172.53
+     - 106,144.25
+     - same, rows from y = 2.16 to 174.69 um
+
+At sign-off the partition holds 24,729 placed cells of 4,903 um2, 59.6% of
+its core, against 20,427 cells after synthesis. The top's core starts at the
+partitions' south edge, because the strip below carries only lane wires, and
+its rows stop four rows short of the north edge. The floorplan geometry at
+commit f542b73 ran the core to the die's north edge (173.61 um tall).
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -643,11 +749,12 @@ the top, so a point inside it has no source. Since commit f542b73 the strap
 centers and the sign-off's list of points come from the floorplan geometry,
 60 VDD and 59 VSS points on the current die. A check after each floorplan
 finds all 119 on an M7 strap of their own net in the DEF, and the early
-sign-off fails when the list and the geometry differ. Static IR has not been
-run.
+sign-off fails when the list and the geometry differ. The top's static IR
+has not been run.
 
 The static IR limit of 3% per rail is shared between the levels because their
-drops add: 1% in each partition and 2% at the top.
+drops add, 1% in each partition and 2% at the top. The partition's sign-off
+found a static drop of 0.43%.
 
 
 Port budgets of the partition
@@ -665,8 +772,12 @@ corner with ideal clocks. On the current outline (commit f542b73, run record
 Top placement on the partition's 114.48 x 75.60 um outline), with the
 partition's views from its placed layout, the least slack was 73.9 ps, on
 ``net_bus`` to the far partition, with 451 ps at the partition pin after six
-buffers against a setup of 328 ps inside the partition. The budgets remain
-estimates until both levels have clock trees and routing. The constraint
+buffers against a setup of 328 ps inside the partition. The partition met
+its side of every budget at sign-off with its clock trees and routing
+(setup +50.0 ps). The top's side is not signed off. Timed flat on the top's
+routed layout with the partition behind each copy, the worst setup path
+within core_clk has +41.5 ps, and the failures lie on the rx scan inputs and
+the elastic buffers' crossings (section Targets). The constraint
 file of the partition holds the figures below.
 
 .. list-table::
@@ -739,58 +850,114 @@ Targets
 -------
 
 Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF. The
-measured column will hold the routed runs. Until then it gives the earliest
-figure we have with its source, and nothing has been routed.
+partition's figures come from its sign-off, which passed on the layout built
+at commit 329b2e6 (run record Partition routed, second sign-off). The top is
+routed and through its first ECO but not signed off. Its figures come from
+the project's own checks on that layout, and the flat figures hold the
+partition's signed-off netlist and parasitics behind each copy (run record
+Own checks, first results). Each level's parasitics hold one extraction, so
+the fast corner of the flat run uses the slow corner's wires.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 24 26 25 25
 
    * - Target
      - Limit
-     - Measured
+     - tmx_port, signed off
+     - tmx_top, not signed off
    * - clock
      - 1.125 GHz (888 ps), both modes closed
-     - not signed off; with ideal clocks in functional mode at the slow
-       corner, partition placement +86.0 ps (commit 8cc5fbc) and top
-       placement +73.9 ps (commit f542b73), both estimates
+     - setup +50.0 ps (func, SS), hold +10.1 ps (worst of both modes, shift
+       at FF)
+     - flat, func at SS: setup -152.4 ps on the rx chains' scan inputs
+       (+41.5 ps within core_clk), hold -200.8 ps on the elastic buffers'
+       crossings, which the top's constraints leave unbounded
    * - SLVT cells
      - at most 28% of cells, per level
-     - not signed off; partition 1.1% at depth 12 and top 11.0% after
-       placement (run records of commits ad81509 and f542b73)
+     - 0.36%
+     - 15.98%
    * - hold buffers
      - under 8% of standard-cell area, per level
-     - partition 250 buffers after its clock tree (commit ee51b78, the
-       flow's own report, area not recorded); top not built
+     - 2.24% (1,288 buffers, 109.8 um2)
+     - **10.24%** (2,009 buffers, 164.3 of 1,604.8 um2), missed
    * - partition starting utilization
      - 54%
-     - 54.0% (outline of commit ad81509, 20,429 cells at commit 8cc5fbc)
+     - 54.05%
+     -
    * - top channels
      - at most 12 um
-     - gaps 11.664 um, channel 11.976 um (geometry of commit f542b73)
+     -
+     - gaps 11.664 um, channel 11.976 um
    * - insertion delay
      - core_clk 595 ps top pin to partition flops, rx_clk and hclk 350 ps
-     - partition tree only, core_clk 255 ps and rx_clk 204 ps from its pins
-       (commit ee51b78, the flow's own report); top not built
+     - own trees from the partition pins: core_clk mean 243 ps, rx_clk mean
+       346 ps
+     - core_clk mean **556.0 ps**, missed by 39 ps; rx_clk 346.2 ps; hclk
+       345.9 ps
    * - skew, offsets excluded
      - 80 ps per partition domain, 100 ps core_clk across the hierarchy
-     - partition core_clk 14 ps, rx_clk 7 ps (commit ee51b78, the flow's own
-       report); across the hierarchy not built
+     - core_clk 13.5 ps, rx_clk 9.1 ps
+     - core_clk 48.5 ps across the hierarchy
    * - scheduled offsets
      - as listed, each within 15 ps of its target
-     - not yet built
+     - none in the partition
+     - freeze register passes, SRAM pair of port 0 **missed** (section
+       Scheduled offsets)
    * - static IR drop
      - 1% in the partition, 2% at the top
-     - not yet run
+     - 0.43%
+     - not run
    * - throughput
      - 108 Gb/s on the lowest port, from the workload run
-     - 108.11 Gb/s (``workload`` at commit 55d426d, RTL)
+     - 108.11 Gb/s (``workload``, recorded at sign-off)
+     - same bench run
    * - freeze and replay
      - 6 and 9 cycles
-     - freeze 5, checked stage by stage by assertions in all twelve runs
-       (commit f0401ca); replay 4 in ``long_link`` (commit 55d426d), 7 at
-       worst by the framer's design, and the assertion quiet in all twelve
-       runs
+     - freeze 5, asserted stage by stage; replay 4 in ``long_link``, 7 at
+       worst with the own REPLAY cases of ``long_link``; all thirteen bench
+       runs pass
+     - the same RTL; all thirteen runs pass in the top's function checks
+
+The insertion tolerance is not set by this plan. The clock check takes a
+domain's mean within 20 ps of its target, which is our own choice. The
+flat failures and the top's missed targets are open work of the top's back
+end and change no RTL.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 173a326, the last change to ``rtl/``. The
+partition was signed off on it, and both levels pass their function checks
+on it with the bench of commit 15390fb:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Level
+     - Mutants caught
+     - Control mutants caught
+     - Coverage
+   * - tmx_port
+     - 26 of 30
+     - 17 of 20
+     - lines 434 of 436, branches 174 of 175
+   * - tmx_top
+     - 26 of 30
+     - 18 of 20
+     - lines 745 of 747, branches 298 of 299
+
+The partition's figures come from its sign-off run and the top's from its
+function checks as ``make ci`` runs them. At both levels the uncovered lines
+are ``tmx_checker.sv`` 304 and 305, the carry into the upper byte of the
+REPLAY counter, which no run reaches because it needs 256 counted REPLAY
+flits on one port.
+
+From now on a change to the RTL needs a reason from a run record, a review or
+a failing test, and its commit names that reason. The bench, the flows and
+the documents can change without such a reason.
 
 
 Changes from the first plan
@@ -834,6 +1001,8 @@ models' findings, is in the Babusar-TMX design review.
   cycle, so the first flit never leaves after edge 7 (case A1).
 * The receive payload buffer's margin under repeated freezes on one side is
   not proven (finding P4) and stays open.
+* The partition's scan chains keep each clock gate's flops together, and six
+  delay buffers ahead of its rx clock mux bring the rx tree to 350 ps.
 * The partition is sized from its synthesized design at depth 12,
   114.48 x 75.60 um with about 20,400 cells instead of 26,000, and the top
   from that outline, 615.222 x 175.77 um. The top's own logic came to 3,756
