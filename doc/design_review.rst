@@ -21,15 +21,17 @@ a Murphi model or a CI check. Where no run reaches a case it says "not yet
 tested". ``make ci`` runs the model self-test, the bench at both levels with
 mutants at the top, the partition's flow through placement, the equivalence
 of its placed netlist with the RTL, the floorplan check and the early
-sign-off of both levels (the top's on its synthesized netlist). The outcome
-gives the state of the design at commit e3ad6c9 as its commits record it.
-Commit f0401ca records all twelve bench runs passing at both levels with
-assertions on. The bench has grown since (commits 9ddb33e, 5929ea2 and
-e3ad6c9), and the bench was not run again for this table. Both Murphi models
+sign-off of both levels (the top's on its synthesized netlist), with
+coverage in the top's function checks since commit 3d605e9. The outcome
+gives the state of the design at the RTL freeze (commit 173a326) with the
+bench of commit 15390fb. All thirteen bench runs passed in the partition's
+sign-off and in the top's function checks on that RTL and bench. Since
+commit 7690123 every run sets lane skews of 0 to 11 words. Both Murphi models
 report no error at commit 55d426d. The models' variants with one rule
 switched off were not run again, and their results are those in the
-Babusar-TMX protocol models, section Results. Static IR and the top's clock
-tree and routing have not been run.
+Babusar-TMX protocol models, section Results. The partition is routed and
+signed off. The top is routed but not signed off, and its static IR has not
+been run.
 
 .. list-table:: Plan and interface reviews
    :header-rows: 1
@@ -134,8 +136,8 @@ tree and routing have not been run.
      - RTL assertion on the 9-cycle bound, the freeze assertions stage by
        stage (A2), ``long_link``, ``errors_one``, ``hold_echo``, Murphi
        pipeline model
-     - fixed; replay 4 cycles in ``long_link``, freeze assertions quiet in
-       all twelve runs
+     - fixed; replay 4 cycles in ``long_link``, 7 with the own REPLAY
+       cases; all thirteen runs pass
    * - R11
      - A grid on M8 and M9 fed at bumps contradicted the top's M1 to M7 and
        assumed sources the block does not have.
@@ -143,7 +145,8 @@ tree and routing have not been run.
      - The top's grid ends at M7 with supply pins at the chip's drop points,
        assumed every 40 um, where the IR analysis feeds it.
      - CI floorplan check (routing layers), static IR in sign-off at the top
-     - fixed in the plan; drop points fixed (A4); IR not run
+     - fixed in the plan; drop points fixed (A4); partition drop 0.43% at
+       its sign-off, top IR not run
    * - R12
      - The first AHB access after ``ahb_hresetn`` was lost, because a reset
        synchronizer held the bridge while ``ahb_hreadyout`` was already 1.
@@ -159,7 +162,8 @@ tree and routing have not been run.
      - The height includes its two 2 um margins. R0, MY, MX and R180 are
        allowed, never a 90 degree turn.
      - CI floorplan check (outline, macro orientation)
-     - fixed; top placed on the current outline at commit f542b73
+     - fixed; top placed on the current outline at commit f542b73 and
+       routed on it, not signed off
    * - S1
      - An rx reset of one port in mid run retrains the link but leaves the
        slot counters and the TX payload FIFO as they were. After the hold
@@ -186,10 +190,11 @@ tree and routing have not been run.
      - serious
      - The threshold is a register per port, set to one-way latency + 5, so
        the leading block waits once it is about 8 tokens ahead.
-     - ``partner_lag``, ``errors_all``, RTL assertion on receive payload
-       buffer overflow
-     - fixed for errors spread over both sides; repeated freezes on one
-       side open (P4)
+     - ``partner_lag`` (errors on both sides, then eight on link 0 -> 1
+       alone with the limits at L + 5), ``errors_all``, RTL assertion on
+       receive payload buffer overflow
+     - fixed, passes; freezes on one side through the chip network open
+       (P4)
    * - S4
      - The next emulated cycle can start before the last nets of the cycle
        have arrived, and no limit was given.
@@ -247,9 +252,11 @@ tree and routing have not been run.
      - moderate
      - The walk rewinds to the displaced flit, which leaves at edge 7 instead
        of 4, inside the bound of 9.
-     - Murphi pipeline model (fails without the rewind), ``errors_all``, RTL
+     - Murphi pipeline model (fails without the rewind), ``errors_all``,
+       ``long_link`` (own REPLAY requests during a resend at six offsets), RTL
        assertion on the replay bound
-     - fixed; a second rewind is prevented by the waiting request (A1)
+     - fixed, passes; a second rewind is prevented by the waiting request
+       (A1)
    * - P2
      - Without the resend cause the TX payload FIFO overflows once the
        receiver's wait ends on the first replayed flit.
@@ -275,10 +282,12 @@ tree and routing have not been run.
      - None proven. ``queue_limit`` = L + 5 is set before run, and the lead is
        then bounded by the partner's ``queue_limit`` alone. The 16 entries
        are kept without a proof of their margin at full size.
-     - not yet tested for repeated errors on one side; ``partner_lag``
-       spreads its errors over both sides; RTL assertion on receive payload
-       buffer overflow
-     - open
+     - partly by ``partner_lag``, with eight errors on link 0 -> 1 alone
+       and the limits at L + 5, checked for no restart, exact CRC counts and
+       intact pairing; RTL assertion on receive payload buffer overflow
+     - open; both ends of the bench's link sit in one block, so a global
+       freeze stops them together and the partner's later freeze through
+       the chip network, which builds the lead, cannot occur
 
 .. list-table:: Found against the first RTL
    :header-rows: 1
@@ -305,10 +314,11 @@ tree and routing have not been run.
        for that cycle. A REPLAY that waits carries the expected number of the
        cycle in which it is sent.
      - RTL assertions on the replay bound and on a request meeting a waiting
-       one; a directed test of the framer alone outside the project's bench
-       (1,252 cases, 36 failing before the fix, none after); no bench run
-       reaches the waiting request yet
-     - fixed; first flit at edge 7 at worst, 4 in the normal case
+       one; ``long_link``, with two own REPLAY requests three cycles apart
+       during a resend at six offsets, checked for a start at 4 or 7 cycles;
+       a directed test of the framer alone outside the project's bench
+       (1,252 cases, 36 failing before the fix, none after)
+     - fixed, passes; first flit at edge 7 at worst, 4 in the normal case
    * - A2
      - Review row R10 names RTL assertions on both bounds, but only the
        9-cycle replay bound has one. The 6-cycle freeze bound is not measured
@@ -330,9 +340,10 @@ tree and routing have not been run.
      - minor
      - The interface states the order as free and asks software to write
        again, in all four parts, a schedule word whose write met a core reset.
-     - not yet tested; ``core_reset`` starts its transfers during and after
-       the reset, not before it
-     - fixed in the interface, not run
+     - ``core_reset``, which cuts a ``SLOTS``, ``PORT1_CFG`` or schedule
+       write with a core reset at six points and holds the read-back to the
+       outcomes the interface allows
+     - fixed in the interface, passes
    * - A4
      - The static IR sources in the top's sign-off were set for the 630 um
        die of an earlier top placement. On the current outline points lay off
@@ -354,6 +365,7 @@ tree and routing have not been run.
      - minor
      - None. Nothing is lost, and the extra REPLAY starts an ordinary
        resend.
-     - not yet tested in the bench; the framer's directed test outside the
+     - ``long_link``, whose own REPLAY cases leave these gaps, checked for
+       the counts and no lost flit; the framer's directed test outside the
        project found every flit delivered in order
-     - accepted
+     - accepted, passes
