@@ -8,8 +8,10 @@ array in every core cycle. It is built in ASAP7 at 1.125 GHz as two levels.
 The partition ``tmx_port`` is hardened once and placed four times in a row on
 the south edge, and the top holds the eight SRAMs and the shared control north
 of them. The partition's outline is 114.48 x 75.60 um and the die 615.222 x
-175.770 um, on which the top was placed at commit f542b73 with ideal clocks.
-The block routes M1 to M7 and leaves M8 and above to the chip.
+175.770 um. The partition is routed and signed off (layout built at commit
+329b2e6). The top is routed on that die and through its first ECO, but it is
+not signed off. The RTL is frozen at commit 173a326. The block routes M1 to
+M7 and leaves M8 and above to the chip.
 
 The ports, registers and link rules are specified in the Babusar-TMX interface
 document, and sizes, clocking and floorplan are derived in the Babusar-TMX
@@ -55,8 +57,12 @@ Clocks
      - not balanced
      - every register, shift mode only
 
-The insertion figures are the block's targets. Its clock tree is not built,
-so no Liberty model carries them yet. Every pin budget counts from the mean
+The insertion figures are the block's targets. The partition's signed-off
+trees reach its core_clk registers at a mean of 243 ps and its rx_clk
+registers at 346 ps from its pins, at the slow corner. On the top's routed
+layout, not signed off, core_clk reaches the registers at a mean of 556 ps,
+39 ps short of its target, rx_clk at 346 ps and hclk at 346 ps. No Liberty
+model of the top exists yet. Every pin budget counts from the mean
 clock arrival at the registers behind the pins, so the chip's clock to the
 block must be timed with that insertion. The scheduled offsets inside the
 block (the SRAM clocks 60 ps early, the freeze register 60 ps late) leave every
@@ -180,8 +186,8 @@ of ``hold_in``, because the scatter pairs payloads with tokens by their count.
        from before the restart cannot finish a handshake
    * - lane-to-lane skew at the SerDes
      - at most 11 words
-     - ``DESKEW_DEPTH`` is 12 and TRAIN repeats every 32 cycles; the bench
-       has simulated skews of up to 7 words only
+     - ``DESKEW_DEPTH`` is 12 and TRAIN repeats every 32 cycles; every
+       bench run sets skews of 0 to 11 words
    * - ``rx_clk`` of port p
      - same frequency as ``core_clk``
      - the elastic buffer only absorbs phase
@@ -263,7 +269,8 @@ its own net (commit f542b73). The static IR limit of 3% per rail is
 counted from these points and shared as 2% at the top and 1% in each
 partition, with 5 mW for each SRAM (an estimate). The chip's own drop above M7
 is not part of it. The partition's supplies are its M6 straps, which the top
-joins to M7. The IR analysis has not been run yet.
+joins to M7. The partition's static drop is 0.43% at its sign-off. The top's
+IR analysis has not been run yet.
 
 
 Pins
@@ -312,8 +319,8 @@ the 114.48 x 75.60 um outline, 1,061 in all (north 803, south 258):
 The partition's signal pins are on M3 and M5. At the top each lane, ``rx_clk``
 and ``rx_rst_n`` pin stands on the south edge directly under the partition pin
 that it feeds, on the same layer. The north pins of the top stand on M5 and
-M7, between the supply straps, in these spans of the current floorplan
-generator (not yet placed):
+M7, between the supply straps, in these spans of the floorplan generator at
+commit f542b73:
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +352,8 @@ Scan
 
 The block has 27 chains at the top pins. No chain mixes functional clock
 domains, so none has a lockup latch, and in shift mode every chain runs on
-``scan_clk`` with 4 ns outside each scan pin.
+``scan_clk`` with 4 ns outside each scan pin. Each partition chain keeps the
+flops behind one clock gate together.
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +363,22 @@ domains, so none has a lockup latch, and in shift mode every chain runs on
      - Level
      - Functional domain
      - Flops
-   * - 6p to 6p + 3
+   * - 6p to 6p + 2
      - partition p
      - ``core_clk``
-     - 1,497 each
-   * - 6p + 4, 6p + 5
+     - 1,498 each
+   * - 6p + 3
+     - partition p
+     - ``core_clk``
+     - 1,499
+   * - 6p + 4
      - partition p
      - ``rx_clk`` of port p
-     - 1,375 each
+     - 1,375
+   * - 6p + 5
+     - partition p
+     - ``rx_clk`` of port p
+     - 1,376
    * - 24, 25
      - top
      - ``core_clk``
@@ -372,25 +388,23 @@ domains, so none has a lockup latch, and in shift mode every chain runs on
      - ``hclk``
      - not stitched
 
-The partition's lengths are those of its placement at deskew depth 12 (run
-record Partition placement at deskew depth 12). The chains are stitched by
-location after placement and the lengths follow the netlist. Since commit
-ee51b78 they keep each clock gate's flops together, and the lengths of that
-order have no run record yet. The top's chains are still tied low in the RTL and will
-be stitched by the top's flow.
+The partition's lengths are those of its signed-off layout. Chains 3 and 4
+shift out inverted and the others true, because every ``SDFH`` flop has only
+QN. The top's three chains of its own are still tied low in
+the RTL and will be stitched by the top's flow.
 
 
 Hand-off views
 --------------
 
-Each view is to be built by a ``make`` target from a clean checkout. Neither
-level is signed off. Since commit ee51b78 the partition's flow runs on
-through its clock tree, routing, a scripted ECO and GDS (``port-layout``) and
-writes its views from the routed layout, but no run record of that flow
-exists yet. ``make ci`` builds the partition only through placement, with
-its equivalence proof, the floorplan check and the early sign-off of both
-levels (the top's on its synthesized netlist), after the model self-test and
-the bench at both levels with mutants at the top.
+Each view is built by a ``make`` target from a clean checkout. ``make
+port-layout`` takes the partition from placement through its clock tree,
+routing, the ECO and the GDS, and ends with ``port-views``, which writes the
+views from the routed and extracted layout to ``build/tmx_port/views``, one
+corner a session. ``make ci`` builds the partition only through placement,
+with its equivalence proof, the floorplan check and the early sign-off of
+both levels (the top's on its synthesized netlist), after the model self-test
+and the bench at both levels with mutants and coverage at the top.
 
 .. list-table::
    :header-rows: 1
@@ -400,62 +414,91 @@ the bench at both levels with mutants at the top.
      - Level
      - Make target
      - State
-   * - GDS
+   * - GDS (``tmx_port.gds``)
      - partition
      - ``port-layout``
-     - written by the flow since commit ee51b78; no run record
-   * - GDS
-     - top
-     - none yet
-     - not built
-   * - LEF
+     - from the signed-off layout
+   * - LEF (``tmx_port.lef``)
      - partition
-     - ``port-views``
-     - from the routed layout since commit ee51b78; the top's placement at
-       commit f542b73 used the abstract of the placed layout
-   * - LEF
-     - top
-     - none yet
-     - not built
-   * - Liberty, slow, typical and fast corners
+     - ``port-layout``
+     - from the signed-off layout, supply pins on M6
+   * - Liberty (``tmx_port_slow.lib``, ``tmx_port_typical.lib``,
+       ``tmx_port_fast.lib``)
      - partition
-     - ``port-views``
-     - from the routed and extracted layout since commit ee51b78, one corner
-       a session; no run record, so the figures that rest on them are
-       estimates
-   * - Liberty
-     - top
-     - none yet
-     - not built
-   * - netlist
+     - ``port-layout``
+     - from the signed-off layout, one per corner; the core_clk tree path is
+       234 ps slow, 165 ps typical and 126 ps fast
+   * - netlist and SPEF
      - partition
-     - ``port-synth``, ``eq-port``
-     - synthesized, and placed with scan chains
-   * - netlist
+     - ``port-layout``
+     - the flow's final netlist and extraction; sign-off extracts its own
+       parasitics per corner
+   * - GDS, LEF, Liberty
      - top
-     - ``synth-top``
-     - synthesized with the partition as a black box
-   * - SPEF
-     - both
      - none yet
-     - not built
+     - not built; the top is routed but not signed off
+   * - netlist and SPEF
+     - top
+     - none yet
+     - the routed netlist and the ECO's extraction exist in the top's flow
+       and are not signed off
    * - SDC, ``func`` and ``shift``
      - both
      - none (kept as written)
      - written, four files, one a mode and level
    * - offset table
-     - both
-     - none yet
-     - targets listed in the plan, section Scheduled offsets, none achieved
-   * - hold-buffer area
-     - both
-     - none yet
-     - not measured
+     - top
+     - ``check-clocks``
+     - measured on the top's routed layout; the freeze register passes, the
+       SRAM pair of port 0 misses by 1.6 and 1.9 ps
 
-Not built yet: the top's clock tree, the scheduled offsets, the top's routing
-and every view that follows from it (GDS, SPEF, routed netlist, LEF and
-Liberty of the top), the top's scan stitching, IR analysis, and a ``make``
-target that collects the hand-off views. The partition's clock tree reaches
-its core_clk registers at 255 ps with 14 ps of skew and its rx_clk registers
-at 204 ps with 7 ps (the flow's own report at commit ee51b78, not a sign-off
-run).
+The views of the partition are those that the top's flow reads. Not built
+yet: the top's sign-off and every view that follows from it, the top's scan
+stitching, the top's IR analysis, and a ``make`` target that collects the
+hand-off views.
+
+
+Own checks
+----------
+
+Sign-off times each level on its own and leaves the chains untraced, so
+``make own-checks`` runs checks of our own on the whole block and ends with a
+count of passes and failures. Each check takes a level's sign-off output
+where it is newer than the level's final layout, and otherwise the newest
+stage of its flow. ``make test-own-checks`` runs each check on a bad input
+and expects it to fail for its own reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - Check
+     - Result on the top's routed layout after its first ECO
+   * - ``flat-timing``
+     - the top's netlist with the partition's behind each copy, with both
+       levels' parasitics and the top's constraints, both modes at SS and FF
+     - fails: setup -152.4 ps on the rx chains' scan inputs, which both
+       levels pad for hold, and hold on the elastic buffers' crossings,
+       which the top's constraints leave unbounded
+   * - ``scan-shift``
+     - traces every chain and shifts a random pattern through all of them
+     - fails: 24 of 27 chains shift, the top's own three are not stitched
+   * - ``check-targets``
+     - SLVT share, hold-buffer area, starting utilization and channels
+     - fails: the top's hold buffers take 10.24% of its standard-cell area
+       (target under 8%); the partition meets every target
+   * - ``check-clocks``
+     - insertion, skew and offsets at the slow corner, flat
+     - fails: core_clk mean 556.0 ps against 595 ps, and the SRAM pair of
+       port 0
+   * - ``four-state``
+     - the bench's four-state run
+     - passes
+   * - ``check-floorplan``
+     - the floorplan check of CI
+     - passes
+
+The run record Own checks, first results gives the figures and the data of
+each check. The clock check accepts a domain's mean within 20 ps of its
+target, a tolerance of our own.
