@@ -288,8 +288,8 @@ Findings
      - The lead is bounded by ``queue_limit`` only, so ``queue_limit`` must
        be set to L + 5 before run, as planned. We keep 16 entries, but the
        3 spare entries of the plan's bound are not shown to be enough.
-     - ``partner_lag`` with repeated errors on one side only; buffer
-       assertion
+     - ``partner_lag`` with eight errors on one direction, whose two ends
+       sit in one block and so freeze together; buffer assertion
 
 Two more points came out of the runs without a counterexample:
 
@@ -336,7 +336,8 @@ We had to fix these points, which the specification left open:
   makes an own request that meets the first flit of a rewound walk wait one
   cycle, so that flit leaves at edge 7 at worst. The model was not changed
   and still sends every request at the next edge, so it does not cover the
-  waiting request or the two-IDLE gap that follows it (case A5).
+  waiting request or the two-IDLE gap that follows it (case A5). The bench's
+  ``long_link`` run reaches both since commit 15390fb.
 
 
 What the models leave out
