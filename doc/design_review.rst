@@ -329,7 +329,7 @@ been run.
        framer, the partition, ``tmx_freeze``, the sequencer and the top,
        from the error to the missing token at edge 3 and the missing
        schedule read at edge 4.
-     - the freeze assertions in all twelve runs; each fired in ``errors_one``
+     - the freeze assertions in all twelve runs of commit f0401ca; each fired in ``errors_one``
        or ``hold_echo`` with a fault put by hand into its stage
      - fixed, passes
    * - A3
