@@ -58,61 +58,104 @@ top's committed constraints, in both modes at the slow and the fast corner.
 The worst path over all clocks decides, and the worst path within each clock
 is printed beside it.
 
+The top's constraints end at the partitions' pins, so the check also applies
+the exceptions of the partition's own constraints for the same mode to every
+copy. Each ``get_clocks`` in those lines becomes the registers of that copy
+whose clock pins are reached through the copy's own clock pin, and each
+``get_ports`` becomes the leaf input pins of the copy behind that port, taken
+as ``-through`` points. A top clock is never named, so the top's own paths
+and the other copies keep their timing. The check fails if a query finds
+nothing in a copy, or if one clock reaches both sides of a crossing, because
+the mapped exception would then cover every path of the copy. In functional
+mode the six lines of the sections Crossings and Asynchronous resets of the
+partition's functional constraints give 24 exceptions::
+
+    flat func: set_max_delay 888 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk], on each copy
+    flat func: set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk], on each copy
+    ...
+    flat func: set_false_path -hold -from [get_ports rx_rst_n], on each copy
+    flat func: 24 exceptions from constraints/tmx_port.func.sdc
+
+The partition's shift constraints hold no exception, because one clock
+enters on both of its clock pins, so nothing is applied in shift mode.
+
+This run took the top after its second ECO (``eco/eco.def`` with its
+``eco.spef``, 09:55), copied to ``build/checks/snap_eco``, with the
+partition's final layout as before::
+
+    make flat-timing CHECK_TOP_DEF=build/checks/snap_eco/eco.def
+
 .. list-table:: Worst slack, flat, in ps
    :header-rows: 1
-   :widths: 16 14 14 56
+   :widths: 16 14 14 14 14 28
 
    * - Mode, corner
-     - Setup
-     - Hold
-     - Worst hold within one clock
+     - Setup before
+     - Hold before
+     - Setup now
+     - Hold now
+     - Worst path now
    * - func, SS
      - -152.4
      - -200.8
-     - +33.9 (core_clk), +43.9 (rx_clk), +35.9 (hclk)
+     - +36.1
+     - +0.2
+     - setup at ``scan_out[15]``, hold at ``net_bus_q[0]``
    * - func, FF
      - +200.7
      - -129.4
-     - +11.0 (core_clk), +10.9 (rx_clk), +11.3 (hclk)
+     - +205.7
+     - **-16.9**
+     - setup at ``hold_out``, hold ``net_bus[0]`` to ``net_bus_q[0]``
    * - shift, SS
      - +435.2
      - -345.6
-     - -345.6 (scan_clk)
+     - +334.6
+     - **-141.4**
+     - hold ``lane_rx3[118]`` to ``u_port3/u_deskew.line[1174]``
    * - shift, FF
      - +526.6
      - -189.8
-     - -189.8 (scan_clk)
+     - +440.7
+     - **-58.8**
+     - hold ``u_port3/core_reset_n`` to ``u_port3/u_elastic.u_core_rst_sync.meta``
 
-The check fails, for two causes.
+The columns before are those of the first run, on the first ECO's database,
+without the partition's exceptions. That check was not run again on the new
+database without them, so the two changes are not separated. The rx chains'
+scan inputs, which failed setup by 152.4 ps, now meet it (+103.2 ps within
+rx_clk0), which comes with the new ECO and not with the exceptions, because
+those paths stay within one rx clock.
 
-* Setup in functional mode fails on the rx chains' scan inputs. The path from
-  ``scan_in[4]`` to the first flop of the chain carries nine hold buffers
-  placed by the top's repair and four more placed by the partition's, each
-  level padding the same boundary for its own hold::
+The check still fails, for two causes.
 
-      355.0  731.4 v input external delay
-      ...    1122.0 v hold24905/Y (BUFx2_ASAP7_75t_R)
-      ...    1315.3 v u_port0/u_deskew.line[1317]$_DFF_P_/SI
-             1162.9   data required time           slack -152.4
+* In functional mode at the fast corner, the top's pin registers of
+  ``net_bus`` miss hold by up to 16.9 ps (``net_bus[0]``, ``[184]`` and
+  ``[253]``, -16.9, -14.9 and less). These paths lie in the top alone and
+  are real misses against its constraints. Note that the fast corner is
+  timed with the top's one extraction, as the slow one is.
+* In shift mode the crossings of the elastic buffer still fail hold, for
+  example ``u_port3/u_elastic.read_gray[2]`` to ``u_read_gray_sync.meta[2]``
+  (-136.5 ps, slow corner), and so do the lane inputs into the deskew line
+  (``lane_rx3[118]``, -141.4 ps). Both clock pins of a copy take scan_clk in
+  shift, the core branch through the top's tree and the rx branch through a
+  shorter one, and the partition's shift constraints time those paths as
+  synchronous. The check applies no exception that those constraints do not
+  hold. Either those constraints gain the crossing exceptions with a written
+  reason, or the skew between the two branches is closed in shift mode.
 
-  The four copies show -152.4, -124.4, -127.3 and -128.9 ps within their
-  rx clocks. No level sees this path whole.
-* Every failing hold path crosses between the rx and the core side of a
-  partition's elastic buffer (``u_write_ready_sync.meta``,
-  ``u_write_gray_sync``, ``read_flit``). The partition's constraints bound
-  these crossings and drop their hold checks. The top's constraints have no
-  such lines, so the flat run times them as synchronous. In shift mode both
-  sides run on scan_clk, whose core branch passes the top's 595 ps tree and
-  whose rx branch only the partition's 350 ps, so the crossings show about
-  445 ps of skew. Within one functional clock every hold path meets.
+The bad input still makes the check fail for its own reason, on the same
+data with the exceptions applied::
 
-The first run with the default data took the top's routed DEF before its ECO
-and stopped there, because that route still had shorts and the extraction
-refused it (``[ERROR RCX-0577] 256 faults of the layout; no parasitics are
-kept``), so ``flat view: FAIL`` was printed and no slack was given. 616
-drivers carry no parasitics in every run. They are unloaded outputs of the
-partition's full and half adders (``CON``) and the unconnected scan inputs
-24 to 26 of the top.
+    flat func slow setup: FAIL worst slack -386.9 ps at scan_out[15]
+
+where the clean run gives +36.1 ps at the same pin, and the fast corner's
+setup falls from +205.7 to -217.3 ps. The clean run fails on its own
+real misses below, so it shows that a miss still fails the check.
+
+616 drivers carry no parasitics in every run. They are unloaded outputs of
+the partition's full and half adders (``CON``) and the unconnected scan
+inputs 24 to 26 of the top.
 
 
 Scan shift
@@ -321,9 +364,9 @@ Open
   ``build/tmx_top/signoff/layout/final.v`` and its parasitics once it exists,
   which the checks then take by themselves.
 * The top's chains 24 to 26 are to be stitched. Until then scan-shift fails.
-* Flat timing fails until the top's constraints bound the partitions'
-  crossings as the partition's own do, and the scan-input paths of the rx
-  chains are repaired once for both levels.
+* Flat timing fails on the hold of the top's ``net_bus`` pin registers at
+  the fast corner, and in shift mode on the partition's crossings and lane
+  inputs, which its shift constraints time as synchronous.
 * Each level's SPEF holds one extraction, so the fast corner is timed with
   the same parasitics as the slow one.
 * The 20 ps insertion tolerance is ours and is to be confirmed.

@@ -1,10 +1,111 @@
 source [file dirname [info script]]/flat_load.tcl
 
+# PARTITION CROSSINGS
+# The top's constraints end at the partitions' pins, so every copy is given the
+# exceptions of the partition's own constraints for this mode. Each clock or port
+# that they name is mapped to the registers or leaf pins of that copy alone,
+# because a whole top clock would also cover the other copies and the top.
+set mode $::env(FLAT_MODE)
+set sdc_file [open $::env(FLAT_PORT_SDC)]
+set port_sdc [split [read $sdc_file] \n]
+close $sdc_file
+
+foreach line $port_sdc {
+    if {[regexp {^create_clock .*-name (\S+) .*\[get_ports \{?([^\]\}]+)\}?\]} $line -> name ports]} {
+        set clock_ports($name) $ports
+    }
+}
+
+proc copy_clock_registers {copy name} {
+    set registers {}
+    foreach port $::clock_ports($name) {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $copy/$port]] {
+            foreach clock [get_property $pin clocks] {
+                foreach cell [all_registers -clock [get_name $clock] -cells] {
+                    if {[string match $copy/* [get_full_name $cell]]} { lappend registers [get_full_name $cell] }
+                }
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+proc copy_port_pins {copy port} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $copy/$port]] {
+        if {[string match $copy/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+proc copy_objects {copy query} {
+    if {![regexp {^(get_clocks|get_ports) \{?([^\}]+)\}?$} [string trim $query] -> kind names]} {
+        puts "flat $::env(FLAT_MODE): FAIL cannot map '$query' onto $copy"
+        exit 1
+    }
+    set objects {}
+    foreach name $names {
+        if {$kind eq "get_clocks"} {
+            set found [copy_clock_registers $copy $name]
+        } else {
+            set found [copy_port_pins $copy $name]
+        }
+        if {$found eq ""} {
+            puts "flat $::env(FLAT_MODE): FAIL $query has nothing in $copy"
+            exit 1
+        }
+        lappend objects {*}$found
+    }
+    return $objects
+}
+
+set exceptions 0
+foreach line $port_sdc {
+    if {![regexp {^(set_max_delay|set_false_path)\s} $line -> command]} continue
+    set options {}
+    set rest $line
+    foreach option {from to} {
+        if {[regexp -- "-$option \\\[(\[^\\\]\]+)\\\]" $rest whole query]} {
+            dict set options $option $query
+            set rest [string map [list $whole ""] $rest]
+        }
+    }
+    set args [lrange $rest 1 end]
+    foreach copy {u_port0 u_port1 u_port2 u_port3} {
+        set mapped {}
+        set from {}
+        if {[dict exists $options from]} {
+            set from [copy_objects $copy [dict get $options from]]
+            if {[string match {get_ports *} [dict get $options from]]} {
+                lappend mapped -through [get_pins $from]
+            } else {
+                lappend mapped -from [get_cells $from]
+            }
+        }
+        if {[dict exists $options to]} {
+            set to [copy_objects $copy [dict get $options to]]
+            # One top clock on both sides (as in shift) would turn the crossing into all paths.
+            foreach cell $from {
+                if {[lsearch -exact -sorted $to $cell] >= 0} {
+                    puts "flat $mode: FAIL $copy has one clock on both sides of '$line'"
+                    exit 1
+                }
+            }
+            lappend mapped -to [get_cells $to]
+        }
+        $command {*}$args {*}$mapped
+        incr exceptions
+    }
+    puts "flat $mode: $line, on each copy"
+}
+puts "flat $mode: $exceptions exceptions from $::env(FLAT_PORT_SDC)"
+
 # SLACK
 # The worst path over all clocks decides. The worst path within each clock is
 # printed beside it, because the top's constraints name no exception for the
 # crossings inside the partitions, which its own constraints bound.
-set mode $::env(FLAT_MODE)
 set failures 0
 foreach corner {slow fast} {
     foreach {kind check} {max setup min hold} {

@@ -65,11 +65,14 @@ CHECK_FLAT_ENV = FLAT_SLOW_LIBS="$(TOP_SLOW_LIBS)" FLAT_FAST_LIBS="$(TOP_FAST_LI
     FLAT_FAULT=$(FLAT_FAULT)
 FLAT_FUNC_SDC ?= $(TOP_FUNC_SDC)
 FLAT_SHIFT_SDC ?= $(TOP_SHIFT_SDC)
+FLAT_PORT_FUNC_SDC ?= constraints/tmx_port.func.sdc
+FLAT_PORT_SHIFT_SDC ?= constraints/tmx_port.shift.sdc
 FLAT_MODES ?= func shift
 flat-timing: flat-top-view
 	@status=0; for mode in $(FLAT_MODES); do \
-	    sdc=$(FLAT_FUNC_SDC); [ $$mode = shift ] && sdc=$(FLAT_SHIFT_SDC); \
-	    $(CHECK_FLAT_ENV) FLAT_MODE=$$mode FLAT_SDC=$$sdc $(CHECK_PNR) scripts/flat_timing.tcl \
+	    sdc=$(FLAT_FUNC_SDC); port_sdc=$(FLAT_PORT_FUNC_SDC); \
+	    [ $$mode = shift ] && { sdc=$(FLAT_SHIFT_SDC); port_sdc=$(FLAT_PORT_SHIFT_SDC); }; \
+	    $(CHECK_FLAT_ENV) FLAT_MODE=$$mode FLAT_SDC=$$sdc FLAT_PORT_SDC=$$port_sdc $(CHECK_PNR) scripts/flat_timing.tcl \
 	        > $(CHECKS_BUILD)/flat/timing_$$mode.log 2>&1 || status=1; \
 	    grep -E "^(flat |  within|Found)" $(CHECKS_BUILD)/flat/timing_$$mode.log \
 	        || { echo "flat $$mode: FAIL no result, see $(CHECKS_BUILD)/flat/timing_$$mode.log"; status=1; }; \
