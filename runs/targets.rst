@@ -150,8 +150,8 @@ data with the exceptions applied::
     flat func slow setup: FAIL worst slack -386.9 ps at scan_out[15]
 
 where the clean run gives +36.1 ps at the same pin, and the fast corner's
-setup falls from +205.7 to -217.3 ps. The clean run fails on its own
-real misses below, so it shows that a miss still fails the check.
+setup falls from +205.7 to -217.3 ps. The clean run itself fails on the
+real misses listed above, so a real miss still fails the check.
 
 616 drivers carry no parasitics in every run. They are unloaded outputs of
 the partition's full and half adders (``CON``) and the unconnected scan
