@@ -1,6 +1,11 @@
 # SYNTHESIS AND LAYOUT TOOLS OF THE TOP
 TOP_LAYOUT = $(ROUTER) -threads $(TOP_THREADS) -no_splash -no_init -exit
 
+# The router's own tree options: no copies of the scan clock muxes, which
+# would split the root, and a bound on skew, which it would otherwise spend
+# on timing.
+TOP_CTS_TOOL_ARGS = -no_gate_clones -max_skew 25
+
 $(TOP_BUILD)/synth/tmx_top.v: $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth_top.tcl flow/tmx_top/config.mk
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) > $(@D)/files.txt
