@@ -15,6 +15,7 @@ PORT_COUNT = 4
 # MARGINS AND CHANNELS
 LANE_MARGIN = 2.0           # under the partitions, for the lane pins' wires
 TOP_MARGIN = 2.0
+NORTH_PIN_ROWS = 4          # rows between the core and the north pins
 CHANNEL = 12.0              # between partitions and above them
 ASPECT = 3.5
 
@@ -160,7 +161,7 @@ def compute():
             y = first_y
             while y < height:
                 inside = keepout["x0"] <= x <= keepout["x1"] and keepout["y0"] <= y <= keepout["y1"]
-                if y > port_y and not inside:
+                if port_y < y < height - NORTH_PIN_ROWS * ROW_HEIGHT and not inside:
                     points.append([round(x, 3), round(y, 3)])
                 y += DROP_PITCH
             x += DROP_PITCH
@@ -169,6 +170,7 @@ def compute():
     geometry = {
         "outline_source": outline_source,
         "die": [0.0, 0.0, round(width, 3), round(height, 3)],
+        "core_top": round(height - NORTH_PIN_ROWS * ROW_HEIGHT, 3),
         "port_pitch": round(port_pitch, 3),
         "port_gap": round(port_pitch - port_width, 3),
         "channel": round(sram_y - port_top, 3),
@@ -213,6 +215,8 @@ def check(geometry):
         port_box = [port["x"], port["y"], port["x"] + port["width"], port["y"] + port["height"]]
         if overlaps(port_box, box):
             raise ValueError(f"keep-out covers {port['instance']}")
+    if geometry["core_top"] < geometry["sram_row"][1]:
+        raise ValueError("the SRAM row reaches past the core")
     if geometry["port_gap"] > CHANNEL or geometry["channel"] > CHANNEL:
         raise ValueError("a channel is wider than 12 um")
     if geometry["ports"][0]["x"] < 0 or geometry["ports"][-1]["x"] + geometry["ports"][-1]["width"] > die[2]:

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/tmx_top/synth/tmx_top.v"
-def = "build/tmx_top/place/placed.def"
+def = "build/tmx_top/eco/eco.def"
+gds = "build/tmx_top/final/tmx_top.gds"
 
 [[mode]]
 name = "func"
@@ -17,11 +18,12 @@ sdc = ["constraints/tmx_top.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
-# The partition is hardened once and placed four times. Its GDS joins these
-# views once it is routed.
+# The partition is hardened once and placed four times.
 [[macro]]
 name = "tmx_port"
 lef = "build/tmx_port/views/tmx_port.lef"
+gds = "build/tmx_port/views/tmx_port.gds"
+report = "build/tmx_port/signoff_run3/report.json"
 lib = { slow = "build/tmx_port/views/tmx_port_slow.lib", typical = "build/tmx_port/views/tmx_port_typical.lib", fast = "build/tmx_port/views/tmx_port_fast.lib" }
 
 [[inserted]]
@@ -29,6 +31,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after placement; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the bridge takes SEQ and NONSEQ alike, so it decodes htrans[1] alone"
 
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
 # The specification budgets the scan ports in shift mode and the functional
@@ -66,7 +73,14 @@ load_ff = 10.0
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+modes = ["func"]
 reason = "core reset pin, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses u_core_reset_sync, so the tester drives the reset straight to every register and partition; it is held steady while the chains shift"
 
 [[crossing]]
 scheme = "other"

@@ -1,6 +1,6 @@
 TOP_DESIGN = tmx_top
 TOP_BUILD = build/tmx_top
-TOP_THREADS = 4
+TOP_THREADS = 6
 
 # PLATFORM
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -14,7 +14,8 @@ TOP_SRAM_LEF = $(TOP_PLATFORM)/lef/fakeram_256x128.lef
 TOP_SRAM_LIB = $(TOP_LIB_DIR)/fakeram_256x128.lib
 
 # LIBRARIES BY CORNER
-top_libs = $(foreach vt,$(TOP_VT),$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))
+# One file a group: the kit's later copy of the fast SIMPLE library is left out, as in the stock flow.
+top_libs = $(filter-out %_250407.lib.gz,$(foreach vt,$(TOP_VT),$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))
 TOP_SLOW_LIBS = $(filter-out %FAKE.lib,$(call top_libs,SS)) $(TOP_SRAM_LIB)
 TOP_FAST_LIBS = $(filter-out %FAKE.lib,$(call top_libs,FF)) $(TOP_SRAM_LIB)
 
@@ -41,3 +42,33 @@ TOP_PIN_LAYERS = M5 M7
 # keeps each group of cells tight beside the pins it serves.
 TOP_PLACE_DENSITY = 0.60
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# CLOCK TREE
+TOP_SRAM_MASTER = fakeram_256x128
+TOP_CTS_ROOT = BUFx12f_ASAP7_75t_R
+TOP_CTS_BUFFERS = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+TOP_DELAY_CELL = BUFx4f_ASAP7_75t_R
+TOP_CORE_INSERTION = 595        # ps to the registers, slow corner
+# Scheduled offsets against balanced latency, in ps, each realized by a buffer of its own
+TOP_SRAM_OFFSET = -60
+TOP_FREEZE_REGISTER = u_freeze.freeze$$_SDFF_PP1_
+TOP_FREEZE_OFFSET = 60
+TOP_OFFSET_CELL = BUFx4f_ASAP7_75t_R
+TOP_CLOCK_TAP_CELL = BUFx6f_ASAP7_75t_R
+TOP_OFFSET_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# REPAIR
+TOP_SETUP_MARGIN = 10
+TOP_HOLD_MARGIN = 5            # in the ECO, on extracted wires
+TOP_SHIFT_HOLD_CELL = HB2xp67_ASAP7_75t_R
+
+# ROUTING
+TOP_LAYER_ADJUSTMENT = 0.25
+TOP_FILL_CELLS = DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*
+TOP_OFFSET_TOLERANCE = 10
+
+# GDS
+TOP_KLAYOUT_TECH = $(TOP_PLATFORM)/KLayout/asap7.lyt
+TOP_CELL_GDS = $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PORT_GDS = $(PORT_VIEWS)/tmx_port.gds

@@ -28,16 +28,18 @@ def pin_regions(g):
     regions = []
     # AHB and test pins over the west end, where tmx_ahb stands
     regions.append(("ahb", PIN_EDGE_MARGIN, pairs[0][0] - 2,
-                    "hclk ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* "
+                    "ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* "
                     "ahb_hwdata* ahb_hready ahb_hrdata* ahb_hreadyout ahb_hresp "
-                    "scan_clk test_mode scan_en scan_in[24] scan_in[25] scan_in[26] "
+                    "test_mode scan_en scan_in[24] scan_in[25] scan_in[26] "
                     "scan_out[24] scan_out[25] scan_out[26]"))
 
     # net_bus fans out to all four partitions, so it enters at the middle of the die
     net_bus = (center - 28.0, center + 28.0)
     regions.append(("net_bus", net_bus[0], net_bus[1], "net_bus*"))
+    # Both clock muxes stand under these pins, so that in shift mode scan_clk
+    # reaches them together and the two trees stay as balanced as in function.
     regions.append(("core", net_bus[1] + 1, net_bus[1] + 16,
-                    "core_clk core_rst_n net_slot* hold_in hold_out"))
+                    "core_clk hclk scan_clk core_rst_n net_slot* hold_in hold_out"))
 
     # net_out and the scan chains of each partition over the logic east of its pair
     for port, (start, end) in enumerate(zip(ends, starts)):
@@ -69,8 +71,10 @@ def write(path):
     # DIE
     add("# DIE")
     add(f"# Outline from the partition's {g['outline_source']} outline")
-    core = [die[0], g["ports"][0]["y"], die[2], die[3]]
+    core = [die[0], g["ports"][0]["y"], die[2], g["core_top"]]
     add("# The strip under the partitions is outside the core: lane wires only.")
+    add("# The core stops short of the north edge, which keeps the last M6 strap clear")
+    add("# of the vias down from the north pins and the last rail on the die.")
     add(f"initialize_floorplan -site $::env(TOP_SITE) -die_area {box(die)} -core_area {box(core)}")
     add("source $::env(TOP_PLATFORM)/openRoad/make_tracks.tcl")
     add("")

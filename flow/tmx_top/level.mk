@@ -6,12 +6,21 @@ include tools/top.mk
 
 # Each layout stage reads its settings from the environment.
 top_environment = TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" TOP_SRAM_LEF=$(TOP_SRAM_LEF) \
-    PORT_LEF=$(PORT_LEF) TOP_LIBS="$(TOP_SLOW_LIBS) $(PORT_SLOW_LIB)" TOP_NETLIST=$(TOP_NETLIST) \
+    PORT_LEF=$(PORT_LEF) TOP_LIBS="$(TOP_SLOW_LIBS) $(PORT_SLOW_LIB)" TOP_FAST_LIBS="$(TOP_FAST_LIBS) $(PORT_FAST_LIB)" \
+    TOP_NETLIST=$(TOP_NETLIST) \
     TOP_SDC=$(TOP_FUNC_SDC) TOP_PLATFORM=$(TOP_PLATFORM) TOP_SITE=$(TOP_SITE) TOP_TAP_CELL=$(TOP_TAP_CELL) \
     TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) TOP_PIN_LAYERS="$(TOP_PIN_LAYERS)" \
-    TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_DONT_USE="$(TOP_DONT_USE)"
+    TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_DONT_USE="$(TOP_DONT_USE)" \
+    PORT_SLOW_LIB=$(PORT_SLOW_LIB) PORT_FAST_LIB=$(PORT_FAST_LIB) TOP_SRAM_MASTER=$(TOP_SRAM_MASTER) \
+    TOP_CTS_ROOT=$(TOP_CTS_ROOT) TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
+    TOP_DELAY_CELL=$(TOP_DELAY_CELL) \
+    TOP_CORE_INSERTION=$(TOP_CORE_INSERTION) \
+    TOP_SRAM_OFFSET=$(TOP_SRAM_OFFSET) TOP_FREEZE_REGISTER='$(TOP_FREEZE_REGISTER)' TOP_FREEZE_OFFSET=$(TOP_FREEZE_OFFSET) \
+    TOP_OFFSET_CELL=$(TOP_OFFSET_CELL) TOP_CLOCK_TAP_CELL=$(TOP_CLOCK_TAP_CELL) TOP_OFFSET_CELLS="$(TOP_OFFSET_CELLS)" \
+    TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SHIFT_HOLD_CELL=$(TOP_SHIFT_HOLD_CELL) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
+    TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_OFFSET_TOLERANCE=$(TOP_OFFSET_TOLERANCE)
 
-.PHONY: synth-top floorplan-top place-top picture-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top gds-top check-rx-top picture-top picture-eco-top early-top
 
 synth-top: $(TOP_NETLIST)
 
@@ -42,12 +51,66 @@ $(TOP_BUILD)/place/placed.def: $(TOP_BUILD)/floorplan/floorplan.def flow/tmx_top
 
 place-top: $(TOP_BUILD)/place/placed.def
 
-# PICTURE
+# CLOCK TREE
+$(TOP_BUILD)/cts/cts.def: $(TOP_BUILD)/place/placed.def flow/tmx_top/cts.tcl flow/tmx_top/clock_report.tcl \
+        flow/tmx_top/corners.tcl $(PORT_FAST_LIB)
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/place/placed.odb $(@D)/placed.odb
+	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/cts.log flow/tmx_top/cts.tcl > /dev/null
+
+cts-top: $(TOP_BUILD)/cts/cts.def
+
+# GLOBAL ROUTE
+$(TOP_BUILD)/grt/grt.def: $(TOP_BUILD)/cts/cts.def flow/tmx_top/grt.tcl
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/cts/cts.odb $(@D)/cts.odb
+	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/grt.log flow/tmx_top/grt.tcl > /dev/null
+
+grt-top: $(TOP_BUILD)/grt/grt.def
+
+# DETAILED ROUTE
+$(TOP_BUILD)/route/route.def: $(TOP_BUILD)/grt/grt.def flow/tmx_top/route.tcl
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/grt/grt.odb $(@D)/grt.odb
+	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/route.log flow/tmx_top/route.tcl > /dev/null
+
+route-top: $(TOP_BUILD)/route/route.def
+
+# ECO ON THE ROUTED DATABASE
+$(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def flow/tmx_top/eco.tcl
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/route.spef $(@D)/
+	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/eco.log flow/tmx_top/eco.tcl > /dev/null
+
+eco-top: $(TOP_BUILD)/eco/eco.def
+
+# GDS
+# The SRAMs have no layout in the kit and stay black boxes.
+$(TOP_BUILD)/final/tmx_top.gds: $(TOP_BUILD)/eco/eco.def flow/tmx_top/gds.py $(PORT_GDS)
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/tmx_top/gds.py --def $< --tech $(TOP_KLAYOUT_TECH) \
+	    --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SRAM_LEF) $(PORT_LEF) \
+	    --gds $(TOP_CELL_GDS) $(PORT_GDS) --empty $(TOP_SRAM_MASTER) --out $@
+
+gds-top: $(TOP_BUILD)/final/tmx_top.gds
+
+# RX PORTS
+# Stands in for the sign-off's slack on the rx clocks' ports; see check_rx.tcl.
+check-rx-top: $(TOP_BUILD)/eco/eco.def
+	@$(top_environment) TOP_OUT=$(TOP_BUILD)/eco $(TOP_LAYOUT) flow/tmx_top/check_rx.tcl > $(TOP_BUILD)/eco/check_rx.log 2>&1; \
+	    status=$$?; grep -E "^(rx_clk|PASS|FAIL)" $(TOP_BUILD)/eco/check_rx.log; exit $$status
+
+# PICTURES
+picture = QT_QPA_PLATFORM=offscreen TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" \
+	    TOP_SRAM_LEF=$(TOP_SRAM_LEF) PORT_LEF=$(PORT_LEF) TOP_DEF=$(1) TOP_IMAGE=$(2).png \
+	    openroad -no_splash -exit flow/tmx_top/picture.tcl > $(2)_picture.log && \
+	$(PYTHON_EXE) flow/tmx_top/shrink_png.py $(2).png $(2)_small.png
+
 picture-top: $(TOP_BUILD)/place/placed.def
-	QT_QPA_PLATFORM=offscreen TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" \
-	    TOP_SRAM_LEF=$(TOP_SRAM_LEF) PORT_LEF=$(PORT_LEF) TOP_DEF=$< TOP_IMAGE=$(TOP_BUILD)/place/placed.png \
-	    openroad -no_splash -exit flow/tmx_top/picture.tcl > $(TOP_BUILD)/place/picture.log
-	$(PYTHON_EXE) flow/tmx_top/shrink_png.py $(TOP_BUILD)/place/placed.png $(TOP_BUILD)/place/placed_small.png
+	$(call picture,$<,$(TOP_BUILD)/place/placed)
+
+picture-eco-top: $(TOP_BUILD)/eco/eco.def
+	$(call picture,$<,$(TOP_BUILD)/eco/eco)
 
 # EARLY SIGN-OFF
 # CI checks the constraints on the synthesized netlist. Give

@@ -10,8 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M5 and M6 straps are about twice the partition's width: the SRAMs draw their
+# current across them from M7 straps whose drop points stand up to 20 um away.
+# The M6 straps keep 2.4 um off the partitions' north edge, where the wires
+# into the partition pins need the room.
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7
 set strap_width [dict get $m7_straps width]
 set strap_pitch [dict get $m7_straps pitch]
 # The offset places the centre of the first strap, not its edge.

@@ -1,0 +1,89 @@
+# CLOCK ARRIVALS
+# Arrival of a rising clock edge at a pin, midway between early and late, in ps.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene $pin }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Rising clock tree path behind a clock pin of the partition, from its view, at
+# the given input slew: the earliest and the latest of its registers.
+proc partition_tree_path {lib slew {clock core_clk}} {
+    set text [read [set channel [open $lib]]]
+    close $channel
+    set start [string first "pin(\"$clock\")" $text]
+    set pin [string range $text $start [string first {pin("} $text [expr {$start + 5}]]]
+    set template [lindex [regexp -inline {min_clock_tree_path;\s*cell_rise\((\w+)\)} $pin] 1]
+    regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index
+    set index [split $index ,]
+    set result {}
+    foreach kind {min max} {
+        regexp "${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\) \{\\s*values\\(\"(\[^\"\]*)\"\\)" $pin -> values
+        set values [split $values ,]
+        set at [expr {[llength $index] - 2}]
+        for {set i 0} {$i < [llength $index] - 1} {incr i} {
+            if {$slew <= [lindex $index [expr {$i + 1}]]} { set at $i; break }
+        }
+        set x0 [lindex $index $at]
+        set x1 [lindex $index [expr {$at + 1}]]
+        set y0 [lindex $values $at]
+        set y1 [lindex $values [expr {$at + 1}]]
+        lappend result [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    return $result
+}
+
+proc stats {values} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]
+}
+
+# TREE REPORT
+# Registers of the top at each corner, offsets aside, the partitions' pins with
+# their own trees behind them, and the pins that carry a scheduled offset.
+proc report_clock_tree {offset_pins} {
+    set ::clock_tree_built 1
+    set libs [dict create slow $::env(PORT_SLOW_LIB) fast $::env(PORT_FAST_LIB)]
+    set result {}
+    set offsets [lmap {pin target} $offset_pins { set pin }]
+    foreach clock {core_clk hclk} {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            foreach pin [dict keys $pins] {
+                if {[get_full_name $pin] in $offsets} { dict unset pins $pin }
+            }
+            lassign [stats [dict values $pins]] low mean high
+            dict set result $clock $corner $mean
+            puts [format "clock %-8s %-4s top registers %4d  latency min %6.1f mean %6.1f max %6.1f  skew %5.1f ps" \
+                $clock $corner [dict size $pins] $low $mean $high [expr {$high - $low}]]
+            if {$clock ne "core_clk"} continue
+            set all [list $low $high]
+            foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tmx_port" *] -filter "name == core_clk"] {
+                set at [clock_arrival $pin $corner]
+                lassign [partition_tree_path [dict get $libs $corner] [get_property $pin slew_max_rise]] first last
+                lappend all [expr {$at + $first}] [expr {$at + $last}]
+                puts [format "  %-16s pin %6.1f  registers %6.1f to %6.1f ps" [get_full_name $pin] $at \
+                    [expr {$at + $first}] [expr {$at + $last}]]
+            }
+            puts [format "  core_clk %s skew across the hierarchy %.1f ps" $corner \
+                [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+            foreach {pin target} $offset_pins {
+                set at [clock_arrival $pin $corner]
+                puts [format "  offset %-36s %6.1f ps, %+6.1f from the mean (target %+d)" $pin $at \
+                    [expr {$at - $mean}] $target]
+            }
+        }
+    }
+    return $result
+}
+
+# Pins with a scheduled offset and their targets in ps
+proc offset_pins {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(TOP_SRAM_MASTER)" *] -filter "name == clk"] {
+        lappend pins [get_full_name $pin] $::env(TOP_SRAM_OFFSET)
+    }
+    lappend pins [get_full_name [get_pins -of_objects [get_cells $::env(TOP_FREEZE_REGISTER)] -filter "name == CLK"]] \
+        $::env(TOP_FREEZE_OFFSET)
+}

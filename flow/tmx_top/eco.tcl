@@ -1,0 +1,152 @@
+# LIBRARIES AND ROUTED DESIGN
+source [file dirname [info script]]/corners.tcl
+read_db $::env(TOP_OUT)/route.odb
+source $::env(TOP_PLATFORM)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+source /opt/signoff/sdc.tcl
+source [file dirname [info script]]/clock_report.tcl
+set out $::env(TOP_OUT)
+set block [ord::get_db_block]
+
+# The route's own SPEF: extracting here would drop the router's patches.
+read_spef -corner slow $::env(TOP_OUT)/route.spef
+read_spef -corner fast $::env(TOP_OUT)/route.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/rx_ports.tcl
+leave_rx_ports
+puts "BEFORE THE ECO"
+report_clock_tree [offset_pins]
+report_worst_slack -max
+report_worst_slack -min
+
+# SCHEDULED OFFSETS ON THE ROUTED TREE
+# Placement estimates put the offsets within a few ps; the routed tree moves
+# them. An offset buffer that lands its pins further than the tolerance from
+# the target takes again the cell that comes nearest, and keeps its tap.
+set changed 0
+set balanced [dict get [report_clock_tree [offset_pins]] core_clk slow]
+foreach {pin target} [offset_pins] {
+    set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]]
+    if {[info exists tuned($driver)]} continue
+    set tuned($driver) 1
+    set error [expr {[clock_arrival $pin slow] - $balanced - $target}]
+    if {abs($error) <= $::env(TOP_OFFSET_TOLERANCE)} continue
+    unset_dont_touch [get_cells $driver]
+    set best {}
+    foreach cell $::env(TOP_OFFSET_CELLS) {
+        replace_cell [get_cells $driver] $cell
+        set error [expr {[clock_arrival $pin slow] - $balanced - $target}]
+        if {$best eq "" || abs($error) < abs([lindex $best 0])} { set best [list $error $cell] }
+    }
+    replace_cell [get_cells $driver] [lindex $best 1]
+    set_dont_touch [get_cells $driver]
+    incr changed
+    puts [format "%s: %s, %+.1f ps off the target" $driver [lindex $best 1] [lindex $best 0]]
+}
+
+# SHIFT MODE
+# In shift mode one scan_clk runs through both trees, and the port budgets count
+# from the mean over all registers. An hclk tree that the routing left short of
+# core_clk's pulls that mean early, which costs the net_bus inputs their hold,
+# so its root takes delay cells until the two means meet.
+set trees [report_clock_tree {}]
+set short [expr {[dict get $trees core_clk slow] - [dict get $trees hclk slow]}]
+set mux [get_full_name [get_cells u_ahb_clock_mux.u_mux]]
+set count 0
+while {$short > $::env(TOP_OFFSET_TOLERANCE)} {
+    set net [get_full_name [get_nets -of_objects [get_pins $mux/Y]]]
+    lassign [lmap value [[$block findInst $mux] getLocation] { expr {$value / 1000.0} }] x y
+    set cell [insert_buffer -net $net -buffer_cell $::env(TOP_DELAY_CELL) -location [list $x $y] \
+        -buffer_name hclk_delay -net_name hclk_delay]
+    set_dont_touch $cell
+    set trees [report_clock_tree {}]
+    set short [expr {[dict get $trees core_clk slow] - [dict get $trees hclk slow]}]
+    incr count
+    incr changed
+}
+puts [format "eco: %d delay cells added at the hclk root, %.1f ps short of core_clk" $count $short]
+
+# The rx chains' ends leave the partitions on their own rx trees, ahead of
+# the mean over the top's registers that their shift budget counts from.
+# Delay cells at each of their outputs keep their hold at the fast corner. New
+# nets carry no extracted wire until the route below, so the counts here lean
+# a little short.
+foreach port {0 1 2 3} {
+    foreach chain {4 5} {
+        set name "scan_out\[[expr {6 * $port + $chain}]\]"
+        set reference [dict get $trees core_clk fast]
+        set added {}
+        while {[llength $added] < 4} {
+            with_output_to_variable text { report_arrival -scene fast [get_ports $name] }
+            regexp {\(\S+ [v^]\) r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall
+            set early [expr {min($rise, $fall)}]
+            # hold uncertainty, the capture's late derate and the margin
+            if {$early >= $reference + 20 + $::env(TOP_HOLD_MARGIN)} break
+            set net [get_full_name [get_nets -of_objects [get_ports $name]]]
+            lappend added [insert_buffer -net $net -buffer_cell $::env(TOP_SHIFT_HOLD_CELL) \
+                -buffer_name shift_hold -net_name shift_hold]
+            incr changed
+        }
+        foreach cell $added { set_dont_touch $cell }
+        puts [format "eco: %s, %d delay cells, earliest %.1f ps against %.1f" $name [llength $added] $early $reference]
+    }
+}
+
+# REPAIR AT BOTH CORNERS
+# Only where a check still misses: each repair costs a new detailed route.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d offset buffers changed" $setup $hold $changed]
+if {$changed || $setup < 0 || $hold < 0} {
+    remove_fillers
+    global_route -start_incremental
+    if {$setup < 0} { repair_timing -setup -setup_margin 0 }
+    if {$hold < 0} { repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) }
+    detailed_placement
+    filler_placement $::env(TOP_FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    global_route -end_incremental
+
+    # New and resized cells, and the decaps around them, stand on wires that
+    # are not theirs, so every signal net is routed again on its guides.
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    # A call that leaves a few knots is followed by another, which goes on from its wires.
+    for {set round 0} {$round < 3} {incr round} {
+        detailed_route -bottom_routing_layer M1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+            -output_drc $out/eco_drc.rpt -verbose 1
+        set channel [open $out/eco_drc.rpt]
+        set left [regexp -all {violation type} [read $channel]]
+        close $channel
+        puts "eco: $left routing violations after round [expr {$round + 1}]"
+        if {$left == 0} break
+    }
+} else {
+    puts "eco: nothing to repair, the routed database is kept as it is"
+}
+
+# SAVE
+# The DEF is written before extraction, which drops the router's patches.
+write_db $out/eco.odb
+write_def $out/eco.def
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef -corner slow $out/eco.spef
+read_spef -corner fast $out/eco.spef
+puts "AFTER THE ECO"
+report_clock_tree [offset_pins]
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 -scene slow
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 -scene fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
