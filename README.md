@@ -18,7 +18,7 @@ controller and an AHB-Lite register port.
 routed layout. The top `tmx_top` is routed but has not passed a whole
 sign-off run; its open items stand in `signoff/pending`. The RTL is frozen at
 commit `173a326`. Figures below come from commit
-`FIGURES_COMMIT` unless a line names another source.
+`fe09324` and the run records it holds, unless a line names another source.
 
 ## Targets and results
 
