@@ -69,32 +69,6 @@ while {$short > $::env(TOP_OFFSET_TOLERANCE)} {
 }
 puts [format "eco: %d delay cells added at the hclk root, %.1f ps short of core_clk" $count $short]
 
-# The rx chains' ends leave the partitions on their own rx trees, ahead of
-# the mean over the top's registers that their shift budget counts from.
-# Delay cells at each of their outputs keep their hold at the fast corner. New
-# nets carry no extracted wire until the route below, so the counts here lean
-# a little short.
-foreach port {0 1 2 3} {
-    foreach chain {4 5} {
-        set name "scan_out\[[expr {6 * $port + $chain}]\]"
-        set reference [dict get $trees core_clk fast]
-        set added {}
-        while {[llength $added] < 4} {
-            with_output_to_variable text { report_arrival -scene fast [get_ports $name] }
-            regexp {\(\S+ [v^]\) r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall
-            set early [expr {min($rise, $fall)}]
-            # hold uncertainty, the capture's late derate and the margin
-            if {$early >= $reference + 20 + $::env(TOP_HOLD_MARGIN)} break
-            set net [get_full_name [get_nets -of_objects [get_ports $name]]]
-            lappend added [insert_buffer -net $net -buffer_cell $::env(TOP_SHIFT_HOLD_CELL) \
-                -buffer_name shift_hold -net_name shift_hold]
-            incr changed
-        }
-        foreach cell $added { set_dont_touch $cell }
-        puts [format "eco: %s, %d delay cells, earliest %.1f ps against %.1f" $name [llength $added] $early $reference]
-    }
-}
-
 # REPAIR AT BOTH CORNERS
 # Only where a check still misses: each repair costs a new detailed route.
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
