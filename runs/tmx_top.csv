@@ -5,3 +5,8 @@ place_1_run3,placement,99.0,0.0,,,,782.7,grid before pins; core starts at the pa
 place_1_run4,placement,103.2,0.0,,,,776.1,partition LEF from an abstract of its placed DEF; stand-in Liberty
 place_1_run5,placement,62.5,0.0,,,,1481.4,partition views from its placed layout
 place_2,placement,73.9,0.0,,,,1492.2,outline 114.48 x 75.60; die 615.222 x 175.770; grid and power sources from the geometry
+route_1_place,placement,54.3,0.0,,,,1549.6,final flow; ideal clocks
+route_1_cts,clock tree,59.3,0.0,-70.1,,,1248.7,setup repair only; hold left to the routed layout
+route_1_grt,global route,44.4,0.0,0.1,0,,1502.4,rx clocks' ports out of repair
+route_1_route,detailed route,59.6,0.0,-2.4,,0,1502.4,extracted; 188620 fill and decap cells
+route_1_eco,eco,60.5,0.0,5.6,,0,1534.7,984 hold buffers (5.5%); sign-off figures in the run record
