@@ -1,0 +1,49 @@
+.PHONY: views-top signoff
+
+# VIEWS OF THE TOP
+# Written from the final layout under TOP_VIEWS_FROM, which can name a copy of the top's build folder.
+TOP_VIEWS_FROM ?= $(TOP_BUILD)
+TOP_VIEWS_DIR ?= $(TOP_VIEWS_FROM)/views
+PORT_TYPICAL_LIB = $(PORT_VIEWS)/tmx_port_typical.lib
+
+TOP_VIEW_LIBS_slow = $(TOP_SLOW_LIBS) $(PORT_SLOW_LIB)
+TOP_VIEW_LIBS_typical = $(filter-out %FAKE.lib,$(call top_libs,TT)) $(TOP_SRAM_LIB) $(PORT_TYPICAL_LIB)
+TOP_VIEW_LIBS_fast = $(TOP_FAST_LIBS) $(PORT_FAST_LIB)
+
+# The driving cells come out of the constraints, because write_timing_model would add their delay to every arc.
+top_view = VIEW_CORNER=$(1) VIEW_LIBS="$(TOP_VIEW_LIBS_$(1))" \
+    VIEW_DB=$(TOP_VIEWS_FROM)/eco/eco.odb VIEW_SPEF=$(TOP_VIEWS_FROM)/eco/eco.spef \
+    VIEW_SDC=$(TOP_VIEWS_DIR)/func_views.sdc VIEW_DIR=$(TOP_VIEWS_DIR) \
+    $(TOP_LAYOUT) flow/tmx_top/views.tcl > $(TOP_VIEWS_DIR)/$(1).log 2>&1 \
+    || { tail -20 $(TOP_VIEWS_DIR)/$(1).log; exit 1; }
+
+views-top:
+	@mkdir -p $(TOP_VIEWS_DIR)
+	grep -v set_driving_cell $(TOP_FUNC_SDC) > $(TOP_VIEWS_DIR)/func_views.sdc
+	$(call top_view,slow)
+	$(call top_view,typical)
+	$(call top_view,fast)
+	cp $(TOP_VIEWS_FROM)/final/tmx_top.gds $(TOP_VIEWS_DIR)/tmx_top.gds
+
+# WHOLE SIGN-OFF OF BOTH LEVELS
+# A level whose sign-off fails does not stop the rest, so its exit status is ignored here
+# and the last step fails the target unless each level's report reads PASS or OPEN.
+# Each report is removed before its run, so that a run that writes none can't pass on an old one.
+# The partition's stages are prerequisites of port-layout in order, so they run one at a time.
+SIGNOFF_JOBS := 8
+signoff_verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null || echo "no report"
+
+signoff:
+	$(MAKE) --no-print-directory -j1 port-layout
+	rm -f $(PORT_SIGNOFF)/report.json
+	-signoff run signoff/tmx_port.toml --record --out $(PORT_SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory views-top
+	rm -f $(TOP_SIGNOFF)/report.json
+	-signoff run signoff/tmx_top.toml --record --out $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks
+	@status=0; for report in $(PORT_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json; do \
+	    verdict=$$($(call signoff_verdict,$$report)); \
+	    echo "$$report: $$verdict"; \
+	    case "$$verdict" in PASS|OPEN) ;; *) status=1;; esac; \
+	done; exit $$status
