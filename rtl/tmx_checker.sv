@@ -208,8 +208,16 @@ module tmx_checker
 
   assign replay_wait = waiting;
 
+  // Registers start at random in simulation, the registered reset copy too,
+  // so the checks wait until the reset has been seen asserted once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // A CRC or sequence error in DATA holds the tokens from the next edge, by WAIT or a restart.
-  a_error_holds : assert property (@(posedge clk) disable iff (!rst_n) !$past(link_data && (bad || (good && (is_data || is_idle) && newer))) || waiting || !link_data);
+  a_error_holds : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !$past(link_data && (bad || (good && (is_data || is_idle) && newer))) || waiting || !link_data);
 
   // RESTART GUARD
   always_ff @(posedge clk) begin
@@ -319,8 +327,8 @@ module tmx_checker
       partner_data <= 1'b1;
   end
 
-  a_no_late_handshake : assert property (@(posedge clk) disable iff (!rst_n) !(link_data && partner_data && good && is_train && replay_seq[0]));
-  a_tries_bound : assert property (@(posedge clk) disable iff (!rst_n) tries <= 4'(MAX_TRIES));
-  a_request_in_data : assert property (@(posedge clk) disable iff (!rst_n) !(replay_request && !link_data));
+  a_no_late_handshake : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(link_data && partner_data && good && is_train && replay_seq[0]));
+  a_tries_bound : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tries <= 4'(MAX_TRIES));
+  a_request_in_data : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(replay_request && !link_data));
 
 endmodule

@@ -305,8 +305,16 @@ module tmx_framer
       resend <= resend_next;
   end
 
+  // Registers start at random in simulation, the registered reset copy too,
+  // so the checks wait until the reset has been seen asserted once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // A REPLAY that starts a walk raises the resend cause at the next edge.
-  a_decode_resends : assert property (@(posedge clk) disable iff (!rst_n) !$past(rst_n && decode && !replay_equal) || resend);
+  a_decode_resends : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !$past(rst_n && decode && !replay_equal) || resend);
 
   // ASSERTIONS
   // Replay latency: counted from the REPLAY in the elastic output register (age 1
@@ -325,11 +333,11 @@ module tmx_framer
       replay_age <= 4'd1;
   end
 
-  a_replay_latency : assert property (@(posedge clk) disable iff (!rst_n) !(replay_age >= 4'd8 && !resend_to_lane));
-  a_history_port : assert property (@(posedge clk) disable iff (!rst_n) !(reading && take));
+  a_replay_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(replay_age >= 4'd8 && !resend_to_lane));
+  a_history_port : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(reading && take));
 
   // The checker spaces its requests two cycles or more apart, so a waiting request always
   // goes out in the next cycle.
-  a_request_waits_once : assert property (@(posedge clk) disable iff (!rst_n) !(request_waiting && replay_request));
+  a_request_waits_once : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(request_waiting && replay_request));
 
 endmodule

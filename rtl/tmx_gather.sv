@@ -127,7 +127,15 @@ module tmx_gather
       overflow <= push && !write_en;
   end
 
+  // Registers start at random in simulation, the registered reset copy too,
+  // so the checks wait until the reset has been seen asserted once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // Tokens in flight after the framer stops fit in the FIFO, so a push never meets it full.
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !push || write_en);
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || write_en);
 
 endmodule

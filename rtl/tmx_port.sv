@@ -183,9 +183,17 @@ module tmx_port #(
     .overflow       (gather_overflow)
   );
 
+  // Registers start at random in simulation, the registered reset copy too,
+  // so the checks wait until the reset has been seen asserted once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+
   // A gather is pushed only for a schedule word registered at the edge before, so a missing token
   // is a missing gather.
-  a_gather_on_token : assert property (@(posedge core_clk) disable iff (!gather_reset_n) !scatter_push || $past(sched_valid));
+  a_gather_on_token : assert property (@(posedge core_clk) disable iff (!gather_reset_n || !reset_seen) !scatter_push || $past(sched_valid));
 
   // SCATTER
   logic [5:0] queue_count;
@@ -247,7 +255,7 @@ module tmx_port #(
   end
 
   // frz_req[0] is loaded at the same edge as the WAIT, training and resend states that it reports.
-  a_global_request : assert property (@(posedge core_clk) disable iff (!core_reset_n) !$past(core_reset_n) || frz_req[0] == ($past(cfg_enable) && (sts_replay_wait || !link_data || sts_resend)));
+  a_global_request : assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen) !$past(core_reset_n) || frz_req[0] == ($past(cfg_enable) && (sts_replay_wait || !link_data || sts_resend)));
 
   // SCAN
   // Chains are stitched after placement.

@@ -191,9 +191,17 @@ module tmx_scatter
       overflow <= (queue_push && !queue_write) || (buffer_push && !buffer_write);
   end
 
+  // Registers start at random in simulation, the registered reset copy too,
+  // so the checks wait until the reset has been seen asserted once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // The freeze stops the tokens with room for those in flight, and the partner's
   // queue limit bounds its lead, so neither store is ever pushed while full.
-  a_queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !queue_push || queue_write);
-  a_buffer_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !buffer_push || buffer_write);
+  a_queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !queue_push || queue_write);
+  a_buffer_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !buffer_push || buffer_write);
 
 endmodule
