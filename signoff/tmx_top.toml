@@ -23,7 +23,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "tmx_port"
 lef = "build/tmx_port/views/tmx_port.lef"
 gds = "build/tmx_port/views/tmx_port.gds"
-report = "build/tmx_port/signoff_run3/report.json"
+report = "build/tmx_port/signoff/report.json"
 lib = { slow = "build/tmx_port/views/tmx_port_slow.lib", typical = "build/tmx_port/views/tmx_port_typical.lib", fast = "build/tmx_port/views/tmx_port_fast.lib" }
 
 [[inserted]]
@@ -40,13 +40,20 @@ reason = "the bridge takes SEQ and NONSEQ alike, so it decodes htrans[1] alone"
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
 # The specification budgets the scan ports in shift mode and the functional
 # ports in functional mode. The rest get the same driver and load, the scan
-# ports the lane budget in functional mode, and every port the scan budget in
+# inputs the lane budget in functional mode, and every port the scan budget in
 # shift mode.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Nothing samples a scan output in functional mode.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
