@@ -86,6 +86,17 @@ def sram_y_on_track(y_min):
         y = round(y + M4_PITCH / 2, 3)
 
 
+def strap_clear_of(x, keepout):
+    """Centre of the strap nearest x, on the same net, whose edges stay out of the keep-out."""
+    half = M7_STRAP_WIDTH / 2
+    step = 1
+    while True:
+        for candidate in (x - step * M7_STRAP_PITCH, x + step * M7_STRAP_PITCH):
+            if candidate + half < keepout["x0"] or candidate - half > keepout["x1"]:
+                return candidate
+        step += 1
+
+
 def compute():
     port_width, port_height, outline_source = port_outline()
 
@@ -151,7 +162,7 @@ def compute():
                       round(min(port_width, keepout["x1"] - port["x"] + SHADOW_MARGIN), 3)]
 
     # SUPPLY STRAPS AND DROP POINTS
-    # Points off the die, below the core or inside the keep-out have no strap under them.
+    # Points off the die or below the core have no strap under them.
     straps = {"VDD": M7_VDD_X, "VSS": M7_VDD_X + M7_STRAP_PITCH / 2}
     drops = {}
     for net, (first_x, first_y) in (("VDD", DROP_VDD), ("VSS", DROP_VSS)):
@@ -161,11 +172,12 @@ def compute():
             y = first_y
             while y < height:
                 inside = keepout["x0"] <= x <= keepout["x1"] and keepout["y0"] <= y <= keepout["y1"]
-                if port_y < y < height - NORTH_PIN_ROWS * ROW_HEIGHT and not inside:
-                    points.append([round(x, 3), round(y, 3)])
+                if port_y < y < height - NORTH_PIN_ROWS * ROW_HEIGHT:
+                    # The top draws no strap in the keep-out, so a point there is assumed moved along its row to the nearest strap of its net clear of it.
+                    points.append([round(strap_clear_of(x, keepout) if inside else x, 3), round(y, 3)])
                 y += DROP_PITCH
             x += DROP_PITCH
-        drops[net] = points
+        drops[net] = sorted(points)
 
     geometry = {
         "outline_source": outline_source,

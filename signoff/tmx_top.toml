@@ -145,11 +145,11 @@ sources.VSS = [
     ["M7", 240.0, 40.0], ["M7", 240.0, 80.0], ["M7", 240.0, 120.0], ["M7", 240.0, 160.0],
     ["M7", 280.0, 40.0], ["M7", 280.0, 80.0], ["M7", 280.0, 120.0], ["M7", 280.0, 160.0],
     ["M7", 320.0, 40.0], ["M7", 320.0, 80.0], ["M7", 320.0, 120.0], ["M7", 320.0, 160.0],
-    ["M7", 360.0, 40.0], ["M7", 360.0, 120.0], ["M7", 360.0, 160.0], ["M7", 400.0, 40.0],
-    ["M7", 400.0, 80.0], ["M7", 400.0, 120.0], ["M7", 400.0, 160.0], ["M7", 440.0, 40.0],
-    ["M7", 440.0, 80.0], ["M7", 440.0, 120.0], ["M7", 440.0, 160.0], ["M7", 480.0, 40.0],
-    ["M7", 480.0, 80.0], ["M7", 480.0, 120.0], ["M7", 480.0, 160.0], ["M7", 520.0, 40.0],
-    ["M7", 520.0, 80.0], ["M7", 520.0, 120.0], ["M7", 520.0, 160.0], ["M7", 560.0, 40.0],
-    ["M7", 560.0, 80.0], ["M7", 560.0, 120.0], ["M7", 560.0, 160.0], ["M7", 600.0, 40.0],
-    ["M7", 600.0, 80.0], ["M7", 600.0, 120.0], ["M7", 600.0, 160.0],
+    ["M7", 350.0, 80.0], ["M7", 360.0, 40.0], ["M7", 360.0, 120.0], ["M7", 360.0, 160.0],
+    ["M7", 400.0, 40.0], ["M7", 400.0, 80.0], ["M7", 400.0, 120.0], ["M7", 400.0, 160.0],
+    ["M7", 440.0, 40.0], ["M7", 440.0, 80.0], ["M7", 440.0, 120.0], ["M7", 440.0, 160.0],
+    ["M7", 480.0, 40.0], ["M7", 480.0, 80.0], ["M7", 480.0, 120.0], ["M7", 480.0, 160.0],
+    ["M7", 520.0, 40.0], ["M7", 520.0, 80.0], ["M7", 520.0, 120.0], ["M7", 520.0, 160.0],
+    ["M7", 560.0, 40.0], ["M7", 560.0, 80.0], ["M7", 560.0, 120.0], ["M7", 560.0, 160.0],
+    ["M7", 600.0, 40.0], ["M7", 600.0, 80.0], ["M7", 600.0, 120.0], ["M7", 600.0, 160.0],
 ]

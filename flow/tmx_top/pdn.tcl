@@ -39,4 +39,81 @@ add_pdn_connect -grid sram -layers {M4 M5}
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells tmx_port
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# STRIP UNDER THE PARTITIONS
+# The lane wires drop from the south edge to the partition pins on M3 and M5, so the
+# strip under each partition gets only the M1 and M2 rails, fed from the straps in the
+# channels and at the die's ends. Obstructions hold the straps out while the grid is
+# built and are removed afterwards, so that they never block the lane wires.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set partitions [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tmx_port"} continue
+    set inst
+}]
+set strip_obstructions {}
+foreach partition $partitions {
+    set box [$partition getBBox]
+    foreach layer {M3 M4 M5 M6 M7} {
+        lappend strip_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$box xMin] [[$block getDieArea] yMin] [$box xMax] [$box yMin]]
+    }
+}
+
 pdngen
+
+foreach obstruction $strip_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+
+# BUNDLES OVER THE PARTITIONS
+# Each M7 strap over a partition gets three more of its net on either side, 0.64 apart,
+# stitched to every partition pin they cross. A drop point can lie 38 um from the end of
+# its strap over a partition, and a lone strap there held most of the top's drop. M7
+# carries no signal over the partitions, so the bundles cost no tracks.
+set dbu [$block getDbUnitsPerMicron]
+set bundle_shifts {-1.92 -1.28 -0.64 0.64 1.28 1.92}
+set bundle_via ""
+foreach via [$block getVias] {
+    if {[string match via6_7_544_288_* [$via getName]]} {
+        set bundle_via $via
+    }
+}
+if {$bundle_via eq ""} {
+    error "no M6 to M7 via over the partitions to stitch the bundles with"
+}
+set half_width [expr {round($strap_width * $dbu / 2)}]
+foreach partition $partitions {
+    set transform [$partition getTransform]
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isSpecial]} continue
+        set wire [lindex [$net getSWires] 0]
+        set rails {}
+        foreach pin [[$iterm getMTerm] getMPins] {
+            foreach shape [$pin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "M6"} continue
+                set rect [odb::Rect]
+                $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                $transform apply $rect
+                lappend rails [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+        set west [tcl::mathfunc::max {*}[lmap rail $rails { lindex $rail 0 }]]
+        set east [tcl::mathfunc::min {*}[lmap rail $rails { lindex $rail 2 }]]
+        set south [tcl::mathfunc::min {*}[lmap rail $rails { lindex $rail 1 }]]
+        set north [tcl::mathfunc::max {*}[lmap rail $rails { lindex $rail 3 }]]
+        set centre [dict get $m7_straps [string tolower [$net getName]]]
+        set strap [expr {$centre + ceil(($west / double($dbu) - $centre - 2.0) / $strap_pitch) * $strap_pitch}]
+        for {} {$strap * $dbu < $east + 2.0 * $dbu} {set strap [expr {$strap + $strap_pitch}]} {
+            foreach shift $bundle_shifts {
+                set x [expr {round(($strap + $shift) * $dbu)}]
+                if {$x - $half_width < $west || $x + $half_width > $east} continue
+                odb::dbSBox_create $wire [$tech findLayer M7] [expr {$x - $half_width}] $south \
+                    [expr {$x + $half_width}] $north STRIPE
+                foreach rail $rails {
+                    odb::dbSBox_create $wire $bundle_via $x [expr {([lindex $rail 1] + [lindex $rail 3]) / 2}] STRIPE
+                }
+            }
+        }
+    }
+}

@@ -62,6 +62,64 @@ def def_straps(path):
     return straps
 
 
+def via_top_layers(text):
+    """Highest metal of each via that the DEF defines."""
+    tops = {}
+    if "\nVIAS" in text:
+        section = text[text.index("\nVIAS"):text.index("\nEND VIAS")]
+        for block in section.split("\n    - ")[1:]:
+            metals = [int(number) for number in re.findall(r"\bM(\d+)\b", block)]
+            if metals:
+                tops[block.split()[0]] = max(metals)
+    return tops
+
+
+def strip_shapes(path, ports):
+    """Supply wires and vias above M2 that reach into the strip under a partition."""
+    text = pathlib.Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    tops = via_top_layers(text)
+    strips = [(port["x"], 0.0, port["x"] + port["width"], port["y"]) for port in ports]
+    section = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
+    found = []
+    for block in section.split("\n    - ")[1:]:
+        net = block.split()[0]
+        for segment in re.split(r"\bNEW\b|\+ ROUTED\b", block)[1:]:
+            layer = re.match(r"\s*M(\d+) (\d+)", segment)
+            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment)
+            via = re.search(r"\)\s+(\w+)\s*$", segment.strip().rstrip(";").strip())
+            if not layer or not points:
+                continue
+            half = int(layer.group(2)) / 2
+            x0, y0 = int(points[0][0]), int(points[0][1])
+            if via:
+                name = via.group(1)
+                top = tops.get(name)
+                if top is None:
+                    numbers = re.findall(r"\d", name)
+                    top = int(max(numbers[:2])) if numbers else 9
+                if top < 3:
+                    continue
+                box = (x0, y0, x0, y0)
+                label = f"via {name}"
+            else:
+                if int(layer.group(1)) < 3 or len(points) < 2:
+                    continue
+                x1 = x0 if points[1][0] == "*" else int(points[1][0])
+                y1 = y0 if points[1][1] == "*" else int(points[1][1])
+                if x0 == x1:
+                    box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+                else:
+                    box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+                label = f"M{layer.group(1)} wire"
+            box = tuple(value / scale for value in box)
+            for strip in strips:
+                if box[0] <= strip[2] and strip[0] <= box[2] and box[1] < strip[3] and strip[1] < box[3]:
+                    found.append(f"{net} {label} at ({box[0]:.3f}, {box[1]:.3f})")
+                    break
+    return found
+
+
 def check_layout(drops, path):
     """Each point must lie on an M7 strap of its net, clear of the strap's edges."""
     straps = def_straps(path)
@@ -82,6 +140,7 @@ def main():
     args = parser.parse_args()
 
     drops = geometry.load()["drops"]
+    ports = geometry.load()["ports"]
     path = pathlib.Path(args.config)
     before, block, after = split_config(path.read_text())
     wanted = source_lines(drops)
@@ -101,6 +160,13 @@ def main():
                   + ", ".join(missed[:6]))
             return 1
         print(f"power sources: all {sum(len(points) for points in drops.values())} drop points lie on M7 straps of their net")
+        # The lane wires run on M3 and M5 through the strip under each partition.
+        intruders = strip_shapes(args.layout, ports)
+        if intruders:
+            print(f"FAIL {len(intruders)} supply shapes above M2 lie in the strip under a partition in {args.layout}: "
+                  + ", ".join(intruders[:6]))
+            return 1
+        print("power sources: the strips under the partitions hold no supply shape above M2")
     return 0
 
 
