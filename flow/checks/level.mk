@@ -33,7 +33,7 @@ CHECK_TOP_SPEF_FF = $(if $(CHECK_TOP_SIGNED),$(TOP_SIGNOFF)/parasitics/FF.spef,$
 CHECK_CELL_LIBS = $(filter-out %fakeram_256x128.lib,$(TOP_SLOW_LIBS))
 CHECK_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SRAM_LEF) $(PORT_LEF)
 
-.PHONY: flat-top-view flat-timing scan-shift check-targets check-clocks four-state own-checks test-own-checks
+.PHONY: flat-top-view flat-timing scan-shift check-targets check-clocks check-port-buffers four-state own-checks test-own-checks
 
 # FLAT VIEW OF THE TOP
 # Until the top has its own sign-off output, its netlist is written from its
@@ -109,12 +109,20 @@ check-clocks: flat-top-view
 	    || { echo "check-clocks: FAIL no result, see $(CHECKS_BUILD)/flat/clocks.log"; exit 1; }; \
 	    [ $$tree = 1 ] || exit 1; exit $$status
 
+# PORT BUFFERS
+# Stands in for the sign-off electrical check on the top's lane, rx clock and
+# rx reset ports, which have no cell of the top and are buffered inside the partitions.
+check-port-buffers:
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 scripts/check_port_buffers.py --top-def "$(CHECK_TOP_DEF)" --port-netlist $(CHECK_PORT_NETLIST) \
+	    --report $(CHECKS_BUILD)/port_buffers.rpt
+
 # ALL OWN CHECKS
 four-state:
 	scripts/four_state.sh
 
 own-checks:
-	python3 scripts/run_ci.py flat-timing scan-shift check-targets check-clocks four-state check-floorplan
+	python3 scripts/run_ci.py flat-timing scan-shift check-targets check-clocks check-port-buffers four-state check-floorplan
 
 # BAD INPUTS
 # Each case in tests/cases named after one of these checks must make it fail, for its own reason.
@@ -136,3 +144,9 @@ test-own-checks:
 	    FLAT_MODES=func FLAT_FUNC_SDC=tests/cases/flat_timing_tight_clock.sdc,flat_timing_tight_clock,flat func slow setup: FAIL)
 	@$(call own_expect_failure,$(MAKE) --no-print-directory check-clocks \
 	    FLAT_FAULT=$(CURDIR)/tests/cases/check_clocks_slow_partition.tcl,check_clocks_slow_partition,FAIL core_clk skew across the hierarchy)
+	@python3 tests/cases/port_buffers_rx_nand.py < $(CHECK_PORT_NETLIST) > $(CHECK_CASES)/port_buffers_rx_nand.v
+	@$(call own_expect_failure,$(MAKE) --no-print-directory check-port-buffers \
+	    CHECK_PORT_NETLIST=$(CHECK_CASES)/port_buffers_rx_nand.v,port_buffers_rx_nand,lane_rx.5.: net reaches 2 cell pins.*NAND2)
+	@python3 tests/cases/port_buffers_lane_load.py < $(CHECK_TOP_DEF) > $(CHECK_CASES)/port_buffers_lane_load.def
+	@$(call own_expect_failure,$(MAKE) --no-print-directory check-port-buffers \
+	    CHECK_TOP_DEF=$(CHECK_CASES)/port_buffers_lane_load.def,port_buffers_lane_load,lane_rx1.7.: net lane_rx1.7. also connects)
