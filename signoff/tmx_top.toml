@@ -117,7 +117,10 @@ reason = "held in core_clk while the acknowledge is high; read in hclk only afte
 # POWER
 # Drop points of the chip grid on the top's M7 straps, every 40 um each way and
 # staggered between the rails. flow/tmx_top/power_sources.py writes the lists
-# from the floorplan geometry, leaving out points off the die or in the keep-out.
+# from the floorplan geometry, leaving out points off the die. The VSS point at
+# (360, 80) falls in the keep-out, where the top has no strap, and is taken at
+# the nearest VSS strap clear of it, (350, 80), as the integration notes ask of
+# the chip grid.
 [power]
 sources.VDD = [
     ["M7", 25.0, 20.0], ["M7", 25.0, 60.0], ["M7", 25.0, 100.0], ["M7", 25.0, 140.0],

@@ -1,6 +1,6 @@
 # LIBRARIES AND ROUTED DESIGN
 source [file dirname [info script]]/corners.tcl
-read_db $::env(TOP_OUT)/route.odb
+read_db $::env(TOP_OUT)/$::env(ECO_INPUT).odb
 source $::env(TOP_PLATFORM)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 source /opt/signoff/sdc.tcl
@@ -13,6 +13,30 @@ read_spef -corner slow $::env(TOP_OUT)/route.spef
 read_spef -corner fast $::env(TOP_OUT)/route.spef
 
 set ::clock_tree_built 1
+
+# SHIFT MODE HOLD
+# A session of its own, since the modes' constraints can't be unloaded. Its
+# cells stand unrouted until the functional session routes them with the rest.
+if {$::env(ECO_MODE) eq "shift"} {
+    read_sdc $::env(TOP_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "eco shift: hold %.1f ps before repair" $hold]
+    if {$hold < 0} {
+        remove_fillers
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+        detailed_placement
+        filler_placement $::env(TOP_FILL_CELLS)
+        global_connect
+        check_placement -verbose
+        global_route -end_incremental
+    }
+    puts [format "eco shift: hold %.1f ps after repair, on the route's wires" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    write_db $out/eco_shift.odb
+    exit
+}
+
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source [file dirname [info script]]/rx_ports.tcl
@@ -73,8 +97,16 @@ puts [format "eco: %d delay cells added at the hclk root, %.1f ps short of core_
 # Only where a check still misses: each repair costs a new detailed route.
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: setup %.1f ps, hold %.1f ps, %d offset buffers changed" $setup $hold $changed]
-if {$changed || $setup < 0 || $hold < 0} {
+# Cells that the shift session added have no wires yet.
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d offset buffers changed, %d nets without wires" \
+    $setup $hold $changed $unrouted]
+if {$changed || $unrouted || $setup < 0 || $hold < 0} {
     remove_fillers
     global_route -start_incremental
     if {$setup < 0} { repair_timing -setup -setup_margin 0 }

@@ -77,10 +77,13 @@ $(TOP_BUILD)/route/route.def: $(TOP_BUILD)/grt/grt.def flow/tmx_top/route.tcl
 route-top: $(TOP_BUILD)/route/route.def
 
 # ECO ON THE ROUTED DATABASE
-$(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def flow/tmx_top/eco.tcl
+$(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def flow/tmx_top/eco.tcl $(TOP_SHIFT_SDC)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/route.spef $(@D)/
-	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/eco.log flow/tmx_top/eco.tcl > /dev/null
+	$(top_environment) TOP_OUT=$(@D) ECO_MODE=shift ECO_INPUT=route TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	    $(TOP_LAYOUT) -log $(@D)/eco_shift.log flow/tmx_top/eco.tcl > /dev/null
+	$(top_environment) TOP_OUT=$(@D) ECO_MODE=func ECO_INPUT=eco_shift \
+	    $(TOP_LAYOUT) -log $(@D)/eco.log flow/tmx_top/eco.tcl > /dev/null
 
 eco-top: $(TOP_BUILD)/eco/eco.def
 

@@ -39,31 +39,14 @@ add_pdn_connect -grid sram -layers {M4 M5}
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells tmx_port
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# STRIP UNDER THE PARTITIONS
-# The lane wires drop from the south edge to the partition pins on M3 and M5, so the
-# strip under each partition gets only the M1 and M2 rails, fed from the straps in the
-# channels and at the die's ends. Obstructions hold the straps out while the grid is
-# built and are removed afterwards, so that they never block the lane wires.
+pdngen
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set partitions [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tmx_port"} continue
     set inst
 }]
-set strip_obstructions {}
-foreach partition $partitions {
-    set box [$partition getBBox]
-    foreach layer {M3 M4 M5 M6 M7} {
-        lappend strip_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [$box xMin] [[$block getDieArea] yMin] [$box xMax] [$box yMin]]
-    }
-}
-
-pdngen
-
-foreach obstruction $strip_obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
 
 # BUNDLES OVER THE PARTITIONS
 # Each M7 strap over a partition gets three more of its net on either side, 0.64 apart,

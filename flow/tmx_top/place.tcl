@@ -3,6 +3,11 @@ foreach lib $::env(TOP_LIBS) {
     read_liberty $lib
 }
 read_db $::env(TOP_OUT)/floorplan.odb
+
+# SCAN FLOPS
+source [file dirname [info script]]/scan.tcl
+swap_scan_flops
+
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_PLATFORM)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
@@ -10,19 +15,24 @@ set out $::env(TOP_OUT)
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+
+# SCAN CHAINS
+stitch_scan_chains
 write_db $out/global.odb
 write_def $out/global.def
 
-# PORT BUFFERS AND REPAIR
+# PORT BUFFERS
 # The lanes and rx resets drop straight onto the partition pins, whose own port
 # buffers drive them, so their nets stay untouched.
 foreach port [get_ports {lane_rx* lane_tx* rx_rst_n*}] {
     set_dont_touch [get_nets -of_objects $port]
 }
-# Each net_bus bit runs from one register to all four partitions, about 400 um
-# end to end, so long wires are split before they are timed.
 estimate_parasitics -placement
 buffer_ports
+
+# REPAIR
+# Each net_bus bit runs from one register to all four partitions, about 400 um
+# end to end, so long wires are split before they are timed.
 repair_design -max_wire_length 200
 write_db $out/repaired.odb
 write_def $out/repaired.def

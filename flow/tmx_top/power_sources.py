@@ -75,7 +75,7 @@ def via_top_layers(text):
 
 
 def strip_shapes(path, ports):
-    """Supply wires and vias above M2 that reach into the strip under a partition."""
+    """Supply wires on M3 to M5, and vias that land on them, in the strip under a partition."""
     text = pathlib.Path(path).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     tops = via_top_layers(text)
@@ -98,12 +98,12 @@ def strip_shapes(path, ports):
                 if top is None:
                     numbers = re.findall(r"\d", name)
                     top = int(max(numbers[:2])) if numbers else 9
-                if top < 3:
+                if not 3 <= top <= 6:
                     continue
                 box = (x0, y0, x0, y0)
                 label = f"via {name}"
             else:
-                if int(layer.group(1)) < 3 or len(points) < 2:
+                if not 3 <= int(layer.group(1)) <= 5 or len(points) < 2:
                     continue
                 x1 = x0 if points[1][0] == "*" else int(points[1][0])
                 y1 = y0 if points[1][1] == "*" else int(points[1][1])
@@ -163,10 +163,10 @@ def main():
         # The lane wires run on M3 and M5 through the strip under each partition.
         intruders = strip_shapes(args.layout, ports)
         if intruders:
-            print(f"FAIL {len(intruders)} supply shapes above M2 lie in the strip under a partition in {args.layout}: "
+            print(f"FAIL {len(intruders)} supply shapes on the lane layers lie in the strip under a partition in {args.layout}: "
                   + ", ".join(intruders[:6]))
             return 1
-        print("power sources: the strips under the partitions hold no supply shape above M2")
+        print("power sources: the strips under the partitions hold no supply shape on the lane layers")
     return 0
 
 
