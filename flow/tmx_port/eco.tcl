@@ -40,6 +40,9 @@ load_parasitics [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) 
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+# Sign-off's extraction reads slews a few percent above this session's: a net at
+# 318 ps here came out over the 320 ps limit there. The repair keeps 10% in hand.
+set_max_transition 288 [current_design]
 
 # MISSES
 proc report_misses {label} {

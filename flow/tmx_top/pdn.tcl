@@ -55,9 +55,22 @@ set partitions [lmap inst [$block getInsts] {
 # carries no signal over the partitions, so the bundles cost no tracks.
 set dbu [$block getDbUnitsPerMicron]
 set bundle_shifts {-1.92 -1.28 -0.64 0.64 1.28 1.92}
+# The via is the one that the grid made where an M7 strap crosses a partition pin.
+set rail_height 0
+foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+    foreach pin [$mterm getMPins] {
+        foreach shape [$pin getGeometry] {
+            if {[[$shape getTechLayer] getName] eq "M6"} {
+                set rail_height [$shape getDY]
+            }
+        }
+    }
+}
+set via_pattern [format "via6_7_%d_%d_*" [expr {round($strap_width * 1000)}] \
+    [expr {round($rail_height * 1000.0 / $dbu)}]]
 set bundle_via ""
 foreach via [$block getVias] {
-    if {[string match via6_7_544_288_* [$via getName]]} {
+    if {[string match $via_pattern [$via getName]]} {
         set bundle_via $via
     }
 }
