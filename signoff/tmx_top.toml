@@ -49,11 +49,11 @@ input_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Nothing samples a scan output in functional mode.
+# Nothing samples a scan output in functional mode, so it keeps only 50 ps outside.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.200]
+output_ns = [0.0, 0.050]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

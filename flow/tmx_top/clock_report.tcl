@@ -59,19 +59,26 @@ proc report_clock_tree {offset_pins} {
                 $clock $corner [dict size $pins] $low $mean $high [expr {$high - $low}]]
             if {$clock ne "core_clk"} continue
             set all [list $low $high]
+            set middles {}
             foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tmx_port" *] -filter "name == core_clk"] {
                 set at [clock_arrival $pin $corner]
                 lassign [partition_tree_path [dict get $libs $corner] [get_property $pin slew_max_rise]] first last
                 lappend all [expr {$at + $first}] [expr {$at + $last}]
+                lappend middles [expr {$at + ($first + $last) / 2}]
                 puts [format "  %-16s pin %6.1f  registers %6.1f to %6.1f ps" [get_full_name $pin] $at \
                     [expr {$at + $first}] [expr {$at + $last}]]
             }
+            # The partitions' registers, each copy at the middle of its view's tree paths. They
+            # outnumber the top's 24 to 1, so their mean stands for the balanced latency.
+            set balanced [lindex [stats $middles] 1]
+            dict set result core_clk partitions_$corner $balanced
+            puts [format "  core_clk %s partitions' registers mean %.1f ps" $corner $balanced]
             puts [format "  core_clk %s skew across the hierarchy %.1f ps" $corner \
                 [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
             foreach {pin target} $offset_pins {
                 set at [clock_arrival $pin $corner]
-                puts [format "  offset %-36s %6.1f ps, %+6.1f from the mean (target %+d)" $pin $at \
-                    [expr {$at - $mean}] $target]
+                puts [format "  offset %-36s %6.1f ps, %+6.1f from the balanced mean (target %+d)" $pin $at \
+                    [expr {$at - $balanced}] $target]
             }
         }
     }

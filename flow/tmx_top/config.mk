@@ -55,12 +55,17 @@ TOP_FREEZE_REGISTER = u_freeze.freeze$$_SDFF_PP1_
 TOP_FREEZE_OFFSET = 60
 TOP_OFFSET_CELL = BUFx4f_ASAP7_75t_R
 TOP_CLOCK_TAP_CELL = BUFx6f_ASAP7_75t_R
-TOP_OFFSET_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Each buffer in three thresholds, for steps of a few ps between them
+TOP_OFFSET_CELLS = $(foreach vt,R L SL,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(vt) BUFx4f_ASAP7_75t_$(vt) \
+    BUFx6f_ASAP7_75t_$(vt)) HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # REPAIR
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 5            # in the ECO, on extracted wires
+# Shift-mode hold is repaired on the route's wires, before the functional ECO
+# routes every signal net again, which moved scan paths by up to 20 ps.
+TOP_SHIFT_HOLD_MARGIN = 20
+TOP_SHIFT_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # ROUTING
 TOP_LAYER_ADJUSTMENT = 0.25

@@ -68,9 +68,9 @@ report_clock_tree {}
 # core_clk's latency, not to the plan's 350 ps: in shift mode one scan_clk runs
 # through both trees, and 250 ps between them broke hold on the register
 # bridge, on the AHB outputs and on net_bus.
-proc delay_root {mux clock target} {
+proc delay_root {mux clock target {sinks slow}} {
     set mux_pin [get_pins [get_full_name [get_cells $mux]]/Y]
-    set mean [dict get [report_clock_tree {}] $clock slow]
+    set mean [dict get [report_clock_tree {}] $clock $sinks]
     set start [clock_arrival $mux_pin slow]
     lassign [place_of $mux] x y
     set last ""
@@ -91,12 +91,110 @@ proc delay_root {mux clock target} {
     puts [format "%s: %d delay cells at the root, mean register latency %.1f ps at the slow corner" \
         $clock $count $reached]
 }
-delay_root u_core_clock_mux.u_mux core_clk $::env(TOP_CORE_INSERTION)
-delay_root u_ahb_clock_mux.u_mux hclk [dict get [report_clock_tree {}] core_clk slow]
+# The target counts to the partitions' registers.
+delay_root u_core_clock_mux.u_mux core_clk $::env(TOP_CORE_INSERTION) partitions_slow
+delay_root u_ahb_clock_mux.u_mux hclk [dict get [report_clock_tree {}] core_clk partitions_slow]
+
+# SCAN CLOCK TO THE PARTITIONS
+# In test mode each partition clocks its rx domain from its scan_clk pin, through
+# its rx tree. Placement left those pins on the scan_clk data net, with wire
+# repair's buffers up to 550 ps from the pin, which put the rx registers 300 ps
+# after every other register in shift mode. Each pin gets a branch of its own
+# from the pin's input buffer instead, repeated every 60 um, and delay cells in
+# front of the pin until its rx registers shift with the partitions' core_clk
+# registers. The clock exists only for this measurement.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_source ""
+foreach iterm [$scan_port_net getITerms] {
+    if {[$iterm isInputSignal]} { set scan_source [$iterm getInst] }
+}
+set trunk [[$scan_source findITerm Y] getNet]
+lassign [lmap value [$scan_source getLocation] { expr {$value / 1000.0} }] source_x source_y
+set old_nets {}
+foreach partition [get_cells -filter "ref_name == tmx_port" *] {
+    set name [get_full_name $partition]
+    set iterm [[$block findInst $name] findITerm scan_clk]
+    lappend old_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $trunk
+}
+
+# Buffers that the pins no longer load go, from the leaves up
+set removed 0
+set queue [lsort -unique $old_nets]
+while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || $net eq $trunk || [$net getITermCount] + [$net getBTermCount] != 1} continue
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set input [lindex [lmap each [$inst getITerms] { if {[$each isInputSignal]} { set each } else continue }] 0]
+    set upstream [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    lappend queue [$upstream getName]
+}
+
+set step 60.0
+foreach partition [get_cells -filter "ref_name == tmx_port" *] {
+    set name [get_full_name $partition]
+    set box [[[$block findInst $name] findITerm scan_clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {[$box yMax] / 1000.0 + 1.0}]
+    set load [get_pins $name/scan_clk]
+    set cells {}
+    # North from the pin first, then along the row toward the source
+    set rise [expr {abs($source_y - $y)}]
+    set length [expr {$rise + abs($source_x - $x)}]
+    for {set at 0.0} {$at < $length - $step / 2} {set at [expr {$at + $step}]} {
+        set up [expr {min($at, $rise)}]
+        set across [expr {$at - $up}]
+        set location [list [expr {$x + ($source_x > $x ? $across : -$across)}] [expr {$y + $up}]]
+        set cell [get_full_name [insert_buffer -load_pins $load -buffer_cell $::env(TOP_CTS_ROOT) \
+            -location $location -buffer_name ${name}_scan_clock -net_name ${name}_scan_clock]]
+        lappend cells $cell
+        set load [get_pins $cell/A]
+    }
+    set_dont_touch [get_cells $cells]
+}
+set_dont_touch [get_nets [$trunk getName]]
+create_clock -name scan_branch -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_branch]
+estimate_parasitics -placement
+set target [dict get [report_clock_tree {}] core_clk partitions_slow]
+foreach partition [get_cells -filter "ref_name == tmx_port" *] {
+    set name [get_full_name $partition]
+    set pin [get_pins $name/scan_clk]
+    set tree [partition_tree_path $::env(PORT_SLOW_LIB) [get_property $pin slew_max_rise] rx_clk]
+    set tree [expr {([lindex $tree 0] + [lindex $tree 1]) / 2}]
+    set box [[[$block findInst $name] findITerm scan_clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 1.0}]]
+    set count 0
+    set delay 30.0
+    while {$target - ([clock_arrival $pin slow] + $tree) >= $delay / 2} {
+        set cell [get_full_name [insert_buffer -load_pins $pin -buffer_cell $::env(TOP_DELAY_CELL) \
+            -location $location -buffer_name ${name}_scan_delay -net_name ${name}_scan_delay]]
+        set_dont_touch [get_cells $cell]
+        estimate_parasitics -placement
+        set delay [expr {[clock_arrival [get_pins $cell/Y] slow] - [clock_arrival [get_pins $cell/A] slow]}]
+        incr count
+    }
+    foreach net [get_nets -of_objects [get_pins -of_objects [get_cells ${name}_scan_*]]] {
+        set_dont_touch $net
+        [$block findNet [get_full_name $net]] setSigType CLOCK
+    }
+    puts [format "%s: scan_clk pin at %.1f ps with %d delay cells, rx registers at %.1f ps against %.1f ps, slow corner" \
+        $name [clock_arrival $pin slow] $count [expr {[clock_arrival $pin slow] + $tree}] $target]
+}
+puts "scan clock: $removed buffers of the old scan_clk data net removed"
+delete_clock [get_clocks scan_branch]
 
 # SCHEDULED OFFSETS
-# Offsets count from the mean latency of the top's registers at the slow corner.
-set balanced [dict get [report_clock_tree {}] core_clk slow]
+# Offsets count from the partitions' mean register latency at the slow corner.
+set balanced [dict get [report_clock_tree {}] core_clk partitions_slow]
 
 # An offset buffer is tried in each of the given cells and, where it has a
 # tap buffer in front, with the tap on the four tree nets that come nearest the
@@ -236,7 +334,7 @@ set best [tune_offset $buffer "" $freeze_pin [expr {$balanced + $::env(TOP_FREEZ
 puts [format "freeze register: %s, %+.1f ps off the target" [lindex $best 2] [lindex $best 0]]
 lappend offset_pins $freeze_pin $::env(TOP_FREEZE_OFFSET)
 
-set balanced [dict get [report_clock_tree $offset_pins] core_clk slow]
+set balanced [dict get [report_clock_tree $offset_pins] core_clk partitions_slow]
 dict for {buffer entry} $sram_taps {
     lassign $entry tap pin ranked
     unset_dont_touch [get_cells [list $buffer $tap]]

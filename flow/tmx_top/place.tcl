@@ -32,8 +32,12 @@ buffer_ports
 
 # REPAIR
 # Each net_bus bit runs from one register to all four partitions, about 400 um
-# end to end, so long wires are split before they are timed.
+# end to end, so long wires are split before they are timed. The mode pins are
+# freed for it, because a net held constant by case analysis gets no slew here,
+# while sign-off judges the slew on scan_en's tree in every mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 200
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 write_db $out/repaired.odb
 write_def $out/repaired.def
 
