@@ -102,6 +102,23 @@ foreach line $port_sdc {
 }
 puts "flat $mode: $exceptions exceptions from $::env(FLAT_PORT_SDC)"
 
+# SCAN FLOPS IN SHIFT MODE
+# scan_en holds every scan flop's mux on SI in shift mode, so nothing reaches a
+# scan flop through D. The cells' Liberty sets no condition on the D checks, so
+# they are disabled here, and SI, the ports and every other cell stay timed.
+if {$mode eq "shift"} {
+    set disabled 0
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+        set_disable_timing -from CLK -to D $cell
+        incr disabled
+    }
+    if {!$disabled} {
+        puts "flat shift: FAIL no scan flop found"
+        exit 1
+    }
+    puts "flat shift: D checks of $disabled scan flops disabled, scan_en = 1"
+}
+
 # SLACK
 # The worst path over all clocks decides. The worst path within each clock is
 # printed beside it, because the top's constraints name no exception for the
