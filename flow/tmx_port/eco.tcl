@@ -44,17 +44,27 @@ set_propagated_clock [all_clocks]
 # 318 ps here came out over the 320 ps limit there. The repair keeps 10% in hand.
 set_max_transition 288 [current_design]
 
+# MODE PINS
+# scan_en and test_mode are constant in either mode, so case analysis leaves
+# their trees without slews, while sign-off judges those too. Slews are counted
+# and repaired with the two pins free.
+set mode_value [string match *shift* $::env(ECO_SDC)]
+proc free_mode_pins {} { unset_case_analysis [get_ports {scan_en test_mode}] }
+proc hold_mode_pins {} { set_case_analysis $::mode_value [get_ports {scan_en test_mode}] }
+
 # MISSES
 proc report_misses {label} {
     global reports
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    free_mode_pins
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_limits.rpt
+    hold_mode_pins
     puts [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $label $setup $hold $slews $loads]
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${label}_setup.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/${label}_hold.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_limits.rpt
     expr {$setup < 0 || $hold < 0 || $slews > 0 || $loads > 0}
 }
 if {![report_misses before]} {
@@ -83,7 +93,9 @@ set before [net_pins]
 # REPAIR
 remove_fillers
 global_route -start_incremental
+free_mode_pins
 repair_design
+hold_mode_pins
 repair_timing -setup -hold -setup_margin 0 -hold_margin 5
 detailed_placement
 check_placement
