@@ -93,6 +93,16 @@ if {$::env(ECO_MODE) eq "shift"} {
                     incr count
                 }
                 puts [format "eco shift: scan_out\[%d\] %d delay cells, hold %.1f ps" $chain $count $slack]
+                # The repair below keeps a wider margin for the other paths and
+                # would pad these again, so their nets are closed to it.
+                set pin $output
+                while {1} {
+                    set net [get_nets -of_objects $pin]
+                    set_dont_touch $net
+                    set driver [get_pins -of_objects $net -filter "direction == output"]
+                    if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] eq "tmx_port"} break
+                    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+                }
             }
         }
 
