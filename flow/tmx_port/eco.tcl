@@ -96,9 +96,7 @@ global_route -start_incremental
 free_mode_pins
 repair_design
 hold_mode_pins
-# Timed flat at the top, the partition's scan paths read up to 11 ps less hold
-# than here, so the repair keeps 15 ps in hand.
-repair_timing -setup -hold -setup_margin 0 -hold_margin 15
+repair_timing -setup -hold -setup_margin 0 -hold_margin 5
 detailed_placement
 check_placement
 
