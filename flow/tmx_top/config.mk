@@ -62,9 +62,6 @@ TOP_OFFSET_CELLS = $(foreach vt,R L SL,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(v
 # REPAIR
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 5            # in the ECO, on extracted wires
-# Shift-mode hold is repaired on the route's wires, before the functional ECO
-# routes every signal net again, which moved scan paths by up to 20 ps.
-TOP_SHIFT_HOLD_MARGIN = 20
 TOP_SHIFT_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # ROUTING

@@ -14,52 +14,9 @@ read_spef -corner fast $::env(TOP_OUT)/route.spef
 
 set ::clock_tree_built 1
 
-# Cells as they stand on the routed database: master and location by name
-proc cell_snapshot {} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return $found
-}
-
-# Only new and resized cells are legalized. Every other cell is locked, so that
-# the clock wires kept from the route still meet their pins.
-proc place_new_cells {before} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-
-# A net whose cells are all as they were
-proc untouched {net before} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        if {![dict exists $before $name]} { return 0 }
-        if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { return 0 }
-    }
-    return 1
-}
+source [file dirname [info script]]/eco_common.tcl
 set before [cell_snapshot]
-
-# Hold slack at an endpoint, the worse of both corners, in ps
-proc endpoint_hold {pin} {
-    set worst 1e9
-    foreach corner {slow fast} {
-        with_output_to_variable text { report_checks -path_delay min -to $pin -scene $corner }
-        if {![regexp {([-0-9.]+)\s+slack \(} $text -> slack]} { error "no hold path to [get_full_name $pin]" }
-        set worst [expr {min($worst, $slack)}]
-    }
-    return $worst
-}
+set pins_before [net_pins]
 
 # SHIFT MODE HOLD
 # A session of its own, since the modes' constraints can't be unloaded. Its
@@ -73,44 +30,14 @@ if {$::env(ECO_MODE) eq "shift"} {
         remove_fillers
         global_route -start_incremental
 
-        # The rx chains shift on the partitions' rx trees, well ahead of the
-        # top's mean scan_clk arrival, so their scan outputs need the most hold.
-        # They take delay cells one at a time, each output until it meets hold
-        # at both corners: the repair below over-filled them, counting no wire
-        # on its new nets, and their functional budget has to carry the cells.
-        foreach port {0 1 2 3} {
-            foreach chain [list [expr {6 * $port + 4}] [expr {6 * $port + 5}]] {
-                set output [get_ports "scan_out\[$chain\]"]
-                set count 0
-                while {[set slack [endpoint_hold $output]] < $::env(TOP_HOLD_MARGIN)} {
-                    set net [get_full_name [get_nets -of_objects $output]]
-                    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-                    set location [lmap value [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] {
-                        expr {$value / 1000.0}
-                    }]
-                    insert_buffer -net $net -buffer_cell $::env(TOP_SHIFT_DELAY_CELL) -location $location \
-                        -buffer_name scan_delay -net_name scan_delay
-                    incr count
-                }
-                puts [format "eco shift: scan_out\[%d\] %d delay cells, hold %.1f ps" $chain $count $slack]
-                # The repair below keeps a wider margin for the other paths and
-                # would pad these again, so their nets are closed to it.
-                set pin $output
-                while {1} {
-                    set net [get_nets -of_objects $pin]
-                    set_dont_touch $net
-                    set driver [get_pins -of_objects $net -filter "direction == output"]
-                    if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] eq "tmx_port"} break
-                    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-                }
-            }
-        }
+        pad_rx_scan_outputs
 
-        repair_timing -hold -hold_margin $::env(TOP_SHIFT_HOLD_MARGIN)
+        repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
         place_new_cells $before
         filler_placement $::env(TOP_FILL_CELLS)
         global_connect
         check_placement -verbose
+        puts "eco shift: [unwire_changed_nets $pins_before] nets to route again"
         global_route -end_incremental
     }
     puts [format "eco shift: hold %.1f ps after repair, on the route's wires" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -223,22 +150,12 @@ if {$changed || $unrouted || $setup < 0 || $hold < 0} {
     filler_placement $::env(TOP_FILL_CELLS)
     global_connect
     check_placement -verbose
-    global_route -end_incremental
 
-    # New and resized cells, and the decaps around them, stand on wires that
-    # are not theirs, so every signal net is routed again on its guides. Clock
-    # nets keep their wires unless a cell on them changed, which keeps the
-    # offsets tuned above from moving with a new route.
-    set kept 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        if {[$net getSigType] eq "CLOCK" && [untouched $net $before]} {
-            incr kept
-            continue
-        }
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: $kept clock nets keep their wires"
+    # Only the nets whose pins changed are routed again, with those that the
+    # shift-mode session left without wires. Every other net keeps its route,
+    # so the timing of the route and the tuned offsets stay as they were.
+    puts "eco: [unwire_changed_nets $pins_before] nets to route again"
+    global_route -end_incremental
     # A call that leaves a few knots is followed by another, which goes on from its wires.
     for {set round 0} {$round < 3} {incr round} {
         detailed_route -bottom_routing_layer M1 -top_routing_layer $::env(TOP_MAX_LAYER) \
@@ -255,14 +172,14 @@ if {$changed || $unrouted || $setup < 0 || $hold < 0} {
 
 # SAVE
 # The DEF is written before extraction, which drops the router's patches.
-write_db $out/eco.odb
-write_def $out/eco.def
+write_db $out/eco_func.odb
+write_def $out/eco_func.def
 
 # REPORTS
 extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
-write_spef $out/eco.spef
-read_spef -corner slow $out/eco.spef
-read_spef -corner fast $out/eco.spef
+write_spef $out/eco_func.spef
+read_spef -corner slow $out/eco_func.spef
+read_spef -corner fast $out/eco_func.spef
 puts "AFTER THE ECO"
 report_clock_tree [offset_pins]
 report_design_area

@@ -17,7 +17,7 @@ top_environment = TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" 
     TOP_CORE_INSERTION=$(TOP_CORE_INSERTION) \
     TOP_SRAM_OFFSET=$(TOP_SRAM_OFFSET) TOP_FREEZE_REGISTER='$(TOP_FREEZE_REGISTER)' TOP_FREEZE_OFFSET=$(TOP_FREEZE_OFFSET) \
     TOP_OFFSET_CELL=$(TOP_OFFSET_CELL) TOP_CLOCK_TAP_CELL=$(TOP_CLOCK_TAP_CELL) TOP_OFFSET_CELLS="$(TOP_OFFSET_CELLS)" \
-    TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SHIFT_DELAY_CELL=$(TOP_SHIFT_DELAY_CELL) TOP_SHIFT_HOLD_MARGIN=$(TOP_SHIFT_HOLD_MARGIN) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
+    TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SHIFT_DELAY_CELL=$(TOP_SHIFT_DELAY_CELL) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
     TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_OFFSET_TOLERANCE=$(TOP_OFFSET_TOLERANCE)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top gds-top check-rx-top picture-top picture-eco-top early-top
@@ -77,13 +77,18 @@ $(TOP_BUILD)/route/route.def: $(TOP_BUILD)/grt/grt.def flow/tmx_top/route.tcl
 route-top: $(TOP_BUILD)/route/route.def
 
 # ECO ON THE ROUTED DATABASE
-$(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def flow/tmx_top/eco.tcl $(TOP_SHIFT_SDC)
+$(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def flow/tmx_top/eco.tcl flow/tmx_top/eco_common.tcl \
+        flow/tmx_top/eco_final.tcl $(TOP_SHIFT_SDC)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/route.spef $(@D)/
 	$(top_environment) TOP_OUT=$(@D) ECO_MODE=shift ECO_INPUT=route TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	    $(TOP_LAYOUT) -log $(@D)/eco_shift.log flow/tmx_top/eco.tcl > /dev/null
 	$(top_environment) TOP_OUT=$(@D) ECO_MODE=func ECO_INPUT=eco_shift \
 	    $(TOP_LAYOUT) -log $(@D)/eco.log flow/tmx_top/eco.tcl > /dev/null
+	$(top_environment) TOP_OUT=$(@D) ECO_MODE=func ECO_INPUT=eco_func ECO_OUTPUT=eco_final_func \
+	    $(TOP_LAYOUT) -log $(@D)/eco_final_func.log flow/tmx_top/eco_final.tcl > /dev/null
+	$(top_environment) TOP_OUT=$(@D) ECO_MODE=shift ECO_INPUT=eco_final_func ECO_OUTPUT=eco \
+	    TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_LAYOUT) -log $(@D)/eco_final_shift.log flow/tmx_top/eco_final.tcl > /dev/null
 
 eco-top: $(TOP_BUILD)/eco/eco.def
 

@@ -1,0 +1,108 @@
+# Cells as they stand on the routed database: master and location by name
+proc cell_snapshot {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $found
+}
+
+# Only new and resized cells are legalized. Every other cell is locked, so that
+# the wires kept from the route still meet their pins.
+proc place_new_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Hold slack at an endpoint, the worse of both corners, in ps
+proc endpoint_hold {pin} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        with_output_to_variable text { report_checks -path_delay min -to $pin -scene $corner }
+        if {![regexp {([-0-9.]+)\s+slack \(} $text -> slack]} { error "no hold path to [get_full_name $pin]" }
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+# Pins of each signal net, with their cells' masters and places
+proc net_pins {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# Wires of the nets whose pins changed since the given net_pins go, so that
+# the router takes them again. Returns how many.
+proc unwire_changed_nets {pins_before} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr count
+    }
+    return $count
+}
+
+# RX CHAINS' SCAN OUTPUTS
+# The rx chains shift on the partitions' rx trees, well ahead of the top's mean
+# scan_clk arrival, so their scan outputs need the most hold. They take delay
+# cells one at a time, each output until it meets hold at both corners: the
+# generic repair over-filled them, counting no wire on its new nets, and their
+# functional budget has to carry the cells. Their nets are then closed to the
+# generic repairs, which would pad them again.
+proc pad_rx_scan_outputs {} {
+    foreach port {0 1 2 3} {
+        foreach chain [list [expr {6 * $port + 4}] [expr {6 * $port + 5}]] {
+            set output [get_ports "scan_out\[$chain\]"]
+            set chain_nets {}
+            set pin $output
+            while {1} {
+                set net [get_nets -of_objects $pin]
+                lappend chain_nets $net
+                set driver [get_pins -of_objects $net -filter "direction == output"]
+                if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] eq "tmx_port"} break
+                set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+            }
+            foreach net $chain_nets { unset_dont_touch $net }
+            set count 0
+            while {[set slack [endpoint_hold $output]] < $::env(TOP_HOLD_MARGIN)} {
+                set net [get_full_name [get_nets -of_objects $output]]
+                set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+                set location [lmap value [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] {
+                    expr {$value / 1000.0}
+                }]
+                insert_buffer -net $net -buffer_cell $::env(TOP_SHIFT_DELAY_CELL) -location $location \
+                    -buffer_name scan_delay -net_name scan_delay
+                incr count
+            }
+            puts [format "eco shift: scan_out\[%d\] %d delay cells, hold %.1f ps" $chain $count $slack]
+            set pin $output
+            while {1} {
+                set net [get_nets -of_objects $pin]
+                set_dont_touch $net
+                set driver [get_pins -of_objects $net -filter "direction == output"]
+                if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] eq "tmx_port"} break
+                set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+            }
+        }
+    }
+}

@@ -1,0 +1,80 @@
+# LIBRARIES AND ECO DATABASE
+source [file dirname [info script]]/corners.tcl
+read_db $::env(TOP_OUT)/$::env(ECO_INPUT).odb
+source $::env(TOP_PLATFORM)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+source /opt/signoff/sdc.tcl
+source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/eco_common.tcl
+set out $::env(TOP_OUT)
+set block [ord::get_db_block]
+read_spef -corner slow $out/$::env(ECO_INPUT).spef
+read_spef -corner fast $out/$::env(ECO_INPUT).spef
+set ::clock_tree_built 1
+
+# EACH MODE ON THE EXTRACTED WIRES
+# The earlier passes timed their changes on the route's wires. What they left
+# short is repaired here, functional mode first and then shift mode, each in a
+# session of its own, and only the nets whose pins changed are routed again.
+set mode $::env(ECO_MODE)
+if {$mode eq "func"} {
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    source [file dirname [info script]]/rx_ports.tcl
+    leave_rx_ports
+} else {
+    read_sdc $::env(TOP_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco final %s: setup %.1f ps, hold %.1f ps on the extracted wires" $mode $setup $hold]
+
+if {$hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGIN))} {
+    set before [cell_snapshot]
+    set pins_before [net_pins]
+    remove_fillers
+    global_route -start_incremental
+    if {$mode eq "func" && $setup < $::env(TOP_SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+    }
+    if {$mode eq "shift"} {
+        pad_rx_scan_outputs
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    }
+    if {$hold < 0} { repair_timing -hold -hold_margin 0 }
+    place_new_cells $before
+    filler_placement $::env(TOP_FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    set touched [unwire_changed_nets $pins_before]
+    global_route -end_incremental
+    puts "eco final $mode: $touched nets to route again"
+    for {set round 0} {$round < 3} {incr round} {
+        detailed_route -bottom_routing_layer M1 -top_routing_layer $::env(TOP_MAX_LAYER) \
+            -output_drc $out/eco_final_${mode}_drc.rpt -verbose 1
+        set channel [open $out/eco_final_${mode}_drc.rpt]
+        set left [regexp -all {violation type} [read $channel]]
+        close $channel
+        puts "eco final $mode: $left routing violations after round [expr {$round + 1}]"
+        if {$left == 0} break
+    }
+} else {
+    puts "eco final $mode: nothing to repair"
+}
+
+# SAVE
+# The DEF is written before extraction, which drops the router's patches.
+set output $::env(ECO_OUTPUT)
+write_db $out/$output.odb
+write_def $out/$output.def
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
+write_spef $out/$output.spef
+read_spef -corner slow $out/$output.spef
+read_spef -corner fast $out/$output.spef
+puts "AFTER THE FINAL PASS, [string toupper $mode] MODE"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 3 -digits 1 -scene fast
