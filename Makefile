@@ -1,3 +1,11 @@
+# CONTENT STAMPS
+# Stages depend on stamps of their scripts and settings rather than on the
+# files themselves, so that a stage runs again when an input's content
+# changes, not its date. A stamp is rewritten only when its file's checksum
+# differs from the one that it holds.
+STAMPS := build/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
 include tools/tools.mk
 -include model/model.mk
 include $(wildcard flow/*/level.mk)
@@ -24,3 +32,10 @@ ci-function-port:
 # routed layout.
 ci-early-top: $(TOP_NETLIST)
 	signoff run signoff/tmx_top.toml --early $(TOP_NETLIST) --out build/ci/early_top
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ 2>/dev/null || sha256sum $* > $@
+
+.PHONY: FORCE
+FORCE:

@@ -19,7 +19,7 @@ PORT_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(PORT
     ci-port eq-port early-port check-floorplan test-checks
 
 # SYNTHESIS
-$(PORT_NETLIST): $(PORT_RTL) constraints/tmx_port.func.sdc tools/synth_port.tcl
+$(PORT_NETLIST): $(call stamp,$(PORT_RTL) constraints/tmx_port.func.sdc tools/synth_port.tcl)
 	@mkdir -p $(@D)
 	$(SYNTH_PORT) $(@D) constraints/tmx_port.func.sdc $(PORT_DESKEW_DEPTH) $(PORT_RTL) > $(@D)/synth.log 2>&1 \
 	    || { tail -30 $(@D)/synth.log; exit 1; }
@@ -33,7 +33,7 @@ port-outline: $(PORT_NETLIST)
 	python3 $(PORT_FLOW)/floorplan.py tcl
 
 # FLOORPLAN AND PLACEMENT
-$(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk: $(PORT_FLOW)/floorplan.py $(PORT_FLOW)/outline.json flow/geometry.py
+$(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk: $(call stamp,$(PORT_FLOW)/floorplan.py $(PORT_FLOW)/outline.json flow/geometry.py)
 	python3 $(PORT_FLOW)/floorplan.py tcl
 
 # The flow takes the netlist as its synthesis result; a new netlist restarts every stage.
@@ -42,7 +42,7 @@ $(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST)
 	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
 	cp $< $@
 
-$(PORT_RESULTS)/1_2_yosys.sdc: constraints/tmx_port.func.sdc
+$(PORT_RESULTS)/1_2_yosys.sdc: $(call stamp,constraints/tmx_port.func.sdc)
 	@mkdir -p $(@D)
 	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
 	cp $< $@

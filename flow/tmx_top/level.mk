@@ -31,12 +31,12 @@ $(PORT_LEF) $(PORT_SLOW_LIB):
 	$(MAKE) --no-print-directory port-views
 
 # FLOORPLAN
-$(TOP_BUILD)/floorplan/generated.tcl: flow/tmx_top/floorplan.py flow/geometry.py $(wildcard flow/tmx_port/outline.json)
+$(TOP_BUILD)/floorplan/generated.tcl: $(call stamp,flow/tmx_top/floorplan.py flow/geometry.py $(wildcard flow/tmx_port/outline.json))
 	mkdir -p $(@D)
 	python3 flow/tmx_top/floorplan.py $@
 
 $(TOP_BUILD)/floorplan/floorplan.def: $(TOP_NETLIST) $(TOP_BUILD)/floorplan/generated.tcl $(PORT_LEF) $(PORT_SLOW_LIB) \
-        flow/tmx_top/floorplan.tcl flow/tmx_top/pins.tcl flow/tmx_top/pdn.tcl
+        $(call stamp,flow/tmx_top/floorplan.tcl flow/tmx_top/pins.tcl flow/tmx_top/pdn.tcl flow/tmx_top/config.mk)
 	$(top_environment) TOP_GENERATED=$(TOP_BUILD)/floorplan/generated.tcl TOP_OUT=$(@D) \
 	    $(TOP_LAYOUT) -log $(@D)/floorplan.log flow/tmx_top/floorplan.tcl > /dev/null
 	python3 flow/tmx_top/power_sources.py check signoff/tmx_top.toml --def $@
@@ -44,7 +44,7 @@ $(TOP_BUILD)/floorplan/floorplan.def: $(TOP_NETLIST) $(TOP_BUILD)/floorplan/gene
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.def
 
 # PLACEMENT
-$(TOP_BUILD)/place/placed.def: $(TOP_BUILD)/floorplan/floorplan.def flow/tmx_top/place.tcl
+$(TOP_BUILD)/place/placed.def: $(TOP_BUILD)/floorplan/floorplan.def $(call stamp,flow/tmx_top/place.tcl flow/tmx_top/scan.tcl)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/floorplan/floorplan.odb $(@D)/floorplan.odb
 	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/place.log flow/tmx_top/place.tcl > /dev/null
@@ -52,8 +52,8 @@ $(TOP_BUILD)/place/placed.def: $(TOP_BUILD)/floorplan/floorplan.def flow/tmx_top
 place-top: $(TOP_BUILD)/place/placed.def
 
 # CLOCK TREE
-$(TOP_BUILD)/cts/cts.def: $(TOP_BUILD)/place/placed.def flow/tmx_top/cts.tcl flow/tmx_top/clock_report.tcl \
-        flow/tmx_top/corners.tcl $(PORT_FAST_LIB)
+$(TOP_BUILD)/cts/cts.def: $(TOP_BUILD)/place/placed.def $(PORT_FAST_LIB) \
+        $(call stamp,flow/tmx_top/cts.tcl flow/tmx_top/clock_report.tcl flow/tmx_top/corners.tcl)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/place/placed.odb $(@D)/placed.odb
 	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/cts.log flow/tmx_top/cts.tcl > /dev/null
@@ -61,7 +61,7 @@ $(TOP_BUILD)/cts/cts.def: $(TOP_BUILD)/place/placed.def flow/tmx_top/cts.tcl flo
 cts-top: $(TOP_BUILD)/cts/cts.def
 
 # GLOBAL ROUTE
-$(TOP_BUILD)/grt/grt.def: $(TOP_BUILD)/cts/cts.def flow/tmx_top/grt.tcl
+$(TOP_BUILD)/grt/grt.def: $(TOP_BUILD)/cts/cts.def $(call stamp,flow/tmx_top/grt.tcl flow/tmx_top/rx_ports.tcl)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/cts/cts.odb $(@D)/cts.odb
 	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/grt.log flow/tmx_top/grt.tcl > /dev/null
@@ -69,7 +69,7 @@ $(TOP_BUILD)/grt/grt.def: $(TOP_BUILD)/cts/cts.def flow/tmx_top/grt.tcl
 grt-top: $(TOP_BUILD)/grt/grt.def
 
 # DETAILED ROUTE
-$(TOP_BUILD)/route/route.def: $(TOP_BUILD)/grt/grt.def flow/tmx_top/route.tcl
+$(TOP_BUILD)/route/route.def: $(TOP_BUILD)/grt/grt.def $(call stamp,flow/tmx_top/route.tcl)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/grt/grt.odb $(@D)/grt.odb
 	$(top_environment) TOP_OUT=$(@D) $(TOP_LAYOUT) -log $(@D)/route.log flow/tmx_top/route.tcl > /dev/null
@@ -77,8 +77,8 @@ $(TOP_BUILD)/route/route.def: $(TOP_BUILD)/grt/grt.def flow/tmx_top/route.tcl
 route-top: $(TOP_BUILD)/route/route.def
 
 # ECO ON THE ROUTED DATABASE
-$(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def flow/tmx_top/eco.tcl flow/tmx_top/eco_common.tcl \
-        flow/tmx_top/eco_final.tcl $(TOP_SHIFT_SDC)
+$(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def \
+        $(call stamp,flow/tmx_top/eco.tcl flow/tmx_top/eco_common.tcl flow/tmx_top/eco_final.tcl $(TOP_SHIFT_SDC))
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/route.spef $(@D)/
 	$(top_environment) TOP_OUT=$(@D) ECO_MODE=shift ECO_INPUT=route TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
@@ -94,7 +94,7 @@ eco-top: $(TOP_BUILD)/eco/eco.def
 
 # GDS
 # The SRAMs have no layout in the kit and stay black boxes.
-$(TOP_BUILD)/final/tmx_top.gds: $(TOP_BUILD)/eco/eco.def flow/tmx_top/gds.py $(PORT_GDS)
+$(TOP_BUILD)/final/tmx_top.gds: $(TOP_BUILD)/eco/eco.def $(PORT_GDS) $(call stamp,flow/tmx_top/gds.py)
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/tmx_top/gds.py --def $< --tech $(TOP_KLAYOUT_TECH) \
 	    --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SRAM_LEF) $(PORT_LEF) \
