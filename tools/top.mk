@@ -6,7 +6,7 @@ TOP_LAYOUT = $(ROUTER) -threads $(TOP_THREADS) -no_splash -no_init -exit
 # on timing.
 TOP_CTS_TOOL_ARGS = -no_gate_clones -max_skew 25
 
-$(TOP_BUILD)/synth/tmx_top.v: $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth_top.tcl flow/tmx_top/config.mk
+$(TOP_BUILD)/synth/tmx_top.v: $(call stamp,$(TOP_RTL) $(TOP_FUNC_SDC) tools/synth_top.tcl flow/tmx_top/config.mk)
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) > $(@D)/files.txt
 	TOP_LIBS="$(TOP_SLOW_LIBS)" THREADS=$(TOP_THREADS) \
