@@ -45,7 +45,7 @@ $(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST)
 $(PORT_RESULTS)/1_2_yosys.sdc: $(call stamp,constraints/tmx_port.func.sdc)
 	@mkdir -p $(@D)
 	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
-	cp $< $@
+	cp constraints/tmx_port.func.sdc $@
 
 PORT_FLOW_INPUTS = $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc \
     $(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk
