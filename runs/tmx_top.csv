@@ -10,3 +10,8 @@ route_1_cts,clock tree,59.3,0.0,-70.1,,,1248.7,setup repair only; hold left to t
 route_1_grt,global route,44.4,0.0,0.1,0,,1502.4,rx clocks' ports out of repair
 route_1_route,detailed route,59.6,0.0,-2.4,,0,1502.4,extracted; 188620 fill and decap cells
 route_1_eco,eco,60.5,0.0,5.6,,0,1534.7,984 hold buffers (5.5%); sign-off figures in the run record
+route_2_place,placement,69.4,0.0,,,,,scan flops swapped and stitched into chains 24 to 26; wire repair with the mode pins free
+route_2_cts,clock tree,46.3,0.0,-46.9,,,,insertion counted to the partitions' registers; scan_clk branch to each partition
+route_2_grt,global route,31.7,0.0,-0.3,0,,,
+route_2_route,detailed route,38.4,0.0,14.1,,0,,route's own extraction
+route_2_eco,eco,24.1,0.0,10.6,,0,1579.1,shift session then functional; final pass in each mode on extracted wires; sign-off figures (SIGNOFF OPEN on three tool rows)
