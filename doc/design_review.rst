@@ -30,8 +30,9 @@ commit 7690123 every run sets lane skews of 0 to 11 words. Both Murphi models
 report no error at commit 55d426d. The models' variants with one rule
 switched off were not run again, and their results are those in the
 Babusar-TMX protocol models, section Results. The partition is routed and
-signed off. The top is routed but not signed off, and its static IR has not
-been run.
+signed off. The top is routed, and its whole sign-off is open only on three
+rows that the sign-off command cannot judge (run record Top routed, second
+pass).
 
 .. list-table:: Plan and interface reviews
    :header-rows: 1
@@ -163,7 +164,7 @@ been run.
        allowed, never a 90 degree turn.
      - CI floorplan check (outline, macro orientation)
      - fixed; top placed on the current outline at commit f542b73 and
-       routed on it, not signed off
+       routed on it, sign-off open on the rx ports and port buffers only
    * - S1
      - An rx reset of one port in mid run retrains the link but leaves the
        slot counters and the TX payload FIFO as they were. After the hold

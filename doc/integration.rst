@@ -8,10 +8,12 @@ array in every core cycle. It is built in ASAP7 at 1.125 GHz as two levels.
 The partition ``tmx_port`` is hardened once and placed four times in a row on
 the south edge, and the top holds the eight SRAMs and the shared control north
 of them. The partition's outline is 114.48 x 75.60 um and the die 615.222 x
-175.770 um. The partition is routed and signed off (layout built at commit
-329b2e6). The top is routed on that die and through its first ECO, but it is
-not signed off. The RTL is frozen at commit 173a326. The block routes M1 to
-M7 and leaves M8 and above to the chip.
+175.770 um. The partition is routed and signed off (run record Partition
+routed, third sign-off). The top is routed on that die and through its ECO,
+and its whole sign-off is open only on three rows that the sign-off command
+cannot judge (run record Top routed, second pass). The RTL was frozen at
+commit 173a326 and has one change with its reason since, at commit 71e677d.
+The block routes M1 to M7 and leaves M8 and above to the chip.
 
 The ports, registers and link rules are specified in the Babusar-TMX interface
 document, and sizes, clocking and floorplan are derived in the Babusar-TMX
@@ -48,7 +50,7 @@ Clocks
      - fabric, asynchronous to the others
      - 2.5 ns
      - north
-     - 350 ps
+     - core_clk's, about 590 ps
      - ``tmx_ahb``
    * - ``scan_clk``
      - tester
@@ -57,186 +59,16 @@ Clocks
      - not balanced
      - every register, shift mode only
 
-The insertion figures are the block's targets. The partition's signed-off
-trees reach its core_clk registers at a mean of 243 ps and its rx_clk
-registers at 346 ps from its pins, at the slow corner. On the top's routed
-layout, not signed off, core_clk reaches the registers at a mean of 556 ps,
-39 ps short of its target, rx_clk at 346 ps and hclk at 346 ps. No Liberty
-model of the top exists yet. Every pin budget counts from the mean
-clock arrival at the registers behind the pins, so the chip's clock to the
-block must be timed with that insertion. The scheduled offsets inside the
-block (the SRAM clocks 60 ps early, the freeze register 60 ps late) leave every
-port register at balanced latency and are not seen at the pins.
-
-``rx_clk`` must run at the frequency of ``core_clk``. The elastic buffer is
-read in every core cycle and holds 8 flits, so only phase may wander between
-the two. Each clock must run while its reset is asserted, because every
-register other than the reset synchronizers resets synchronously.
-
-
-Resets and test pins
---------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Pin
-     - The chip provides
-   * - ``core_rst_n``
-     - Active low, asserted at any time, held for at least 4 edges of
-       ``core_clk`` with the clock running. It is released through a
-       synchronizer in the top.
-   * - ``rx_rst_n0`` to ``rx_rst_n3``
-     - The same, on ``rx_clk`` of port p. The partition synchronizes it.
-   * - ``ahb_hresetn``
-     - Active low, released by the fabric in step with ``hclk``, because the
-       bridge uses it as it arrives. It is timed as an AHB input.
-   * - ``test_mode``
-     - 0 in functional use, 1 for scan. It selects ``scan_clk`` at every
-       clock root and bypasses the reset synchronizers.
-   * - ``scan_en``
-     - 0 in functional use. In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
-       every register shifts on ``scan_clk``.
-
-What each reset does alone, and what a transfer meeting a reset sees, is in
-the interface document, section Resets.
-
-
-Emulation array
----------------
-
-The array and the block meet at the north edge on ``core_clk`` with a budget
-of 320 ps outside each pin.
-
-* ``net_slot`` and ``net_slot_valid`` load at the edge T of the token. The
-  array registers them at T+1 and drives that slot's nets on ``net_bus``
-  during the next cycle, and the block captures them at T+2. This one-cycle
-  turnaround is assumed, and a slower array would hand every gather the nets
-  of the wrong slot without any error.
-* While ``net_slot_valid`` is 0, ``net_slot`` shows the next slot and must not
-  be used. What the array drives on ``net_bus`` in those cycles is ignored.
-* ``net_out[96p+95:96p]`` with ``net_out_valid[p]`` carries port p's words,
-  the i-th word belonging to the i-th token since run was set. The bus holds
-  its value while the valid is 0 and reads 0 during a core reset.
-* A slot's word appears at most 40 tokens after its token while
-  ``queue_limit`` is at most 29. Nets needed at the next emulated edge must
-  be scheduled at least 40 slots before the wrap.
-
-
-Hold network
-------------
-
-The chip's hold network must deliver to every block's ``hold_in`` the OR of
-the ``hold_out`` of every block that runs the same emulated cycle, which is
-the six blocks of this chip and every block that their links reach.
-``hold_out`` comes from a register beside its pin and ``hold_in`` goes into
-one, each with 480 ps outside the pin, so the network will need registers of
-its own to cross the die. The rules are:
-
-* The OR reaches every block with the same number of register stages d.
-  The blocks start their sequencers on the fall of ``hold_in`` and resume on
-  it after every freeze, and a difference between blocks adds to the lead of
-  one over another.
-* The chip may add causes of its own to the OR, provided they reach every
-  block alike. The block never folds ``hold_in`` into ``hold_out``, so the
-  network's echo of a block's own ``hold_out`` cannot hold it.
-* ``hold_out`` resets to 1 and stays 1 until run is set and every enabled link
-  is up, so the network holds every block until the last one is ready.
-
-A block that raises a global cause loads its last token at the edge that
-sets ``hold_out``, and the other blocks load theirs d + 2 edges later. Every
-such freeze therefore gives the partners of the freezing block a lead of
-d + 2 tokens. The protocol models used d = 1 and 2. Repeated freezes on one
-side can add to the lead until only ``queue_limit`` bounds it, and the
-receive payload buffer is not shown to hold that lead at full size (plan,
-section Receive payload buffer). The network's d should therefore be as small
-as the chip allows, and its value is needed to check that buffer.
-
-
-Links
------
-
-Each port's lanes go straight from the top's south pins to its partition,
-with 355 ps outside the pin (TX on ``core_clk``, RX on ``rx_clk`` of the
-port). Lane k carries flit bits ``[32k+31:32k]``. A port's link partner is a
-port of another block that runs the same ``SLOTS`` and starts on the same fall
-of ``hold_in``, because the scatter pairs payloads with tokens by their count.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 18 48
-
-   * - Assumption
-     - Limit
-     - Why
-   * - one-way latency L, from a token to its flit in the partner's checker
-     - at most 24 cycles
-     - sizes the 40-entry scatter queue with ``queue_limit`` = L + 5
-   * - lead of one link partner's tokens over the other's
-     - at most 8 tokens
-     - the leading block waits once it is about 8 tokens ahead
-   * - round trip from an error to its replay
-     - under 128 flits
-     - half the sequence space, and it must stay under the 128-cycle retry
-       timer, at most 2 + L + 9 + L = 59 cycles
-   * - restart guard
-     - 2 L under 64 cycles
-     - a restarted port ignores received flits for 64 cycles, so that flits
-       from before the restart cannot finish a handshake
-   * - lane-to-lane skew at the SerDes
-     - at most 11 words
-     - ``DESKEW_DEPTH`` is 12 and TRAIN repeats every 32 cycles; every
-       bench run sets skews of 0 to 11 words
-   * - ``rx_clk`` of port p
-     - same frequency as ``core_clk``
-     - the elastic buffer only absorbs phase
-
-L counts 5 edges from the token to the DATA flit in the TX lane registers,
-then the SerDes and the channel, then 4 to 5 cycles of the partner's deskew
-and elastic buffer plus its deskew tap. The bench's ``long_link`` run measured
-7 cycles from the lane pins to the elastic buffer's output register (commit
-55d426d).
-
-
-Software
---------
-
-The scatter pairs tokens by their count since the queues were last emptied,
-so a run starts with every queue empty in every block. The start sequence is:
-
-#. With run = 0 in every block, restart every enabled link by a core reset or
-   by setting and clearing ``soft_reset`` on every enabled port.
-#. Wait for ``link_up`` on every enabled port. Read ``PORTp_COUNTS`` and keep
-   the value as the base of both counters. A clean training leaves a few CRC
-   errors and one REPLAY on each port (17 or 18 and 1 in the bench), from the
-   zero lane words that the partner sends until it leaves TRAIN.
-#. Write ``SLOTS`` and the schedules, each word in parts 0, 1, 2 and 3.
-#. Write ``queue_limit`` = L + 5 for each port. ``PORTp_CFG`` is written
-   whole, so the same write carries enable = 1 and ``soft_reset`` = 0.
-#. Set run in every block. The blocks start together when ``hold_in`` falls.
-
-A link that restarts during a run, through a reset, a failure or a TRAIN
-from its partner, aborts the run. STATUS shows aborted, ``hold_out`` stays 1
-and every block stops. The restart sequence after an abort is:
-
-#. Read STATUS and ``PORTp_STATUS`` in every block to find the port
-   (``link_failed`` is sticky).
-#. Write run = 0 in every block, which clears aborted.
-#. Go through steps 1 and 2 above in every block. Setting ``soft_reset`` also
-   clears ``link_failed``.
-#. After a restart by ``soft_reset``, schedules, ``SLOTS`` and
-   ``queue_limit`` are kept. A core reset keeps only the schedules, and
-   ``SLOTS`` and ``queue_limit`` are written again.
-#. Set run in every block. The run starts again at slot 0, and the emulated
-   cycle that the abort cut short is not completed.
-
-Stopping a run by writing run = 0 leaves payloads in the queues, so the next
-run also starts at step 1. Schedule accesses get ERROR while run = 1 and for 4
-core cycles after it falls. Enable is changed only while run = 0, because a
-port disabled during a run drops out of its block's causes and does not abort
-that block. A schedule write that meets a core reset is written again in full.
-
+The insertion figures are the block's targets. hclk follows core_clk because
+one scan_clk runs through both trees in shift mode. On the top's routed layout
+(run record Top routed, second pass), at the slow corner, core_clk reaches the
+registers of the hierarchy at a mean of 595 ps, rx_clk at 343 ps and hclk at
+593 ps. Every pin budget counts from the mean clock arrival at the registers
+behind the pins, so the chip's clock to the block must be timed with that
+insertion. The scheduled offsets inside the block (the SRAM clocks 60 ps
+early, the freeze register 60 ps late) leave every port register at balanced
+latency and are not seen at the pins. The top's Liberty views carry these
+latencies.
 
 Power
 -----
@@ -262,16 +94,21 @@ the block's coordinates. We assume that the chip's grid drops onto them every
 
 Here i and j count from 0 within the die, and x and y give the strap
 centers. The keep-out at x = 359.133 to 379.133 um, y = 77.76 to 97.76 um is
-an obstruction on every layer of the top, and a point inside it gets no
-source. On the current die this gives 60 VDD and 59 VSS points, and the top's
-flow checks after each floorplan that every point lands on an M7 strap of
-its own net (commit f542b73). The static IR limit of 3% per rail is
-counted from these points and shared as 2% at the top and 1% in each
-partition, with 5 mW for each SRAM (an estimate). The chip's own drop above M7
-is not part of it. The partition's supplies are its M6 straps, which the top
-joins to M7. The partition's static drop is 0.43% at its sign-off. The top's
-IR analysis has not been run yet.
+an obstruction on every layer of the top, so the VSS point at (360, 80) um
+cannot land there. We ask the chip grid to drop that point at (350, 80) um
+instead, on the nearest VSS strap clear of the keep-out, and the analysis
+places it there. On the current die this gives 60 VDD and 60 VSS points, and
+the top's flow checks after each floorplan that every point lands on an M7
+strap of its own net. The static IR limit of 3% per rail is counted from these
+points and shared as 2% at the top and 1% in each partition, with 5 mW for
+each SRAM (an estimate). The chip's own drop above M7 is not part of it.
 
+The partition's supplies are its M6 straps, 0.576 um wide, which the top
+joins to M7. Over the partitions the top's M7 straps come in bundles of
+seven, 0.64 um apart, so that the partitions' current reaches the straps with
+drop points. The partition's own static drop is 0.45% at its sign-off.
+The top's whole sign-off finds a static drop of 1.83% on VDD and 1.61% on VSS,
+the worst at the SRAMs, counted through the partitions' own grids.
 
 Pins
 ----
@@ -382,16 +219,19 @@ flops behind one clock gate together.
    * - 24, 25
      - top
      - ``core_clk``
-     - not stitched
+     - 498 each
    * - 26
      - top
      - ``hclk``
-     - not stitched
+     - 106
 
-The partition's lengths are those of its signed-off layout. Chains 3 and 4
-shift out inverted and the others true, because every ``SDFH`` flop has only
-QN. The top's three chains of its own are still tied low in
-the RTL and will be stitched by the top's flow.
+The lengths are those of the routed layouts. Chains 6p + 3 and 6p + 4 shift
+out inverted and the others true, because every ``SDFH`` flop has only QN.
+The RTL ties ``scan_out[26:24]`` low, and the top's flow stitches its own
+flops between those pins after placement. In shift mode each partition's rx
+chains run on its scan_clk pin, which the top feeds through a branch of its
+own. The rx registers of ``u_port1`` and ``u_port2`` then shift with every
+other register, and those of ``u_port0`` and ``u_port3`` about 70 ps later.
 
 
 Hand-off views
@@ -426,22 +266,26 @@ and the bench at both levels with mutants and coverage at the top.
        ``tmx_port_fast.lib``)
      - partition
      - ``port-layout``
-     - from the signed-off layout, one per corner; the core_clk tree path is
-       234 ps slow, 165 ps typical and 126 ps fast
+     - from the signed-off layout, one per corner; the core_clk tree path
+       reaches 235 ps slow, 166 ps typical and 128 ps fast
    * - netlist and SPEF
      - partition
      - ``port-layout``
      - the flow's final netlist and extraction; sign-off extracts its own
        parasitics per corner
-   * - GDS, LEF, Liberty
+   * - GDS (``tmx_top.gds``, the SRAMs as black boxes), LEF
+       (``tmx_top.lef``), Liberty (``tmx_top_slow.lib``,
+       ``tmx_top_typical.lib``, ``tmx_top_fast.lib``)
      - top
-     - none yet
-     - not built; the top is routed but not signed off
+     - ``views-top``
+     - from the top's layout after its ECO, one corner a session, written to
+       ``build/tmx_top/views``; from a layout whose sign-off is open on
+       three rows
    * - netlist and SPEF
      - top
-     - none yet
-     - the routed netlist and the ECO's extraction exist in the top's flow
-       and are not signed off
+     - ``gds-top``
+     - the ECO's final database and extraction; sign-off extracts its own
+       parasitics per corner
    * - SDC, ``func`` and ``shift``
      - both
      - none (kept as written)
@@ -449,13 +293,12 @@ and the bench at both levels with mutants and coverage at the top.
    * - offset table
      - top
      - ``check-clocks``
-     - measured on the top's routed layout; the freeze register passes, the
-       SRAM pair of port 0 misses by 1.6 and 1.9 ps
+     - measured on the top's routed layout; every offset passes
 
-The views of the partition are those that the top's flow reads. Not built
-yet: the top's sign-off and every view that follows from it, the top's scan
-stitching, the top's IR analysis, and a ``make`` target that collects the
-hand-off views.
+The views of the partition are those that the top's flow reads. ``make
+signoff`` builds both levels from a clean checkout, with each level's whole
+sign-off run, the top's views and the own checks, and fails when either
+level's sign-off fails.
 
 
 Own checks
@@ -474,24 +317,26 @@ and expects it to fail for its own reason.
 
    * - Target
      - Check
-     - Result on the top's routed layout after its first ECO
+     - Result on the top's routed layout (run record Top routed, second pass)
    * - ``flat-timing``
      - the top's netlist with the partition's behind each copy, with both
        levels' parasitics and the top's constraints, both modes at SS and FF
-     - fails: setup -152.4 ps on the rx chains' scan inputs, which both
-       levels pad for hold, and hold on the elastic buffers' crossings,
-       which the top's constraints leave unbounded
+     - functional mode passes; shift mode misses hold at FF by up to 16.0 ps
+       on scan inputs' first flops, which the flat run counts from the
+       hierarchy's mean clock arrival
    * - ``scan-shift``
      - traces every chain and shifts a random pattern through all of them
-     - fails: 24 of 27 chains shift, the top's own three are not stitched
+     - passes, 27 of 27 chains
    * - ``check-targets``
      - SLVT share, hold-buffer area, starting utilization and channels
-     - fails: the top's hold buffers take 10.24% of its standard-cell area
-       (target under 8%); the partition meets every target
+     - passes at both levels
    * - ``check-clocks``
      - insertion, skew and offsets at the slow corner, flat
-     - fails: core_clk mean 556.0 ps against 595 ps, and the SRAM pair of
-       port 0
+     - passes
+   * - ``check-port-buffers``
+     - every lane, rx clock and rx reset port reaches one partition pin and
+       nothing else, and a buffer alone stands behind that pin
+     - passes, 1,032 ports
    * - ``four-state``
      - the bench's four-state run
      - passes
@@ -499,6 +344,6 @@ and expects it to fail for its own reason.
      - the floorplan check of CI
      - passes
 
-The run record Own checks, first results gives the figures and the data of
-each check. The clock check accepts a domain's mean within 20 ps of its
-target, a tolerance of our own.
+The run record Top routed, second pass gives the figures of each check. The
+clock check accepts a domain's mean within 20 ps of its target, a tolerance
+of our own.

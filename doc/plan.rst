@@ -340,7 +340,7 @@ Clocks
    * - hclk
      - fabric, top north pin
      - 2.5 ns
-     - 350 ps
+     - core_clk's latency at the top's registers (350 ps in the first plan)
      - ``tmx_ahb``
    * - scan_clk
      - tester, top north pin
@@ -349,32 +349,22 @@ Clocks
      - every register, shift mode only
 
 Setup uncertainty is 3% of the period (27 ps at 888 ps) and hold uncertainty
-10 ps. Of the 595 ps on core_clk we give the partition's own tree about
+10 ps. hclk was planned at 350 ps. In shift mode one scan_clk runs through the
+core_clk and hclk trees, and with 250 ps between them the register bridge, the
+AHB outputs and ``net_bus`` missed hold by up to 309 ps (run record Top clock
+tree, routing, ECO and GDS, run 6). The top's flow therefore brings hclk to
+core_clk's latency at its own registers, and its ECO does so again on the
+routed tree. hclk is asynchronous to every other clock, so this costs nothing
+in functional mode. Of the 595 ps on core_clk we give the partition's own tree about
 250 ps from its pin to its flops and the top about 345 ps from its pin to the
 partition pins (estimate). The top's own core_clk sinks are balanced to the
 same 595 ps. rx_clk enters the partition 2 um from the top pin, so the
 partition's rx_clk tree may take the whole 350 ps.
 
-The partition's signed-off trees (layout built at commit 329b2e6, run record
-Partition routed, second sign-off) reach the registers from its pins as
-follows at the slow corner:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 30 20 30
-
-   * - Clock
-     - Latency
-     - Mean
-     - Skew
-   * - core_clk
-     - 236 to 249 ps
-     - 243 ps
-     - 13.5 ps
-   * - rx_clk
-     - 342 to 352 ps
-     - 346 ps
-     - 9.1 ps
+The partition's signed-off trees (run record Partition routed, third
+sign-off) reach its registers from its pins at a mean of 240 ps on core_clk and
+344 ps on rx_clk at the slow corner. Timed flat at the top, each copy's
+core_clk tree spans 27.8 ps and its rx_clk tree 6.8 ps.
 
 The rx tree alone came to 196 ps, so six delay buffers stand ahead of the
 partition's rx clock mux to bring it to its 350 ps target.
@@ -408,22 +398,19 @@ budgets count from the mean arrival.
        replay and schedule paths. The address side is one register and a
        short wire.
      - none at the SRAM inputs, where early capture eases the 50 ps hold
-     - -43.1 to -65.0 ps, **misses** for ``u_sched0`` (-43.1) and
-       ``u_hist0`` (-43.4)
+     - -53.7 to -66.0 ps, passes
    * - the freeze register in ``tmx_freeze``
      - 60 ps late
      - Its inputs come from all four partitions and route around the
        keep-out. Its output goes to the sequencer beside it.
      - about 60 ps more on its scan neighbour and on ``hold_in_q`` to it
-     - +63.5 ps, passes
+     - +69.6 ps, passes
 
-The achieved offsets come from the clock check on the top's routed layout
-after its first ECO, at the slow corner, each against the mean of the
-balanced core_clk sinks of the whole hierarchy (run record Own checks, first
-results). The top is not signed off, so they are not final. The SRAM pair of
-port 0 lands 1.9 and 1.6 ps outside the 15 ps window. Against the mean of the
-top's own registers alone, which is what its tree builder balanced, the pair
-would be at -50.2 ps.
+The achieved offsets come from the flat clock check on the top's routed layout
+(run record Top routed, second pass), at the slow corner, each against the
+mean of every core_clk register of the hierarchy. The top's flow tunes them
+against the partitions' registers, whose mean stands for that of the
+hierarchy.
 
 
 Modes and resets
@@ -466,8 +453,13 @@ sign-off). The signed-off partition has these chains:
      - 1,376
 
 The scan shift check traces and shifts all six on the signed-off netlist. The
-top's three chains of its own are not stitched yet, so at the top 24 of the
-27 chains shift (run record Own checks, first results).
+top's own flops become scan flops after its floorplan, except the two stages
+of the core reset synchronizer, which have an asynchronous reset and are
+bypassed in test mode. They are stitched by location after global placement:
+chains 24 and 25 hold the west and east halves of the top's core_clk flops,
+498 each, and chain 26 the 106 hclk flops. No chain ends on a synchronizer's
+first stage. In shift mode the top's ECO repairs hold in a session of its own
+before the functional one.
 
 Each domain has its own reset. ``core_rst_n`` and ``rx_rst_n*`` pass through
 ``tmx_reset_sync`` at their roots (the top for core_clk, the partition pin for
@@ -532,8 +524,8 @@ core, and the outline is unchanged (commit 8cc5fbc). Every figure below that
 depends on the outline uses 114.48 x 75.60 um.
 
 Both levels were routed on these outlines. The partition's figures are those
-of its signed-off layout. The top's are those of its routed layout after its
-first ECO, which is not signed off.
+of its signed-off layout, and the top's those of its layout after its ECO,
+which its whole sign-off judged (run record Top routed, second pass).
 
 .. list-table:: Outlines as routed
    :header-rows: 1
@@ -550,7 +542,7 @@ first ECO, which is not signed off.
      - 114.48
      - 75.60
      - 8,654.69
-     - signed-off layout (build of commit 329b2e6)
+     - signed-off layout (third sign-off)
    * - tmx_port
      - core
      - 112.752
@@ -562,7 +554,7 @@ first ECO, which is not signed off.
      - 615.222
      - 175.770
      - 108,137.57
-     - routed DEF after the first ECO, not signed off
+     - layout after the ECO (second pass)
    * - tmx_top
      - core
      - 615.222
@@ -570,7 +562,7 @@ first ECO, which is not signed off.
      - 106,144.25
      - same, rows from y = 2.16 to 174.69 um
 
-At sign-off the partition holds 24,729 placed cells of 4,903 um2, 59.6% of
+At sign-off the partition holds 24,738 placed cells of 4,940 um2, 59.7% of
 its core, against 20,427 cells after synthesis. The top's core starts at the
 partitions' south edge, because the strip below carries only lane wires, and
 its rows stop four rows short of the north edge. The floorplan geometry at
@@ -735,6 +727,9 @@ Power grid
 
 The partition's grid has M1 and M2 rails along the rows, M5 straps running
 north to south and M6 straps running east to west, both at a 5.4 um pitch.
+The M6 straps are 0.576 um wide, twice what the partition's own drop needs,
+because at the top its current runs sideways along them to the M7 straps
+that carry drop points (run record Partition routed, third sign-off).
 The M6 straps are its supply pins, and the top lands on them from M7.
 
 The top's grid ends at M7, because the chip owns the layers above. It has the
@@ -745,16 +740,26 @@ VSS, and carry the top's supply pins. We assume the chip grid's drop points ever
 each direction, at places that land each on a strap of its own net. The IR
 analysis feeds VDD at (25 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j)
 um, with 5 mW for each SRAM. The keep-out is an obstruction on every layer of
-the top, so a point inside it has no source. Since commit f542b73 the strap
-centers and the sign-off's list of points come from the floorplan geometry,
-60 VDD and 59 VSS points on the current die. A check after each floorplan
-finds all 119 on an M7 strap of their own net in the DEF, and the early
-sign-off fails when the list and the geometry differ. The top's static IR
-has not been run.
+the top, so the chip grid's VSS point at (360, 80) um cannot land there. We
+take it at the nearest VSS strap clear of the keep-out, (350, 80) um, and the
+integration notes ask this of the chip grid. The strap centers and the
+sign-off's list of points come from the floorplan geometry, 60 VDD and 60 VSS
+points on the current die. A check after each floorplan finds all 120 on an
+M7 strap of their own net in the DEF, and no supply shape on the lane layers
+in the strip under the partitions. The early sign-off fails when the list and
+the geometry differ.
+
+Over the partitions the top has M7 alone, and each partition's current
+spreads along its own M6 straps to the M7 straps that carry a drop point. Each
+M7 strap over a partition therefore has three more straps of its net on
+either side, 0.64 um apart, joined to every partition pin that they cross.
+M7 carries no signal over the partitions, so these bundles cost no tracks.
 
 The static IR limit of 3% per rail is shared between the levels because their
 drops add, 1% in each partition and 2% at the top. The partition's sign-off
-found a static drop of 0.43%.
+finds a static drop of 0.45%. The top's whole sign-off, which counts the
+partitions' current through their own grids, finds 1.83% on VDD and 1.61% on
+VSS, the worst at the SRAMs (run record Top routed, second pass).
 
 
 Port budgets of the partition
@@ -774,11 +779,10 @@ partition's views from its placed layout, the least slack was 73.9 ps, on
 ``net_bus`` to the far partition, with 451 ps at the partition pin after six
 buffers against a setup of 328 ps inside the partition. The partition met
 its side of every budget at sign-off with its clock trees and routing
-(setup +50.0 ps). The top's side is not signed off. Timed flat on the top's
-routed layout with the partition behind each copy, the worst setup path
-within core_clk has +41.5 ps, and the failures lie on the rx scan inputs and
-the elastic buffers' crossings (section Targets). The constraint
-file of the partition holds the figures below.
+(setup +76.1 ps). Timed flat on the top's routed layout with the partition
+behind each copy, every functional path meets setup at SS with at least
++23.3 ps and hold at FF with at least +10.7 ps (run record Top routed, second
+pass). The constraint file of the partition holds the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -850,13 +854,11 @@ Targets
 -------
 
 Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF. The
-partition's figures come from its sign-off, which passed on the layout built
-at commit 329b2e6 (run record Partition routed, second sign-off). The top is
-routed and through its first ECO but not signed off. Its figures come from
-the project's own checks on that layout, and the flat figures hold the
-partition's signed-off netlist and parasitics behind each copy (run record
-Own checks, first results). Each level's parasitics hold one extraction, so
-the fast corner of the flat run uses the slow corner's wires.
+partition's figures come from its third sign-off (run record Partition routed,
+third sign-off). The top's come from its whole sign-off and from the project's
+own checks on the same layout (run record Top routed, second pass). The flat
+figures hold the partition's signed-off netlist and parasitics behind each
+copy.
 
 .. list-table::
    :header-rows: 1
@@ -865,22 +867,24 @@ the fast corner of the flat run uses the slow corner's wires.
    * - Target
      - Limit
      - tmx_port, signed off
-     - tmx_top, not signed off
+     - tmx_top
    * - clock
      - 1.125 GHz (888 ps), both modes closed
-     - setup +50.0 ps (func, SS), hold +10.1 ps (worst of both modes, shift
+     - setup +76.1 ps (func, SS), hold +5.8 ps (worst of both modes, shift
        at FF)
-     - flat, func at SS: setup -152.4 ps on the rx chains' scan inputs
-       (+41.5 ps within core_clk), hold -200.8 ps on the elastic buffers'
-       crossings, which the top's constraints leave unbounded
+     - setup +24.1 ps (func, SS) and shift-mode hold +10.6 ps (FF) at
+       sign-off; the rx ports count from the bare clock edge there and are
+       timed from the partitions' registers by ``make check-rx-top``
+       (passes). Flat: functional mode passes, shift-mode hold misses by
+       up to 16.0 ps on scan inputs' first flops
    * - SLVT cells
      - at most 28% of cells, per level
-     - 0.36%
-     - 15.98%
+     - 0.50%
+     - 9.93%
    * - hold buffers
      - under 8% of standard-cell area, per level
-     - 2.24% (1,288 buffers, 109.8 um2)
-     - **10.24%** (2,009 buffers, 164.3 of 1,604.8 um2), missed
+     - 2.60% (1,544 buffers, 128.6 um2)
+     - 5.74% (1,113 buffers, 90.7 of 1,579.1 um2)
    * - partition starting utilization
      - 54%
      - 54.05%
@@ -890,24 +894,24 @@ the fast corner of the flat run uses the slow corner's wires.
      -
      - gaps 11.664 um, channel 11.976 um
    * - insertion delay
-     - core_clk 595 ps top pin to partition flops, rx_clk and hclk 350 ps
-     - own trees from the partition pins: core_clk mean 243 ps, rx_clk mean
-       346 ps
-     - core_clk mean **556.0 ps**, missed by 39 ps; rx_clk 346.2 ps; hclk
-       345.9 ps
+     - core_clk 595 ps top pin to partition flops, rx_clk 350 ps, hclk 350 ps
+       (core_clk's latency since the top's routing)
+     - own trees from the partition pins: core_clk mean 240 ps, rx_clk mean
+       344 ps
+     - core_clk mean 594.8 ps over the hierarchy; rx_clk 343.3 ps; hclk
+       593.4 ps
    * - skew, offsets excluded
      - 80 ps per partition domain, 100 ps core_clk across the hierarchy
-     - core_clk 13.5 ps, rx_clk 9.1 ps
-     - core_clk 48.5 ps across the hierarchy
+     - core_clk 27.8 ps and rx_clk 6.8 ps in each copy, flat
+     - core_clk 42.8 ps across the hierarchy
    * - scheduled offsets
      - as listed, each within 15 ps of its target
      - none in the partition
-     - freeze register passes, SRAM pair of port 0 **missed** (section
-       Scheduled offsets)
+     - all pass (section Scheduled offsets)
    * - static IR drop
      - 1% in the partition, 2% at the top
-     - 0.43%
-     - not run
+     - 0.45%
+     - 1.83% (VDD, at the SRAMs), 1.61% (VSS)
    * - throughput
      - 108 Gb/s on the lowest port, from the workload run
      - 108.11 Gb/s (``workload``, recorded at sign-off)
@@ -915,14 +919,11 @@ the fast corner of the flat run uses the slow corner's wires.
    * - freeze and replay
      - 6 and 9 cycles
      - freeze 5, asserted stage by stage; replay 4 in ``long_link``, 7 at
-       worst with the own REPLAY cases of ``long_link``; all thirteen bench
-       runs pass
-     - the same RTL; all thirteen runs pass in the top's function checks
+       worst with the own REPLAY cases of ``long_link``; all bench runs pass
+     - the same RTL; all bench runs pass at the top
 
 The insertion tolerance is not set by this plan. The clock check takes a
-domain's mean within 20 ps of its target, which is our own choice. The
-flat failures and the top's missed targets are open work of the top's back
-end and change no RTL.
+domain's mean within 20 ps of its target, which is our own choice.
 
 
 RTL freeze
@@ -958,6 +959,14 @@ flits on one port.
 From now on a change to the RTL needs a reason from a run record, a review or
 a failing test, and its commit names that reason. The bench, the flows and
 the documents can change without such a reason.
+
+One change has followed the freeze. The top's gate simulation failed at the
+first edge from every random start, because the partition's assertions were
+disabled only by a registered copy of the reset, which starts random too.
+Commit 71e677d gives each module with assertions a simulation flag that is
+set once its reset has been seen asserted. Synthesis drops it with the
+assertions, and the partition's netlist is unchanged at 20,427 cells. The
+current RTL is that of commit 71e677d.
 
 
 Changes from the first plan
@@ -1003,6 +1012,15 @@ models' findings, is in the Babusar-TMX design review.
   not proven (finding P4) and stays open.
 * The partition's scan chains keep each clock gate's flops together, and six
   delay buffers ahead of its rx clock mux bring the rx tree to 350 ps.
+* hclk is balanced to core_clk's latency instead of 350 ps, because one
+  scan_clk runs through both trees in shift mode.
+* The partition's M6 straps are 0.576 um wide instead of 0.288 um, because
+  at the top its current runs sideways along them to the M7 straps that
+  carry the chip grid's drop points.
+* The lane, rx clock and rx reset ports have no buffer at the top, as the
+  floorplan places them, and the partition's own port buffer stands behind
+  each of their pins. A trial with a row of buffers under the partitions
+  could not feed them from the grid.
 * The partition is sized from its synthesized design at depth 12,
   114.48 x 75.60 um with about 20,400 cells instead of 26,000, and the top
   from that outline, 615.222 x 175.77 um. The top's own logic came to 3,756
