@@ -170,6 +170,21 @@ Final figures: 13,423 standard cells of 1,579.1 um2, 1,113 hold buffers of
 105.8 mW, 85,421 cells over both levels, no router violation and no DRC
 marker in the windows drawn.
 
+After the sign-off
+------------------
+
+A further run padded each scan input's path to 30 ps of shift-mode hold at
+this level, to cover the flat run's miss (three inputs took one delay cell
+each). The final functional pass of that ECO then resized cells for -20.6 ps
+of setup and left seven opens at M1 pins of six rerouted nets, which four
+rounds of routing did not close::
+
+    violation type: Open  srcs: net:net2515  bbox = ( 78.4890, 77.7410 ) on Layer M1
+    [ERROR RCX-0577] 7 faults of the layout; no parasitics are kept.
+
+The change was taken back and the signed-off layout kept. The flat miss stays
+open, and the final pass's pin access on resized cells needs a look first.
+
 Not checked
 -----------
 
