@@ -30,3 +30,8 @@ name = "rx_clk"
 modes = ["func"]
 period_ns = 0.888              # 1.125 GHz, recovered by the SerDes, asynchronous
 uncertainty_ns = [0.010, 0.027]
+
+# Outline, fixed at the RTL freeze: 114.48 x 75.60 um, the 54% starting utilization of the frozen netlist with scan flops.
+[[goal]]
+figure = "die_area_um2"
+max = 8654.7

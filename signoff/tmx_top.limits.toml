@@ -99,3 +99,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_net_gbps"
 min = 108.0
+
+# Outline, fixed at the RTL freeze: 615.222 x 175.77 um, 3.5:1, with 12 um channels around the four partitions and the SRAM row.
+[[goal]]
+figure = "die_area_um2"
+max = 108138.0
