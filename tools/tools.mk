@@ -21,3 +21,9 @@ export CTS_SKEW_ARGS = -max_skew 40
 # EQUIVALENCE
 # Arguments: work folder, RTL netlist reference inputs; see the script.
 EQ_PORT = tools/eq_port.sh
+
+# SIMULATION
+# $(call SIM_RUN,file list,top,cell models,plusargs): compiles and runs a bench at once.
+SIM_THREADS := 4
+SIM_RUN = $(SIMULATOR) sim -f $(1) $(addprefix -v ,$(3)) --top $(2) --timescale 1ns/1ps --seed 1 \
+    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4)
