@@ -2,6 +2,7 @@ source [file dirname [info script]]/flat_load.tcl
 
 set core_target 595.0
 set rx_target 350.0
+set hclk_target 350.0
 set insertion_tolerance 20.0    ;# ps on a domain's mean; the plan gives the targets only
 set partition_skew_max 80.0
 set core_skew_max 100.0
@@ -121,14 +122,12 @@ foreach port {0 1 2 3} {
 }
 
 # HCLK
-# Brought to core_clk's balanced latency rather than 350 ps, because one scan_clk
-# runs through both trees in shift mode (the plan, Clocks).
 set bus [sinks hclk]
 if {[dict size $bus]} {
     lassign [stats [dict values $bus]] first mean last
-    check [expr {abs($mean - $balanced) <= $insertion_tolerance}] \
-        [format "hclk insertion %.1f ps over %d sinks, target core_clk's %.1f +- %.0f ps (skew %.1f ps)" $mean \
-            [dict size $bus] $balanced $insertion_tolerance [expr {$last - $first}]]
+    check [expr {abs($mean - $hclk_target) <= $insertion_tolerance}] \
+        [format "hclk insertion %.1f ps over %d sinks, target %.0f +- %.0f ps (skew %.1f ps)" $mean \
+            [dict size $bus] $hclk_target $insertion_tolerance [expr {$last - $first}]]
 } else {
     check 0 "hclk has no registers"
 }

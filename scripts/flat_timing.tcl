@@ -119,6 +119,67 @@ if {$mode eq "shift"} {
     puts "flat shift: D checks of $disabled scan flops disabled, scan_en = 1"
 }
 
+# SHIFT CLOCK BY TREE
+# Every register shifts on scan_clk, through the core_clk and hclk muxes at the
+# top and each partition's rx clock mux. Their means show how well the trees
+# are balanced, which the port budgets depend on.
+proc tree_registers {start_pins} {
+    set registers {}
+    set queue $start_pins
+    set seen {}
+    while {[llength $queue]} {
+        set pin [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            set cell [$load instance]
+            set name [get_full_name $cell]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            set master [get_property $cell ref_name]
+            if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+                lappend queue [get_pins -of_objects $cell -filter "direction == output"]
+            } elseif {[regexp {^(SDF|DFF)} $master] && [get_property $load lib_pin_name] eq "CLK"} {
+                lappend registers $load
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {pins scene} {
+    set total 0.0
+    foreach pin $pins {
+        with_output_to_variable text { report_arrival -scene $scene $pin }
+        if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            puts "flat $::env(FLAT_MODE): FAIL no clock arrival at [get_full_name $pin]"
+            exit 1
+        }
+        set total [expr {$total + ($early + $late) / 2.0}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+if {$mode eq "shift"} {
+    set trees [list core_clk [get_pins u_core_clock_mux.u_mux/Y] hclk [get_pins u_ahb_clock_mux.u_mux/Y]]
+    foreach port {0 1 2 3} {
+        set muxes [lmap cell [get_cells -hierarchical -filter "ref_name =~ AO22*" *rx_clock_mux*] {
+            if {![string match u_port$port/* [get_full_name $cell]]} continue
+            set cell
+        }]
+        lappend trees u_port$port/rx_clk [get_pins -of_objects $muxes -filter "direction == output"]
+        lappend trees u_port$port/core_clk [get_pins -of_objects [get_nets u_port$port/core_clk] -filter "direction == input"]
+    }
+    foreach {tree start} $trees {
+        set registers [tree_registers $start]
+        if {![llength $registers]} {
+            puts "flat shift: FAIL no registers behind $tree"
+            exit 1
+        }
+        puts [format "flat shift: %-16s %5d registers, scan_clk mean arrival %.1f ps slow, %.1f ps fast" $tree \
+            [llength $registers] [mean_arrival $registers slow] [mean_arrival $registers fast]]
+    }
+}
+
 # SLACK
 # The worst path over all clocks decides. The worst path within each clock is
 # printed beside it, because the top's constraints name no exception for the

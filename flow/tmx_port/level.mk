@@ -142,7 +142,8 @@ check-floorplan: $(PORT_PLACED_DEF)
 
 # VIEWS FOR THE TOP
 # Timing views come one corner a session, from constraints without the driving cells, which
-# write_timing_model would count into every arc.
+# write_timing_model would count into every arc. They are functional, so the rx registers'
+# latency behind the scan_clk pin in shift mode is measured beside them for the top's tree.
 PORT_VIEWS_DIR := $(PORT_BUILD)/views
 port-views:
 	@mkdir -p $(PORT_VIEWS_DIR)
@@ -152,6 +153,13 @@ port-views:
 	        VIEW_SDC=$(PORT_VIEWS_DIR)/func_views.sdc VIEW_DIR=$(PORT_VIEWS_DIR) \
 	        $(PNR_SCRIPT) $(PORT_FLOW)/views.tcl > $(PORT_VIEWS_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(PORT_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner STAGE_DB=$(PORT_RESULTS)/6_final.odb VIEW_SPEF=$(PORT_RESULTS)/6_final.spef \
+	        VIEW_SDC=constraints/tmx_port.shift.sdc VIEW_DIR=$(PORT_VIEWS_DIR) \
+	        $(PNR_SCRIPT) $(PORT_FLOW)/shift_latency.tcl > $(PORT_VIEWS_DIR)/shift_$$corner.log 2>&1 \
+	        || { tail -20 $(PORT_VIEWS_DIR)/shift_$$corner.log; exit 1; }; \
+	    grep "^shift latency" $(PORT_VIEWS_DIR)/shift_$$corner.log; \
 	done
 	cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS_DIR)/tmx_port.gds
 

@@ -94,3 +94,93 @@ proc offset_pins {} {
     lappend pins [get_full_name [get_pins -of_objects [get_cells $::env(TOP_FREEZE_REGISTER)] -filter "name == CLK"]] \
         $::env(TOP_FREEZE_OFFSET)
 }
+
+# SHIFT MODE BALANCE
+# In shift mode scan_clk runs through every tree, and the port budgets count
+# from the mean over all registers. The hclk registers and each partition's rx
+# registers are brought to the partitions' core_clk registers by delay cells on
+# their own scan_clk branches, in front of the hclk mux and of each partition's
+# scan_clk pin, so that hclk keeps its own insertion in functional mode. The rx
+# registers' latency behind the scan_clk pin comes from the partition's own
+# shift-mode measurement, since its timing views are functional.
+proc tree_registers {start_pins} {
+    set registers {}
+    set queue $start_pins
+    set seen {}
+    while {[llength $queue]} {
+        set pin [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            set cell [$load instance]
+            set name [get_full_name $cell]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            if {[regexp {^(BUF|INV|HB|ICG)} [get_property $cell ref_name]]} {
+                lappend queue [get_pins -of_objects $cell -filter "direction == output"]
+            } elseif {[sta::is_clock $load]} {
+                lappend registers $load
+            }
+        }
+    }
+    return $registers
+}
+
+proc shift_arrivals {hclk_registers} {
+    set middles {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tmx_port" *] -filter "name == core_clk"] {
+        lassign [partition_tree_path $::env(PORT_SLOW_LIB) [get_property $pin slew_max_rise]] first last
+        lappend middles [expr {[clock_arrival $pin slow] + ($first + $last) / 2}]
+    }
+    set latency [read [set channel [open $::env(PORT_SHIFT_LATENCY)]]]
+    close $channel
+    set rx_latency [lindex [dict get $latency rx_registers] 2]
+    set result [dict create core [lindex [stats $middles] 1] \
+        hclk [lindex [stats [lmap pin $hclk_registers { clock_arrival $pin slow }]] 1]]
+    foreach partition [get_cells -filter "ref_name == tmx_port" *] {
+        set name [get_full_name $partition]
+        dict set result $name [expr {[clock_arrival [get_pins $name/scan_clk] slow] + $rx_latency}]
+    }
+    return $result
+}
+
+# Expects scan_clk propagated on its port and test_mode held at 1.
+proc shift_balance {hclk_registers estimate} {
+    set block [ord::get_db_block]
+    set arrivals [shift_arrivals $hclk_registers]
+    set target [dict get $arrivals core]
+    set added 0
+    foreach {branch load} [list hclk [get_pins u_ahb_clock_mux.u_mux/B1] \
+            {*}[concat {*}[lmap partition [get_cells -filter "ref_name == tmx_port" *] {
+                list [get_full_name $partition] [get_pins [get_full_name $partition]/scan_clk] }]]] {
+        set iterm [$block findITerm [get_full_name $load]]
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 1.0}]]
+        set tag [string map {/ _ . _} $branch]_shift_delay
+        set step 30.0
+        set count 0
+        set cells {}
+        unset_dont_touch [get_nets -of_objects $load]
+        while {$target - [dict get $arrivals $branch] >= $step / 2} {
+            set cell [get_full_name [insert_buffer -load_pins $load -buffer_cell $::env(TOP_DELAY_CELL) \
+                -location $location -buffer_name $tag -net_name $tag]]
+            lappend cells $cell
+            if {$estimate} { estimate_parasitics -placement }
+            set step [expr {[clock_arrival [get_pins $cell/Y] slow] - [clock_arrival [get_pins $cell/A] slow]}]
+            set arrivals [shift_arrivals $hclk_registers]
+            incr count
+            incr added
+        }
+        set nets [get_nets -of_objects $load]
+        if {[llength $cells]} {
+            set_dont_touch [get_cells $cells]
+            set nets [concat $nets [get_nets -of_objects [get_pins -of_objects [get_cells $cells]]]]
+        }
+        foreach net $nets {
+            set_dont_touch $net
+            [$block findNet [get_full_name $net]] setSigType CLOCK
+        }
+        puts [format "shift balance: %s %d delay cells, registers at %.1f ps against %.1f ps, slow corner" \
+            $branch $count [dict get $arrivals $branch] $target]
+    }
+    return $added
+}

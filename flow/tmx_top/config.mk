@@ -25,6 +25,7 @@ PORT_VIEWS ?= build/tmx_port/views
 PORT_LEF = $(PORT_VIEWS)/tmx_port.lef
 PORT_SLOW_LIB = $(PORT_VIEWS)/tmx_port_slow.lib
 PORT_FAST_LIB = $(PORT_VIEWS)/tmx_port_fast.lib
+PORT_SHIFT_LATENCY = $(PORT_VIEWS)/tmx_port_shift_slow.latency
 
 # CONSTRAINTS
 TOP_FUNC_SDC = constraints/tmx_top.func.sdc
@@ -49,6 +50,7 @@ TOP_CTS_ROOT = BUFx12f_ASAP7_75t_R
 TOP_CTS_BUFFERS = BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 TOP_DELAY_CELL = BUFx4f_ASAP7_75t_R
 TOP_CORE_INSERTION = 595        # ps to the registers, slow corner
+TOP_HCLK_INSERTION = 350
 # Scheduled offsets against balanced latency, in ps, each realized by a buffer of its own
 TOP_SRAM_OFFSET = -60
 TOP_FREEZE_REGISTER = u_freeze.freeze$$_SDFF_PP1_
@@ -67,7 +69,9 @@ TOP_SHIFT_DELAY_CELL = BUFx4_ASAP7_75t_R
 # ROUTING
 TOP_LAYER_ADJUSTMENT = 0.25
 TOP_FILL_CELLS = DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*
-TOP_OFFSET_TOLERANCE = 10
+# The ECO retunes an offset more than 5 ps off its target, which leaves 10 ps of the
+# 15 ps tolerance to the final passes and extraction.
+TOP_OFFSET_TOLERANCE = 5
 
 # GDS
 TOP_KLAYOUT_TECH = $(TOP_PLATFORM)/KLayout/asap7.lyt

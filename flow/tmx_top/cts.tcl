@@ -64,10 +64,7 @@ report_clock_tree {}
 
 # INSERTION DELAY
 # Where a tree falls short of its insertion, delay is added at its root, right
-# after the mux, where it is common to every sink. hclk is brought to
-# core_clk's latency, not to the plan's 350 ps: in shift mode one scan_clk runs
-# through both trees, and 250 ps between them broke hold on the register
-# bridge, on the AHB outputs and on net_bus.
+# after the mux, where it is common to every sink.
 proc delay_root {mux clock target {sinks slow}} {
     set mux_pin [get_pins [get_full_name [get_cells $mux]]/Y]
     set mean [dict get [report_clock_tree {}] $clock $sinks]
@@ -93,7 +90,7 @@ proc delay_root {mux clock target {sinks slow}} {
 }
 # The target counts to the partitions' registers.
 delay_root u_core_clock_mux.u_mux core_clk $::env(TOP_CORE_INSERTION) partitions_slow
-delay_root u_ahb_clock_mux.u_mux hclk [dict get [report_clock_tree {}] core_clk partitions_slow]
+delay_root u_ahb_clock_mux.u_mux hclk $::env(TOP_HCLK_INSERTION)
 
 # SCAN CLOCK TO THE PARTITIONS
 # In test mode each partition clocks its rx domain from its scan_clk pin, through
@@ -102,7 +99,8 @@ delay_root u_ahb_clock_mux.u_mux hclk [dict get [report_clock_tree {}] core_clk 
 # after every other register in shift mode. Each pin gets a branch of its own
 # from the pin's input buffer instead, repeated every 60 um, and delay cells in
 # front of the pin until its rx registers shift with the partitions' core_clk
-# registers. The clock exists only for this measurement.
+# registers (shift_balance), as do the hclk registers through delay cells in
+# front of their mux. The clock and the mode exist only for this measurement.
 set scan_port_net [[$block findBTerm scan_clk] getNet]
 set scan_source ""
 foreach iterm [$scan_port_net getITerms] {
@@ -139,6 +137,7 @@ while {[llength $queue]} {
 }
 
 set step 60.0
+set repeaters {}
 foreach partition [get_cells -filter "ref_name == tmx_port" *] {
     set name [get_full_name $partition]
     set box [[[$block findInst $name] findITerm scan_clk] getBBox]
@@ -159,36 +158,19 @@ foreach partition [get_cells -filter "ref_name == tmx_port" *] {
         set load [get_pins $cell/A]
     }
     set_dont_touch [get_cells $cells]
+    lappend repeaters {*}$cells
 }
-set_dont_touch [get_nets [$trunk getName]]
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $repeaters]]] {
+    set_dont_touch $net
+    [$block findNet [get_full_name $net]] setSigType CLOCK
+}
+set hclk_registers [tree_registers [get_pins u_ahb_clock_mux.u_mux/Y]]
 create_clock -name scan_branch -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_branch]
+set_case_analysis 1 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
-set target [dict get [report_clock_tree {}] core_clk partitions_slow]
-foreach partition [get_cells -filter "ref_name == tmx_port" *] {
-    set name [get_full_name $partition]
-    set pin [get_pins $name/scan_clk]
-    set tree [partition_tree_path $::env(PORT_SLOW_LIB) [get_property $pin slew_max_rise] rx_clk]
-    set tree [expr {([lindex $tree 0] + [lindex $tree 1]) / 2}]
-    set box [[[$block findInst $name] findITerm scan_clk] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 1.0}]]
-    set count 0
-    set delay 30.0
-    while {$target - ([clock_arrival $pin slow] + $tree) >= $delay / 2} {
-        set cell [get_full_name [insert_buffer -load_pins $pin -buffer_cell $::env(TOP_DELAY_CELL) \
-            -location $location -buffer_name ${name}_scan_delay -net_name ${name}_scan_delay]]
-        set_dont_touch [get_cells $cell]
-        estimate_parasitics -placement
-        set delay [expr {[clock_arrival [get_pins $cell/Y] slow] - [clock_arrival [get_pins $cell/A] slow]}]
-        incr count
-    }
-    foreach net [get_nets -of_objects [get_pins -of_objects [get_cells ${name}_scan_*]]] {
-        set_dont_touch $net
-        [$block findNet [get_full_name $net]] setSigType CLOCK
-    }
-    puts [format "%s: scan_clk pin at %.1f ps with %d delay cells, rx registers at %.1f ps against %.1f ps, slow corner" \
-        $name [clock_arrival $pin slow] $count [expr {[clock_arrival $pin slow] + $tree}] $target]
-}
+shift_balance $hclk_registers 1
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 puts "scan clock: $removed buffers of the old scan_clk data net removed"
 delete_clock [get_clocks scan_branch]
 

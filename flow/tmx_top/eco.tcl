@@ -54,11 +54,35 @@ report_clock_tree [offset_pins]
 report_worst_slack -max
 report_worst_slack -min
 
-# SCHEDULED OFFSETS ON THE ROUTED TREE
-# Placement estimates put the offsets within a few ps; the routed tree moves
-# them. An offset buffer that lands its pins further than the tolerance from
-# the target takes again the cell that comes nearest, and keeps its tap.
+# INSERTION DELAY ON THE ROUTED TREE
+# Routed wires leave the tree about 20 ps faster than the placement's
+# estimates, so the core_clk root takes delay cells again until the partitions'
+# registers reach their target.
 set changed 0
+set mux [get_full_name [get_cells u_core_clock_mux.u_mux]]
+set trees [report_clock_tree {}]
+set short [expr {$::env(TOP_CORE_INSERTION) - [dict get $trees core_clk partitions_slow]}]
+set step 30.0
+set count 0
+while {$short >= $step / 2} {
+    set net [get_full_name [get_nets -of_objects [get_pins $mux/Y]]]
+    lassign [lmap value [[$block findInst $mux] getLocation] { expr {$value / 1000.0} }] x y
+    set cell [insert_buffer -net $net -buffer_cell $::env(TOP_DELAY_CELL) -location [list $x $y] \
+        -buffer_name core_clk_delay -net_name core_clk_delay]
+    set_dont_touch $cell
+    set step [expr {[clock_arrival [get_pins [get_full_name $cell]/Y] slow] - [clock_arrival [get_pins [get_full_name $cell]/A] slow]}]
+    set trees [report_clock_tree {}]
+    set short [expr {$::env(TOP_CORE_INSERTION) - [dict get $trees core_clk partitions_slow]}]
+    incr count
+    incr changed
+}
+puts [format "eco: %d delay cells added at the core_clk root, partitions' registers %.1f ps short of the target" $count $short]
+
+# SCHEDULED OFFSETS ON THE ROUTED TREE
+# Placement estimates put the offsets within a few ps; the routed tree and the
+# delay at its root move them, so they are tuned once the root is settled. An
+# offset buffer that lands its pins further than the tolerance from the target
+# takes again the cell that comes nearest, and keeps its tap.
 set balanced [dict get [report_clock_tree [offset_pins]] core_clk partitions_slow]
 foreach {pin target} [offset_pins] {
     set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]]
@@ -79,50 +103,34 @@ foreach {pin target} [offset_pins] {
     puts [format "%s: %s, %+.1f ps off the target" $driver [lindex $best 1] [lindex $best 0]]
 }
 
-# INSERTION DELAY ON THE ROUTED TREE
-# Routed wires leave the tree about 20 ps faster than the placement's
-# estimates, so the core_clk root takes delay cells again until the partitions'
-# registers reach their target.
-set mux [get_full_name [get_cells u_core_clock_mux.u_mux]]
-set trees [report_clock_tree {}]
-set short [expr {$::env(TOP_CORE_INSERTION) - [dict get $trees core_clk partitions_slow]}]
+# HCLK INSERTION ON THE ROUTED TREE
+set mux [get_full_name [get_cells u_ahb_clock_mux.u_mux]]
+set short [expr {$::env(TOP_HCLK_INSERTION) - [dict get [report_clock_tree {}] hclk slow]}]
 set step 30.0
 set count 0
 while {$short >= $step / 2} {
     set net [get_full_name [get_nets -of_objects [get_pins $mux/Y]]]
     lassign [lmap value [[$block findInst $mux] getLocation] { expr {$value / 1000.0} }] x y
     set cell [insert_buffer -net $net -buffer_cell $::env(TOP_DELAY_CELL) -location [list $x $y] \
-        -buffer_name core_clk_delay -net_name core_clk_delay]
-    set_dont_touch $cell
-    set step [expr {[clock_arrival [get_pins [get_full_name $cell]/Y] slow] - [clock_arrival [get_pins [get_full_name $cell]/A] slow]}]
-    set trees [report_clock_tree {}]
-    set short [expr {$::env(TOP_CORE_INSERTION) - [dict get $trees core_clk partitions_slow]}]
-    incr count
-    incr changed
-}
-puts [format "eco: %d delay cells added at the core_clk root, partitions' registers %.1f ps short of the target" $count $short]
-
-# SHIFT MODE
-# In shift mode one scan_clk runs through both trees, and the port budgets count
-# from the mean over all registers. An hclk tree that the routing left short of
-# core_clk's pulls that mean early, which costs the net_bus inputs their hold,
-# so its root takes delay cells until the two means meet.
-set trees [report_clock_tree {}]
-set short [expr {[dict get $trees core_clk partitions_slow] - [dict get $trees hclk slow]}]
-set mux [get_full_name [get_cells u_ahb_clock_mux.u_mux]]
-set count 0
-while {$short > $::env(TOP_OFFSET_TOLERANCE)} {
-    set net [get_full_name [get_nets -of_objects [get_pins $mux/Y]]]
-    lassign [lmap value [[$block findInst $mux] getLocation] { expr {$value / 1000.0} }] x y
-    set cell [insert_buffer -net $net -buffer_cell $::env(TOP_DELAY_CELL) -location [list $x $y] \
         -buffer_name hclk_delay -net_name hclk_delay]
     set_dont_touch $cell
-    set trees [report_clock_tree {}]
-    set short [expr {[dict get $trees core_clk partitions_slow] - [dict get $trees hclk slow]}]
+    set step [expr {[clock_arrival [get_pins [get_full_name $cell]/Y] slow] - [clock_arrival [get_pins [get_full_name $cell]/A] slow]}]
+    set short [expr {$::env(TOP_HCLK_INSERTION) - [dict get [report_clock_tree {}] hclk slow]}]
     incr count
     incr changed
 }
-puts [format "eco: %d delay cells added at the hclk root, %.1f ps short of core_clk" $count $short]
+puts [format "eco: %d delay cells added at the hclk root, %.1f ps short of its insertion" $count $short]
+
+# SHIFT MODE BALANCE ON THE ROUTED TREE
+# The shift-mode clock is set up here by hand, as in the tree's step, because
+# this session holds the functional constraints.
+set hclk_registers [tree_registers [get_pins $mux/Y]]
+create_clock -name scan_branch -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_branch]
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+incr changed [shift_balance $hclk_registers 0]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+delete_clock [get_clocks scan_branch]
 
 # REPAIR AT BOTH CORNERS
 # Only where a check still misses: each repair costs a new detailed route.

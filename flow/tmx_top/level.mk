@@ -14,7 +14,7 @@ top_environment = TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" 
     PORT_SLOW_LIB=$(PORT_SLOW_LIB) PORT_FAST_LIB=$(PORT_FAST_LIB) TOP_SRAM_MASTER=$(TOP_SRAM_MASTER) \
     TOP_CTS_ROOT=$(TOP_CTS_ROOT) TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
     TOP_DELAY_CELL=$(TOP_DELAY_CELL) \
-    TOP_CORE_INSERTION=$(TOP_CORE_INSERTION) \
+    TOP_CORE_INSERTION=$(TOP_CORE_INSERTION) TOP_HCLK_INSERTION=$(TOP_HCLK_INSERTION) PORT_SHIFT_LATENCY=$(PORT_SHIFT_LATENCY) \
     TOP_SRAM_OFFSET=$(TOP_SRAM_OFFSET) TOP_FREEZE_REGISTER='$(TOP_FREEZE_REGISTER)' TOP_FREEZE_OFFSET=$(TOP_FREEZE_OFFSET) \
     TOP_OFFSET_CELL=$(TOP_OFFSET_CELL) TOP_CLOCK_TAP_CELL=$(TOP_CLOCK_TAP_CELL) TOP_OFFSET_CELLS="$(TOP_OFFSET_CELLS)" \
     TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SHIFT_DELAY_CELL=$(TOP_SHIFT_DELAY_CELL) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
@@ -26,7 +26,7 @@ synth-top: $(TOP_NETLIST)
 
 # PARTITION VIEWS
 # From a fresh clone the partition is placed first, since its views come from its placement.
-$(PORT_LEF) $(PORT_SLOW_LIB):
+$(PORT_LEF) $(PORT_SLOW_LIB) $(PORT_SHIFT_LATENCY):
 	test -f $(PORT_RESULTS)/3_place.odb || $(MAKE) --no-print-directory port-place
 	$(MAKE) --no-print-directory port-views
 
@@ -52,7 +52,7 @@ $(TOP_BUILD)/place/placed.def: $(TOP_BUILD)/floorplan/floorplan.def $(call stamp
 place-top: $(TOP_BUILD)/place/placed.def
 
 # CLOCK TREE
-$(TOP_BUILD)/cts/cts.def: $(TOP_BUILD)/place/placed.def $(PORT_FAST_LIB) \
+$(TOP_BUILD)/cts/cts.def: $(TOP_BUILD)/place/placed.def $(PORT_FAST_LIB) $(PORT_SHIFT_LATENCY) \
         $(call stamp,flow/tmx_top/cts.tcl flow/tmx_top/clock_report.tcl flow/tmx_top/corners.tcl)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/place/placed.odb $(@D)/placed.odb
