@@ -1,4 +1,4 @@
-.PHONY: views-top signoff
+.PHONY: views-top signoff handoff drc-seeds release-check
 
 # VIEWS OF THE TOP
 # Written from the final layout under TOP_VIEWS_FROM, which can name a copy of the top's build folder.
@@ -47,3 +47,56 @@ signoff:
 	    echo "$$report: $$verdict"; \
 	    case "$$verdict" in PASS|OPEN) ;; *) status=1;; esac; \
 	done; exit $$status
+
+# HANDOFF
+# Both levels' layouts, views, netlists, parasitics and constraints, copied into HANDOFF_DIR with a
+# manifest. The top's views are written again from its final layout into the handoff's own folder,
+# so that build/tmx_top is only read; the partition's are copied from the top's [[macro]] entry.
+HANDOFF_DIR := build/handoff
+HANDOFF_THREADS := 4
+HANDOFF_PORT_CONFIG = signoff/tmx_port.toml
+HANDOFF_TOP_CONFIG = signoff/tmx_top.toml
+HANDOFF_PORT_SIGNOFF = $(PORT_SIGNOFF)
+HANDOFF_TOP_SIGNOFF = $(TOP_SIGNOFF)
+HANDOFF_TOP_VIEWS := $(HANDOFF_DIR)/views/tmx_top
+HANDOFF = $(PYTHON_EXE) flow/release/handoff.py --out $(HANDOFF_DIR) \
+    --level tmx_port $(HANDOFF_PORT_CONFIG) $(HANDOFF_PORT_SIGNOFF) \
+    --level tmx_top $(HANDOFF_TOP_CONFIG) $(HANDOFF_TOP_SIGNOFF)
+
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	$(HANDOFF) --inputs-only
+	$(MAKE) --no-print-directory views-top TOP_VIEWS_DIR=$(HANDOFF_TOP_VIEWS) TOP_THREADS=$(HANDOFF_THREADS)
+	$(HANDOFF) --views tmx_top $(HANDOFF_TOP_VIEWS)
+
+# DRC OVER FURTHER SEEDS
+# The deck runs on a sample of each die's windows; each seed draws another sample.
+# Runs go one at a time, and each run's log stays beside its folder, which sign-off empties.
+RELEASE_LEVELS := tmx_port tmx_top
+DRC_SEEDS := 1 2 3 4
+DRC_SEEDS_DIR := build/drc_seeds
+
+drc-seeds:
+	@status=0; for level in $(RELEASE_LEVELS); do for seed in $(DRC_SEEDS); do \
+	    out=$(DRC_SEEDS_DIR)/$$level/seed$$seed; mkdir -p $$out; rm -f $$out/report.json; \
+	    echo "signoff run signoff/$$level.toml --only drc --seed $$seed --out $$out -j $(SIGNOFF_JOBS)"; \
+	    signoff run signoff/$$level.toml --only drc --seed $$seed --out $$out -j $(SIGNOFF_JOBS) \
+	        > $$out.log 2>&1 || { echo "$$out: exit $$?, see $$out.log"; status=1; }; \
+	done; done; \
+	python3 flow/release/summary.py drc $(foreach level,$(RELEASE_LEVELS),$(foreach seed,$(DRC_SEEDS), \
+	    $(DRC_SEEDS_DIR)/$(level)/seed$(seed)/report.json)) || status=1; \
+	exit $$status
+
+# RELEASE BARS
+RELEASE_DIR := build/release
+
+release-check:
+	@status=0; for level in $(RELEASE_LEVELS); do \
+	    out=$(RELEASE_DIR)/$$level; mkdir -p $$out; rm -f $$out/report.json; \
+	    echo "signoff run signoff/$$level.toml --release --out $$out -j $(SIGNOFF_JOBS)"; \
+	    signoff run signoff/$$level.toml --release --out $$out -j $(SIGNOFF_JOBS) \
+	        > $$out.log 2>&1 || { echo "$$out: exit $$?, see $$out.log"; status=1; }; \
+	done; \
+	python3 flow/release/summary.py release $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/$(level)/report.json) \
+	    || status=1; \
+	exit $$status
