@@ -106,3 +106,31 @@ proc pad_rx_scan_outputs {} {
         }
     }
 }
+
+# SCHEDULED OFFSETS
+# An offset buffer that lands its pins further than the tolerance from the
+# target takes again the cell that comes nearest, and keeps its tap. Returns
+# how many buffers changed.
+proc tune_offsets {} {
+    set changed 0
+    set balanced [dict get [report_clock_tree [offset_pins]] core_clk partitions_slow]
+    foreach {pin target} [offset_pins] {
+        set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]]
+        if {[info exists tuned($driver)]} continue
+        set tuned($driver) 1
+        set error [expr {[clock_arrival $pin slow] - $balanced - $target}]
+        if {abs($error) <= $::env(TOP_OFFSET_TOLERANCE)} continue
+        unset_dont_touch [get_cells $driver]
+        set best {}
+        foreach cell $::env(TOP_OFFSET_CELLS) {
+            replace_cell [get_cells $driver] $cell
+            set error [expr {[clock_arrival $pin slow] - $balanced - $target}]
+            if {$best eq "" || abs($error) < abs([lindex $best 0])} { set best [list $error $cell] }
+        }
+        replace_cell [get_cells $driver] [lindex $best 1]
+        set_dont_touch [get_cells $driver]
+        incr changed
+        puts [format "%s: %s, %+.1f ps off the target" $driver [lindex $best 1] [lindex $best 0]]
+    }
+    return $changed
+}

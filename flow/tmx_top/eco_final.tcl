@@ -26,13 +26,18 @@ if {$mode eq "func"} {
     read_sdc $::env(TOP_SHIFT_SDC)
     set_propagated_clock [all_clocks]
 }
+set before [cell_snapshot]
+set pins_before [net_pins]
+
+# The rerouting of the first passes moves the offsets by a few ps.
+set retuned 0
+if {$mode eq "func"} { set retuned [tune_offsets] }
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco final %s: setup %.1f ps, hold %.1f ps on the extracted wires" $mode $setup $hold]
+puts [format "eco final %s: setup %.1f ps, hold %.1f ps on the extracted wires, %d offset buffers retuned" \
+    $mode $setup $hold $retuned]
 
-if {$hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGIN))} {
-    set before [cell_snapshot]
-    set pins_before [net_pins]
+if {$retuned || $hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGIN))} {
     remove_fillers
     global_route -start_incremental
     if {$mode eq "func" && $setup < $::env(TOP_SETUP_MARGIN)} {
