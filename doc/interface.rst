@@ -759,7 +759,7 @@ Byte g of the net bus is ``net_bus[8g+7:8g]``. The gather makes payload byte k
 equal to net bus byte ``gsel_k`` of the same slot.
 
 The scatter pairs every valid token's scatter fields with a received payload.
-The receive payload buffer (16 x 96 bits) takes every accepted DATA payload,
+The receive payload buffer (34 x 96 bits) takes every accepted DATA payload,
 and the scatter queue (40 x 60 bits) takes every valid token's scatter fields.
 Whenever both are non-empty, one of each is popped and scattered into the
 partition's ``net_out`` register with ``net_out_valid`` = 1 for one cycle.
@@ -777,7 +777,7 @@ partner's i-th accepted payload, before and after any replay, and the i-th word
 on port q's ``net_out`` is scatter(schedule of q for slot s_i, gather(schedule
 of the partner for s_i, nets of the partner's i-th token)).
 
-A payload that arrives while the receive payload buffer holds 16, a push into
+A payload that arrives while the receive payload buffer holds 34, a push into
 a full scatter queue and a push into a full TX payload FIFO each fail the link.
 None of them is reached in correct use, and each is an RTL assertion.
 
@@ -837,10 +837,19 @@ A global freeze stops the block that raised it at once, but its link partners
 only once the hold has crossed the chip network, and all of them resume
 together. Each such freeze therefore gives the partners a lead of the
 network's delay plus 2 tokens, which the partners' ``queue_limit`` takes back
-only while their local cause holds them. When freezes raised on one side
-follow each other faster than that, the lead is bounded by the partner's
-``queue_limit`` alone, and the 16-entry receive payload buffer is not shown to
-hold it at full size (Babusar-TMX plan, section Receive payload buffer).
+only while their local cause holds them, and which grows when freezes raised
+on one side follow each other faster than that.
+
+The receive payload buffer holds that lead. A payload waits only while the
+partner has issued more tokens than this port, and the partner's scatter
+queue counts at least the same lead, since it holds the fields of every
+partner token whose payload from this port has not yet arrived. With equal
+latency L both ways, this port's buffer at edge t never holds more than the
+partner's queue at edge t - L + 3. That queue never holds more than
+``queue_limit`` + 5, so with ``queue_limit`` at most 29 (L at most 24) the
+buffer never holds more than 34, however the freezes fall. ``queue_limit``
+values above 29 can overflow the receive payload buffer and are not
+supported.
 
 Starting a run
 ~~~~~~~~~~~~~~
@@ -919,8 +928,9 @@ link_failed is sticky and is cleared while soft_reset = 1 and by core reset.
 The counters are cleared by core reset only, and they are not 0 after a clean
 training, because a port that enters DATA first counts its partner's zero
 lane words (see Link, Normal operation). Software reads ``PORTp_COUNTS`` at
-link-up and takes that value as the base. ``queue_limit`` values above 35 can
-overflow the scatter queue and are not supported.
+link-up and takes that value as the base. ``queue_limit`` values above 29 can
+overflow the receive payload buffer of the partner and are not supported
+(see Freeze).
 
 Transfers
 ~~~~~~~~~

@@ -419,7 +419,7 @@ def run_link(cycles, payloads=(), latency=(6, 6), errors=((), ()), restarts=(),
 class ScatterUnit:
     """Scatter queue and receive payload buffer of one port."""
 
-    def __init__(self, queue_depth=40, buffer_depth=16, queue_limit=34):
+    def __init__(self, queue_depth=40, buffer_depth=34, queue_limit=34):
         self.queue_depth = queue_depth
         self.buffer_depth = buffer_depth
         self.queue_limit = queue_limit

@@ -20,7 +20,7 @@ module tmx_scatter
 );
 
   localparam int QUEUE_DEPTH  = 40;
-  localparam int BUFFER_DEPTH = 16;
+  localparam int BUFFER_DEPTH = 34;
 
   logic pop;
   logic queue_push;
@@ -103,18 +103,18 @@ module tmx_scatter
   // RECEIVE PAYLOAD BUFFER
   logic [BUFFER_DEPTH-1:0]       buffer_head;   // one-hot, like the queue's
   logic [BUFFER_DEPTH-1:0]       buffer_tail;
-  logic [4:0]                    buffer_count;
-  logic [4:0]                    buffer_count_up;
-  logic [4:0]                    buffer_count_down;
+  logic [5:0]                    buffer_count;
+  logic [5:0]                    buffer_count_up;
+  logic [5:0]                    buffer_count_down;
   logic                          buffer_full;
   logic [BUFFER_DEPTH-1:0]       buffer_clk;
   logic [BUFFER_DEPTH-1:0][95:0] buffer_entry;
 
-  assign buffer_full = (buffer_count == 5'(BUFFER_DEPTH));
+  assign buffer_full = (buffer_count == 6'(BUFFER_DEPTH));
   assign buffer_push = payload_push && !flush;
   assign buffer_write = buffer_push && (!buffer_full || pop);
-  assign buffer_count_up = buffer_count + 5'd1;
-  assign buffer_count_down = buffer_count - 5'd1;
+  assign buffer_count_up = buffer_count + 6'd1;
+  assign buffer_count_down = buffer_count - 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin

@@ -9,7 +9,7 @@ module tmx_pair_tb;
   localparam int STREAM_DEPTH = 128;
   localparam int HOLD_LINE = 32;
   localparam int SLOT_COUNT = 16;
-  localparam int RX_BUFFER_DEPTH = 16;
+  localparam int RX_BUFFER_DEPTH = 34;
   localparam int DESKEW_DEPTH = 12;
   localparam int AHB_WAIT_LIMIT = 64;
 
