@@ -95,6 +95,18 @@ module tmx_deskew
     end
   end
 
+  // Registers start at random in simulation, so the check waits until the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  // The measurement window ends at the line's last word, so no tap passes it.
+  for (genvar k = 0; k < LANES; k++) begin : g_tap_check
+    a_tap_in_line : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tap[k] <= TAP_WIDTH'(DESKEW_DEPTH - 1));
+  end
+
   // TAP SELECT
   // A tap code past the end of the line is never measured. It selects the last
   // word, so that every code has a defined word and the netlist proof can be exact.
