@@ -24,8 +24,9 @@ set pins_before [net_pins]
 if {$::env(ECO_MODE) eq "shift"} {
     read_sdc $::env(TOP_SHIFT_SDC)
     set_propagated_clock [all_clocks]
+    set reference [scan_inputs_from_hierarchy]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "eco shift: hold %.1f ps before repair" $hold]
+    puts [format "eco shift: hold %.1f ps before repair, scan inputs %d ps early" $hold $::env(TOP_SHIFT_INPUT_MARGIN)]
     if {$hold < 0} {
         remove_fillers
         global_route -start_incremental
@@ -37,9 +38,10 @@ if {$::env(ECO_MODE) eq "shift"} {
         filler_placement $::env(TOP_FILL_CELLS)
         global_connect
         check_placement -verbose
-        puts "eco shift: [unwire_changed_nets $pins_before] nets to route again"
+        puts "eco shift: [unwire_changed_nets $pins_before $before] nets to route again"
         global_route -end_incremental
     }
+    set_input_delay {*}$reference -min 0 [get_ports scan_in*]
     puts [format "eco shift: hold %.1f ps after repair, on the route's wires" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     write_db $out/eco_shift.odb
     exit
@@ -144,7 +146,7 @@ if {$changed || $unrouted || $setup < 0 || $hold < 0} {
     # Only the nets whose pins changed are routed again, with those that the
     # shift-mode session left without wires. Every other net keeps its route,
     # so the timing of the route and the tuned offsets stay as they were.
-    puts "eco: [unwire_changed_nets $pins_before] nets to route again"
+    puts "eco: [unwire_changed_nets $pins_before $before] nets to route again"
     global_route -end_incremental
     # A call that leaves a few knots is followed by another, which goes on from its wires.
     for {set round 0} {$round < 3} {incr round} {

@@ -49,13 +49,42 @@ proc net_pins {} {
 }
 
 # Wires of the nets whose pins changed since the given net_pins go, so that
-# the router takes them again. Returns how many.
-proc unwire_changed_nets {pins_before} {
+# the router takes them again. A resized or moved cell can also land on the
+# pin access of its neighbours' wires, which the router then could not reach
+# (opens at M1 pins in an earlier final pass), so the signal nets of every
+# cell within a micron of a changed cell go too. Returns how many.
+proc unwire_changed_nets {pins_before cells_before} {
     set block [ord::get_db_block]
-    set count 0
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
+                [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+            [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+    }
+    set names {}
     dict for {name pins} [net_pins] {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set names $name 1 }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach near $boxes {
+            lassign $near x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+                dict set names [$net getName] 1
+            }
+            break
+        }
+    }
+    set count 0
+    foreach name [dict keys $names] {
         set net [$block findNet $name]
+        if {$net eq "NULL"} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         incr count
     }
@@ -133,4 +162,16 @@ proc tune_offsets {} {
         puts [format "%s: %s, %+.1f ps off the target" $driver [lindex $best 1] [lindex $best 0]]
     }
     return $changed
+}
+
+# SCAN INPUTS AGAINST THE HIERARCHY
+# Shift-mode budgets count from the mean scan_clk arrival over every register,
+# but this level counts its own registers only, and the tree leaves them after
+# the partitions' (flat timing put the hierarchy's reference 35 ps earlier at
+# FF). The scan inputs are therefore repaired as if their budget began
+# TOP_SHIFT_INPUT_MARGIN earlier. Returns the reference, to restore the budget.
+proc scan_inputs_from_hierarchy {} {
+    set reference [at_mean_arrival scan_clk]
+    set_input_delay {*}$reference -min [expr {-$::env(TOP_SHIFT_INPUT_MARGIN)}] [get_ports scan_in*]
+    return $reference
 }

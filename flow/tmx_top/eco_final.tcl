@@ -25,6 +25,7 @@ if {$mode eq "func"} {
 } else {
     read_sdc $::env(TOP_SHIFT_SDC)
     set_propagated_clock [all_clocks]
+    set reference [scan_inputs_from_hierarchy]
 }
 set before [cell_snapshot]
 set pins_before [net_pins]
@@ -52,7 +53,7 @@ if {$retuned || $hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGI
     filler_placement $::env(TOP_FILL_CELLS)
     global_connect
     check_placement -verbose
-    set touched [unwire_changed_nets $pins_before]
+    set touched [unwire_changed_nets $pins_before $before]
     global_route -end_incremental
     puts "eco final $mode: $touched nets to route again"
     for {set round 0} {$round < 3} {incr round} {
@@ -67,6 +68,8 @@ if {$retuned || $hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGI
 } else {
     puts "eco final $mode: nothing to repair"
 }
+
+if {$mode eq "shift"} { set_input_delay {*}$reference -min 0 [get_ports scan_in*] }
 
 # SAVE
 # The DEF is written before extraction, which drops the router's patches.
