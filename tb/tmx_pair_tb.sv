@@ -59,6 +59,9 @@ module tmx_pair_tb;
   logic [127:0] checker_flit [BLOCKS][4];
   logic         checker_flit_valid [BLOCKS][4];
   logic [3:0][3:0] measured_tap [BLOCKS][4];
+  logic [7:0]   rx_expected [BLOCKS][4];
+  logic         rx_link_data [BLOCKS][4];
+  logic [3:0]   rx_tries [BLOCKS][4];
 
   for (genvar b = 0; b < BLOCKS; b++) begin : g_block
     tmx_top dut (
@@ -134,6 +137,18 @@ module tmx_pair_tb;
     assign measured_tap[b][1] = dut.u_port1.u_deskew.tap;
     assign measured_tap[b][2] = dut.u_port2.u_deskew.tap;
     assign measured_tap[b][3] = dut.u_port3.u_deskew.tap;
+    assign rx_expected[b][0] = dut.u_port0.expected;
+    assign rx_expected[b][1] = dut.u_port1.expected;
+    assign rx_expected[b][2] = dut.u_port2.expected;
+    assign rx_expected[b][3] = dut.u_port3.expected;
+    assign rx_link_data[b][0] = dut.u_port0.link_data;
+    assign rx_link_data[b][1] = dut.u_port1.link_data;
+    assign rx_link_data[b][2] = dut.u_port2.link_data;
+    assign rx_link_data[b][3] = dut.u_port3.link_data;
+    assign rx_tries[b][0] = dut.u_port0.u_checker.tries;
+    assign rx_tries[b][1] = dut.u_port1.u_checker.tries;
+    assign rx_tries[b][2] = dut.u_port2.u_checker.tries;
+    assign rx_tries[b][3] = dut.u_port3.u_checker.tries;
   end
 
   function automatic string block_name(input int b);
@@ -255,6 +270,16 @@ module tmx_pair_tb;
   logic [127:0] tx_history [LINKS][256];
   int resend_flits [LINKS];
   int latency [LINKS];
+  // checked flits by receiving port, like the counters
+  int crc_waits [LINKS];                  // CRC errors that start a wait
+  int crc_in_wait [LINKS];                // CRC errors inside a wait, counted only
+  int sequence_waits [LINKS];             // good IDLE or DATA newer than expected, outside a wait
+  int retries [LINKS];                    // REPLAY flits sent again by the timer
+  int wait_start [LINKS];
+  bit wait_hit [LINKS];                   // a CRC error inside the wait
+  bit was_waiting [LINKS];
+  int was_tries [LINKS];
+  int wait_longest = 0;
   int lead_peak = 0;                      // tokens of A minus tokens of B
   int lead_low = 0;
   int rx_peak = 0;
@@ -284,6 +309,14 @@ module tmx_pair_tb;
       tx_in_data[l] = 1'b0;
       resend_flits[l] = 0;
       latency[l] = -1;
+      crc_waits[l] = 0;
+      crc_in_wait[l] = 0;
+      sequence_waits[l] = 0;
+      retries[l] = 0;
+      wait_start[l] = 0;
+      wait_hit[l] = 1'b0;
+      was_waiting[l] = 1'b0;
+      was_tries[l] = 0;
       write_ptr[l] = 0;
       read_ptr[l] = 0;
       corrupt_mask[l] = '0;
@@ -372,6 +405,62 @@ module tmx_pair_tb;
           if (int'(queue_count[b][p]) > queue_peak)
             queue_peak = int'(queue_count[b][p]);
         end
+      end
+
+    // WAIT CAUSES
+    // Each wait sends one REPLAY, so the REPLAY counter must equal the waits started here. A REPLAY
+    // that restarts a walk its partner has already followed past s leaves two IDLE(next) flits,
+    // which the partner takes as a sequence error.
+    for (int b = 0; b < BLOCKS; b++)
+      for (int p = 0; p < 4; p++) begin
+        logic [7:0] distance;
+        flit = checker_flit[b][p];
+        distance = flit[119:112] - rx_expected[b][p];
+        if (checking && rx_link_data[b][p] === 1'b1 && checker_flit_valid[b][p] === 1'b1) begin
+          if (!flit_good(flit) || !type_known(flit[127:120])) begin
+            if (replay_wait[b][p] === 1'b0)
+              crc_waits[link_of(b, p)]++;
+            else
+              crc_in_wait[link_of(b, p)]++;
+          end else if (replay_wait[b][p] === 1'b0 && (flit[127:120] == TYPE_IDLE || flit[127:120] == TYPE_DATA)
+                       && distance != 8'd0 && !distance[7])
+            sequence_waits[link_of(b, p)]++;
+        end
+      end
+
+    // WAIT LENGTH AND RETRIES
+    // The replayed flit ends a wait within the round trip of 11 + 2L cycles. Only an error inside
+    // the wait, which can hit the replayed flit, lets the wait run on to a retry by the timer.
+    for (int b = 0; b < BLOCKS; b++)
+      for (int p = 0; p < 4; p++) begin
+        int link;
+        int length;
+        link = link_of(b, p);
+        if (checking && running) begin
+          if (replay_wait[b][p] === 1'b1 && !was_waiting[link]) begin
+            wait_start[link] = cycle;
+            wait_hit[link] = 1'b0;
+          end
+          if (replay_wait[b][p] === 1'b1 && was_waiting[link] && int'(rx_tries[b][p]) > was_tries[link]) begin
+            retries[link]++;
+            if (!wait_hit[link])
+              fail($sformatf("block %s port %0d sent its REPLAY again after %0d cycles of a wait without an error inside it",
+                             block_name(b), p, cycle - wait_start[link]));
+          end
+          if (replay_wait[b][p] === 1'b0 && was_waiting[link]) begin
+            length = cycle - wait_start[link];
+            if (!wait_hit[link] && length > 11 + 2 * link_latency)
+              fail($sformatf("block %s port %0d ended a wait after %0d cycles, past the round trip of %0d",
+                             block_name(b), p, length, 11 + 2 * link_latency));
+            if (!wait_hit[link] && length > wait_longest)
+              wait_longest = length;
+          end
+          if (replay_wait[b][p] === 1'b1 && checker_flit_valid[b][p] === 1'b1
+              && (!flit_good(checker_flit[b][p]) || !type_known(checker_flit[b][p][127:120])))
+            wait_hit[link] = 1'b1;
+        end
+        was_waiting[link] = replay_wait[b][p] === 1'b1;
+        was_tries[link] = int'(rx_tries[b][p]);
       end
 
     // ONE-WAY LATENCY, FROM THE FIRST TOKEN TO ITS DATA FLIT IN THE PARTNER'S CHECKER
@@ -815,6 +904,12 @@ module tmx_pair_tb;
     expected_errors = 0;
     crc_before = crc_after;
     replay_before = replay_after;
+    for (int l = 0; l < LINKS; l++) begin
+      crc_waits[l] = 0;
+      crc_in_wait[l] = 0;
+      sequence_waits[l] = 0;
+      retries[l] = 0;
+    end
     for (int burst = 0; burst < burst_count; burst++) begin
       error_burst(error_link, errors_per_burst, burst_gap[burst], burst_data[burst]);
       expected_errors += errors_per_burst;
@@ -828,17 +923,25 @@ module tmx_pair_tb;
 
     // COUNTS AND STATUS
     read_counts(crc_after, replay_after);
-    // the counts are indexed by the port that keeps them, the receiver
+    // The counts are indexed by the port that keeps them, the receiver. One REPLAY for each wait,
+    // so a retry by the timer shows as a REPLAY beyond the waits. Only link A0 -> B0 has errors.
     for (int l = 0; l < LINKS; l++) begin
       int want;
       want = l == link_of(1, 0) ? expected_errors : 0;
-      if (crc_after[l] - crc_before[l] != want || replay_after[l] - replay_before[l] != want)
-        fail($sformatf("block %s port %0d counted %0d CRC errors and sent %0d REPLAY flits, expected %0d and %0d",
-                       block_name(l / 4), l % 4, crc_after[l] - crc_before[l], replay_after[l] - replay_before[l],
-                       want, want));
+      if (crc_after[l] - crc_before[l] != want || crc_waits[l] + crc_in_wait[l] != want
+          || replay_after[l] - replay_before[l] != crc_waits[l] + sequence_waits[l] + retries[l]
+          || (l != link_of(1, 0) && sequence_waits[l] != 0))
+        fail($sformatf("block %s port %0d counted %0d CRC errors (%0d seen, %0d of them in a wait) and sent %0d REPLAY flits for %0d waits (%0d by sequence errors) and %0d retries, expected %0d CRC errors",
+                       block_name(l / 4), l % 4, crc_after[l] - crc_before[l], crc_waits[l] + crc_in_wait[l],
+                       crc_in_wait[l], replay_after[l] - replay_before[l], crc_waits[l] + sequence_waits[l],
+                       sequence_waits[l], retries[l], want));
     end
-    $display("block B port 0 counted %0d CRC errors and sent %0d REPLAY flits for %0d errors; every other port 0 and 0",
-             crc_after[4] - crc_before[4], replay_after[4] - replay_before[4], expected_errors);
+    $display("block B port 0 counted %0d CRC errors for %0d errors, %0d of them in a wait, and sent %0d REPLAY flits for %0d waits, %0d started by sequence errors, and %0d retries; every other port 0 and 0",
+             crc_after[4] - crc_before[4], expected_errors, crc_in_wait[4], replay_after[4] - replay_before[4],
+             crc_waits[4] + sequence_waits[4], sequence_waits[4], retries[4]);
+    $display("FIGURE longest_wait_L%0d %0d", link_latency, wait_longest);
+    $display("FIGURE sequence_waits_L%0d %0d", link_latency, sequence_waits[4]);
+    $display("FIGURE errors_in_wait_L%0d %0d", link_latency, crc_in_wait[4]);
     check_port_status("after the errors");
     for (int b = 0; b < BLOCKS; b++) begin
       ahb_read(b, ADDR_STATUS, value);
