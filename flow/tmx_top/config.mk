@@ -65,6 +65,7 @@ TOP_OFFSET_CELLS = $(foreach vt,R L SL,BUFx2_ASAP7_75t_$(vt) BUFx3_ASAP7_75t_$(v
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 5            # in the ECO, on extracted wires
 TOP_SHIFT_INPUT_MARGIN = 40    # scan inputs in shift mode, against the hierarchy's reference
+TOP_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 TOP_SHIFT_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # ROUTING

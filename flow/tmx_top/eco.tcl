@@ -24,7 +24,7 @@ set pins_before [net_pins]
 if {$::env(ECO_MODE) eq "shift"} {
     read_sdc $::env(TOP_SHIFT_SDC)
     set_propagated_clock [all_clocks]
-    set reference [scan_inputs_from_hierarchy]
+    set reference [inputs_from_hierarchy scan_clk scan_in* $::env(TOP_SHIFT_INPUT_MARGIN)]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "eco shift: hold %.1f ps before repair, scan inputs %d ps early" $hold $::env(TOP_SHIFT_INPUT_MARGIN)]
     if {$hold < 0} {
@@ -33,7 +33,7 @@ if {$::env(ECO_MODE) eq "shift"} {
 
         pad_rx_scan_outputs
 
-        repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+        repair_hold $::env(TOP_HOLD_MARGIN)
         place_new_cells $before
         filler_placement $::env(TOP_FILL_CELLS)
         global_connect
@@ -137,7 +137,7 @@ if {$changed || $unrouted || $setup < 0 || $hold < 0} {
     repair_design
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     if {$setup < 0} { repair_timing -setup -setup_margin 0 }
-    if {$hold < 0} { repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) }
+    if {$hold < 0} { repair_hold $::env(TOP_HOLD_MARGIN) }
     place_new_cells $before
     filler_placement $::env(TOP_FILL_CELLS)
     global_connect

@@ -164,14 +164,26 @@ proc tune_offsets {} {
     return $changed
 }
 
-# SCAN INPUTS AGAINST THE HIERARCHY
-# Shift-mode budgets count from the mean scan_clk arrival over every register,
-# but this level counts its own registers only, and the tree leaves them after
-# the partitions' (flat timing put the hierarchy's reference 35 ps earlier at
-# FF). The scan inputs are therefore repaired as if their budget began
-# TOP_SHIFT_INPUT_MARGIN earlier. Returns the reference, to restore the budget.
-proc scan_inputs_from_hierarchy {} {
-    set reference [at_mean_arrival scan_clk]
-    set_input_delay {*}$reference -min [expr {-$::env(TOP_SHIFT_INPUT_MARGIN)}] [get_ports scan_in*]
+# INPUTS AGAINST THE HIERARCHY
+# Port budgets count from the mean clock arrival over every register of the
+# hierarchy, but this level counts its own registers only, which the tree
+# leaves after the partitions' (flat timing put the hierarchy's reference up to
+# 35 ps earlier in shift mode). The scan inputs are therefore repaired as if
+# their budget began the given margin earlier. Returns the reference, to
+# restore the budget.
+proc inputs_from_hierarchy {clock ports margin} {
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -min [expr {-$margin}] [get_ports $ports]
     return $reference
+}
+
+# HOLD REPAIR
+# The platform bars the hold buffers (HB*xp67) with every *xp* cell. Freed for
+# hold repair alone, they give several times a BUFx2's delay for its area,
+# which keeps the top under its hold-buffer share.
+proc repair_hold {margin} {
+    set cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
 }

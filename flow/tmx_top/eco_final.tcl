@@ -25,7 +25,7 @@ if {$mode eq "func"} {
 } else {
     read_sdc $::env(TOP_SHIFT_SDC)
     set_propagated_clock [all_clocks]
-    set reference [scan_inputs_from_hierarchy]
+    set reference [inputs_from_hierarchy scan_clk scan_in* $::env(TOP_SHIFT_INPUT_MARGIN)]
 }
 set before [cell_snapshot]
 set pins_before [net_pins]
@@ -48,7 +48,7 @@ if {$retuned || $hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGI
         pad_rx_scan_outputs
         set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     }
-    if {$hold < 0} { repair_timing -hold -hold_margin 0 }
+    if {$hold < 0} { repair_hold 0 }
     place_new_cells $before
     filler_placement $::env(TOP_FILL_CELLS)
     global_connect
