@@ -193,7 +193,7 @@ test-checks: $(PORT_PLACED_DEF)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_CASES)/floorplan_chain_mixed.def,floorplan_chain_mixed,scan chain)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_CASES)/floorplan_chain_ends_on_sync.def,floorplan_chain_ends_on_sync,ends on a synchronizer's first stage)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --settings tests/cases/floorplan_layers.mk,floorplan_layers,tmx_port routes M2 to M7)
-	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --outline tests/cases/floorplan_outline_sparse.json,floorplan_outline_sparse,starting utilization 45.0%)
+	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --outline tests/cases/floorplan_outline_sparse.json,floorplan_outline_sparse,45.0% starting utilization)
 	@$(call expect_failure,python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) --top-def tests/cases/floorplan_top_sram_turned.def,floorplan_top_sram_turned,SRAMs turned or unplaced: u_hist0)
 	@python3 tests/cases/eq_swapped_gate.py < $(PORT_EQ_NETLIST) > $(PORT_CASES)/eq_swapped_gate.v
 	@$(call expect_failure,EQ_JOBS=layout $(EQ_PORT) $(PORT_CASES)/eq $(PORT_CASES)/eq_swapped_gate.v $(PORT_NETLIST) \
