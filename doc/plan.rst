@@ -44,7 +44,7 @@ Units
    * - tmx_port
      - ``tmx_scatter``
      - core_clk
-     - scatter queue (40 x 60), receive payload buffer (16 x 96), 12:1 byte
+     - scatter queue (40 x 60), receive payload buffer (34 x 96), 12:1 byte
        crossbar with enables, local freeze cause
    * - tmx_port
      - ``tmx_gather``
@@ -115,31 +115,41 @@ Receive payload buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A payload waits when it arrives before its scatter fields, which happens only
-while the partner is more than L - 3 tokens ahead. With the partner's limit at
-L + 5 its lead stops at 8 + 5 = 13, so at most 13 - (L - 3) payloads wait.
-Even a link as short as the 3-cycle push delay gives 13, so 16 entries leave 3
-spare. The start of a run is covered by the same bound, because the chip's
-skew between blocks is at most 8.
+while the partner has issued more tokens than this port. The first plan
+bounded that lead by the partner's local cause alone: with the partner's limit
+at L + 5 its lead stops at 8 + 5 = 13, and 16 entries left 3 spare. That
+bound misses the global freezes (finding P4 of the protocol models). A global
+freeze stops the block that raised it at once, but its partner only once the
+hold has crossed the chip network, and both resume together. With d register
+stages in the network, each freeze raised on one side adds d + 2 tokens to
+the partner's lead, and the partner's local cause takes that lead back only
+once its queue has filled again, which needs the partner's payloads of a
+whole link latency. Freezes that follow each other faster than that build the
+lead up to the partner's ``queue_limit``.
 
-This bound counts only the partner's local cause (finding P4 of the protocol
-models). A global freeze stops the block that raised it at once, but its
-partner only once the hold has crossed the chip network, and both resume
-together. With d register stages in the network, each freeze raised on one
-side adds d + 2 tokens to the partner's lead, and the partner's local cause
-takes that lead back only while it holds the partner. When freezes raised on
-the same side follow each other faster than that, the lead passes 13 and is
-bounded by the partner's ``queue_limit`` alone. The pipeline
-model overflowed an 8-entry buffer where this bound gives 7 (``queue_limit``
-at L + 1 with L = 5, 4 errors, 18 tokens), and a search with a 10-entry buffer
-did not finish. We keep 16 entries, but their margin at full size is not
-proven. An overflow fails the link and aborts the run, so the fault is loud.
-Since commit 15390fb the bench run ``partner_lag`` sets the queue limits to
-L + 5 and puts eight errors on the link from port 0 to port 1 alone. It
-checks that no link restarts, that the CRC counts are exact and that every
-payload meets its own scatter fields, and it passes. Both ends of that link
-sit in the one block of the bench, however, so a global freeze stops them at
-the same edge. The partner's later freeze through the chip network, which
-is what builds the lead, cannot occur there, and the bound stays open.
+The two-block bench (``make bench-pair``, ports of two blocks linked to each
+other, six network stages on the late side, twelve bursts of eight errors on
+one direction) overflowed the 16 entries at both latencies that it runs. B's
+buffer needed 17 entries with A 27 tokens ahead after 3 errors at L = 24,
+and with A 22 tokens ahead after 4 errors at L = 12 (run record Receive
+payload buffer against a late partner).
+
+The buffer is therefore sized from the partner's scatter queue, which counts
+at least the lead that the buffer holds. With latency L both ways, this
+port's buffer at edge t holds the partner's payloads of tokens issued before
+t - L, less this port's tokens issued before t - 3, and the partner's queue
+at edge t - L + 3 holds the same partner tokens less this port's tokens
+issued before t - 2L + 3, which are fewer. The partner's queue never holds
+more than ``queue_limit`` + 5, so the buffer never holds more than that
+either. With ``queue_limit`` at most 29 (L at most 24, the limit of the
+emulated-cycle rule) 34 entries always suffice. The bench then peaks at 32
+entries at L = 24 and at 22 at L = 12, which is exactly the bound
+(``queue_limit`` + 5 = 22). The reset value 34 of ``queue_limit`` could reach
+39, so software must write L + 5 before run, as the start procedure says.
+
+The 18 extra entries of 96 bits cost about 1,750 flip-flops and clock gates
+in each partition, which raise its starting utilization on the outline that
+was fixed at the RTL freeze (section Partition outline).
 
 TX payload FIFO
 ~~~~~~~~~~~~~~~
@@ -340,7 +350,7 @@ Clocks
    * - hclk
      - fabric, top north pin
      - 2.5 ns
-     - core_clk's latency at the top's registers (350 ps in the first plan)
+     - 350 ps
      - ``tmx_ahb``
    * - scan_clk
      - tester, top north pin
@@ -349,13 +359,23 @@ Clocks
      - every register, shift mode only
 
 Setup uncertainty is 3% of the period (27 ps at 888 ps) and hold uncertainty
-10 ps. hclk was planned at 350 ps. In shift mode one scan_clk runs through the
-core_clk and hclk trees, and with 250 ps between them the register bridge, the
-AHB outputs and ``net_bus`` missed hold by up to 309 ps (run record Top clock
-tree, routing, ECO and GDS, run 6). The top's flow therefore brings hclk to
-core_clk's latency at its own registers, and its ECO does so again on the
-routed tree. hclk is asynchronous to every other clock, so this costs nothing
-in functional mode. Of the 595 ps on core_clk we give the partition's own tree about
+10 ps. In shift mode one scan_clk runs through every tree: the core_clk and
+hclk trees from their muxes at the top pins, and each partition's rx tree
+from its own mux behind its scan_clk pin. The port budgets of shift mode
+count from the mean over all of these registers, so they must shift
+together. An hclk tree at 350 ps shifted 250 ps ahead of core_clk's, and the
+register bridge, the AHB outputs and ``net_bus`` then missed hold by up to
+309 ps (run record Top clock tree, routing, ECO and GDS, run 6). The top's
+clock-tree step therefore puts delay cells on scan_clk's own branches, in
+front of the hclk mux's scan input and in front of each partition's scan_clk
+pin, until the hclk registers and the rx registers reach the partitions'
+core_clk registers in shift mode, and its ECO does so again on the routed
+tree. These cells carry no functional clock, so hclk keeps its 350 ps
+in functional mode. The rx registers' latency behind the scan_clk pin is
+measured in the partition's views step (279 ps at SS), because its timing
+views are functional.
+
+Of the 595 ps on core_clk we give the partition's own tree about
 250 ps from its pin to its flops and the top about 345 ps from its pin to the
 partition pins (estimate). The top's own core_clk sinks are balanced to the
 same 595 ps. rx_clk enters the partition 2 um from the top pin, so the
@@ -1008,12 +1028,14 @@ models' findings, is in the Babusar-TMX design review.
   rewinds to that flit, which leaves at edge 7 instead of 4 (finding P1). A
   later own request that meets the first flit of the rewound walk waits one
   cycle, so the first flit never leaves after edge 7 (case A1).
-* The receive payload buffer's margin under repeated freezes on one side is
-  not proven (finding P4) and stays open.
+* The receive payload buffer has 34 entries instead of 16, sized from the
+  partner's scatter queue, because repeated freezes on one side build a lead
+  that 16 entries do not hold (finding P4, the two-block bench).
 * The partition's scan chains keep each clock gate's flops together, and six
   delay buffers ahead of its rx clock mux bring the rx tree to 350 ps.
-* hclk is balanced to core_clk's latency instead of 350 ps, because one
-  scan_clk runs through both trees in shift mode.
+* In shift mode the hclk registers and each partition's rx registers shift
+  with the core_clk registers through delay cells on their own scan_clk
+  branches, so that hclk keeps its own 350 ps in functional mode.
 * The partition's M6 straps are 0.576 um wide instead of 0.288 um, because
   at the top its current runs sideways along them to the M7 straps that
   carry the chip grid's drop points.

@@ -128,7 +128,7 @@ because each is pushed and popped in order.
      - L + 5, 40
      - L + 5, limit + 6 (17 at most)
    * - Receive payload buffer
-     - 16
+     - 34 (16 when the model was run)
      - 7
    * - Retry timer, tries
      - 128, 8
@@ -285,11 +285,12 @@ Findings
        + 2 tokens to the partner's lead. When freezes follow each other
        before the leader's queue has drained, the lead passes the plan's
        figure of 8 + 5 before the leader's own limit stops it.
-     - The lead is bounded by ``queue_limit`` only, so ``queue_limit`` must
-       be set to L + 5 before run, as planned. We keep 16 entries, but the
-       3 spare entries of the plan's bound are not shown to be enough.
-     - ``partner_lag`` with eight errors on one direction, whose two ends
-       sit in one block and so freeze together; buffer assertion
+     - The lead is bounded by ``queue_limit`` only. A port's buffer never
+       holds more than its partner's scatter queue held L - 3 edges before,
+       so it has 34 entries, ``queue_limit`` + 5 for the largest supported
+       limit of 29. The model keeps its 7 entries and was not run again.
+     - ``make bench-pair``, two blocks linked port to port through the hold
+       network, which overflowed 16 entries; buffer assertion
 
 Two more points came out of the runs without a counterexample:
 
@@ -366,9 +367,10 @@ Pipeline model:
 * the sequence wrap, the AHB side and the schedule contents (the pairing is
   checked on token and payload indices).
 
-We have no bound for P4 beyond the model's size. A search with 18 tokens,
+The model gives no bound for P4 beyond its size. A search with 18 tokens,
 4 errors and a 10-entry buffer was stopped after 160 s and 15 million states
-without a result, so even the depth that the model needs there is not known.
+without a result. The bound that the design now rests on is the argument in
+the Babusar-TMX plan, section Receive payload buffer, with the two-block bench.
 
 
 Reference model
