@@ -24,15 +24,14 @@ of its placed netlist with the RTL, the floorplan check and the early
 sign-off of both levels (the top's on its synthesized netlist), with
 coverage in the top's function checks since commit 3d605e9. The outcome
 gives the state of the design at the RTL freeze (commit 173a326) with the
-bench of commit 15390fb. All thirteen bench runs passed in the partition's
-sign-off and in the top's function checks on that RTL and bench. Since
-commit 7690123 every run sets lane skews of 0 to 11 words. Both Murphi models
-report no error at commit 55d426d. The models' variants with one rule
+bench of commit 15390fb, and the closure rows at the end give the changes
+after it, each with its commit. All thirteen bench runs pass in the
+partition's sign-off and in the top's function checks on the current RTL.
+Since commit 7690123 every run sets lane skews of 0 to 11 words. Both Murphi
+models report no error at commit 55d426d. The models' variants with one rule
 switched off were not run again, and their results are those in the
-Babusar-TMX protocol models, section Results. The partition is routed and
-signed off. The top is routed, and its whole sign-off is open only on three
-rows that the sign-off command cannot judge (run record Top routed, second
-pass).
+Babusar-TMX protocol models, section Results. The sign-off state of both
+levels is in the README and the run records.
 
 .. list-table:: Plan and interface reviews
    :header-rows: 1
@@ -194,8 +193,8 @@ pass).
      - ``partner_lag`` (errors on both sides, then eight on link 0 -> 1
        alone with the limits at L + 5), ``errors_all``, RTL assertion on
        receive payload buffer overflow
-     - fixed, passes; freezes on one side through the chip network open
-       (P4)
+     - fixed, passes; freezes on one side through the chip network are
+       row P4, fixed with 34 entries
    * - S4
      - The next emulated cycle can start before the last nets of the cycle
        have arrived, and no limit was given.
@@ -278,17 +277,23 @@ pass).
      - Repeated errors on one side overflow the receive payload buffer. Each
        global freeze gives the partner of the freezing block a lead of the
        network delay plus 2 tokens, and the model overflowed an 8-entry
-       buffer where the plan's bound gives 7.
+       buffer where the plan's bound gives 7. The two-block bench overflowed
+       the 16 entries at L = 24 (17 needed, the partner 27 tokens ahead after
+       3 errors) and at L = 12 (22 ahead after 4).
      - serious
-     - None proven. ``queue_limit`` = L + 5 is set before run, and the lead is
-       then bounded by the partner's ``queue_limit`` alone. The 16 entries
-       are kept without a proof of their margin at full size.
-     - partly by ``partner_lag``, with eight errors on link 0 -> 1 alone
-       and the limits at L + 5, checked for no restart, exact CRC counts and
-       intact pairing; RTL assertion on receive payload buffer overflow
-     - open; both ends of the bench's link sit in one block, so a global
-       freeze stops them together and the partner's later freeze through
-       the chip network, which builds the lead, cannot occur
+     - The buffer takes 34 payloads (commit 9680e9d). It never holds more
+       than the partner's scatter queue held L - 3 edges earlier, which never
+       holds more than ``queue_limit`` + 5, so 34 entries hold every
+       supported ``queue_limit`` (29 at most). The specification states the
+       bound and that limits above 29 are not supported.
+     - ``make bench-pair``: two blocks linked port to port through a hold
+       network of six stages on the late side, L = 24 and 12, limits at
+       L + 5, twelve bursts of eight errors on one direction, checked for
+       pairing and order of every word, exact CRC counts, REPLAY counts by
+       waits, and the buffer against its depth; RTL assertion on overflow
+     - fixed, passes; peaks of 32 entries at L = 24 and 22 at L = 12
+       (run record Receive payload buffer against a late partner). The
+       Murphi pipeline model keeps its 7-entry buffer and was not run again.
 
 .. list-table:: Found against the first RTL
    :header-rows: 1
@@ -370,3 +375,112 @@ pass).
        the counts and no lost flit; the framer's directed test outside the
        project found every flit delivered in order
      - accepted, passes
+
+.. list-table:: Found in closure
+   :header-rows: 1
+   :widths: 5 29 9 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - C1
+     - hclk was balanced to core_clk's latency (593 ps) instead of its
+       350 ps, because one scan_clk runs through both trees in shift mode
+       and 250 ps between them broke hold across the register bridge.
+     - moderate
+     - hclk's root takes delay only to 350 ps. Delay cells on scan_clk's
+       own branch in front of the hclk mux bring the hclk registers to the
+       core_clk registers in shift mode, in the tree step and again in the
+       ECO (commit b9b64ce).
+     - ``make check-clocks`` (hclk 349.5 ps), flat timing in shift mode,
+       the top's sign-off in shift mode
+     - fixed, passes (run record hclk insertion and shift-mode balance)
+   * - C2
+     - Flat timing missed shift-mode hold by 16.0 ps at FF from the scan
+       inputs to their first flops. In shift mode the partitions' rx
+       registers took scan_clk 180 to 250 ps before every other register,
+       because the scan branches were balanced against the rx_clk path of the
+       functional view and the functional core_clk target, and they pulled
+       the hierarchy's mean arrival early.
+     - moderate
+     - The partition's views step measures its rx registers' latency behind
+       the scan_clk pin in shift mode, and the top's delay cells on each scan
+       branch bring them to the partitions' core_clk registers. The ECO pads
+       the scan inputs as if their budget began 40 ps earlier, for the
+       top's own registers, which the tree leaves after the partitions'.
+     - flat timing in shift mode, which prints every tree's mean arrival
+     - fixed, passes; trees within 670 to 716 ps at SS, hold +11.1 ps at FF
+   * - C3
+     - A padded scan-input ECO left seven opens at M1 pins after the final
+       functional pass resized cells, and extraction refused the layout. It
+       came back with the larger partition (7 faults).
+     - moderate
+     - A resized or moved cell can land on its neighbours' pin access while
+       their wires stay. The signal nets of every cell within a micron of a
+       new, resized or moved cell are now routed again too.
+     - every ECO pass of the top, which fails on a router violation or an
+       extraction fault
+     - fixed; each pass routes clean in one to three rounds
+   * - C4
+     - A bench check on the measured deskew tap reached inside the design,
+       which the sign-off's design check refuses (4 places).
+     - minor
+     - An RTL assertion beside the tap registers, ``a_tap_in_line``, holds
+       every measured tap at DESKEW_DEPTH - 1 at most (commit 7c7d46e).
+     - every bench run at both levels; seen to fail with the bound at 2
+     - fixed, passes
+   * - C5
+     - A REPLAY that restarts the partner's walk leaves two IDLE flits, and
+       a receiver that has left its wait on the old walk's copy counts a
+       sequence error and sends one REPLAY more than the errors asked for
+       (97 for 96 errors at L = 24). The specification described the gap for
+       the port's own rewinds only.
+     - minor
+     - None in the RTL. The pair bench counts one REPLAY for each wait
+       started, and bounds each wait by the 59-cycle round trip.
+     - ``make bench-pair``
+     - accepted, passes
+   * - C6
+     - With the larger partition the top's hold buffers came to 9.30% of
+       its standard-cell area, over the 8% target.
+     - moderate
+     - The ECO's hold repairs may use the kit's hold buffers HB1xp67 to
+       HB4xp67, which the platform bars with every *xp* cell (commit
+       02fe79f).
+     - ``make check-targets``
+     - fixed, passes (6.68%)
+   * - C7
+     - The scheduled offsets of u_sched1 and u_hist1 ended 15.2 ps from
+       their target, against 15 ps, after the final passes rerouted their
+       nets.
+     - minor
+     - The final functional pass retunes any offset more than 5 ps off, on
+       extracted wires (commit 5852378).
+     - ``make check-clocks``
+     - fixed, passes
+   * - C8
+     - Flat timing misses functional hold at FF by 0.6 ps from ``net_bus``
+       into its pin registers. The hierarchy's reference for the port
+       budgets lies about 50 ps before the top's own at FF, because the
+       tree leaves the top's registers about 24 ps after the partitions' at
+       SS. The top's own sign-off passes these paths.
+     - minor
+     - None that holds the other targets. Delay cells at the partitions'
+       core_clk pins overshot by 4 to 38 ps and cost up to 100 ps of setup,
+       and padding ``net_bus`` against a reference 55 ps earlier put the
+       hold buffers at 8.64%.
+     - flat timing in functional mode
+     - open, listed in the sign-off's pending rows
+   * - C9
+     - The 34-entry receive payload buffer raises the partition's starting
+       utilization to 63.2% on the outline that was fixed at the freeze,
+       against the specification's 54%.
+     - moderate
+     - None. The outline is locked as a die-area goal, so the partition
+       keeps it, and it routes at 68.8% with setup +73.1 ps.
+     - ``make check-targets``
+     - open, listed
+
