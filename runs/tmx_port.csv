@@ -7,3 +7,4 @@ place_5,placement,86.0,0.0,18.2,,,4664.7,framer waits once for a rewound walk; s
 route_1,signoff,50.6,0.0,-64.0,0,0,5166.1,first route to GDS; chains cut by location; shift-mode hold at the read data inputs and rx_rst_n removal missed; hold buffers 7.25% of area
 route_2,signoff,50.0,0.0,10.1,0,0,4902.9,chains kept by clock gate; rx tree at 346 ps; ECO in shift then functional mode; every check passed; signed off (SIGNOFF PASS) once the stale pending rows were removed
 route_3,signoff,76.1,0.0,5.8,0,0,4940.4,assertions wait for reset; M6 straps 0.576 um for the top's drop; ECO repairs scan_en's slews with the mode pins free; SIGNOFF PASS
+route_4,signoff,73.1,0.0,8.5,0,0,5697.5,receive payload buffer of 34 entries (review P4) and the tap assertion; starting utilization 63.15% on the locked outline; SIGNOFF PASS
