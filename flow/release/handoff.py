@@ -238,6 +238,13 @@ def plan_level(name, config_path, signoff, views, configs, inputs_only):
         files.append(("lef", "-", lef, f"{name}.lef"))
         files += [("liberty", corner, Path(libraries[corner]), f"{name}_{corner}.lib") for corner in CORNERS]
 
+    # A hardened block's rx registers shift behind its scan_clk pin, which its functional views don't time.
+    if above and view_dir is not None:
+        for corner in ("slow", "fast"):
+            latency = need(view_dir / f"{name}_shift_{corner}.latency", name, f"shift-mode latency {corner}")
+            check_text(latency, r"^rx_registers \{\d+ ", name, f"shift-mode latency {corner}")
+            files.append(("shift latency", corner, latency, latency.name))
+
     # Netlists and parasitics of sign-off's own export
     netlist = need(Path(signoff) / "layout" / "final.v", name, "netlist")
     check_text(netlist, rf"^module {re.escape(name)} \(", name, "netlist")

@@ -27,7 +27,8 @@ views-top:
 
 # WHOLE SIGN-OFF OF BOTH LEVELS
 # A level whose sign-off fails does not stop the rest, so its exit status is ignored here
-# and the last step fails the target unless each level's report reads PASS or OPEN.
+# and the last step fails the target unless each level's report reads PASS or OPEN and
+# every own check passes; the own checks run whatever the verdicts.
 # Each report is removed before its run, so that a run that writes none can't pass on an old one.
 # The partition's stages are prerequisites of port-layout in order, so they run one at a time.
 SIGNOFF_JOBS := 8
@@ -41,8 +42,8 @@ signoff:
 	$(MAKE) --no-print-directory views-top
 	rm -f $(TOP_SIGNOFF)/report.json
 	-signoff run signoff/tmx_top.toml --record --out $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks
-	@status=0; for report in $(PORT_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json; do \
+	@status=0; $(MAKE) --no-print-directory own-checks || { echo "own checks: FAIL"; status=1; }; \
+	for report in $(PORT_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json; do \
 	    verdict=$$($(call signoff_verdict,$$report)); \
 	    echo "$$report: $$verdict"; \
 	    case "$$verdict" in PASS|OPEN) ;; *) status=1;; esac; \
