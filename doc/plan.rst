@@ -543,9 +543,11 @@ input now holds 20,429 cells and 4,475 um2 with scan flops, 54.0% of the same
 core, and the outline is unchanged (commit 8cc5fbc). Every figure below that
 depends on the outline uses 114.48 x 75.60 um.
 
-Both levels were routed on these outlines. The partition's figures are those
-of its signed-off layout, and the top's those of its layout after its ECO,
-which its whole sign-off judged (run record Top routed, second pass).
+Both levels were routed on these outlines, and the outlines became goals of
+the locked limits at the freeze. The partition's figures are those of its
+signed-off layout, and the top's those of its layout after its ECO, which its
+whole sign-off judged (run records Receive payload buffer against a late
+partner and Top routed, third pass).
 
 .. list-table:: Outlines as routed
    :header-rows: 1
@@ -562,7 +564,7 @@ which its whole sign-off judged (run record Top routed, second pass).
      - 114.48
      - 75.60
      - 8,654.69
-     - signed-off layout (third sign-off)
+     - signed-off layout (fourth sign-off)
    * - tmx_port
      - core
      - 112.752
@@ -574,7 +576,7 @@ which its whole sign-off judged (run record Top routed, second pass).
      - 615.222
      - 175.770
      - 108,137.57
-     - layout after the ECO (second pass)
+     - layout after the ECO (third pass)
    * - tmx_top
      - core
      - 615.222
@@ -582,8 +584,12 @@ which its whole sign-off judged (run record Top routed, second pass).
      - 106,144.25
      - same, rows from y = 2.16 to 174.69 um
 
-At sign-off the partition holds 24,738 placed cells of 4,940 um2, 59.7% of
-its core, against 20,427 cells after synthesis. The top's core starts at the
+At its fourth sign-off the partition holds 27,645 placed cells of
+5,697.5 um2, 68.8% of its core, against 22,834 cells after synthesis. The
+receive payload buffer's 18 extra entries (section Receive payload buffer)
+raised the synthesized netlist with scan flops from 4,475 to 5,229 um2, so
+on the locked outline the partition starts at 63.15% instead of the
+specification's 54%. It still routes clean, with setup +73.1 ps. The top's core starts at the
 partitions' south edge, because the strip below carries only lane wires, and
 its rows stop four rows short of the north edge. The floorplan geometry at
 commit f542b73 ran the core to the die's north edge (173.61 um tall).
