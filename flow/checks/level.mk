@@ -150,3 +150,20 @@ test-own-checks:
 	@python3 tests/cases/port_buffers_lane_load.py < $(CHECK_TOP_DEF) > $(CHECK_CASES)/port_buffers_lane_load.def
 	@$(call own_expect_failure,$(MAKE) --no-print-directory check-port-buffers \
 	    CHECK_TOP_DEF=$(CHECK_CASES)/port_buffers_lane_load.def,port_buffers_lane_load,lane_rx1.7.: net lane_rx1.7. also connects)
+	@$(call own_expect_failure,$(MAKE) --no-print-directory offset-table \
+	    TOP_FREEZE_REGISTER=u_freeze.missing_register,offset_table_missing_register,offset-table: FAIL no register)
+
+# OFFSET TABLE
+# The scheduled offsets at SS and FF with their hold cost at FF, and each level's
+# hold buffers, on the same flat view as check-clocks.
+.PHONY: offset-table
+offset-table: flat-top-view
+	@case "$(CHECK_TOP_SIGNED)$(CHECK_TOP_DEF)" in *placed.def) \
+	    echo "offset-table: FAIL tmx_top has no clock tree in $(CHECK_TOP_DEF)"; exit 1;; esac; \
+	    $(CHECK_CLOCK_ENV) FLAT_CELL_LEFS="$(TOP_CELL_LEFS)" $(CHECK_PNR) scripts/offset_table.tcl \
+	        > $(CHECKS_BUILD)/flat/offset_table.log 2>&1; \
+	    status=$$?; grep "^offset-table" $(CHECKS_BUILD)/flat/offset_table.log \
+	    || { echo "offset-table: FAIL no result, see $(CHECKS_BUILD)/flat/offset_table.log"; exit 1; }; \
+	    [ $$status = 0 ] || grep -q "^offset-table: FAIL" $(CHECKS_BUILD)/flat/offset_table.log \
+	    || echo "offset-table: FAIL exit $$status, see $(CHECKS_BUILD)/flat/offset_table.log"; \
+	    exit $$status
