@@ -5,117 +5,343 @@ Babusar-TMX is the block ``tmx_top``, placed six times on the interconnect
 chip. Each copy carries four time-multiplexed SerDes links, each to a port of
 another Babusar-TMX block, and exchanges one slot of nets with the emulation
 array in every core cycle. It is built in ASAP7 at 1.125 GHz as two levels.
-The partition ``tmx_port`` is hardened once and placed four times in a row on
-the south edge, and the top holds the eight SRAMs and the shared control north
-of them. The partition's outline is 114.48 x 75.60 um and the die 615.222 x
-175.770 um. The partition is routed and signed off (run record Partition
-routed, third sign-off). The top is routed on that die and through its ECO,
-and its whole sign-off is open only on three rows that the sign-off command
-cannot judge (run record Top routed, second pass). The RTL was frozen at
-commit 173a326 and has one change with its reason since, at commit 71e677d.
-The block routes M1 to M7 and leaves M8 and above to the chip.
+The partition ``tmx_port`` (114.48 x 75.60 um, 22,834 cells after synthesis)
+is hardened once and placed four times in a row on the south edge
+(``u_port0`` to ``u_port3``). The top (615.222 x 175.770 um, 3,750 cells after
+synthesis) holds the eight SRAMs (``fakeram_256x128``), the sequencer, the
+freeze stage and the AHB register port north of them. The block routes M1 to
+M7 and leaves M8 and above to the chip.
 
-The ports, registers and link rules are specified in the Babusar-TMX interface
-document, and sizes, clocking and floorplan are derived in the Babusar-TMX
-plan. Here we collect what the chip must provide and what it receives.
+The ports, registers and link rules are specified in the Babusar-TMX
+interface document, and sizes, clocking and floorplan are derived in the
+Babusar-TMX plan. Here we collect what the chip must provide and what it
+receives. The RTL is that of commit 7c7d46e, which has three changes since
+the freeze at commit 173a326, each with its reason (71e677d, 9680e9d with the
+34-entry receive payload buffer, and 7c7d46e).
+
+The partition is signed off (SIGNOFF PASS, run record Receive payload buffer
+against a late partner, section The partition's fourth sign-off). The top's
+whole sign-off on its layout after the ECO reads SIGNOFF OPEN, with 27 checks
+passed and two open. Both open checks stop at the partition's edge: the rx
+ports count from the bare rx_clk edge because the registers that they reach
+are inside the hardened partition (``make check-rx-top`` times them from
+those registers), and the lane, rx clock and rx reset ports have their
+buffers inside the partition (``make check-port-buffers``). Every figure
+below is marked with the run that made it. Our own checks ran on the same
+layouts, at commit dd716f1.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff/<level>/`` and lists
+them with their checksums in ``build/handoff/manifest.txt``. It checks each
+file against the sign-off report of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 18 20 22
+
+   * - Level
+     - View
+     - Corner or mode
+     - Make target
+     - Run that made it
+   * - tmx_port
+     - GDS, LEF
+     -
+     - ``port-layout`` (``port-views``)
+     - release run (run record Release 1.0)
+   * - tmx_port
+     - Liberty
+     - slow, typical, fast (func)
+     - ``port-layout`` (``port-views``)
+     - release run (run record Release 1.0)
+   * - tmx_port
+     - shift-mode latency
+     - slow, fast
+     - ``port-layout`` (``port-views``)
+     - release run (run record Release 1.0)
+   * - tmx_port
+     - netlist, power-pin netlist
+     -
+     - ``signoff``
+     - release run (run record Release 1.0)
+   * - tmx_port
+     - SPEF
+     - SS, TT, FF
+     - ``signoff``
+     - release run (run record Release 1.0)
+   * - tmx_port
+     - SDC
+     - func, shift
+     - none, kept in ``constraints/``
+     - release run (run record Release 1.0)
+   * - tmx_top
+     - GDS (tmx_port merged, SRAMs as black boxes)
+     -
+     - ``gds-top``
+     - release run (run record Release 1.0)
+   * - tmx_top
+     - LEF, Liberty
+     - slow, typical, fast (func)
+     - ``views-top`` (run by ``handoff``)
+     - release run (run record Release 1.0)
+   * - tmx_top
+     - netlist, power-pin netlist
+     -
+     - ``signoff``
+     - release run (run record Release 1.0)
+   * - tmx_top
+     - SPEF
+     - SS, TT, FF
+     - ``signoff``
+     - release run (run record Release 1.0)
+   * - tmx_top
+     - SDC
+     - func, shift
+     - none, kept in ``constraints/``
+     - release run (run record Release 1.0)
+
+The Liberty views are functional only, and their clock paths carry the
+insertion delays given under Clocks. The chip team times shift mode flat, as
+``make flat-timing`` does:
+
+* link ``tmx_top.v`` with ``tmx_port.v`` behind ``u_port0`` to ``u_port3``;
+* read each level's SPEF, the partition's once for each copy with
+  ``read_spef -path u_portN``;
+* apply ``tmx_top.shift.sdc``, with the exceptions of ``tmx_port.shift.sdc``
+  mapped onto the registers and pins of each copy (that file holds none at
+  present, while the functional one holds six);
+* disable the D checks of the scan flops, which ``scan_en`` = 1 holds on SI.
+
+In shift mode each partition's rx registers take scan_clk through the
+partition's rx clock mux, which its functional views do not time. The
+partition's views step measures their latency behind its scan_clk pin and
+writes it to ``tmx_port_shift_slow.latency`` and
+``tmx_port_shift_fast.latency``. The top balances its scan_clk branches
+against these figures, so that every tree shifts together. The files behind
+the fourth sign-off (``make port-layout`` of that run) give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Registers behind the partition's pins
+     - Count
+     - Mean latency at SS (range)
+     - Mean latency at FF (range)
+   * - rx registers, from ``scan_clk``
+     - 2,753
+     - 293.5 ps (285.4 to 301.1)
+     - 149.4 ps (142.4 to 153.8)
+   * - core registers, from ``core_clk``
+     - 7,758
+     - 250.1 ps (234.0 to 262.8)
+     - 130.4 ps (118.5 to 141.0)
 
 
 Clocks
 ------
 
+Every pin budget counts from the mean clock arrival at the registers behind
+the pins, so the chip must time its clocks to the block with the insertion
+below. The figures are means at SS over every register of the domain in the
+whole hierarchy (``make check-clocks`` on the layouts of commit dd716f1).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 15 15 14 16
+   :widths: 14 26 14 26 20
 
    * - Clock
-     - Source
-     - Period
+     - The chip supplies
      - Pin
-     - Insertion in the block
+     - Insertion in the block, SS
      - Drives
    * - ``core_clk``
-     - chip PLL
-     - 888 ps
-     - north
-     - 595 ps to the partition flops
+     - chip PLL, 888 ps
+     - north, x = 338.2 um
+     - 601.2 ps over 32,029 registers (576.0 to 639.2 ps), target 595 ps
      - top, SRAMs, partition core side, TX lanes
    * - ``rx_clk0`` to ``rx_clk3``
-     - SerDes of port p, recovered, at the frequency of ``core_clk`` and of
-       any phase
-     - 888 ps
+     - SerDes of port p, recovered, at core_clk's frequency and any phase
      - south, under partition p
-     - 350 ps
+     - 344.0 ps over 2,753 registers each (skew 15.9 ps), target 350 ps
      - deskew, elastic buffer write side
    * - ``hclk``
-     - fabric, asynchronous to the others
-     - 2.5 ns
-     - north
-     - core_clk's, about 590 ps
+     - fabric, 2.5 ns, asynchronous to the others
+     - north, x = 336.7 um
+     - 350.5 ps over 106 registers (skew 12.0 ps), target 350 ps
      - ``tmx_ahb``
    * - ``scan_clk``
-     - tester
-     - 10 ns
-     - north
-     - not balanced
-     - every register, shift mode only
+     - tester, 10 ns, shift mode only
+     - north, x = 343.8 um
+     - no target, 716 ps at the top's own registers (top sign-off)
+     - every register in shift mode
 
-The insertion figures are the block's targets. hclk follows core_clk because
-one scan_clk runs through both trees in shift mode. On the top's routed layout
-(run record Top routed, second pass), at the slow corner, core_clk reaches the
-registers of the hierarchy at a mean of 595 ps, rx_clk at 343 ps and hclk at
-593 ps. Every pin budget counts from the mean clock arrival at the registers
-behind the pins, so the chip's clock to the block must be timed with that
-insertion. The scheduled offsets inside the block (the SRAM clocks 60 ps
-early, the freeze register 60 ps late) leave every port register at balanced
-latency and are not seen at the pins. The top's Liberty views carry these
-latencies.
+The core_clk skew across the hierarchy is 63.2 ps. The top's own core_clk
+registers reach a mean of 623.7 ps and the partitions' 592.5 to 608.1 ps,
+each partition's own tree taking about 219.5 ps from its pin. hclk has its
+own 350 ps in functional mode. In shift mode scan_clk runs through the
+core_clk and hclk muxes at the top and through each partition's rx clock mux,
+and delay cells on scan_clk's own branches in front of the hclk mux and each
+partition's scan_clk pin bring the hclk and rx registers to the core_clk
+registers, so every tree shifts together. These cells carry no functional
+clock.
 
-Power
------
+The scheduled offsets inside the block leave every port register at balanced
+latency, so they are not seen at the pins.
 
-The top's supply pins are its M7 straps, 0.544 um wide, which run north to
-south over the whole height, VDD at x = 5 + 10k um and VSS at x = 10k um in
-the block's coordinates. We assume that the chip's grid drops onto them every
-40 um in each direction. The IR analysis places its sources at these points:
+
+Scheduled offsets and hold repair
+---------------------------------
+
+Two offsets take time from short paths and give it to the replay read and the
+freeze stage. Each is measured against the balanced core_clk latency, the
+mean over every core_clk register of the hierarchy with clock gates and the
+offset sinks left out: 601.2 ps at SS and 324.2 ps at FF over 32,029
+registers. An offset must be met within 15 ps at SS. The hold cost is the
+worst hold slack at FF of the paths that the offset tightens, which are the
+paths launched at an early sink and the paths captured at a late one, and
+the offset at FF is the part of it that the offset takes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 45 40
+   :widths: 24 10 42 24
 
-   * - Net
-     - Drop points (um)
-     - Strap
-   * - VDD
-     - (25 + 40i, 20 + 40j)
-     - x = 5 + 10k
-   * - VSS
-     - (40 + 40i, 40 + 40j)
-     - x = 10k
+   * - Sinks
+     - Target
+     - Reason
+     - Hold cost at FF
+   * - clock pins of the eight SRAMs (``u_schedp.u_ram``, ``u_histp.u_ram``)
+     - 60 ps early
+     - The read data leaves 218 ps after the clock, plus 10% for the
+       typical-only view, and crosses the channel into a partition on the
+       replay and schedule paths. The address side is one register and a
+       short wire.
+     - worst +172.4 ps, on read data into the partitions, of which the
+       offset takes 33.1 to 44.5 ps
+   * - the freeze register ``u_freeze.freeze$_SDFF_PP1_``
+     - 60 ps late
+     - Its inputs come from all four partitions and route around the
+       keep-out. Its output goes to the sequencer beside it.
+     - +18.9 ps, on its scan input from ``hold_out``'s register, of which the
+       offset takes 25.8 ps
 
-Here i and j count from 0 within the die, and x and y give the strap
-centers. The keep-out at x = 359.133 to 379.133 um, y = 77.76 to 97.76 um is
-an obstruction on every layer of the top, so the VSS point at (360, 80) um
-cannot land there. We ask the chip grid to drop that point at (350, 80) um
-instead, on the nearest VSS strap clear of the keep-out, and the analysis
-places it there. On the current die this gives 60 VDD and 60 VSS points, and
-the top's flow checks after each floorplan that every point lands on an M7
-strap of its own net. The static IR limit of 3% per rail is counted from these
-points and shared as 2% at the top and 1% in each partition, with 5 mW for
-each SRAM (an estimate). The chip's own drop above M7 is not part of it.
+The figures per sink come from ``make offset-table`` on the layouts of
+commit dd716f1, in ps:
 
-The partition's supplies are its M6 straps, 0.576 um wide, which the top
-joins to M7. Over the partitions the top's M7 straps come in bundles of
-seven, 0.64 um apart, so that the partitions' current reaches the straps with
-drop points. The partition's own static drop is 0.45% at its sign-off.
-The top's whole sign-off finds a static drop of 1.83% on VDD and 1.61% on VSS,
-the worst at the SRAMs, counted through the partitions' own grids.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 9 9 11 10 22
+
+   * - Sink
+     - Target
+     - SS
+     - FF
+     - Hold at FF
+     - Offset part
+     - Worst hold path at FF
+   * - ``u_sched0.u_ram/clk``
+     - -60
+     - -49.4
+     - -33.1
+     - +202.1
+     - 33.1
+     - to ``u_port0`` ``sched_q``
+   * - ``u_sched1.u_ram/clk``
+     - -60
+     - -60.2
+     - -33.9
+     - +189.1
+     - 33.9
+     - to ``u_port1`` ``sched_q``
+   * - ``u_sched2.u_ram/clk``
+     - -60
+     - -56.1
+     - -43.6
+     - +173.6
+     - 43.6
+     - to ``u_port2`` ``sched_q``
+   * - ``u_sched3.u_ram/clk``
+     - -60
+     - -61.5
+     - -44.3
+     - +195.1
+     - 44.3
+     - to ``u_port3`` ``sched_q``
+   * - ``u_hist0.u_ram/clk``
+     - -60
+     - -49.6
+     - -33.3
+     - +183.4
+     - 33.3
+     - to ``u_port0`` ``read_flit``
+   * - ``u_hist1.u_ram/clk``
+     - -60
+     - -60.6
+     - -34.3
+     - +188.0
+     - 34.3
+     - to ``u_port1`` ``read_flit``
+   * - ``u_hist2.u_ram/clk``
+     - -60
+     - -56.4
+     - -43.9
+     - +172.4
+     - 43.9
+     - to ``u_port2`` ``read_flit``
+   * - ``u_hist3.u_ram/clk``
+     - -60
+     - -61.7
+     - -44.5
+     - +180.1
+     - 44.5
+     - to ``u_port3`` ``read_flit``
+   * - ``u_freeze.freeze$_SDFF_PP1_/CLK``
+     - +60
+     - +56.5
+     - +25.8
+     - +18.9
+     - 25.8
+     - from ``u_freeze.hold_out$_SDFF_PP1_`` at SI
+
+Every offset is met at SS. Those of partition 0's two SRAMs fall about
+10.5 ps short of the target, inside the tolerance. At FF the offsets shrink with the cell delays that make them,
+and no target applies there.
+
+Hold buffers are the cells that the hold repair names ``hold<N>``. Each
+level must keep them under 8% of its standard-cell area. The partition's are
+counted in one copy (``make offset-table`` on the layouts of commit dd716f1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 26 24
+
+   * - Level
+     - Hold buffers
+     - Area
+     - Share of standard-cell area
+     - Standard cells
+   * - tmx_port
+     - 1,561
+     - 129.4 um2
+     - 2.27% of 5,697.5 um2
+     - 27,645
+   * - tmx_top
+     - 1,572
+     - 114.2 um2
+     - 6.68% of 1,709.5 um2
+     - 14,267
+
 
 Pins
 ----
 
 Every pin stands on the north or the south edge, at both levels. The
 partition's pins, in its own coordinates, come from its pin constraints for
-the 114.48 x 75.60 um outline, 1,061 in all (north 803, south 258):
+the 114.48 x 75.60 um outline, 1,061 in all (north 803, south 258), on M3 and
+M5:
 
 .. list-table::
    :header-rows: 1
@@ -153,11 +379,18 @@ the 114.48 x 75.60 um outline, 1,061 in all (north 803, south 258):
      - 103.7 to 114.0
      - ``net_out``, ``net_out_valid``
 
-The partition's signal pins are on M3 and M5. At the top each lane, ``rx_clk``
-and ``rx_rst_n`` pin stands on the south edge directly under the partition pin
-that it feeds, on the same layer. The north pins of the top stand on M5 and
-M7, between the supply straps, in these spans of the floorplan generator at
-commit f542b73:
+The keep-out for the chip's thermal and process monitor covers x = 359.133 to
+379.133 um and y = 77.76 to 97.76 um of the top, from the partitions' north
+edge through the channel into the SRAM row. It is a placement blockage and an
+obstruction on M1 to M7. Its shadow falls on the north edge of partition 2,
+and because the partition is hardened once, every copy keeps the same span
+free of pins.
+
+The top's south edge carries 1,032 pins. Each lane, ``rx_clk`` and
+``rx_rst_n`` pin stands directly under the partition pin that it feeds, on
+the same layer, and has no cell of the top. The 806 north pins stand on M5
+and M7 between the supply straps, in these spans of the top's pin
+constraints, as placed in its signed-off layout:
 
 .. list-table::
    :header-rows: 1
@@ -165,185 +398,230 @@ commit f542b73:
 
    * - x (um)
      - Pins
-   * - 5.0 to 64.6
-     - AHB, ``hclk``, ``ahb_hresetn``, ``scan_clk``, ``test_mode``,
-       ``scan_en``, top chains 24 to 26
-   * - 102.1 to 187.3
+   * - 5.0 to 61.6
+     - AHB, ``test_mode``, ``scan_en``, chains 24 to 26
+   * - 99.1 to 187.8
      - ``net_out[95:0]``, ``net_out_valid[0]``, chains 0 to 5
-   * - 224.8 to 274.8
+   * - 225.2 to 278.6
      - ``net_out[191:96]``, ``net_out_valid[1]``, chains 6 to 11
-   * - 275.8 to 331.8
+   * - 279.6 to 335.6
      - ``net_bus``, over the middle of the die because it reaches all four
        partitions
-   * - 332.8 to 347.8
-     - ``core_clk``, ``core_rst_n``, ``net_slot``, ``net_slot_valid``,
-       ``hold_in``, ``hold_out``
-   * - 348.8 to 432.7
+   * - 336.6 to 351.6
+     - ``core_clk``, ``hclk``, ``scan_clk``, ``core_rst_n``, ``net_slot``,
+       ``net_slot_valid``, ``hold_in``, ``hold_out``
+   * - 352.6 to 440.0
      - ``net_out[287:192]``, ``net_out_valid[2]``, chains 12 to 17
-   * - 470.1 to 600.6
+   * - 477.5 to 608.2
      - ``net_out[383:288]``, ``net_out_valid[3]``, chains 18 to 23
+
+The clock pins stand together because both clock muxes stand under them, so
+that in shift mode scan_clk reaches the core_clk and hclk trees together.
+
+
+Power
+-----
+
+The top's supply pins are its M7 straps, 0.544 um wide, which run north to
+south over the whole height, VDD at x = 5 + 10k um and VSS at x = 10 + 10k um
+in the block's coordinates. We assume that the chip's grid drops onto them
+every 40 um in each direction. The IR analysis places its sources at these
+points, 60 for VDD and 60 for VSS on the current die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Net
+     - Drop points (um)
+     - Strap
+   * - VDD
+     - (25 + 40i, 20 + 40j)
+     - x = 5 + 10k
+   * - VSS
+     - (40 + 40i, 40 + 40j), except (350, 80) for (360, 80)
+     - x = 10 + 10k
+
+Here i and j count from 0 within the die. The VSS point at (360, 80) um falls
+in the keep-out, where the top has no strap, so we assume the chip grid
+drops it at (350, 80) um instead, on the nearest VSS strap clear of the
+keep-out. The chip team must confirm this point. The top's flow checks after
+each floorplan that every point lands on an M7 strap of its own net.
+
+The partition's supplies are its M6 straps, 0.576 um wide, which the top
+joins to M7. Over the partitions the top's M7 straps come in bundles of
+seven, 0.64 um apart, so that the partitions' current reaches the straps
+with drop points. The static IR limit of 3% per rail is counted from the drop
+points and shared between the levels, because their drops add. The chip's own
+drop above M7 is not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - Level
+     - Share of 3%
+     - Static drop found
+     - Run
+   * - tmx_port
+     - 1%
+     - 0.63% VDD, 0.66% VSS
+     - partition's fourth sign-off
+   * - tmx_top
+     - 2%
+     - 1.87% VDD (at ``u_sched1``), 1.61% VSS (at ``u_hist3``), through the
+       partitions' own grids
+     - top sign-off
+
+Power on the sign-off's workload run at TT is 7.88 mW for each partition
+(partition's fourth sign-off) and 107.3 mW for the whole block, the four
+partitions and eight SRAMs included (top sign-off).
+
+
+Operation
+---------
+
+The array has a one-cycle turnaround on ``net_slot``. The ``net_slot``
+register loads with the token at edge T, the array registers it at T+1 and
+drives the nets of that slot on ``net_bus`` in the next cycle, and
+``net_bus_q`` captures them at T+2. While ``net_slot_valid`` = 0,
+``net_slot`` shows the slot of the next token, and the array must not use it.
+
+A slot's ``net_out`` word appears at most 40 tokens after its token. Nets
+that the array needs at the next emulated edge must therefore be scheduled in
+slots 0 to N - 40 of an emulated cycle of N slots, that is at least 40 slots
+before the wrap.
+
+Software writes ``queue_limit`` in each port's ``PORTp_CFG`` before it sets
+run. The setting is per link:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - One-way latency L of the port's link
+     - ``queue_limit``
+   * - up to 24 cycles
+     - L + 5, at most 29 (for example 17 at L = 12, 29 at L = 24)
+   * - above 24 cycles
+     - not supported
+
+L counts from a token to its flit in the partner's checker. With L + 5 the
+leading block waits once it is about 8 tokens ahead of its partner. The
+limit of 29 comes from the receive payload buffer. It holds 34 payloads, and
+it never holds more than the partner's scatter queue did, which never holds
+more than ``queue_limit`` + 5 (interface document, section Freeze). A higher
+setting, the reset value 34 included, can overflow the partner's buffer,
+which fails the link.
+
+``hold_in`` must be the chip hold network's OR of every block's ``hold_out``,
+with the same delay to every block. The start procedure is given in the
+interface document, section Starting a run.
+
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and each clock must run while
+its reset is asserted, for at least 4 edges. ``core_rst_n`` and ``rx_rst_n*``
+are released through a two-flop synchronizer at their root, and
+``ahb_hresetn`` is used as it arrives. In test mode the synchronizers pass the
+pin straight through. Resets asserted together act as the sum of each alone,
+and the order of release is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Every core_clk register resets, with run = 0 and ``hold_out`` = 1.
+       All four links train again, and the register file takes no request
+       for 15 core cycles after the release. SRAM contents and deskew taps
+       are kept.
+   * - ``rx_rst_n`` of port p
+     - Port p's deskew and elastic write side reset, and its link trains
+       again after the release. Other ports carry on. A run in progress is
+       aborted.
+   * - ``ahb_hresetn``
+     - Only the AHB bridge resets. Core registers and the transport are not
+       touched. The bridge raises no request for 6 hclk cycles after the
+       release.
 
 
 Scan
 ----
 
-The block has 27 chains at the top pins. No chain mixes functional clock
-domains, so none has a lockup latch, and in shift mode every chain runs on
-``scan_clk`` with 4 ns outside each scan pin. Each partition chain keeps the
-flops behind one clock gate together.
+The block has 27 chains at the top pins, ``scan_in[k]`` to ``scan_out[k]``
+at the north edge. No chain mixes functional clock domains, so none has a
+lockup latch. In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every chain
+runs on ``scan_clk`` with 4 ns outside each scan pin, and the resets are held
+steady. The lengths and the polarity come from ``make scan-shift`` on the
+layouts of commit dd716f1, which shifts a random pattern through every
+chain. A bit enters each chain as it is driven on ``scan_in`` and leaves on
+``scan_out`` as given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 24 40
+   :widths: 16 16 22 18 28
 
    * - Top chain
      - Level
      - Functional domain
      - Flops
-   * - 6p to 6p + 2
+     - At ``scan_out``
+   * - 6p, 6p + 2
      - partition p
      - ``core_clk``
-     - 1,498 each
-   * - 6p + 3
+     - 1,939 each
+     - inverted
+   * - 6p + 1, 6p + 3
      - partition p
      - ``core_clk``
-     - 1,499
+     - 1,940 each
+     - true
    * - 6p + 4
      - partition p
      - ``rx_clk`` of port p
      - 1,375
+     - inverted
    * - 6p + 5
      - partition p
      - ``rx_clk`` of port p
      - 1,376
+     - true
    * - 24, 25
      - top
      - ``core_clk``
      - 498 each
+     - true
    * - 26
      - top
      - ``hclk``
      - 106
+     - true
 
-The lengths are those of the routed layouts. Chains 6p + 3 and 6p + 4 shift
-out inverted and the others true, because every ``SDFH`` flop has only QN.
-The RTL ties ``scan_out[26:24]`` low, and the top's flow stitches its own
-flops between those pins after placement. In shift mode each partition's rx
-chains run on its scan_clk pin, which the top feeds through a branch of its
-own. The rx registers of ``u_port1`` and ``u_port2`` then shift with every
-other register, and those of ``u_port0`` and ``u_port3`` about 70 ps later.
+Each partition chain keeps the flops behind one clock gate together. The top
+stitches its own flops between ``scan_in[26:24]`` and ``scan_out[26:24]``
+after placement. The two stages of the core reset synchronizer are not on any
+chain.
 
 
-Hand-off views
---------------
+Estimates and unchecked figures
+-------------------------------
 
-Each view is built by a ``make`` target from a clean checkout. ``make
-port-layout`` takes the partition from placement through its clock tree,
-routing, the ECO and the GDS, and ends with ``port-views``, which writes the
-views from the routed and extracted layout to ``build/tmx_port/views``, one
-corner a session. ``make ci`` builds the partition only through placement,
-with its equivalence proof, the floorplan check and the early sign-off of
-both levels (the top's on its synthesized netlist), after the model self-test
-and the bench at both levels with mutants and coverage at the top.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 20 44
-
-   * - View
-     - Level
-     - Make target
-     - State
-   * - GDS (``tmx_port.gds``)
-     - partition
-     - ``port-layout``
-     - from the signed-off layout
-   * - LEF (``tmx_port.lef``)
-     - partition
-     - ``port-layout``
-     - from the signed-off layout, supply pins on M6
-   * - Liberty (``tmx_port_slow.lib``, ``tmx_port_typical.lib``,
-       ``tmx_port_fast.lib``)
-     - partition
-     - ``port-layout``
-     - from the signed-off layout, one per corner; the core_clk tree path
-       reaches 235 ps slow, 166 ps typical and 128 ps fast
-   * - netlist and SPEF
-     - partition
-     - ``port-layout``
-     - the flow's final netlist and extraction; sign-off extracts its own
-       parasitics per corner
-   * - GDS (``tmx_top.gds``, the SRAMs as black boxes), LEF
-       (``tmx_top.lef``), Liberty (``tmx_top_slow.lib``,
-       ``tmx_top_typical.lib``, ``tmx_top_fast.lib``)
-     - top
-     - ``views-top``
-     - from the top's layout after its ECO, one corner a session, written to
-       ``build/tmx_top/views``; from a layout whose sign-off is open on
-       three rows
-   * - netlist and SPEF
-     - top
-     - ``gds-top``
-     - the ECO's final database and extraction; sign-off extracts its own
-       parasitics per corner
-   * - SDC, ``func`` and ``shift``
-     - both
-     - none (kept as written)
-     - written, four files, one a mode and level
-   * - offset table
-     - top
-     - ``check-clocks``
-     - measured on the top's routed layout; every offset passes
-
-The views of the partition are those that the top's flow reads. ``make
-signoff`` builds both levels from a clean checkout, with each level's whole
-sign-off run, the top's views and the own checks, and fails when either
-level's sign-off fails.
-
-
-Own checks
-----------
-
-Sign-off times each level on its own and leaves the chains untraced, so
-``make own-checks`` runs checks of our own on the whole block and ends with a
-count of passes and failures. Each check takes a level's sign-off output
-where it is newer than the level's final layout, and otherwise the newest
-stage of its flow. ``make test-own-checks`` runs each check on a bad input
-and expects it to fail for its own reason.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Target
-     - Check
-     - Result on the top's routed layout (run record Top routed, second pass)
-   * - ``flat-timing``
-     - the top's netlist with the partition's behind each copy, with both
-       levels' parasitics and the top's constraints, both modes at SS and FF
-     - functional mode passes; shift mode misses hold at FF by up to 16.0 ps
-       on scan inputs' first flops, which the flat run counts from the
-       hierarchy's mean clock arrival
-   * - ``scan-shift``
-     - traces every chain and shifts a random pattern through all of them
-     - passes, 27 of 27 chains
-   * - ``check-targets``
-     - SLVT share, hold-buffer area, starting utilization and channels
-     - passes at both levels
-   * - ``check-clocks``
-     - insertion, skew and offsets at the slow corner, flat
-     - passes
-   * - ``check-port-buffers``
-     - every lane, rx clock and rx reset port reaches one partition pin and
-       nothing else, and a buffer alone stands behind that pin
-     - passes, 1,032 ports
-   * - ``four-state``
-     - the bench's four-state run
-     - passes
-   * - ``check-floorplan``
-     - the floorplan check of CI
-     - passes
-
-The run record Top routed, second pass gives the figures of each check. The
-clock check accepts a domain's mean within 20 ps of its target, a tolerance
-of our own.
+* The SRAM has a typical-only timing view. Every corner uses it, with 10%
+  added to its delays either way, so each path through an SRAM is an
+  estimate. Its power is an estimate too (5 mW for each SRAM in the IR
+  analysis), and so are the top's drop and power where they count it.
+* DRC ran on sampled windows: 36 of the partition's 96 (fourth sign-off) and
+  224 of the top's 1,116 (top sign-off). ``make drc-seeds`` draws further
+  samples.
+* Sign-off extracts the parasitics with one set of RC rules, so the SS, TT
+  and FF SPEF files of each level are the same extraction. The corners differ
+  by their cell libraries only.
+* The workload's activity comes from a run without cell delays, so glitch
+  power is left out.
+* The drop points every 40 um and the moved VSS point at (350, 80) um are
+  assumptions that the chip team must confirm.
