@@ -412,7 +412,7 @@ levels is in the README and the run records.
        the scan inputs as if their budget began 40 ps earlier, for the
        top's own registers, which the tree leaves after the partitions'.
      - flat timing in shift mode, which prints every tree's mean arrival
-     - fixed, passes; trees within 670 to 716 ps at SS, hold +11.1 ps at FF
+     - fixed, passes; trees within 668 to 717 ps at SS, hold +11.1 ps at FF
    * - C3
      - A padded scan-input ECO left seven opens at M1 pins after the final
        functional pass resized cells, and extraction refused the layout. It

@@ -372,7 +372,7 @@ pin, until the hclk registers and the rx registers reach the partitions'
 core_clk registers in shift mode, and its ECO does so again on the routed
 tree. These cells carry no functional clock, so hclk keeps its 350 ps
 in functional mode. The rx registers' latency behind the scan_clk pin is
-measured in the partition's views step (279 ps at SS), because its timing
+measured in the partition's views step (293.5 ps at SS), because its timing
 views are functional.
 
 Of the 595 ps on core_clk we give the partition's own tree about

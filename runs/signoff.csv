@@ -14,7 +14,7 @@ tmx_port,synth_cells,22834
 tmx_port,timed_endpoints,43029
 tmx_port,wire_length_um,200626
 tmx_top,bench_net_gbps,108.11
-tmx_top,cell_area_um2,1759.94
+tmx_top,cell_area_um2,1709.55
 tmx_top,core_area_um2,106144
 tmx_top,die_area_um2,108138
 tmx_top,excepted_endpoints,2186
@@ -22,8 +22,8 @@ tmx_top,exceptions,12
 tmx_top,hold_slack_ns,-0.24902
 tmx_top,max_delays_ns,0.888
 tmx_top,period_ns,0.888
-tmx_top,power_mw,107.647
-tmx_top,setup_slack_ns,-0.209755
+tmx_top,power_mw,107.268
+tmx_top,setup_slack_ns,-0.205558
 tmx_top,synth_cells,3750
 tmx_top,timed_endpoints,13757
-tmx_top,wire_length_um,519972
+tmx_top,wire_length_um,519473

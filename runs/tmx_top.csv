@@ -15,3 +15,4 @@ route_2_cts,clock tree,46.3,0.0,-46.9,,,,insertion counted to the partitions' re
 route_2_grt,global route,31.7,0.0,-0.3,0,,,
 route_2_route,detailed route,38.4,0.0,14.1,,0,,route's own extraction
 route_2_eco,eco,24.1,0.0,10.6,,0,1579.1,shift session then functional; final pass in each mode on extracted wires; sign-off figures (SIGNOFF OPEN on three tool rows)
+route_3_eco,eco,20.0,0.0,7.0,,0,1709.5,hclk at 350 ps with every tree balanced in shift mode; neighbours of changed cells rerouted; hold repair with the kit hold buffers; sign-off figures (SIGNOFF OPEN on three tool rows)
