@@ -543,6 +543,14 @@ input now holds 20,429 cells and 4,475 um2 with scan flops, 54.0% of the same
 core, and the outline is unchanged (commit 8cc5fbc). Every figure below that
 depends on the outline uses 114.48 x 75.60 um.
 
+We therefore take 20,429 cells and 4,475 um2 as the partition's planned size
+at the freeze, in place of the first plan's 26,000 cells and 3,650 um2. The
+deskew depth is at its largest accepted value (12), and nothing was added to
+reach the estimate. After the freeze the receive payload buffer grew from 16
+to 34 entries (section Receive payload buffer), which brought the partition to
+22,834 cells and 5,229 um2 with scan flops on the same outline, 63.15% of its
+core.
+
 Both levels were routed on these outlines, and the outlines became goals of
 the locked limits at the freeze. The partition's figures are those of its
 signed-off layout, and the top's those of its layout after its ECO, which its
@@ -723,8 +731,10 @@ registers. After placement at commit f542b73 the top held 14,139 standard cells 
 1,492 um2 (estimate with ideal clocks), most of them port buffers and the
 buffer trees of the 256 ``net_bus`` wires. The outline is set by the SRAMs
 and the partitions, not by cells, so the smaller count changes nothing in it.
-The whole block comes to 4 x 20,429 + 3,762 = 85,478 cells after synthesis,
-where the first estimate was about 121,000 placed cells.
+With the 34-entry receive payload buffer the whole block comes to
+4 x 22,834 + 3,750 = 95,086 cells after synthesis and 124,847 placed cells,
+where the first estimate was about 121,000 placed cells (section Targets
+gives which count is which).
 
 Keep-out
 ~~~~~~~~
@@ -880,11 +890,11 @@ Targets
 -------
 
 Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF. The
-partition's figures come from its third sign-off (run record Partition routed,
-third sign-off). The top's come from its whole sign-off and from the project's
-own checks on the same layout (run record Top routed, second pass). The flat
-figures hold the partition's signed-off netlist and parasitics behind each
-copy.
+partition's figures come from its fourth sign-off (run record Receive payload
+buffer against a late partner). The top's come from its whole sign-off and
+from the project's own checks on the same layout (run record Top routed,
+third pass). The flat figures hold the partition's signed-off netlist and
+parasitics behind each copy.
 
 .. list-table::
    :header-rows: 1
@@ -896,24 +906,24 @@ copy.
      - tmx_top
    * - clock
      - 1.125 GHz (888 ps), both modes closed
-     - setup +76.1 ps (func, SS), hold +5.8 ps (worst of both modes, shift
+     - setup +73.1 ps (func, SS), hold +8.5 ps (worst of both modes, shift
        at FF)
-     - setup +24.1 ps (func, SS) and shift-mode hold +10.6 ps (FF) at
+     - setup +20.0 ps (func, SS) and shift-mode hold +7.0 ps (FF) at
        sign-off; the rx ports count from the bare clock edge there and are
        timed from the partitions' registers by ``make check-rx-top``
-       (passes). Flat: functional mode passes, shift-mode hold misses by
-       up to 16.0 ps on scan inputs' first flops
+       (passes). Flat: setup +22.3 ps, hold +11.1 ps in both modes
    * - SLVT cells
      - at most 28% of cells, per level
-     - 0.50%
-     - 9.93%
+     - 1.69%
+     - 14.68%
    * - hold buffers
      - under 8% of standard-cell area, per level
-     - 2.60% (1,544 buffers, 128.6 um2)
-     - 5.74% (1,113 buffers, 90.7 of 1,579.1 um2)
+     - 2.27% (1,561 buffers, 129.4 um2)
+     - 6.68% (1,572 buffers, 114.2 of 1,709.5 um2)
    * - partition starting utilization
      - 54%
-     - 54.05%
+     - 63.15%, missed: the 34-entry receive payload buffer on the outline
+       fixed at the freeze (section Partition outline)
      -
    * - top channels
      - at most 12 um
@@ -921,32 +931,44 @@ copy.
      - gaps 11.664 um, channel 11.976 um
    * - insertion delay
      - core_clk 595 ps top pin to partition flops, rx_clk 350 ps, hclk 350 ps
-       (core_clk's latency since the top's routing)
-     - own trees from the partition pins: core_clk mean 240 ps, rx_clk mean
-       344 ps
-     - core_clk mean 594.8 ps over the hierarchy; rx_clk 343.3 ps; hclk
-       593.4 ps
+     - own trees from the partition pins: core_clk mean 219.5 ps, rx_clk
+       mean 344.0 ps
+     - core_clk mean 601.2 ps over the hierarchy; rx_clk 344.0 ps; hclk
+       350.5 ps
    * - skew, offsets excluded
      - 80 ps per partition domain, 100 ps core_clk across the hierarchy
-     - core_clk 27.8 ps and rx_clk 6.8 ps in each copy, flat
-     - core_clk 42.8 ps across the hierarchy
+     - core_clk 30.4 ps and rx_clk 15.9 ps in each copy, flat
+     - core_clk 63.2 ps across the hierarchy
    * - scheduled offsets
      - as listed, each within 15 ps of its target
      - none in the partition
-     - all pass (section Scheduled offsets)
+     - all pass: SRAM pins -49.4 to -61.7 ps, freeze register +56.5 ps
    * - static IR drop
      - 1% in the partition, 2% at the top
-     - 0.45%
-     - 1.83% (VDD, at the SRAMs), 1.61% (VSS)
+     - 0.63% (VDD), 0.66% (VSS)
+     - 1.87% (VDD, at the SRAMs), 1.61% (VSS)
    * - throughput
      - 108 Gb/s on the lowest port, from the workload run
-     - 108.11 Gb/s (``workload``, recorded at sign-off)
+     - 108.11 Gb/s (``workload``, recorded at sign-off) at the bench's 888 ps
+       clock, which is 108.0 Gb/s at 888.9 ps (1.125 GHz)
      - same bench run
    * - freeze and replay
      - 6 and 9 cycles
      - freeze 5, asserted stage by stage; replay 4 in ``long_link``, 7 at
        worst with the own REPLAY cases of ``long_link``; all bench runs pass
      - the same RTL; all bench runs pass at the top
+
+Cell counts come in three kinds. The sign-off's ``size`` check and its
+``all_levels_cells`` figure count each level's cells after synthesis, buffers
+and ties aside, the partition four times: 4 x 22,826 + 3,745 = 95,049. The
+synthesis reports count the buffers and ties too (22,834 and 3,750). The
+placed counts add the clock trees, the repair and hold buffers and the port
+buffers of each layout: 27,645 in the partition and 14,267 at the top, so
+124,847 placed cells over the block, where the first plan expected about
+121,000. The first plan's 26,000 cells for the partition and 17,000 for the
+top's own logic are corrected in sections Partition outline and Top outline:
+the partition's flops are larger than the estimate allowed for, and the top's
+own logic is control around its SRAMs.
 
 The insertion tolerance is not set by this plan. The clock check takes a
 domain's mean within 20 ps of its target, which is our own choice.
