@@ -1579,6 +1579,7 @@ module tmx_tb;
     int latency;
     int base;
     int start;
+    int lost_edge_latency [4];
     link_latency[0] = 4;
     link_latency[1] = 5;
     bring_up(5);
@@ -1719,6 +1720,37 @@ module tmx_tb;
     end
     stop_run();
     drain();
+    for (int p = 0; p < 4; p++)
+      check_port_status(p, 4'b0001);
+
+    // LOST rx_clk EDGE
+    // The elastic buffer passes a flit on in the first cycle that it can, so after a lost
+    // rx_clk edge the flit left waiting in it goes out at once, and a REPLAY from the lanes
+    // reaches the framer one cycle sooner. A whole period is lost to keep each rx phase.
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++)
+        forge_seq[partner(p)] = (tx_next[p] + 256 - 8) % 256;
+      cycles(100);
+      for (int p = 0; p < 4; p++) begin
+        if (replay_latency[p] < 0)
+          fail($sformatf("port %0d did not resend for a REPLAY 8 flits back", p));
+        if (round == 0)
+          lost_edge_latency[p] = replay_latency[p];
+      end
+      // the clock process takes the step at its next low phase and clears it at the end of that
+      for (int p = 0; p < 4; p++) begin
+        wait (rx_clk[p] == 1'b1);
+        rx_step[p] = period_ns;
+      end
+      cycles(40);
+    end
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: REPLAY on the lanes to first replayed flit %0d cycles, %0d after a lost rx_clk edge",
+               p, lost_edge_latency[p], replay_latency[p]);
+      if (replay_latency[p] != lost_edge_latency[p] - 1)
+        fail($sformatf("port %0d replayed %0d cycles after the REPLAY arrived once an rx_clk edge was lost, %0d before it",
+                       p, replay_latency[p], lost_edge_latency[p]));
+    end
     for (int p = 0; p < 4; p++)
       check_port_status(p, 4'b0001);
   endtask
@@ -2090,11 +2122,18 @@ module tmx_tb;
     ahb_idle_and_busy();
     ahb_read(ADDR_CTRL, value);
 
-    // refused accesses: size, alignment, unmapped, read-only
+    // refused accesses: every size but a word, alignment, unmapped, read-only
     ahb_push(ADDR_CTRL, 1'b1, 32'h1, 3'd0);
     ahb_push(ADDR_SLOTS, 1'b1, 32'h7, 3'd1);
     ahb_push(addr_sched(0, 1, 0), 1'b1, 32'hFFFF_FFFF, 3'd0);
     ahb_push(addr_sched(0, 1, 3), 1'b0, 32'h0, 3'd1);
+    ahb_push(ADDR_SLOTS, 1'b1, 32'h5, 3'd3);
+    ahb_push(ADDR_CTRL, 1'b0, 32'h0, 3'd3);
+    ahb_push(addr_sched(0, 1, 3), 1'b1, 32'hFFFF_FFFF, 3'd3);
+    ahb_push(addr_port_cfg(1), 1'b1, 32'h0000_1E00, 3'd7);
+    ahb_push(addr_port_cfg(2), 1'b0, 32'h0, 3'd6);
+    ahb_push(ADDR_SLOTS, 1'b1, 32'h9, 3'd4);
+    ahb_push(ADDR_STATUS, 1'b0, 32'h0, 3'd5);
     ahb_push(16'h000C, 1'b0, 32'h0);
     ahb_push(16'h0140, 1'b1, 32'h0);
     ahb_push(16'h010C, 1'b0, 32'h0);
@@ -2107,6 +2146,7 @@ module tmx_tb;
     ahb_push(addr_port_counts(3), 1'b1, 32'hFFFF_FFFF);
     ahb_push(ADDR_CTRL, 1'b0, 32'h0);
     ahb_push(ADDR_SLOTS, 1'b0, 32'h0);
+    ahb_push(addr_port_cfg(1), 1'b0, 32'h0);
     for (int k = 0; k < 4; k++)
       ahb_push(addr_sched(0, 1, k), 1'b0, 32'h0);
     ahb_go();
