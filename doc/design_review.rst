@@ -483,4 +483,19 @@ levels is in the README and the run records.
        keeps it, and it routes at 68.8% with setup +73.1 ps.
      - ``make check-targets``
      - open, listed
+   * - C10
+     - The top's mutation run left six survivors: the bridge's size check
+       (hsize[0] stuck at 0), the elastic buffer's start flag stuck at 0, the
+       framer's walk condition stuck at 1 in two copies, and two test-mode
+       mutants of the rx clock mux and the rx reset bypass.
+     - minor
+     - ``sched_access`` sends every hsize from 3 to 7; ``long_link`` drops
+       one rx_clk period and expects the replay one cycle sooner (commit
+       acfbe7f). The framer's mutants are equivalent, shown by k-induction on
+       a copy of the framer. The test-mode mutants are caught by a test-mode
+       run, which the sign-off's bench configuration refuses (it has no
+       scan_clk period and takes at most 12 runs).
+     - ``sched_access``, ``long_link``; each new check fails on its mutant in
+       the simulator
+     - two closed, two equivalent, two open (test mode)
 

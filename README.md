@@ -14,118 +14,106 @@ controller and an AHB-Lite register port.
 
 ![tmx_top routed](runs/tmx_top_routed.png)
 
-**Status: the partition is signed off, the top is open on three items that
-the sign-off command cannot judge.** The partition `tmx_port` gives SIGNOFF
-PASS on its routed layout. The top `tmx_top` gives SIGNOFF OPEN: every
-check passes but the slack of its rx clocks' ports and the buffers of its
-lane ports, which stand in `signoff/pending` as faults of the command, each
-with an own check that passes in its place. The RTL was frozen at commit
-`173a326`, and one change with its reason followed at `71e677d`. Figures
-below come from the layouts built at commit `54048d6` and the run records
-`runs/tmx_port_route_3.rst` and `runs/tmx_top_route_2.rst`, unless a line
-names another source.
+**Release 1.0: commit `dd716f1` (tag `v1.0`).** The partition `tmx_port` is signed off
+(SIGNOFF PASS). The top `tmx_top` is not signed off: its whole sign-off is
+SIGNOFF OPEN, with every check passed but three rows that the sign-off
+command cannot judge, each with an own check in its place that passes. The
+figures below come from the clean-checkout run of `make signoff` and
+`make handoff` at that commit (run record `runs/release_1_0.rst`) unless a
+row names another run.
 
-## Targets and results
+## Targets
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, both modes | 888 ps (1.125 GHz) | partition: setup +76.1 ps, hold +5.8 ps at sign-off; top: setup +24.1 ps and shift-mode hold +10.6 ps at sign-off, the rx ports open as a fault of the command (below) and passing `make check-rx-top` | sign-off runs |
-| throughput, lowest port | at least 108 Gb/s | 108.11 Gb/s | bench run `workload` |
-| freeze, error to last gather | at most 6 cycles | 5 (by design; RTL assertions per stage) | `doc/plan.rst` |
+| clock, both modes | 888 ps (1.125 GHz) | partition: setup +73.1 ps, hold +8.5 ps; top: setup +20.0 ps, shift-mode hold +7.0 ps, the rx ports open as a fault of the command (below) | sign-off of each level |
+| flat timing across the hierarchy | both modes, SS and FF | functional: setup +22.3 ps, hold +11.1 ps; shift: hold +11.1 ps | `make flat-timing` |
+| throughput, lowest port | at least 108 Gb/s | 108.11 Gb/s at the bench's 888 ps clock, which is 108.0 Gb/s at 888.9 ps (1.125 GHz) | bench run `workload` |
+| freeze, error to last gather | at most 6 cycles | 5, asserted stage by stage | bench, RTL assertions |
 | replay, REPLAY to first flit | at most 9 cycles | 4, or 7 after a rewind | bench run `long_link`, RTL assertion |
-| SLVT share of cells | at most 28% per level | partition 0.50%, top 9.93% | `make check-targets` |
-| hold buffers, share of cell area | under 8% per level | partition 2.60%, top 5.74% | `make check-targets` |
-| partition starting utilization | 54% | 54.05% | `make check-targets` |
+| receive payload buffer against a late partner | never overflows | peak 32 of 34 entries at L = 24, 22 at L = 12 | `make bench-pair` |
+| SLVT share of cells | at most 28% per level | partition 1.69%, top 14.68% | `make check-targets` |
+| hold buffers, share of cell area | under 8% per level | partition 2.27% (1,561 cells), top 6.68% (1,572 cells) | `make check-targets` |
+| partition starting utilization | 54% | **63.15%, missed** (see below) | `make check-targets` |
+| outlines | die area goals of the locked limits | partition 8,654.69 um2, top 108,137.57 um2 | sign-off `goals` |
 | top channels | at most 12 um | 11.664 um between partitions, 11.976 um to the SRAM row | `make check-targets` |
-| core_clk insertion, top pin to partition flops | 595 ps | 594.8 ps over the hierarchy | `make check-clocks` |
-| rx_clk insertion | 350 ps | 343.3 ps | `make check-clocks` |
-| hclk insertion | 350 ps in the plan, now core_clk's latency | 593.4 ps (a documented deviation, see below) | `make check-clocks` |
-| skew, offsets excluded | 80 ps per partition domain, 100 ps core_clk across the hierarchy | 27.8 ps (core_clk) and 6.8 ps (rx_clk) in each partition, 42.8 ps across | `make check-clocks` |
-| scheduled offsets | within 15 ps of target | SRAM clock pins -53.7 to -66.0 ps against -60, freeze register +69.6 ps against +60 | `make check-clocks` |
-| static IR drop | 1% partition, 2% top | partition 0.45%, top 1.83% (VDD), 1.61% (VSS) | sign-off runs |
-| cells | partition 52,000 ceiling, top 34,000 | partition 20,427 after synthesis (24,738 placed), top 13,423 of its own placed | sign-off `size`, `make check-targets` |
+| core_clk insertion, top pin to partition flops | 595 ps | 601.2 ps over the hierarchy | `make check-clocks` |
+| rx_clk insertion | 350 ps | 344.0 ps | `make check-clocks` |
+| hclk insertion | 350 ps | 350.5 ps | `make check-clocks` |
+| skew, offsets excluded | 80 ps per partition domain, 100 ps core_clk across the hierarchy | 30.4 ps (core_clk) and 15.9 ps (rx_clk) in each partition, 63.2 ps across | `make check-clocks` |
+| scheduled offsets | within 15 ps of target | SRAM clock pins -49.4 to -61.7 ps against -60, freeze register +56.5 ps against +60 | `make check-clocks`, `make offset-table` |
+| static IR drop | 1% partition, 2% top | partition 0.63% (VDD), 0.66% (VSS); top 1.87%, 1.61% | sign-off `ir` |
+| cells | partition 52,000 ceiling, top 34,000 | 22,834 and 3,750 after synthesis; 27,645 and 14,267 placed, 124,847 placed over the block | sign-off `size` and figures |
 
-hclk was planned at 350 ps, but in shift mode one scan_clk runs through the
-core_clk and hclk trees, and 250 ps between them broke hold across the
-register bridge. It is balanced to core_clk's latency instead (the plan,
-section Clocks).
+Cell counts: the sign-off's `all_levels_cells` (95,049) counts each level's
+cells after synthesis, buffers and ties aside, the partition four times. The
+placed count adds the tree, repair and hold buffers of the layouts. The
+plan's sizes are corrected to these in its sections Partition outline and Top
+outline.
 
-## What is closed and what is open
+## Signed off and open
 
-Closed:
+Signed off or closed:
 
-- Specification (`doc/interface.rst`), plan with its floorplan and clocking
-  (`doc/plan.rst`), review table (`doc/design_review.rst`), integration notes
-  (`doc/integration.rst`), protocol models (`doc/protocol_model.rst`).
-- Reference model (`model/`) and two Murphi models of the link protocol and
-  the freeze and replay pipeline (`make model`, outside CI).
-- RTL of both levels, frozen, with one change after the freeze (the
-  partition's assertions wait until reset has been seen, so that they hold
-  from random starts).
-- The self-checking testbench (`tb/`), passing at both levels, with mutants
-  and coverage (partition 99.6% of lines, 99.5% of branches).
-- Both levels through scan, clock trees with the scheduled offsets, routing,
-  a scripted ECO on the routed database, GDS and views. The partition is
-  signed off whole (SIGNOFF PASS). The top's whole run passes every check
-  but the three rows below.
-- Own checks (`make own-checks`): scan shift through all 27 chains, the
-  library, area and clock targets, the port buffer stand-in, the four-state
-  run and the floorplan check pass; flat timing passes in functional mode.
-- `make signoff` builds both levels from a clean checkout with their whole
-  sign-off runs, the top's views and the own checks.
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table
+  (`doc/design_review.rst`), integration notes (`doc/integration.rst`) and
+  protocol models (`doc/protocol_model.rst`).
+- RTL of both levels, frozen at `173a326`, with three changes after the
+  freeze, each with its failing run as reason: assertions that wait for reset
+  (`71e677d`), the receive payload buffer at 34 entries (`9680e9d`, review
+  finding P4) and the tap assertion (`7c7d46e`).
+- The testbench at both levels with mutants and coverage, and the two-block
+  bench (`make bench-pair`).
+- `tmx_port`: SIGNOFF PASS. `tmx_top`: SIGNOFF OPEN on three `tool:` rows
+  alone. The own checks pass but the starting utilization.
+- Hand-off views of both levels (`make handoff`), listed with the offset
+  table and the hold buffers in `doc/integration.rst`.
 
 Open:
 
-- In `signoff/pending`, as faults of the sign-off command (`tool:`):
-  - slack on the rx clocks' ports (lane inputs' hold, the rx chains' scan
-    outputs' setup). The rx clocks reach registers inside the partitions
-    alone, and the command's mean clock arrival counts no register of a
-    hardened block, so these budgets count from the bare clock edge, 346 ps
-    before the registers they mean. `make check-rx-top` times them from the
-    partitions' registers and passes.
-  - port buffers on the 1,032 lane, rx clock and rx reset ports, which go
-    straight to the partition pins as the floorplan places them. The
-    command does not look inside the partition, where each pin has its own
-    port buffer. `make check-port-buffers` stands in and passes.
-- Flat timing in shift mode misses hold at FF by up to 16.0 ps on the paths
-  from scan input ports to their first flops (`scan_in[24]`, `scan_in[2]`,
-  `scan_in[20]` and others), listed in `signoff/pending`. The flat run counts
-  those ports from the mean over every register of the hierarchy, which the
-  partitions' rx registers pull early in the shift-mode model, while the
-  top's own sign-off counts them from its registers and passes
-  (`runs/tmx_top_route_2.rst`).
-- In shift mode the rx registers of the outer partitions shift about 70 ps
-  after the rest, as far as their scan clock branches reach.
-- Review finding P4: the 16-entry receive payload buffer's margin against a
-  partner block that freezes later through the chip network is not proven,
-  and the bench cannot delay one end's freeze (`doc/design_review.rst`).
+- `tool:` rows of the top in `signoff/pending`, each with a stand-in that
+  passes. The rx clocks reach registers inside the partitions alone, and the
+  command's mean clock arrival counts no register of a hardened block, so
+  the lane inputs' hold (-249.0 ps at SS) and the rx chains' scan outputs'
+  setup (-205.6 ps) count from the bare clock edge, 346 ps before the
+  registers they mean. `make check-rx-top` times them from the partitions'
+  registers: input hold +44.0 ps at FF, output setup +138.6 ps at SS. The
+  1,028 lane, rx clock and rx reset ports go straight to partition pins, as
+  the architecture places them, and the command counts no port buffer inside
+  a hardened block; `make check-port-buffers` stands in.
+- The partition starts at 63.15% utilization, not 54%. The 34-entry receive
+  payload buffer that closes P4 added 754 um2 after the freeze, and the
+  outline is held by the locked limits as a die-area goal. The partition
+  routes at 68.8% with setup +73.1 ps.
 - The VSS drop point of the chip grid that falls in the keep-out is assumed
-  at the nearest strap clear of it, which the chip team must confirm
-  (`doc/integration.rst`, Power).
+  at (350, 80) um, which the chip team must confirm (`doc/integration.rst`).
+- DRC is sampled. The deck ran on 36 of the partition's 96 windows and on
+  224 of the top's 1,116 in each run, at sign-off and with further seeds
+  (run record Release 1.0), and found no marker.
+- Two surviving mutants of the top's mutation run act in test mode only,
+  which the sign-off's bench configuration does not run (review row C10).
 
 ## Using the repository
 
-The project needs the `signoff` command, the team's synthesis, place-and-route,
-simulation and equivalence tools (named, with their versions and the step
-each runs, in `tools/README.rst`), OpenROAD-flow-scripts with the ASAP7
-platform in `$FLOW_HOME`, OpenROAD, Verilator, Yosys, KLayout and Python 3.
-`rumur` (Debian) runs the protocol models.
+The project needs the `signoff` command (its sign-off), the team's
+synthesis, place-and-route, simulation and equivalence tools (named, with
+their versions and the step each runs, in `tools/README.rst`),
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
+Verilator, KLayout and Python 3. `rumur` runs the protocol models.
+`build/` is a link to a folder under `/var/cache` that each machine makes by
+hand; `.ci/run` makes its own. Stages depend on content stamps of their
+inputs under `build/stamps`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI gate: model self-test; bench at both levels with mutants and coverage at the top; the partition's synthesis, floorplan and placement with its checks; equivalence of the placed netlist with the RTL; the floorplan and scan check; the early sign-off of both levels. It ends with a pass and fail count. |
-| `make signoff` | both levels from a clean checkout: the partition's layout and views, its whole sign-off, the top's layout to GDS and its views, the top's whole sign-off and the own checks; fails unless each level's report reads PASS or OPEN |
-| `make port-layout` | the partition from synthesis to GDS and its views |
-| `make gds-top`, `make views-top` | the top's layout to GDS (see `flow/tmx_top/level.mk`), and its LEF and Liberty views, one corner a session |
-| `make own-checks` | flat timing across the hierarchy, scan shift through every chain, the library, area and clock targets, the port buffer stand-in, the four-state run and the floorplan check |
-| `make check-rx-top` | the top's rx ports timed from the partitions' registers, in place of the sign-off's slack on them |
+| `make ci` | the CI gate (`.ci/run` calls it): model self-test, bench at both levels with mutants and coverage at the top, the partition's flow through placement with its checks, equivalence of the placed netlist, floorplan and scan check, early sign-off of both levels |
+| `make signoff` | both levels from a clean checkout to GDS with their whole sign-off runs and the own checks; fails unless each report reads PASS or OPEN and every own check passes |
+| `make handoff` | both levels' GDS, LEF, Liberty, netlists, SPEF and constraints into `build/handoff`, with a manifest checked against the sign-off reports |
 | `make model` | the Murphi models and their failing variants |
-| `signoff run signoff/tmx_port.toml` | the partition's sign-off; then `signoff/tmx_top.toml` |
-
-Stages depend on content stamps of their inputs under `build/stamps`, so a
-stage runs again when a script or setting changes, not when its date does.
-`build/` is a link to a folder under `/var/cache` that each machine makes by
-hand; `.ci/run` makes its own.
+| `make own-checks` | flat timing, scan shift through all 27 chains, library, area and clock targets, port buffer stand-in, four-state run, floorplan check |
+| `make bench-pair` | two blocks linked port to port through the hold network, at L = 24 and 12 |
+| `make check-rx-top`, `make offset-table` | the rx ports from the partitions' registers; the offsets and hold buffers |
+| `make drc-seeds`, `make release-check` | further DRC samples and the release bars of each level |
 
 ## Layout of the repository
 
