@@ -1013,8 +1013,21 @@ first edge from every random start, because the partition's assertions were
 disabled only by a registered copy of the reset, which starts random too.
 Commit 71e677d gives each module with assertions a simulation flag that is
 set once its reset has been seen asserted. Synthesis drops it with the
-assertions, and the partition's netlist is unchanged at 20,427 cells. The
-current RTL is that of commit 71e677d.
+assertions, and the partition's netlist is unchanged at 20,427 cells.
+
+Two more changes followed, each with a failing run as its reason:
+
+* Commit 9680e9d gives the receive payload buffer 34 entries instead of 16.
+  The two-block bench (``make bench-pair``) overflowed the 16 entries at
+  both link latencies it runs, with the partner 27 tokens ahead after three
+  errors at L = 24 (review finding P4, section Receive payload buffer). The
+  partition grew to 22,834 cells.
+* Commit 7c7d46e adds an RTL assertion that a measured deskew tap never
+  passes the line's last word. The same check in the bench failed the
+  sign-off's design check, which refuses a bench that reaches inside the
+  design. Synthesis drops it.
+
+The current RTL is that of commit 7c7d46e.
 
 
 Changes from the first plan
