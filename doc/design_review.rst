@@ -439,8 +439,9 @@ levels is in the README and the run records.
        (97 for 96 errors at L = 24). The specification described the gap for
        the port's own rewinds only.
      - minor
-     - None in the RTL. The pair bench counts one REPLAY for each wait
-       started, and bounds each wait by the 59-cycle round trip.
+     - None in the RTL. The specification now describes the gap after a
+       restart by the partner's REPLAY, and the pair bench counts one REPLAY
+       for each wait started and bounds each wait by the 59-cycle round trip.
      - ``make bench-pair``
      - accepted, passes
    * - C6

@@ -582,6 +582,13 @@ its expected number, counts a sequence error and sends one REPLAY more than
 the errors asked for. Nothing is lost, and the resend that follows is an
 ordinary one.
 
+A REPLAY(s) that restarts a walk leaves the same two IDLE flits. When the old
+walk had already sent s, for example because a late REPLAY started it (one
+sent for an error on an IDLE flit, whose wait the next IDLE ended), the
+partner may have left its wait on that copy. It then takes the IDLE flits as
+a sequence error and sends one REPLAY more. Nothing is lost either, so the
+REPLAY count of a port can exceed its CRC error count.
+
 The history SRAM has one port, and the replay read starts at the decode
 edge. To keep that edge free of a write, the framer takes no new payload at
 the edge after any flit whose type field reads REPLAY reaches the elastic
