@@ -24,6 +24,18 @@ module tmx_tb;
   real rx_phase [4] = '{0.060, 0.170, 0.250, 0.330};
   real rx_step [4] = '{0.0, 0.0, 0.0, 0.0};
 
+  // TEST MODE
+  // With clocks_joined, scan_clk and hclk take core_clk's edges, so that the bench's own
+  // processes stay on the edges that clock the design in test mode. With rx_parked, the
+  // rx_clk pins stay high, while the channel model keeps its own rx_clk edges.
+  localparam real SCAN_PERIOD_NS = 10.0;
+  bit clocks_joined = 1'b0;
+  bit rx_parked = 1'b0;
+  wire rx_pin [4];
+  for (genvar p = 0; p < 4; p++) begin : g_rx_pin
+    assign rx_pin[p] = rx_clk[p] | rx_parked;
+  end
+
   // PINS
   logic [127:0] lane_rx [4];
   wire  [127:0] lane_tx [4];
@@ -52,10 +64,10 @@ module tmx_tb;
   tmx_top dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .rx_clk0       (rx_clk[0]),
-    .rx_clk1       (rx_clk[1]),
-    .rx_clk2       (rx_clk[2]),
-    .rx_clk3       (rx_clk[3]),
+    .rx_clk0       (rx_pin[0]),
+    .rx_clk1       (rx_pin[1]),
+    .rx_clk2       (rx_pin[2]),
+    .rx_clk3       (rx_pin[3]),
     .rx_rst_n0     (rx_rst_n[0]),
     .rx_rst_n1     (rx_rst_n[1]),
     .rx_rst_n2     (rx_rst_n[2]),
@@ -133,6 +145,10 @@ module tmx_tb;
     forever begin
       #(period_ns / 2.0);
       core_clk = ~core_clk;
+      if (clocks_joined) begin
+        scan_clk = core_clk;
+        hclk = core_clk;
+      end
     end
   end
 
@@ -154,9 +170,11 @@ module tmx_tb;
   initial begin
     #0.301;
     forever begin
-      hclk = 1'b1;
+      if (!clocks_joined)
+        hclk = 1'b1;
       #1.25;
-      hclk = 1'b0;
+      if (!clocks_joined)
+        hclk = 1'b0;
       #1.25;
     end
   end
@@ -1903,6 +1921,36 @@ module tmx_tb;
       check_port_status(p, 4'b0001);
     stop_run();
     drain();
+    test_mode_capture();
+  endtask
+
+  // In test mode with scan_en low, every clock root takes scan_clk and every reset
+  // synchronizer passes its reset straight through, so the design works as in functional
+  // mode on scan_clk alone. scan_clk runs at the shift period, the rx_clk pins stay high,
+  // which the rx clock muxes must ignore, and the resets are applied and released with
+  // no rx_clk edge. All four links must train and carry tokens.
+  task automatic test_mode_capture();
+    core_reset_models();
+    ahb_hresetn = 1'b0;
+    for (int p = 0; p < 4; p++)
+      rx_rst_n[p] = 1'b0;
+    cycles(2);
+    period_ns = SCAN_PERIOD_NS;
+    cycles(2);
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b1;
+    #0.1;
+    rx_parked = 1'b1;
+    clocks_joined = 1'b1;
+    $display("test mode with scan_clk at %0.1f ns from %0.3f ns", SCAN_PERIOD_NS, $realtime);
+    bring_up(2);
+    start_run();
+    cycles(150);
+    stop_run();
+    drain();
+    if (token_count == 0)
+      fail("no token crossed the array in test mode");
   endtask
 
   task automatic core_reset_models();
@@ -2303,7 +2351,7 @@ module tmx_tb;
       test_name = "workload";
     case (test_name)
       "workload":      watchdog_ns = 50000.0;
-      "rx_reset":      watchdog_ns = 30000.0;
+      "rx_reset":      watchdog_ns = 90000.0;
       "long_freeze":   watchdog_ns = 25000.0;
       "sched_access":  watchdog_ns = 20000.0;
       default:         watchdog_ns = 16000.0;
