@@ -493,10 +493,13 @@ levels is in the README and the run records.
      - ``sched_access`` sends every hsize from 3 to 7; ``long_link`` drops
        one rx_clk period and expects the replay one cycle sooner (commit
        acfbe7f). The framer's mutants are equivalent, shown by k-induction on
-       a copy of the framer. The test-mode mutants are caught by a test-mode
-       run, which the sign-off's bench configuration refuses (it has no
-       scan_clk period and takes at most 12 runs).
-     - ``sched_access``, ``long_link``; each new check fails on its mutant in
-       the simulator
-     - two closed, two equivalent, two open (test mode)
+       a copy of the framer. ``rx_reset`` ends with a capture phase in test
+       mode (commit 70f2798): scan_clk at its 10 ns shift period, the rx_clk
+       pins parked high, and all four links must train and carry tokens, so
+       each rx clock root must take scan_clk and each rx reset synchronizer
+       pass its reset straight through.
+     - ``sched_access``, ``long_link``, ``rx_reset``; the mutation run at
+       commit 70f2798 catches 30 of 30 drawn mutants and 18 of 20 in control
+       logic, the two left being the framer's equivalent ones
+     - four closed, two equivalent
 

@@ -441,7 +441,9 @@ There are two timed modes, ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
 sit at each root: core_clk and hclk at the top pins, rx_clk in each partition
 at its pin. In shift mode every register runs on scan_clk. Capture with
 ``test_mode`` = 1 and ``scan_en`` = 0 also runs on scan_clk and is not timed as
-a mode of its own. Clock gates on each port's datapath are ``tmx_clock_gate``
+a mode of its own. The bench's ``rx_reset`` run ends in that state, with
+scan_clk at 10 ns and the rx_clk pins parked high, and the links must train and
+carry tokens on scan_clk alone. Clock gates on each port's datapath are ``tmx_clock_gate``
 with the test enable on ``scan_en``.
 
 Chains never mix functional domains, so no lockup latch is needed. The
