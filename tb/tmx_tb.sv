@@ -236,6 +236,13 @@ module tmx_tb;
   // a whole training, and the set moves on at each link up from a start that differs by run.
   int near_bit [4] = '{0, 5, 10, 15};
   int gap_position [4] = '{0, 0, 0, 0};
+  // With off_lane set, lane off_lane of every TRAIN flit has one compared bit inverted, and the
+  // gap carries the TRAIN lane words with the same bit off, placed against the lane skew so that
+  // they arrive on the raw lanes in one rx cycle. No lane word then matches its marker on that
+  // lane, so no tap is measured, and the other three lanes never come within the measurement
+  // window of that lane's next true marker once the lanes are clean again.
+  int off_lane [4] = '{-1, -1, -1, -1};
+  int off_bit [4] = '{19, 3, 10, 3};           // a compared bit of each lane
   bit train_bad [4] = '{0, 0, 0, 0};           // every TRAIN flit gets a bad CRC
   bit corrupt_all [4] = '{0, 0, 0, 0};
   bit train_one_bad [4] = '{0, 0, 0, 0};       // the next TRAIN(1) sent beside the partner's TRAIN(1)
@@ -338,6 +345,23 @@ module tmx_tb;
     flit[64 + (count + 7) % 32] = ~flit[64 + (count + 7) % 32];
     flit[96 + lane3_bit] = ~flit[96 + lane3_bit];
     flit[15:0] = ~crc16(flit[127:16]);
+    return flit;
+  endfunction
+
+  function automatic logic [127:0] off_lane_flit(input int source, input logic [127:0] flit, input bit gap);
+    logic [127:0] off;
+    int lane;
+    int offset;
+    lane = off_lane[source];
+    off = {TYPE_TRAIN, 8'h00, TRAIN_MARKER, 16'h0000};
+    off[32*lane + off_bit[lane]] = ~off[32*lane + off_bit[lane]];
+    offset = max_skew(source) + 4;
+    if (!gap)
+      flit[32*lane + off_bit[lane]] = ~flit[32*lane + off_bit[lane]];
+    else
+      for (int k = 0; k < 4; k++)
+        if (gap_position[source] == offset - skew[source][k])
+          flit[32*k +: 32] = off[32*k +: 32];
     return flit;
   endfunction
 
@@ -610,8 +634,13 @@ module tmx_tb;
           since_replay[p] = -1;
         end
       end
-      if (flit == '0)
+      if (off_lane[p] >= 0 && kind == TYPE_TRAIN)
+        flit = off_lane_flit(p, flit, 1'b0);
+      if (flit == '0) begin
         flit = near_marker_flit(near_bit[p] + gap_position[p]);
+        if (off_lane[p] >= 0)
+          flit = off_lane_flit(p, flit, 1'b1);
+      end
       if (inject_armed[p] && kind == inject_type[p] && flit != '0) begin
         if (inject_nth[p] <= 1) begin
           if (inject_drop[p]) begin
@@ -1319,6 +1348,46 @@ module tmx_tb;
       check_port_status(p, 4'b0001);
   endtask
 
+  // RESEND DRAIN AGAINST hold_out
+  // Sampled at the falling edge, where lane_tx and hold_out show what the rising edge loaded
+  // and tx_next already counts every flit before it. A new DATA flit that follows a resend
+  // flit with only DATA flits between them leaves the staging register, so the resend is
+  // still in progress in the cycle before its edge and hold_out must be 1 one edge later.
+  bit drain_chain [4] = '{0, 0, 0, 0};
+  bit drain_pending [4] = '{0, 0, 0, 0};
+  int drain_flits = 0;
+  int drain_tight = 0;      // hold_out fell two edges after such a flit
+
+  task automatic watch_resend_drain();
+    logic [127:0] flit;
+    bit checked;
+    bit checked_before;
+    checked = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      checked_before = checked;
+      checked = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        flit = lane_tx[p];
+        if (drain_pending[p]) begin
+          if (hold_out !== 1'b1)
+            fail($sformatf("hold_out fell one edge after lane_tx%0d sent a new DATA flit behind its resend", p));
+          drain_flits++;
+          checked = 1'b1;
+        end
+        drain_pending[p] = 1'b0;
+        if (!checking || core_in_reset || flit[127:120] !== TYPE_DATA)
+          drain_chain[p] = 1'b0;
+        else if (int'(flit[119:112]) != tx_next[p])
+          drain_chain[p] = 1'b1;
+        else if (drain_chain[p])
+          drain_pending[p] = 1'b1;
+      end
+      if (checked_before && hold_out === 1'b0 && hold_out_seen[0] === 1'b1)
+        drain_tight++;
+    end
+  endtask
+
   task automatic test_errors_all();
     int near_types [4] = '{8'h3D, 8'h0E, 8'h5B, 8'hC2};
     int crc_before [4];
@@ -1326,6 +1395,9 @@ module tmx_tb;
     int crc_after [4];
     int replay_after [4];
     bring_up(6);
+    fork
+      watch_resend_drain();
+    join_none
     read_counts(crc_before, replay_before);
     start_run();
     cycles(150);
@@ -1375,6 +1447,10 @@ module tmx_tb;
       fail($sformatf("REPLAY flits sent %0d %0d %0d %0d, expected at least 6 5 6 6",
                      replay_after[0] - replay_before[0], replay_after[1] - replay_before[1],
                      replay_after[2] - replay_before[2], replay_after[3] - replay_before[3]));
+    $display("resend drain: %0d new DATA flits checked against hold_out, hold_out fell right behind %0d of them",
+             drain_flits, drain_tight);
+    if (drain_tight == 0)
+      fail("no resend drain ended with hold_out falling right behind its last DATA flit");
     for (int p = 0; p < 4; p++)
       check_port_status(p, 4'b0001);
   endtask
@@ -1486,6 +1562,47 @@ module tmx_tb;
     return tx_latency[source] + (write_ptr[source] - read_ptr[source]) + max_skew(source) + path;
   endfunction
 
+  // OFF-BY-ONE-BIT TRAIN AFTER AN RX RESET
+  // Every rx side restarts with its taps reset while one lane of every TRAIN flit is one bit
+  // off its marker, and a gap word set that misses the marker by that bit alone lines up on the
+  // raw lanes. Neither may lock a deskew. Once the lanes are clean, the next TRAIN flit locks
+  // each rx side and the handshake needs two more TRAIN slots and two one-way trips, so every
+  // port must be in DATA well before its 256-cycle request for a new measurement.
+  localparam int CLEAN_TO_DATA = 180;
+
+  task automatic rx_reset_off_lane();
+    int clean;
+    int waited;
+    off_lane = '{0, 1, 2, 3};
+    for (int p = 0; p < 4; p++)
+      rx_rst_n[p] = 1'b0;
+    cycles(12);
+    first_data_entry = '{-1, -1, -1, -1};
+    for (int p = 0; p < 4; p++)
+      rx_rst_n[p] = 1'b1;
+    cycles(80);
+    off_lane = '{-1, -1, -1, -1};
+    clean = cycle;
+
+    waited = 0;
+    while (first_data_entry[0] < 0 || first_data_entry[1] < 0 || first_data_entry[2] < 0 ||
+           first_data_entry[3] < 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 4 * CLEAN_TO_DATA)
+        fail("links not back in DATA after an rx reset with one lane off its TRAIN marker");
+    end
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d back in DATA %0d cycles after its lanes were clean", p, first_data_entry[p] - clean);
+      if (first_data_entry[p] - clean > CLEAN_TO_DATA)
+        fail($sformatf("port %0d back in DATA %0d cycles after its lanes were clean, over %0d",
+                       p, first_data_entry[p] - clean, CLEAN_TO_DATA));
+    end
+    wait_links(4'hF);
+    for (int p = 0; p < 4; p++)
+      check_port_status(p, 4'b0001);
+  endtask
+
   task automatic test_partner_lag();
     int extra;
     int limit;
@@ -1584,6 +1701,7 @@ module tmx_tb;
     drain();
     for (int p = 0; p < 4; p++)
       check_port_status(p, 4'b0001);
+    rx_reset_off_lane();
   endtask
 
   task automatic test_long_link();
