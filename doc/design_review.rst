@@ -502,4 +502,32 @@ levels is in the README and the run records.
        commit 70f2798 catches 30 of 30 drawn mutants and 18 of 20 in control
        logic, the two left being the framer's equivalent ones
      - four closed, two equivalent
+   * - C11
+     - After the capture phase of C10, the partition's mutation run left
+       five survivors: the deskew's lock compare ignoring one bit of lane 2,
+       the elastic buffer's read side taking its reset one core cycle late
+       after an rx reset, the framer ending a resend with a payload still
+       staged, the history SRAM enabled in every cycle, and entry 6 of the
+       scatter queue loaded with no write.
+     - minor
+     - ``errors_all`` checks that ``hold_out`` is still 1 one edge after each
+       new DATA flit that follows a resend. ``partner_lag`` ends with an rx
+       reset of every port while one lane of each TRAIN flit is one bit off
+       its marker and the gap words miss the marker by that bit alone, and
+       every port must be back in DATA within 180 cycles of clean lanes
+       (commit 02a888a). The SRAM mutant changes only reads that nothing
+       loads. The queue mutant needs all 40 entries live, and the queue
+       never holds more than ``queue_limit`` + 5 (34 at the supported 29, 39
+       at the reset value 34). The read-side reset mutant can add one CRC
+       error to ``PORTp_COUNTS`` after an rx reset, and the specification
+       does not say whether flits already in the elastic buffer when
+       ``rx_rst_n`` falls are checked, so either count meets it.
+     - ``errors_all``, ``partner_lag``; the mutation run at commit 02a888a
+       catches 29 of 30 drawn mutants and 18 of 20 in control logic. A full
+       queue was reached only in a scratch copy of ``partner_lag`` with
+       ``queue_limit`` at 35 and a 35-cycle link, both outside the
+       specification, where the queue mutant corrupted a word.
+     - two closed; three open and listed (SRAM and queue mutants not seen
+       at the top's pins in correct use, argued and not proved; read-side
+       reset left to an unstated case)
 

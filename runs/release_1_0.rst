@@ -99,13 +99,20 @@ tmx_port    4      36 of 96             0
 tmx_top     0      224 of 1116          0
 tmx_top     1      224 of 1116          0
 tmx_top     2      224 of 1116          0
+tmx_top     3      224 of 1116          0
+tmx_top     4      224 of 1116          0
 ==========  =====  ===================  =======
 
-Seeds 3 and 4 of the top were not run. A top seed took 40 to 60 minutes on
-four or three threads beside the other runs (28 minutes on eight at
-sign-off), and they did not fit before the release landed. How far the
-samples overlap is not reported: the partition's five samples draw 180
-windows of its 96, and the top's three draw at most 672 of its 1,116.
+Seeds 3 and 4 of the top ran after the release had landed, on the same
+layouts (every input's hash equal to the release run's), side by side on
+seven threads each, in 1,447 s and 1,407 s::
+
+    pass build/drc_seeds/tmx_top/seed3/report.json: drc pass, windows 224 of 1116, 0 markers, 140563 stock markers not judged
+    pass build/drc_seeds/tmx_top/seed4/report.json: drc pass, windows 224 of 1116, 0 markers, 138336 stock markers not judged
+
+How far the samples overlap is not reported: the partition's five samples
+draw 180 windows of its 96, and the top's five draw at most 1,120 of its
+1,116, so neither level is checked whole.
 
 Release bars
 ------------
@@ -132,8 +139,9 @@ After the release
 
 Commit acfbe7f adds bench checks for two surviving mutants of the top's
 mutation run (the bridge's size check and the elastic buffer's start flag).
-It is not part of release 1.0, and the mutation run was not repeated with
-it. The framer's survivors 105 and 107 were shown equivalent by k-induction
-on a copy of the framer with its clock gates as enabled flops and one
-assumption from the checker; survivors 12 and 17 act in test mode only, which
-the sign-off's bench configuration does not run.
+The framer's survivors 105 and 107 were shown equivalent by k-induction on a
+copy of the framer with its clock gates as enabled flops and one assumption
+from the checker. Commits 70f2798 and 02a888a add a capture phase in test
+mode and checks for two of the partition's survivors. None of these is part
+of release 1.0. Their mutation runs and the whole sign-off of both levels at
+02a888a are in run record Bench checks for surviving mutants.

@@ -8,3 +8,4 @@ route_1,signoff,50.6,0.0,-64.0,0,0,5166.1,first route to GDS; chains cut by loca
 route_2,signoff,50.0,0.0,10.1,0,0,4902.9,chains kept by clock gate; rx tree at 346 ps; ECO in shift then functional mode; every check passed; signed off (SIGNOFF PASS) once the stale pending rows were removed
 route_3,signoff,76.1,0.0,5.8,0,0,4940.4,assertions wait for reset; M6 straps 0.576 um for the top's drop; ECO repairs scan_en's slews with the mode pins free; SIGNOFF PASS
 route_4,signoff,73.1,0.0,8.5,0,0,5697.5,receive payload buffer of 34 entries (review P4) and the tap assertion; starting utilization 63.15% on the locked outline; SIGNOFF PASS
+bench_mutant_survivors,signoff,73.1,0.0,8.5,0,0,5697.5,bench with a capture phase in test mode and two more mutant checks on the layout of route_4; SIGNOFF PASS

@@ -16,3 +16,4 @@ route_2_grt,global route,31.7,0.0,-0.3,0,,,
 route_2_route,detailed route,38.4,0.0,14.1,,0,,route's own extraction
 route_2_eco,eco,24.1,0.0,10.6,,0,1579.1,shift session then functional; final pass in each mode on extracted wires; sign-off figures (SIGNOFF OPEN on three tool rows)
 route_3_eco,eco,20.0,0.0,7.0,,0,1709.5,hclk at 350 ps with every tree balanced in shift mode; neighbours of changed cells rerouted; hold repair with the kit hold buffers; sign-off figures (SIGNOFF OPEN on three tool rows)
+bench_mutant_survivors,signoff,20.0,0.0,7.0,,0,1709.5,bench with a capture phase in test mode and two more mutant checks on the layout of route_3_eco; SIGNOFF OPEN on three tool rows

@@ -20,7 +20,10 @@ SIGNOFF OPEN, with every check passed but three rows that the sign-off
 command cannot judge, each with an own check in its place that passes. The
 figures below come from the clean-checkout run of `make signoff` and
 `make handoff` at that commit (run record `runs/release_1_0.rst`) unless a
-row names another run.
+row names another run. Since the release only the bench, the design files'
+scan_clk period and documents have changed, and `make signoff` at commit
+`02a888a` in a working tree gave the same verdicts and figures with more
+mutants caught (run record `runs/bench_mutant_survivors.rst`).
 
 ## Targets
 
@@ -63,7 +66,10 @@ Signed off or closed:
   (`71e677d`), the receive payload buffer at 34 entries (`9680e9d`, review
   finding P4) and the tap assertion (`7c7d46e`).
 - The testbench at both levels with mutants and coverage, and the two-block
-  bench (`make bench-pair`).
+  bench (`make bench-pair`). Since the release the bench also runs a capture
+  phase in test mode and checks that catch five more survivors (run record Bench
+  checks for surviving mutants): the top's mutation run catches 30 of 30
+  drawn mutants, the partition's 29 of 30.
 - `tmx_port`: SIGNOFF PASS. `tmx_top`: SIGNOFF OPEN on three `tool:` rows
   alone. The own checks pass but the starting utilization.
 - Hand-off views of both levels (`make handoff`), listed with the offset
@@ -88,10 +94,17 @@ Open:
 - The VSS drop point of the chip grid that falls in the keep-out is assumed
   at (350, 80) um, which the chip team must confirm (`doc/integration.rst`).
 - DRC is sampled. The deck ran on 36 of the partition's 96 windows and on
-  224 of the top's 1,116 in each run, at sign-off and with further seeds
-  (run record Release 1.0), and found no marker.
-- Two surviving mutants of the top's mutation run act in test mode only,
-  which the sign-off's bench configuration does not run (review row C10).
+  224 of the top's 1,116 in each run, at sign-off and with four further
+  seeds at each level (run record Release 1.0), and found no marker.
+- Three survivors of the partition's mutation run have no check (review row
+  C11). Two cannot show at the top's pins in correct use (the history SRAM
+  enabled in every cycle, and a scatter queue entry that only a full queue
+  exposes), which is argued and not proved. The third moves the elastic
+  buffer's read-side reset by one cycle after an rx reset, a case that the
+  specification leaves open.
+- `queue_limit` resets to 34, above the 29 that the specification supports,
+  so software must write it before a run, as the start sequence says. The
+  bench runs at the reset value.
 
 ## Using the repository
 
