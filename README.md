@@ -66,10 +66,10 @@ Signed off or closed:
   (`71e677d`), the receive payload buffer at 34 entries (`9680e9d`, review
   finding P4) and the tap assertion (`7c7d46e`).
 - The testbench at both levels with mutants and coverage, and the two-block
-  bench (`make bench-pair`). Since the release the bench also runs a capture
-  phase in test mode and checks that catch five more survivors (run record Bench
-  checks for surviving mutants): the top's mutation run catches 30 of 30
-  drawn mutants, the partition's 29 of 30.
+  bench (`make bench-pair`). Since the release the bench also runs a
+  capture phase in test mode and checks that catch five more survivors (run
+  record Bench checks for surviving mutants). The top's mutation run
+  catches 30 of 30 drawn mutants, the partition's 29 of 30.
 - `tmx_port`: SIGNOFF PASS. `tmx_top`: SIGNOFF OPEN on three `tool:` rows
   alone. The own checks pass but the starting utilization.
 - Hand-off views of both levels (`make handoff`), listed with the offset
