@@ -36,7 +36,9 @@ Hand-off views
 
 ``make handoff`` builds every view into ``build/handoff/<level>/`` and lists
 them with their checksums in ``build/handoff/manifest.txt``. It checks each
-file against the sign-off report of its level.
+file against the sign-off report of its level. Release 1.1 built the same
+views again from the same layouts, in a clean checkout at commit 28cf2fd
+(run record Release 1.1).
 
 .. list-table::
    :header-rows: 1

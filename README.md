@@ -14,16 +14,17 @@ controller and an AHB-Lite register port.
 
 ![tmx_top routed](runs/tmx_top_routed.png)
 
-**Release 1.0: commit `dd716f1` (tag `v1.0`).** The partition `tmx_port` is signed off
-(SIGNOFF PASS). The top `tmx_top` is not signed off: its whole sign-off is
-SIGNOFF OPEN, with every check passed but three rows that the sign-off
-command cannot judge, each with an own check in its place that passes. The
-figures below come from the clean-checkout run of `make signoff` and
-`make handoff` at that commit (run record `runs/release_1_0.rst`) unless a
-row names another run. Since the release only the bench, the design files'
-scan_clk period and documents have changed, and `make signoff` at commit
-`02a888a` in a working tree gave the same verdicts and figures with more
-mutants caught (run record `runs/bench_mutant_survivors.rst`).
+**Release 1.1: commit `28cf2fd` (tag `v1.1`).** The partition `tmx_port` is
+signed off (SIGNOFF PASS). The top `tmx_top` is not signed off: its whole
+sign-off is SIGNOFF OPEN, with every check passed but three rows that the
+sign-off command cannot judge, each with an own check in its place that
+passes. The figures below come from the clean-checkout run of
+`make signoff` and `make handoff` at that commit (run record
+`runs/release_1_1.rst`) unless a row names another run. Release 1.1 has the
+RTL, constraints and layouts of release 1.0 (commit `dd716f1`, tag `v1.0`,
+run record `runs/release_1_0.rst`, which also holds the release bars and
+the further DRC seeds) with a stronger bench (run record
+`runs/bench_mutant_survivors.rst`).
 
 ## Targets
 
