@@ -31,7 +31,8 @@ modes = ["func"]
 period_ns = 0.888              # 1.125 GHz, recovered by the SerDes, asynchronous
 uncertainty_ns = [0.010, 0.027]
 
-# Outline, fixed at the RTL freeze: 114.48 x 75.60 um, the 54% starting utilization of the frozen netlist with scan flops.
+# Outline at the 54% starting utilization of the netlist with the 34-entry receive payload buffer (5,229 um2 with scan flops):
+# core 120.96 x 79.92 um on the 0.432 / 2.16 um grids, die 122.688 x 82.08 um.
 [[goal]]
 figure = "die_area_um2"
-max = 8654.7
+max = 10070.3
