@@ -81,6 +81,10 @@ def snap_down(value, grid):
     return math.floor(round(value / grid, 6)) * grid
 
 
+def snap_near(value, grid):
+    return round(value / grid) * grid
+
+
 def make_outline(netlist):
     platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
     sizes = lef_sizes(sorted(platform.glob("asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -88,17 +92,18 @@ def make_outline(netlist):
     area = scan_area(cells, sizes)
 
     # CORE
-    # Both edges snap to their grids. Of the two heights around the 1.5:1 one, take the
-    # outline whose utilization comes nearest the target.
-    core_area = area / UTILIZATION
-    ideal_height = math.sqrt(core_area / ASPECT) + 2 * CORE_MARGIN_Y
+    # The plan's rule (section Partition outline): a core W = sqrt(1.5 A / 0.54) wide and
+    # H = W / 1.5 tall. The height snaps to the nearest step of its grid, which keeps the
+    # outline nearest 1.5:1; the width then snaps down or up, whichever brings the
+    # utilization nearer the target. The die adds the margins, multiples of the same grids.
+    ideal_width = math.sqrt(ASPECT * area / UTILIZATION)
+    core_height = snap_near(ideal_width / ASPECT, HEIGHT_GRID)
+    fitting_width = area / (UTILIZATION * core_height)
     choices = []
-    for height in (snap_down(ideal_height, HEIGHT_GRID), snap_up(ideal_height, HEIGHT_GRID)):
-        core_height = height - 2 * CORE_MARGIN_Y
-        ideal_width = core_area / core_height + 2 * CORE_MARGIN_X
-        for width in (snap_down(ideal_width, WIDTH_GRID), snap_up(ideal_width, WIDTH_GRID)):
-            utilization = area / ((width - 2 * CORE_MARGIN_X) * core_height)
-            choices.append((abs(utilization - UTILIZATION), round(width, 3), round(height, 3)))
+    for core_width in (snap_down(fitting_width, WIDTH_GRID), snap_up(fitting_width, WIDTH_GRID)):
+        utilization = area / (core_width * core_height)
+        choices.append((abs(utilization - UTILIZATION), round(core_width + 2 * CORE_MARGIN_X, 3),
+                        round(core_height + 2 * CORE_MARGIN_Y, 3)))
     _, width, height = min(choices)
 
     core = [CORE_MARGIN_X, CORE_MARGIN_Y,
@@ -214,7 +219,9 @@ def main():
         json.dump(result, sys.stdout, indent=2)
         sys.stdout.write("\n")
         if args.write:
-            OUTLINE_FILE.write_text(json.dumps(result, indent=2) + "\n")
+            text = json.dumps(result, indent=2) + "\n"
+            if not OUTLINE_FILE.exists() or OUTLINE_FILE.read_text() != text:
+                OUTLINE_FILE.write_text(text)
         return
 
     import geometry

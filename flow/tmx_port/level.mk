@@ -27,10 +27,17 @@ $(PORT_NETLIST): $(call stamp,$(PORT_RTL) constraints/tmx_port.func.sdc tools/sy
 
 port-synth: $(PORT_NETLIST)
 
-# Sizes the outline from the netlist; run by hand when the design's area moves, and commit outline.json.
-port-outline: $(PORT_NETLIST)
-	python3 $(PORT_FLOW)/floorplan.py outline $(PORT_NETLIST) --write
-	python3 $(PORT_FLOW)/floorplan.py tcl
+# OUTLINE
+# Sized from the synthesized netlist by the plan's rule. outline.json is generated and committed,
+# so that the top and the checks see the outline without a synthesis; it is rewritten only when
+# its content changes, and git then shows a new outline with the netlist that made it.
+$(PORT_FLOW)/outline.json: $(PORT_NETLIST) $(call stamp,$(PORT_FLOW)/floorplan.py)
+	python3 $(PORT_FLOW)/floorplan.py outline $(PORT_NETLIST) --write > /dev/null
+
+$(STAMPS)/$(PORT_FLOW)/outline.json.sha256: $(PORT_FLOW)/outline.json
+
+port-outline: $(PORT_FLOW)/outline.json
+	cat $<
 
 # FLOORPLAN AND PLACEMENT
 $(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk: $(call stamp,$(PORT_FLOW)/floorplan.py $(PORT_FLOW)/outline.json flow/geometry.py)

@@ -8,22 +8,22 @@ set_io_pin_constraint -region top:0.500-18.738 \
 set_io_pin_constraint -region top:19.238-38.000 \
     -pin_names [get_ports {hist_*}]
 # net bus
-set_io_pin_constraint -region top:69.001-96.065 \
+set_io_pin_constraint -region top:71.345-102.018 \
     -pin_names [get_ports {net_bus*}]
 # clock, reset, configuration, status and test
-set_io_pin_constraint -region top:96.565-103.225 \
+set_io_pin_constraint -region top:102.518-110.066 \
     -pin_names [get_ports {core_clk core_rst_n cfg_* sts_* frz_req* scan_clk test_mode scan_en scan_in* scan_out*}]
 # net out
-set_io_pin_constraint -region top:103.725-113.980 \
+set_io_pin_constraint -region top:110.566-122.188 \
     -pin_names [get_ports {net_out*}]
 
 # SOUTH EDGE
 # TX lanes
-set_io_pin_constraint -region bottom:0.500-56.240 \
+set_io_pin_constraint -region bottom:0.500-60.344 \
     -pin_names [get_ports {lane_tx*}]
 # rx clock and reset
-set_io_pin_constraint -region bottom:56.490-57.990 \
+set_io_pin_constraint -region bottom:60.594-62.094 \
     -pin_names [get_ports {rx_clk rx_rst_n}]
 # RX lanes
-set_io_pin_constraint -region bottom:58.240-113.980 \
+set_io_pin_constraint -region bottom:62.344-122.188 \
     -pin_names [get_ports {lane_rx*}]
