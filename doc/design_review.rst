@@ -1,9 +1,9 @@
 Babusar-TMX design review
 =========================
 
-Before any design work the plan was reviewed by people who had no part in
-it and who were given only the requirements and the plan. They worked concrete
-cases through it step by step (link errors, resets, freezes, pin counts against
+Before any design work the plan was reviewed by reviewers who were given only
+the requirements and the plan. They worked concrete cases through it step by
+step (link errors, resets, freezes, pin counts against
 the floorplan and budgets across the boundary) and reported only faults they
 could show. Rows R1 to R13 are that review. The interface changes that
 followed had the same kind of review, rows S1 to S4. Every fix is in the

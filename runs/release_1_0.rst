@@ -1,11 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit dd716f1 (tag ``v1.0``). It was cloned into a fresh
-folder with an empty build link under ``/var/cache``, and built there with
-``make signoff`` and then ``make handoff``, one after the other::
+Release 1.0 is commit dd716f1. It was built in a fresh clone with an empty
+build link under /var/cache, with ``make signoff`` and then ``make handoff``,
+one after the other::
 
-    git clone /work/main /work/release
     make signoff        4,016 s, exit 2 (own checks: 6 of 7 pass)
     make handoff           69 s, exit 0
 

@@ -1,13 +1,12 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 28cf2fd (tag ``v1.1``). Since release 1.0 only the
+Release 1.1 is commit 28cf2fd. Since release 1.0 only the
 bench, scan_clk's period in the design files and documents have changed (run
 record Bench checks for surviving mutants), so the RTL, constraints and flow
-are those of 1.0. It was cloned into a fresh folder with an empty build link
-under ``/var/cache`` and built there, one command after the other::
+are those of 1.0. It was built in a fresh clone with an empty build link
+under /var/cache, one command after the other::
 
-    git clone /work/main /work/release11
     make signoff        3,044 s, exit 2 (own checks: 6 of 7 pass)
     make handoff           46 s, exit 0 (28 files)
 
