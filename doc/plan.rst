@@ -393,6 +393,16 @@ Skew targets, offsets excluded, are 80 ps within each partition domain and
 100 ps for core_clk across the hierarchy, between any two sinks of the top and
 the four partitions.
 
+Each insertion target is met within 15 ps on the domain's mean at the slow
+corner. The chip balances its own clock network to these targets, so an
+error in the block's insertion shifts every register of the block against the
+chip's registers on the paths through the block's ports. To the chip it acts
+as an unplanned offset of the whole block, and we hold it to the tolerance
+within which every planned offset must be achieved (section Scheduled
+offsets). The rx clocks come with their lanes from the SerDes, and an error
+in their insertion moves the lanes' capture window against the data by the
+same amount, so the same tolerance applies.
+
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
 
@@ -972,8 +982,8 @@ top's own logic are corrected in sections Partition outline and Top outline:
 the partition's flops are larger than the estimate allowed for, and the top's
 own logic is control around its SRAMs.
 
-The insertion tolerance is not set by this plan. The clock check takes a
-domain's mean within 20 ps of its target, which is our own choice.
+The clock check holds each domain's mean insertion within 15 ps of its
+target (section Clocks).
 
 
 RTL freeze

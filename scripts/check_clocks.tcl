@@ -3,7 +3,7 @@ source [file dirname [info script]]/flat_load.tcl
 set core_target 595.0
 set rx_target 350.0
 set hclk_target 350.0
-set insertion_tolerance 20.0    ;# ps on a domain's mean; the plan gives the targets only
+set insertion_tolerance 15.0    ;# ps on a domain's mean, as for a scheduled offset
 set partition_skew_max 80.0
 set core_skew_max 100.0
 set offset_tolerance 15.0
