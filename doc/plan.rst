@@ -510,9 +510,12 @@ The partition is wire-bound by its two crossbars, so it starts at 54%
 utilization. For a cell area A, scan flops included, the core is
 W = sqrt(1.5 A / 0.54) wide and H = W / 1.5 tall. Both edges are then snapped
 to the grids on which every copy lands its pins and rows on the top's tracks
-(0.432 um across, 2.16 um up), and of the snapped outlines around 1.5:1 the
-one nearest 54% is taken. A margin of 0.864 um at the sides and 1.08 um at
-the top and bottom lies between core and die.
+(0.432 um across, 2.16 um up). The height takes the grid step nearest H, which
+keeps the outline nearest 1.5:1, and the width the step below or above
+A / (0.54 H) whose utilization comes nearer 54%. A margin of 0.864 um at the
+sides and 1.08 um at the top and bottom lies between core and die. The
+floorplan generator applies this rule to the synthesized netlist, so the
+outline follows the netlist.
 
 The first plan estimated 26,000 cells of 3,650 um2, which gave a core of
 about 101 x 67 um. The synthesized partition is smaller in count but larger in
@@ -560,8 +563,11 @@ at the freeze, in place of the first plan's 26,000 cells and 3,650 um2. The
 deskew depth is at its largest accepted value (12), and nothing was added to
 reach the estimate. After the freeze the receive payload buffer grew from 16
 to 34 entries (section Receive payload buffer), which brought the partition to
-22,834 cells and 5,229 um2 with scan flops on the same outline, 63.15% of its
-core.
+22,834 cells and 5,229 um2 with scan flops, 63.15% of the freeze-time core.
+The outline was then sized again by the same rule. W = 120.52 um and
+H = 80.35 um give a core of 120.96 x 79.92 um (9,667 um2, 54.09%) and a die of
+122.688 x 82.08 um (10,070 um2), on which both levels were laid out again.
+Every figure below that depends on the outline uses it.
 
 Both levels were routed on these outlines, and the outlines became goals of
 the locked limits at the freeze. The partition's figures are those of its
@@ -809,6 +815,34 @@ finds a static drop of 0.45%. The top's whole sign-off, which counts the
 partitions' current through their own grids, finds 1.83% on VDD and 1.61% on
 VSS, the worst at the SRAMs (run record Top routed, second pass).
 
+
+Partition layout settings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's layout settings follow from its outline, its cell density
+and the top's grid, and were worked out again for the 120.96 x 79.92 um core.
+
+* Power grid. The cells draw the same current per unit of core area as on
+  the freeze-time outline, because both start at 54%. The M5 straps (0.12 um)
+  and the M1 and M2 rails therefore keep the partition's own drop near 0.5%,
+  half of its 1% share. The M6 straps carry the partition's current sideways
+  to the M7 straps at the top that hold a drop point. Drop points stand every
+  40 um, so no point of a partition is more than 20 um from such a strap
+  whatever the outline, and the M6 straps stay 0.576 um wide. The 5.4 um pitch
+  is 20 rows, so every strap lies on the same rows in each copy. On the new
+  core this gives 15 M6 straps of each net.
+* Placement density. The placer spreads the cells to a target density of
+  0.62, the 54% start plus room for what the tree, the repairs and the hold
+  buffers add. On the new outline they add 5.3 points (59.4% in the routed
+  layout), and a target below that would pack the crossbars' wires.
+* Clock tree. Leaf clusters of at most 24 sinks within 30 um keep a BUFx4f
+  leaf's load within the slew limit. They depend on the register density,
+  which the 54% start keeps as before. The skew bound of 40 ps leaves half of
+  the 80 ps domain target to routing. Five delay buffers ahead of the rx
+  clock mux (six on the smaller outline) bring the rx tree to its 350 ps.
+* Routing. Signals use M2 to M6, with clocks from M4 up. The global route
+  of the new outline uses 29% of the tracks and ends with no overflow, so no
+  layer needs an adjustment beyond the stock one.
 
 Port budgets of the partition
 -----------------------------

@@ -26,6 +26,7 @@ export POST_FLOORPLAN_TCL = $(PORT_FLOW_DIR)/scan_swap.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PORT_FLOW_DIR)/scan_stitch.tcl
+# The 54% start with room for the tree, the repairs and the hold buffers, which add about 5 points.
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
