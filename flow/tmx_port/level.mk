@@ -31,8 +31,11 @@ port-synth: $(PORT_NETLIST)
 # Sized from the synthesized netlist by the plan's rule. outline.json is generated and committed,
 # so that the top and the checks see the outline without a synthesis; it is rewritten only when
 # its content changes, and git then shows a new outline with the netlist that made it.
-$(PORT_FLOW)/outline.json: $(PORT_NETLIST) $(call stamp,$(PORT_FLOW)/floorplan.py)
+$(STAMPS)/$(PORT_NETLIST).sha256: $(PORT_NETLIST)
+
+$(PORT_FLOW)/outline.json: $(call stamp,$(PORT_NETLIST) $(PORT_FLOW)/floorplan.py)
 	python3 $(PORT_FLOW)/floorplan.py outline $(PORT_NETLIST) --write > /dev/null
+	touch $@
 
 $(STAMPS)/$(PORT_FLOW)/outline.json.sha256: $(PORT_FLOW)/outline.json
 
