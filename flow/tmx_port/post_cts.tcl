@@ -29,7 +29,9 @@ proc rx_mean_latency {} {
     expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
 }
 set delay_buffers 0
-while {[rx_mean_latency] < 340 && $delay_buffers < 12} {
+# The routed tree reaches its registers about 15 ps sooner than this estimate, so the
+# estimate is taken up to the 350 ps target itself.
+while {[rx_mean_latency] < 350 && $delay_buffers < 12} {
     insert_buffer -net rx_clk -buffer_cell BUFx2_ASAP7_75t_R -buffer_name rx_clk_delay -net_name rx_clk_delay
     incr delay_buffers
     estimate_parasitics -placement
