@@ -117,27 +117,32 @@ reason = "held in core_clk while the acknowledge is high; read in hclk only afte
 # POWER
 # Drop points of the chip grid on the top's M7 straps, every 40 um each way and
 # staggered between the rails. flow/tmx_top/power_sources.py writes the lists
-# from the floorplan geometry, leaving out points off the die. The VSS point at
-# (360, 80) falls in the keep-out, where the top has no strap, and is taken at
-# the nearest VSS strap clear of it, (350, 80), as the integration notes ask of
+# from the floorplan geometry, leaving out points off the die. The VDD point at
+# (385, 100) falls in the keep-out, where the top has no strap, and is taken at
+# the nearest VDD strap clear of it, (395, 100), as the integration notes ask of
 # the chip grid.
 [power]
 sources.VDD = [
     ["M7", 25.0, 20.0], ["M7", 25.0, 60.0], ["M7", 25.0, 100.0], ["M7", 25.0, 140.0],
-    ["M7", 65.0, 20.0], ["M7", 65.0, 60.0], ["M7", 65.0, 100.0], ["M7", 65.0, 140.0],
-    ["M7", 105.0, 20.0], ["M7", 105.0, 60.0], ["M7", 105.0, 100.0], ["M7", 105.0, 140.0],
-    ["M7", 145.0, 20.0], ["M7", 145.0, 60.0], ["M7", 145.0, 100.0], ["M7", 145.0, 140.0],
+    ["M7", 25.0, 180.0], ["M7", 65.0, 20.0], ["M7", 65.0, 60.0], ["M7", 65.0, 100.0],
+    ["M7", 65.0, 140.0], ["M7", 65.0, 180.0], ["M7", 105.0, 20.0], ["M7", 105.0, 60.0],
+    ["M7", 105.0, 100.0], ["M7", 105.0, 140.0], ["M7", 105.0, 180.0], ["M7", 145.0, 20.0],
+    ["M7", 145.0, 60.0], ["M7", 145.0, 100.0], ["M7", 145.0, 140.0], ["M7", 145.0, 180.0],
     ["M7", 185.0, 20.0], ["M7", 185.0, 60.0], ["M7", 185.0, 100.0], ["M7", 185.0, 140.0],
-    ["M7", 225.0, 20.0], ["M7", 225.0, 60.0], ["M7", 225.0, 100.0], ["M7", 225.0, 140.0],
-    ["M7", 265.0, 20.0], ["M7", 265.0, 60.0], ["M7", 265.0, 100.0], ["M7", 265.0, 140.0],
-    ["M7", 305.0, 20.0], ["M7", 305.0, 60.0], ["M7", 305.0, 100.0], ["M7", 305.0, 140.0],
+    ["M7", 185.0, 180.0], ["M7", 225.0, 20.0], ["M7", 225.0, 60.0], ["M7", 225.0, 100.0],
+    ["M7", 225.0, 140.0], ["M7", 225.0, 180.0], ["M7", 265.0, 20.0], ["M7", 265.0, 60.0],
+    ["M7", 265.0, 100.0], ["M7", 265.0, 140.0], ["M7", 265.0, 180.0], ["M7", 305.0, 20.0],
+    ["M7", 305.0, 60.0], ["M7", 305.0, 100.0], ["M7", 305.0, 140.0], ["M7", 305.0, 180.0],
     ["M7", 345.0, 20.0], ["M7", 345.0, 60.0], ["M7", 345.0, 100.0], ["M7", 345.0, 140.0],
-    ["M7", 385.0, 20.0], ["M7", 385.0, 60.0], ["M7", 385.0, 100.0], ["M7", 385.0, 140.0],
-    ["M7", 425.0, 20.0], ["M7", 425.0, 60.0], ["M7", 425.0, 100.0], ["M7", 425.0, 140.0],
-    ["M7", 465.0, 20.0], ["M7", 465.0, 60.0], ["M7", 465.0, 100.0], ["M7", 465.0, 140.0],
+    ["M7", 345.0, 180.0], ["M7", 385.0, 20.0], ["M7", 385.0, 60.0], ["M7", 385.0, 140.0],
+    ["M7", 385.0, 180.0], ["M7", 395.0, 100.0], ["M7", 425.0, 20.0], ["M7", 425.0, 60.0],
+    ["M7", 425.0, 100.0], ["M7", 425.0, 140.0], ["M7", 425.0, 180.0], ["M7", 465.0, 20.0],
+    ["M7", 465.0, 60.0], ["M7", 465.0, 100.0], ["M7", 465.0, 140.0], ["M7", 465.0, 180.0],
     ["M7", 505.0, 20.0], ["M7", 505.0, 60.0], ["M7", 505.0, 100.0], ["M7", 505.0, 140.0],
-    ["M7", 545.0, 20.0], ["M7", 545.0, 60.0], ["M7", 545.0, 100.0], ["M7", 545.0, 140.0],
-    ["M7", 585.0, 20.0], ["M7", 585.0, 60.0], ["M7", 585.0, 100.0], ["M7", 585.0, 140.0],
+    ["M7", 505.0, 180.0], ["M7", 545.0, 20.0], ["M7", 545.0, 60.0], ["M7", 545.0, 100.0],
+    ["M7", 545.0, 140.0], ["M7", 545.0, 180.0], ["M7", 585.0, 20.0], ["M7", 585.0, 60.0],
+    ["M7", 585.0, 100.0], ["M7", 585.0, 140.0], ["M7", 585.0, 180.0], ["M7", 625.0, 20.0],
+    ["M7", 625.0, 60.0], ["M7", 625.0, 100.0], ["M7", 625.0, 140.0], ["M7", 625.0, 180.0],
 ]
 sources.VSS = [
     ["M7", 40.0, 40.0], ["M7", 40.0, 80.0], ["M7", 40.0, 120.0], ["M7", 40.0, 160.0],
@@ -148,7 +153,7 @@ sources.VSS = [
     ["M7", 240.0, 40.0], ["M7", 240.0, 80.0], ["M7", 240.0, 120.0], ["M7", 240.0, 160.0],
     ["M7", 280.0, 40.0], ["M7", 280.0, 80.0], ["M7", 280.0, 120.0], ["M7", 280.0, 160.0],
     ["M7", 320.0, 40.0], ["M7", 320.0, 80.0], ["M7", 320.0, 120.0], ["M7", 320.0, 160.0],
-    ["M7", 350.0, 80.0], ["M7", 360.0, 40.0], ["M7", 360.0, 120.0], ["M7", 360.0, 160.0],
+    ["M7", 360.0, 40.0], ["M7", 360.0, 80.0], ["M7", 360.0, 120.0], ["M7", 360.0, 160.0],
     ["M7", 400.0, 40.0], ["M7", 400.0, 80.0], ["M7", 400.0, 120.0], ["M7", 400.0, 160.0],
     ["M7", 440.0, 40.0], ["M7", 440.0, 80.0], ["M7", 440.0, 120.0], ["M7", 440.0, 160.0],
     ["M7", 480.0, 40.0], ["M7", 480.0, 80.0], ["M7", 480.0, 120.0], ["M7", 480.0, 160.0],
