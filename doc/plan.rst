@@ -626,19 +626,19 @@ Partition pins
 The TX path runs north to south, from the ``net_bus`` and ``sched_*`` pins to
 ``lane_tx``, and the RX path south to north, from ``lane_rx`` to ``net_out``.
 The spans below are in partition coordinates and come from the pin
-constraints generated for the 114.48 x 75.60 um outline.
+constraints generated for the 122.688 x 82.08 um outline.
 
-* South edge: ``lane_tx`` on the west half (x 0.5 to 56.2), ``rx_clk`` and
-  ``rx_rst_n`` in the middle (56.5 to 58.0) and ``lane_rx`` on the east half
-  (58.2 to 114.0).
+* South edge: ``lane_tx`` on the west half (x 0.5 to 60.3), ``rx_clk`` and
+  ``rx_rst_n`` in the middle (60.6 to 62.1) and ``lane_rx`` on the east half
+  (62.3 to 122.2).
 * North edge, west 38 um: ``sched_*`` under the schedule SRAM (0.5 to 18.7)
   and ``hist_*`` under the history SRAM (19.2 to 38.0).
-* North edge, x 42.501 to 68.501: no pins on any copy. This is the shadow of
+* North edge, x 44.845 to 70.845: no pins on any copy. This is the shadow of
   the keep-out on partition 2, widened by 3 um on each side (derived below).
   The partition is hardened once, so every copy keeps it free.
-* North edge, east of the shadow: ``net_bus`` (69.0 to 96.1), then the clock,
-  reset, ``cfg_*``, ``sts_*``, ``frz_req`` and scan pins (96.6 to 103.2), then
-  ``net_out`` and its valid (103.7 to 114.0).
+* North edge, east of the shadow: ``net_bus`` (71.3 to 102.0), then the clock,
+  reset, ``cfg_*``, ``sts_*``, ``frz_req`` and scan pins (102.5 to 110.1), then
+  ``net_out`` and its valid (110.6 to 122.2).
 * East and west edges: no pins.
 
 Pins on the north and south edges stand on the vertical layers M3 (pitch
@@ -655,11 +655,11 @@ Pins on the north and south edges stand on the vertical layers M3 (pitch
      - M5 tracks
      - Fit
    * - south, all
-     - 114.48 um
+     - 122.688 um
      - 258
-     - 3,180
-     - 2,385
-     - M5 alone at every fourth track gives 596 places (43% used)
+     - 3,408
+     - 2,556
+     - M5 alone at every fourth track gives 639 places (40% used)
    * - north, x 0 to 19
      - 19 um
      - 121
@@ -672,18 +672,18 @@ Pins on the north and south edges stand on the vertical layers M3 (pitch
      - 527
      - 395
      - M3 and M5 each at every second track give 460 places (58% used)
-   * - north, x 38 to 68.5
-     - 30.5 um
+   * - north, x 38 to 70.8
+     - 32.8 um
      - 0
      -
      -
-     - keep-out shadow from 42.5, and 4.5 um west of it
-   * - north, x 68.5 to 114.48
-     - 46.0 um
+     - keep-out shadow from 44.8, and 6.8 um west of it
+   * - north, x 70.8 to 122.688
+     - 51.8 um
      - 416
-     - 1,277
-     - 957
-     - M3 and M5 each at every second track give 1,116 places (37% used)
+     - 1,439
+     - 1,080
+     - M3 and M5 each at every second track give 1,259 places (33% used)
 
 The counts come from the port list: 258 on the south edge (128 + 128 + 2),
 121 for ``sched_word`` and ``sched_valid``, 266 for ``hist_*``
@@ -710,19 +710,20 @@ Top outline
 ~~~~~~~~~~~
 
 The SRAM's height sets the top's. From south to north the top holds a margin
-of 2.16 um (2 um on the row grid) for the lane pins' wires, 75.60 um of
+of 2.16 um (2 um on the row grid) for the lane pins' wires, 82.08 um of
 partition, an 11.976 um channel, 84 um of SRAM row and about 2 um above,
-which is 175.77 um on the row grid. The channel is 12 um less the step that
-puts the SRAM pins on M4 tracks. The 3.5:1 ratio makes the die 615.222 um
-wide. These figures come from the floorplan geometry with the partition
-outline of commit ad81509, and the top was placed on them at commit f542b73
-(run record Top placement on the partition's 114.48 x 75.60 um outline).
+which is 182.25 um, 675 rows. The channel is 12 um less the step that
+puts the SRAM pins on M4 tracks. The 3.5:1 ratio makes the die 637.848 um
+wide (116,248 um2), half a site short of 3.5 times the height. The
+floorplan generator derives these figures from the partition's outline and
+the SRAM's size. The freeze-time partition gave 615.222 x 175.77 um (run
+record Top placement on the partition's 114.48 x 75.60 um outline).
 
 The four partitions form a row on the south edge. Their pitch is the
-partition width plus 12 um, rounded down to the 0.432 um grid, 126.144 um, so
-the gaps are 11.664 um. The row is 3 x 126.144 + 114.48 = 492.912 um wide and
-centered, so the partitions start at x = 61.344, 187.488, 313.632 and
-439.776 um, at y = 2.16 um.
+partition width plus 12 um, rounded down to the 0.432 um grid, 134.352 um, so
+the gaps are 11.664 um. The row is 3 x 134.352 + 122.688 = 525.744 um wide and
+centered, so the partitions start at x = 56.16, 190.512, 324.864 and
+459.216 um, at y = 2.16 um.
 
 ``fakeram_256x128`` is 16.72 x 84 um with its pins on M4 along its west edge
 (read data at the south end, then write data, then address, enables and clock
@@ -734,8 +735,8 @@ partition's pair stands back to back directly north of its ``sched_*`` and
 with its pins on the west, the history SRAM R180 with its pins on the east.
 Both flips bring address, enables and clock to the south end, nearest the
 partition. Their wires drop over the macros on M5 and above and through the
-channel to the partition pins. The SRAM row runs from y = 89.736 to
-173.736 um.
+channel to the partition pins. The SRAM row runs from y = 96.216 to
+180.216 um.
 
 The top's own logic fills the SRAM row between the pairs and the two side
 margins: the ``net_bus`` and ``net_out`` pin registers near the north pins,
@@ -758,20 +759,20 @@ Keep-out
 ~~~~~~~~
 
 The 20 x 20 um keep-out for the chip's thermal and process monitor is
-centered at 60% of the width, x = 369.133 um, so it covers x = 359.133 to
-379.133 um. It runs from the partitions' north edge (y = 77.76 um) through the
-channel and 8 um into the SRAM row (y = 97.76 um), where no SRAM stands. The
+centered at 60% of the width, x = 382.709 um, so it covers x = 372.709 to
+392.709 um. It runs from the partitions' north edge (y = 84.24 um) through the
+channel and 8 um into the SRAM row (y = 104.24 um), where no SRAM stands. The
 nearest SRAMs are the history SRAM of partition 2, whose east edge is at
-x = 349.34 um, and the schedule SRAM of partition 3 at x = 442.044 um. The
+x = 360.572 um, and the schedule SRAM of partition 3 at x = 461.484 um. The
 keep-out is a placement blockage and an obstruction on M1 to M7.
 
-It shadows the north edge of partition 2 (x = 313.632 to 428.112 um) at local
-x = 45.501 to 65.501 um, and with 3 um on each side the pin-free span is
-42.501 to 68.501 um. Partition 2 starts at about Wt / 2 + g / 2 for a top
+It shadows the north edge of partition 2 (x = 324.864 to 447.552 um) at local
+x = 47.845 to 67.845 um, and with 3 um on each side the pin-free span is
+44.845 to 70.845 um. Partition 2 starts at about Wt / 2 + g / 2 for a top
 width Wt and a gap g, so the shadow's center lies near local x = 0.1 Wt - g / 2
 whatever the partition's width. It stays clear of the west 38 um while
-Wt ≥ 510 + 5 g, which is 568.3 um for g = 11.664 um. The top is 615.2 um wide,
-which leaves 4.5 um. Wt follows the partition's height, and the rule holds for
+Wt ≥ 510 + 5 g, which is 568.3 um for g = 11.664 um. The top is 637.8 um wide,
+which leaves 6.8 um. Wt follows the partition's height, and the rule holds for
 partitions at least about 62 um tall. Should a later synthesis give a shorter
 partition, the top is kept at 570 um wide and the spare height goes to the
 margin above the SRAM row.
@@ -794,13 +795,14 @@ VSS, and carry the top's supply pins. We assume the chip grid's drop points ever
 each direction, at places that land each on a strap of its own net. The IR
 analysis feeds VDD at (25 + 40i, 20 + 40j) um and VSS at (40 + 40i, 40 + 40j)
 um, with 5 mW for each SRAM. The keep-out is an obstruction on every layer of
-the top, so the chip grid's VSS point at (360, 80) um cannot land there. We
-take it at the nearest VSS strap clear of the keep-out, (350, 80) um, and the
-integration notes ask this of the chip grid. The strap centers and the
-sign-off's list of points come from the floorplan geometry, 60 VDD and 60 VSS
-points on the current die. A check after each floorplan finds all 120 on an
-M7 strap of their own net in the DEF, and no supply shape on the lane layers
-in the strip under the partitions. The early sign-off fails when the list and
+the top, so the chip grid's VDD point at (385, 100) um cannot land there. We
+take it at the nearest VDD strap clear of the keep-out, (395, 100) um, and the
+integration notes ask this of the chip grid. On the freeze-time die it was the
+VSS point at (360, 80) um that fell in the keep-out. The strap centers and the
+sign-off's list of points come from the floorplan geometry, 80 VDD and 60 VSS
+points on the current die (VDD has a fifth row at y = 180 um). A check after
+each floorplan finds all 140 on an M7 strap of their own net in the DEF, and
+no supply shape on the lane layers in the strip under the partitions. The early sign-off fails when the list and
 the geometry differ.
 
 Over the partitions the top has M7 alone, and each partition's current
