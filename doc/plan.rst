@@ -840,8 +840,11 @@ and the top's grid, and were worked out again for the 120.96 x 79.92 um core.
 * Clock tree. Leaf clusters of at most 24 sinks within 30 um keep a BUFx4f
   leaf's load within the slew limit. They depend on the register density,
   which the 54% start keeps as before. The skew bound of 40 ps leaves half of
-  the 80 ps domain target to routing. Five delay buffers ahead of the rx
-  clock mux (six on the smaller outline) bring the rx tree to its 350 ps.
+  the 80 ps domain target to routing. Delay buffers ahead of the rx clock
+  mux are added until the placement estimate of the rx tree reaches 350 ps,
+  because the routed tree comes out about 15 ps faster than that estimate.
+  On the new outline six buffers give 351.4 ps routed. Stopping the
+  estimate at 340 ps gave five buffers and 327.8 ps, outside the tolerance.
 * Routing. Signals use M2 to M6, with clocks from M4 up. The global route
   of the new outline uses 29% of the tracks and ends with no overflow, so no
   layer needs an adjustment beyond the stock one.
