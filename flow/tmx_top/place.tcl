@@ -30,6 +30,12 @@ foreach port [get_ports {lane_rx* lane_tx* rx_rst_n*}] {
 estimate_parasitics -placement
 buffer_ports
 
+# Input nets are closed once buffered, because the setup repair below removes
+# the placer's own rebuffers and took two AHB inputs' only buffers with them.
+foreach port [all_inputs -no_clocks] {
+    set_dont_touch [get_nets -of_objects $port]
+}
+
 # REPAIR
 # Each net_bus bit runs from one register to all four partitions, about 400 um
 # end to end, so long wires are split before they are timed. The mode pins are
