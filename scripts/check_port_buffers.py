@@ -7,6 +7,8 @@ GROUPS = {"lane_rx": "INPUT", "lane_tx": "OUTPUT", "rx_clk": "INPUT", "rx_rst_n"
 TOP_PORT = re.compile(r"^(lane_rx|lane_tx|rx_clk|rx_rst_n)(\d+)(?:\[(\d+)\])?$")
 TOP_PORT_GLOB = re.compile(r"^(lane_rx|lane_tx|rx_clk|rx_rst_n)")
 PORT_BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_\w+$")
+# The clock muxes stand at these pins, as the plan places them.
+CLOCK_ROOTS = {"core_clk", "hclk"}
 NET_OPTIONS = {"USE", "ROUTED", "FIXED", "COVER", "NOSHIELD", "SOURCE", "WEIGHT", "NONDEFAULTRULE", "PROPERTY"}
 SHOWN = 6
 
@@ -170,6 +172,34 @@ def check_top(path, partition_pins):
             continue
         ports[group][-1] = (port, component, pin, partition_pins[pin][0])
     return ports, faults
+
+
+# OTHER TOP PORTS
+# The sign-off's port-buffer row is pending for the lane and rx ports alone, so
+# every other port must meet buffers or inverters and nothing else.
+def check_other_ports(path):
+    masters, directions, nets, port_nets = read_top_def(path)
+    supplies = set()
+    for line, words in def_statements(def_sections(path)["PINS"], path):
+        if any(words[index:index + 2] in (["USE", "POWER"], ["USE", "GROUND"]) for index in range(len(words))):
+            supplies.add(plain(words[1]))
+    checked = 0
+    faults = []
+    for port in sorted(directions):
+        if TOP_PORT_GLOB.match(port) or port in CLOCK_ROOTS or port in supplies:
+            continue
+        checked += 1
+        names = port_nets.get(port, [])
+        if len(names) != 1:
+            faults.append((port, f"tmx_top {port}: on {len(names)} nets"))
+            continue
+        _, pins, _ = nets[names[0]]
+        cells = [(component, masters.get(component, "no component")) for component, pin in pins if component != "PIN"]
+        logic = [(component, master) for component, master in cells if not PORT_BUFFER.match(master)]
+        if logic:
+            shown = ", ".join(f"{component} ({master})" for component, master in logic[:SHOWN])
+            faults.append((port, f"tmx_top {port}: meets logic with no buffer between: {shown}"))
+    return checked, faults
 
 
 # VERILOG
@@ -460,11 +490,13 @@ def main():
     try:
         partition_pins = check_partition(args.port_netlist)
         ports, faults = check_top(args.top_def, partition_pins)
+        other_count, other_faults = check_other_ports(args.top_def)
     except (ParseError, OSError, ValueError) as error:
         print(f"FAIL check can't run: {error}")
         return 1
 
     partition_faults = [fault for _, (_, fault) in sorted(partition_pins.items()) if fault]
+    faults += other_faults
     failed = {port for port, _ in faults if port}
     for group in GROUPS:
         count = len(ports[group])
@@ -479,6 +511,8 @@ def main():
             print(f"{group}: {count} ports, each straight to one partition pin {behind}")
     print(f"tmx_port: {len(partition_pins)} lane, rx clock and rx reset pins checked in {args.port_netlist}, "
           f"{len(partition_faults)} failing")
+    print(f"other top ports: {other_count} checked, {len(other_faults)} meeting logic with no buffer "
+          f"({', '.join(sorted(CLOCK_ROOTS))} left out)")
 
     if args.report:
         with open(args.report, "w") as handle:

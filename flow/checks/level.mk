@@ -150,6 +150,9 @@ test-own-checks:
 	@python3 tests/cases/port_buffers_lane_load.py < $(CHECK_TOP_DEF) > $(CHECK_CASES)/port_buffers_lane_load.def
 	@$(call own_expect_failure,$(MAKE) --no-print-directory check-port-buffers \
 	    CHECK_TOP_DEF=$(CHECK_CASES)/port_buffers_lane_load.def,port_buffers_lane_load,lane_rx1.7.: net lane_rx1.7. also connects)
+	@python3 tests/cases/port_buffers_ahb_logic.py < $(CHECK_TOP_DEF) > $(CHECK_CASES)/port_buffers_ahb_logic.def
+	@$(call own_expect_failure,$(MAKE) --no-print-directory check-port-buffers \
+	    CHECK_TOP_DEF=$(CHECK_CASES)/port_buffers_ahb_logic.def,port_buffers_ahb_logic,ahb_hwrite: meets logic with no buffer between)
 	@$(call own_expect_failure,$(MAKE) --no-print-directory offset-table \
 	    TOP_FREEZE_REGISTER=u_freeze.missing_register,offset_table_missing_register,offset-table: FAIL no register)
 
