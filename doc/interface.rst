@@ -595,6 +595,20 @@ the edge after any flit whose type field reads REPLAY reaches the elastic
 buffer's output register, whatever its CRC, and sends IDLE or a resend flit
 in that cycle instead.
 
+The history SRAM is enabled only for the port's own writes and walk reads,
+because its activity sets its power. ``hist_ce`` is 1 at an edge exactly
+when that edge does one of these:
+
+* writes a new DATA flit (``hist_we`` = 1), at address seq and with the flit
+  that the TX lane register loads at the same edge;
+* issues a read of a resend walk (``hist_we`` = 0). A walk reads each flit
+  from its start to next - 1 once, one a cycle, and a restarted or rewound
+  walk reads again from its new start. Reads in flight when the walk or the
+  link restarts are dropped.
+
+In every other cycle, TRAIN and IDLE cycles included, ``hist_ce`` is 0 and
+``hist_addr`` and ``hist_wdata`` carry no meaning.
+
 Each cycle the framer sends the first of these that has something to send:
 
 #. in TRAIN, the TRAIN flit of the 32-cycle training slot;
