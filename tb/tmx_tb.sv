@@ -295,6 +295,7 @@ module tmx_tb;
   bit tx_history_valid [4][256];
   int tx_latency [4] = '{-1, -1, -1, -1};
   bit tx_was_resend [4] = '{0, 0, 0, 0};
+  int tx_new_seq [4] = '{-1, -1, -1, -1};   // seq of a new DATA flit at this edge
 
   // the bench's own CRC against known flits
   initial begin
@@ -518,6 +519,7 @@ module tmx_tb;
       kind = flit[127:120];
       seq = int'(flit[119:112]);
       tx_was_resend[p] = 1'b0;
+      tx_new_seq[p] = -1;
 
       if (checking && !core_in_reset) begin
         if (flit == '0) begin
@@ -586,6 +588,7 @@ module tmx_tb;
               if (tx_latency[p] < 0)
                 tx_latency[p] = int'(cycle) - token_cycle[tx_new[p]];
               tx_history[p][seq] = flit;
+              tx_new_seq[p] = seq;
               tx_history_valid[p][seq] = 1'b1;
               tx_next[p] = (tx_next[p] + 1) % 256;
               tx_new[p]++;
@@ -718,6 +721,59 @@ module tmx_tb;
 
     // HOLD ECHO
     echo_line = {echo_line[14:0], hold_out !== 1'b0};
+  end
+
+  // HISTORY SRAM ENABLES
+  // Sampled at the falling edge, after the SRAM model and the TX monitor have both taken the
+  // rising one, so both show what the edge before loaded. A read must lie within a resend, so
+  // one with no resend flit from 4 cycles before it to 8 after it fails, unless the link
+  // restarts first and drops it.
+  localparam int READ_BEFORE = 4;
+  localparam int READ_AFTER = 8;
+  int hist_writes [4] = '{0, 0, 0, 0};
+  int hist_reads [4] = '{0, 0, 0, 0};
+  int last_resend_cycle [4] = '{-1000, -1000, -1000, -1000};
+  int hist_pending [4] = '{-1, -1, -1, -1};
+
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      bit ce;
+      bit we;
+      if (!checking || core_in_reset || !tmx_hist_pins::seen[p]) begin
+        hist_pending[p] = -1;
+        continue;
+      end
+      ce = tmx_hist_pins::ce[p];
+      we = tmx_hist_pins::we[p];
+      if ($isunknown({tmx_hist_pins::ce[p], tmx_hist_pins::we[p]}))
+        fail($sformatf("hist_ce or hist_we of port %0d is unknown", p));
+      if (tx_was_resend[p]) begin
+        last_resend_cycle[p] = cycle;
+        hist_pending[p] = -1;
+      end
+      if (!tx_in_data[p])
+        hist_pending[p] = -1;
+
+      if (ce && we) begin
+        hist_writes[p]++;
+        if (tx_new_seq[p] < 0)
+          fail($sformatf("history write on port %0d with no new DATA flit on lane_tx%0d", p, p));
+        else if (int'(tmx_hist_pins::addr[p]) != tx_new_seq[p] ||
+                 tmx_hist_pins::wdata[p] !== tx_history[p][tx_new_seq[p]])
+          fail($sformatf("history write on port %0d at %0d of %h, lane_tx%0d sent seq %0d",
+                         p, tmx_hist_pins::addr[p], tmx_hist_pins::wdata[p], p, tx_new_seq[p]));
+      end else if (tx_new_seq[p] >= 0) begin
+        fail($sformatf("new DATA flit seq %0d on lane_tx%0d with no history write", tx_new_seq[p], p));
+      end
+
+      if (ce && !we) begin
+        hist_reads[p]++;
+        if (int'(cycle) - last_resend_cycle[p] > READ_BEFORE && hist_pending[p] < 0)
+          hist_pending[p] = cycle;
+      end
+      if (hist_pending[p] >= 0 && int'(cycle) - hist_pending[p] > READ_AFTER)
+        fail($sformatf("history read on port %0d at cycle %0d with no resend flit near it", p, hist_pending[p]));
+    end
   end
 
   // the array and the hold network drive at the falling edge
@@ -2489,6 +2545,11 @@ module tmx_tb;
       fail($sformatf("unknown test %s", test_name));
     wait (test_done);
     #1.0;
+    for (int p = 0; p < 4; p++) begin
+      $display("history SRAM of port %0d: %0d writes, %0d reads", p, hist_writes[p], hist_reads[p]);
+      if (hist_writes[p] == 0)
+        fail($sformatf("the history SRAM of port %0d reported no write", p));
+    end
     if (fail_count == 0) begin
       $display("BENCH PASS");
       $finish;
