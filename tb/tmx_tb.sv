@@ -525,6 +525,7 @@ module tmx_tb;
         if (flit == '0) begin
           if (tx_in_data[p]) begin
             streak_at_restart[p] = replay_streak[p];
+            last_replay_seq[p] = -1;
             tx_restarts[p]++;
             train_entry_cycle[p] = cycle;
             if (first_train_entry[p] < 0)
@@ -543,6 +544,7 @@ module tmx_tb;
             tx_last_train[p] = cycle;
             if (tx_in_data[p]) begin
               streak_at_restart[p] = replay_streak[p];
+              last_replay_seq[p] = -1;
               tx_restarts[p]++;
               train_entry_cycle[p] = cycle;
               if (first_train_entry[p] < 0)
@@ -2056,6 +2058,7 @@ module tmx_tb;
       replay_streak[p] = 0;
       replay_odd_intervals[p] = 0;
       streak_at_restart[p] = 0;
+      last_replay_seq[p] = -1;
     end
     restarts = tx_restarts;
     train_bad = '{1'b1, 1'b1, 1'b1, 1'b1};
