@@ -1024,7 +1024,7 @@ in the first cycle after a reset ends is taken.
    * - ``rx_rst_n`` of port p
      - Port p's deskew (taps included) and elastic write side reset and
        ``lane_rxp`` is ignored. The elastic read side follows through a
-       synchronized copy. The core side restarts the link in every cycle and
+       synchronized copy (see rx reset during traffic below). The core side restarts the link in every cycle and
        sends TRAIN with aligned = 0. Other ports carry on.
      - The lane words from the first rx_clk edge after the synchronized
        release are taken, taps are measured again and the link trains. With
@@ -1042,6 +1042,46 @@ in the first cycle after a reset ends is taken.
 
 Resets asserted together act as the sum of each alone, and the order of their
 release is free.
+
+rx reset during traffic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In this part, edge n is the n-th core_clk edge after ``rx_rst_n`` of port p
+falls. The core side learns of the fall only through its synchronizer, which
+samples it at edge 1, so the receive path cannot stop at the fall itself:
+
+* The elastic buffer still loads its output register from the flits that it
+  holds up to the second core edge after the first rx_clk edge that follows
+  the fall. That is edge 2 when the rx_clk edge comes before edge 1, and edge
+  3 otherwise. The checker checks each flit of this window and counts a bad
+  one in ``PORTp_COUNTS``. A flit loaded by edge 2 is handled wholly as in
+  DATA (its payload is accepted, and an error or a REPLAY is answered, the
+  REPLAY flit leaving by edge 4), while one loaded at edge 3 is only counted.
+* Every later flit, and every flit still in the deskew or the elastic buffer
+  when the window closes, is discarded unchecked and counted nowhere.
+* The link of port p is in TRAIN from edge 4, and link-up bit p of STATUS and
+  ``PORTp_STATUS`` read 0 from then on.
+* From edge 5 ``lane_txp`` carries all-zero words and TRAIN(aligned = 0), and
+  ``hold_out`` is 1 (from edge 4 when a flit of the window put the port in
+  WAIT). ``net_out_valid[p]`` is 0 from edge 6. With run = 1, aborted then
+  holds ``hold_out`` at 1 until software clears run.
+* The partner counts the all-zero lane words that reach it in DATA ahead of
+  the first TRAIN(aligned = 0) as CRC errors, answers them with REPLAY, and
+  restarts on the TRAIN flit. The other two ports carry on until the abort
+  stops the tokens.
+
+The counters are not cleared by an rx reset. A transfer in the first hclk
+cycle after the pin rises is taken. It reads aborted = 1 (with run = 1) and
+link-up bit p = 0 in STATUS, 0 in ``PORTp_STATUS``, and in ``PORTp_COUNTS``
+the value from before the fall plus the errors and REPLAY flits of the
+window, which is the value from before the fall on clean lanes. Once the
+links are up again, both ends also hold the counts of a fresh training (see
+Link, Normal operation), and software takes a new base there.
+
+A core reset alone clears both counters of every port, and no flit is
+counted until a link is in DATA again. A transfer in the first hclk cycle
+after ``core_rst_n`` rises, and every later one until the port's link is up,
+reads 0 in ``PORTp_COUNTS`` and ``PORTp_STATUS``.
 
 
 Where requests meet
