@@ -1973,6 +1973,82 @@ module tmx_tb;
     expect_tokens_flowing("after the restart");
   endtask
 
+  // RX RESET ACROSS A BAD FLIT
+  // The core side learns of the fall of rx_rst_n only through its synchronizer, so the elastic
+  // buffer still passes flits on up to the second core edge after the first rx_clk edge that
+  // follows the fall, and the checker takes them as in DATA. A bad DATA flit loads the elastic
+  // output register FLIT_TO_OUTPUT core edges after the first core edge that follows its last
+  // lane word on lane_rx. The fall is placed so that the flit loads that register at the last
+  // edge of the window (inside) or at the first one after it, and it comes 0.1 ns after a core
+  // edge, ahead of the port's rx_clk edge, or 0.8 ns after it, behind that edge (late), which
+  // moves the window one core edge on. Edges are counted from the first after the fall.
+  localparam int FLIT_TO_OUTPUT = 5;
+  localparam int RX_RESET_DOWN = 4;     // link_up falls, the link is in TRAIN
+  localparam int RX_RESET_TX = 5;       // lane_tx and hold_out follow
+  localparam int RX_RESET_OUT = 5;      // the last net_out_valid from before the reset
+
+  int rx_reset_crc [4];
+  int rx_reset_replays [4];
+
+  task automatic rx_reset_across_error(input int port, input bit in_window, input bit late);
+    int source;
+    int crc_before [4];
+    int replay_before [4];
+    int window_end;
+    int crc_delta;
+    int replay_delta;
+    logic [127:0] flit;
+    source = partner(port);
+    window_end = late ? 3 : 2;
+    read_counts(crc_before, replay_before);
+
+    inject(source, TYPE_DATA, 2, 128'h1 << (40 + port));
+    wait_injected();
+    wait (error_arrival[source] >= 0);
+    @(posedge core_clk);
+    repeat (FLIT_TO_OUTPUT - window_end - (in_window ? 0 : 1)) @(posedge core_clk);
+    #(late ? 0.8 : 0.1);
+    rx_rst_n[port] = 1'b0;
+
+    // pins after the fall, sampled where each edge has settled
+    for (int edge_count = 1; edge_count <= 12; edge_count++) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      flit = lane_tx[port];
+      if (edge_count >= RX_RESET_TX && flit != '0 && flit[127:112] != {TYPE_TRAIN, 8'h00})
+        fail($sformatf("lane_tx%0d sent %h at edge %0d after rx reset %0d fell", port, flit, edge_count, port));
+      if (edge_count >= RX_RESET_TX && hold_out !== 1'b1)
+        fail($sformatf("hold_out clear at edge %0d after rx reset %0d fell", edge_count, port));
+      if (edge_count > RX_RESET_OUT && net_out_valid[port] !== 1'b0)
+        fail($sformatf("net_out_valid[%0d] set at edge %0d after rx reset %0d fell", port, edge_count, port));
+    end
+    cycles(1);
+
+    // an access in the first hclk cycle after the pin rises
+    hclk_fall();
+    rx_rst_n[port] = 1'b1;
+    ahb_push(ADDR_STATUS, 1'b0, 32'h0);
+    ahb_push(addr_port_counts(port), 1'b0, 32'h0);
+    ahb_push(addr_port_status(port), 1'b0, 32'h0);
+    ahb_go(1'b1);
+    if (ahb_first_wait != 0)
+      fail($sformatf("access after rx reset %0d not taken in the first cycle", port));
+    if (response_rdata[0][3] !== 1'b1 || response_rdata[0][8 + port] !== 1'b0)
+      fail($sformatf("STATUS reads %h just after rx reset %0d", response_rdata[0], port));
+    if (response_rdata[2][3:0] !== 4'b0000)
+      fail($sformatf("PORT%0d_STATUS reads %h just after its rx reset", port, response_rdata[2]));
+    crc_delta = int'(response_rdata[1][15:0]) - crc_before[port];
+    replay_delta = int'(response_rdata[1][31:16]) - replay_before[port];
+    $display("rx reset %0d with a bad flit %s the window%s: %0d CRC errors and %0d REPLAY flits counted",
+             port, in_window ? "at the end of" : "just after", late ? ", fall behind the rx_clk edge" : "",
+             crc_delta, replay_delta);
+    if (crc_delta != (in_window ? 1 : 0) || replay_delta < 0 || replay_delta > (in_window ? 1 : 0))
+      fail($sformatf("PORT%0d_COUNTS went from %0d and %0d to %h over an rx reset with a bad flit %s its window",
+                     port, crc_before[port], replay_before[port], response_rdata[1], in_window ? "inside" : "outside"));
+    rx_reset_crc = crc_before;
+    rx_reset_replays = replay_before;
+  endtask
+
   task automatic test_rx_reset();
     logic [31:0] value;
     int start;
@@ -2034,17 +2110,12 @@ module tmx_tb;
       // Both ends send TRAIN(1) in the same slot and the one from p is lost. p enters DATA on
       // its partner's TRAIN(1), and the partner, already aligned, on the IDLE flits that follow.
       train_one_bad[p] = 1'b1;
-      rx_rst_n[p] = 1'b0;
-      cycles(12);
-      hclk_fall();
-      rx_rst_n[p] = 1'b1;
-      ahb_push(ADDR_STATUS, 1'b0, 32'h0);
-      ahb_go(1'b1);
-      if (ahb_first_wait != 0)
-        fail($sformatf("access after rx reset %0d not taken in the first cycle", p));
-      if (response_rdata[0][3] !== 1'b1 || response_rdata[0][8 + p] !== 1'b0)
-        fail($sformatf("STATUS reads %h just after rx reset %0d", response_rdata[0], p));
+      rx_reset_across_error(p, p % 2 == 0, p >= 2);
       restart_after_abort(p < 2 ? 4'b1100 : 4'b0011);
+      read_counts(crc_after, replay_after);
+      $display("rx reset %0d: partner counted %0d CRC errors and %0d REPLAY flits up to link-up",
+               p, crc_after[partner(p)] - rx_reset_crc[partner(p)],
+               replay_after[partner(p)] - rx_reset_replays[partner(p)]);
     end
 
     // A lane slips by two words on every link direction. Each port sends 8 REPLAY flits
@@ -2182,9 +2253,14 @@ module tmx_tb;
     ahb_push(ADDR_SLOTS, 1'b1, 32'd3);
     ahb_push(ADDR_SLOTS, 1'b0, 32'h0);
     ahb_push(addr_port_cfg(3), 1'b0, 32'h0);
+    ahb_push(addr_port_counts(2), 1'b0, 32'h0);
+    ahb_push(addr_port_status(2), 1'b0, 32'h0);
     ahb_go(1'b1);
     if (ahb_first_wait != 0)
       fail("access after core reset not taken in the first cycle");
+    if (response_rdata[3] !== 32'h0 || response_rdata[4] !== 32'h0)
+      fail($sformatf("PORT2_COUNTS reads %h and PORT2_STATUS %h just after core reset",
+                     response_rdata[3], response_rdata[4]));
     for (int p = 0; p < 4; p++)
       hold_cadence(p, 1'b1);
     cycles(4);
