@@ -44,3 +44,23 @@ model-selftest:
 # committed with it
 vectors:
 	python3 $(MODEL_DIR)/tmx_model.py --vectors tb/vectors
+
+# SCATTER QUEUE PROOFS
+# queue_bound shows that one port's token loop never fills its scatter queue past 34 entries
+# with queue_limit at most 29, and its tight task that 34 is reached. scatter_miter shows that
+# loading queue entry 6 whenever the tail is there (survivor 103 of the partition's mutation
+# run) changes no output while the queue holds at most 39, and its bad task, a copy that
+# overwrites a live entry, must fail. The miter's proof takes about 20 minutes.
+PROOF_BUILD := build/proofs
+
+.PHONY: proof-queue
+
+proof-queue:
+	python3 $(MODEL_DIR)/proofs/prepare.py rtl $(PROOF_BUILD)
+	cp $(MODEL_DIR)/proofs/*.sv $(MODEL_DIR)/proofs/*.sby $(PROOF_BUILD)
+	cd $(PROOF_BUILD) && sby -f queue_bound.sby prove > queue_bound.log && tail -1 queue_bound.log
+	cd $(PROOF_BUILD) && { sby -f queue_bound.sby tight > tight.log; test $$? -eq 2; } \
+	    || { echo "proof-queue: a bound of 33 was not refuted"; exit 1; }
+	cd $(PROOF_BUILD) && { sby -f scatter_miter.sby bad > bad.log; test $$? -eq 2; } \
+	    || { echo "proof-queue: the miter missed a live entry overwritten"; exit 1; }
+	cd $(PROOF_BUILD) && sby -f scatter_miter.sby prove > scatter_miter.log && tail -1 scatter_miter.log

@@ -1,0 +1,26 @@
+[tasks]
+prove
+tight
+
+[options]
+prove: mode prove
+prove: depth 16
+tight: mode bmc
+tight: depth 50
+
+[engines]
+smtbmc yices
+
+[script]
+prove: read_slang tmx_pkg.sv tmx_sequencer.sv tmx_freeze.sv tmx_gather.sv tmx_scatter.sv queue_bound.sv --top queue_bound
+tight: read_slang -G BOUND=33 tmx_pkg.sv tmx_sequencer.sv tmx_freeze.sv tmx_gather.sv tmx_scatter.sv queue_bound.sv --top queue_bound
+prep -top queue_bound
+async2sync
+
+[files]
+tmx_pkg.sv
+tmx_sequencer.sv
+tmx_freeze.sv
+tmx_gather.sv
+tmx_scatter.sv
+queue_bound.sv
