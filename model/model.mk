@@ -47,7 +47,8 @@ vectors:
 
 # SCATTER QUEUE PROOFS
 # queue_bound shows that one port's token loop never fills its scatter queue past 34 entries
-# with queue_limit at most 29, and its tight task that 34 is reached. scatter_miter shows that
+# with queue_limit at most 29 (past 39 at the reset value 34), and its tight task that 34 is
+# reached. scatter_miter shows that
 # loading queue entry 6 whenever the tail is there (survivor 103 of the partition's mutation
 # run) changes no output while the queue holds at most 39, and its bad task, a copy that
 # overwrites a live entry, must fail. The miter's proof takes about 20 minutes.
@@ -59,6 +60,7 @@ proof-queue:
 	python3 $(MODEL_DIR)/proofs/prepare.py rtl $(PROOF_BUILD)
 	cp $(MODEL_DIR)/proofs/*.sv $(MODEL_DIR)/proofs/*.sby $(PROOF_BUILD)
 	cd $(PROOF_BUILD) && sby -f queue_bound.sby prove > queue_bound.log && tail -1 queue_bound.log
+	cd $(PROOF_BUILD) && sby -f queue_bound.sby reset_value > reset_value.log && tail -1 reset_value.log
 	cd $(PROOF_BUILD) && { sby -f queue_bound.sby tight > tight.log; test $$? -eq 2; } \
 	    || { echo "proof-queue: a bound of 33 was not refuted"; exit 1; }
 	cd $(PROOF_BUILD) && { sby -f scatter_miter.sby bad > bad.log; test $$? -eq 2; } \

@@ -1,10 +1,13 @@
 [tasks]
 prove
 tight
+reset_value
 
 [options]
 prove: mode prove
 prove: depth 16
+reset_value: mode prove
+reset_value: depth 16
 tight: mode bmc
 tight: depth 50
 
@@ -13,6 +16,7 @@ smtbmc yices
 
 [script]
 prove: read_slang tmx_pkg.sv tmx_sequencer.sv tmx_freeze.sv tmx_gather.sv tmx_scatter.sv queue_bound.sv --top queue_bound
+reset_value: read_slang -G LIMIT=34 -G BOUND=39 tmx_pkg.sv tmx_sequencer.sv tmx_freeze.sv tmx_gather.sv tmx_scatter.sv queue_bound.sv --top queue_bound
 tight: read_slang -G BOUND=33 tmx_pkg.sv tmx_sequencer.sv tmx_freeze.sv tmx_gather.sv tmx_scatter.sv queue_bound.sv --top queue_bound
 prep -top queue_bound
 async2sync

@@ -1,5 +1,6 @@
 // One port's token loop with everything else left free, for the scatter queue's bound.
 module queue_bound #(
+  parameter int LIMIT = 29,
   parameter int BOUND = 34
 ) (
   input logic            clk,
@@ -127,7 +128,7 @@ module queue_bound #(
   end
 
   // ENVIRONMENT
-  // The reset is held for the first three edges, and every supported queue_limit is at most 29.
+  // The reset is held for the first three edges, and queue_limit is at most LIMIT.
   // The link is otherwise free, but as in the checker enable = 0 restarts it, so link_data is 0
   // from the second edge after enable falls.
   logic restart_hold;
@@ -155,7 +156,7 @@ module queue_bound #(
   always_comb begin
     if (age != 2'd3)
       assume (!core_rst_n);
-    assume (cfg_queue_limit <= 6'd29);
+    assume (cfg_queue_limit <= 6'(LIMIT));
   end
 
   // BOUND
