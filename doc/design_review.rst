@@ -506,28 +506,47 @@ levels is in the README and the run records.
      - After the capture phase of C10, the partition's mutation run left
        five survivors: the deskew's lock compare ignoring one bit of lane 2,
        the elastic buffer's read side taking its reset one core cycle late
-       after an rx reset, the framer ending a resend with a payload still
-       staged, the history SRAM enabled in every cycle, and entry 6 of the
-       scatter queue loaded with no write.
+       after an rx reset (22), the framer ending a resend with a payload
+       still staged, the history SRAM enabled in every cycle (94), and entry
+       6 of the scatter queue loaded with no write (103).
      - minor
      - ``errors_all`` checks that ``hold_out`` is still 1 one edge after each
-       new DATA flit that follows a resend. ``partner_lag`` ends with an rx
-       reset of every port while one lane of each TRAIN flit is one bit off
-       its marker and the gap words miss the marker by that bit alone, and
-       every port must be back in DATA within 180 cycles of clean lanes
-       (commit 02a888a). The SRAM mutant changes only reads that nothing
-       loads. The queue mutant needs all 40 entries live, and the queue
-       never holds more than ``queue_limit`` + 5 (34 at the supported 29, 39
-       at the reset value 34). The read-side reset mutant can add one CRC
-       error to ``PORTp_COUNTS`` after an rx reset, and the specification
-       does not say whether flits already in the elastic buffer when
-       ``rx_rst_n`` falls are checked, so either count meets it.
-     - ``errors_all``, ``partner_lag``; the mutation run at commit 02a888a
-       catches 29 of 30 drawn mutants and 18 of 20 in control logic. A full
-       queue was reached only in a scratch copy of ``partner_lag`` with
-       ``queue_limit`` at 35 and a 35-cycle link, both outside the
-       specification, where the queue mutant corrupted a word.
-     - two closed; three open and listed (SRAM and queue mutants not seen
-       at the top's pins in correct use, argued and not proved; read-side
-       reset left to an unstated case)
+       new DATA flit that follows a resend, and ``partner_lag`` ends with an
+       rx reset of every port with one lane off its TRAIN marker (commit
+       02a888a). The specification now gives the rx reset's window (row
+       C12) and when the history SRAM is enabled. ``rx_reset`` times each
+       port's reset against a bad flit at the last edge of the window or
+       just after it, and every run holds each port's ``hist_ce`` and
+       ``hist_we`` to its new DATA flits and resends at the SRAM model's
+       pins (commits e8a9374, 4703d35). The queue mutant is shown
+       equivalent by k-induction on copies: one port's token loop never
+       holds more than 34 entries with ``queue_limit`` at most 29 (39 at
+       the reset value), and with at most 39 the mutant changes no output
+       of the scatter (``make proof-queue``, commits 7b54c51, 11a49c9).
+     - ``errors_all``, ``partner_lag``, ``rx_reset``, every run's history
+       SRAM check, ``make proof-queue``; the mutation run at commit 4703d35
+       catches 30 of 30 drawn mutants and 19 of 20 in control logic, the
+       one left being the queue mutant. A full queue needs ``queue_limit``
+       at 35 or more, outside the specification, as the loop's model (40
+       entries at step 49) and a scratch copy of ``partner_lag`` (a word
+       corrupted by the mutant) both show.
+     - four closed, one equivalent (proved on copies with the clock gates as
+       enables, in two parts joined by argument)
+   * - C12
+     - The specification did not say what happens to flits already in the
+       receive path when ``rx_rst_n`` falls. Taken as discarded unchecked,
+       the RTL differs: the core side learns of the fall only through its
+       synchronizer, so the elastic buffer passes on flits for two or three
+       more core edges and the checker counts them (a bad flit loaded at
+       edge 2 counted, with a REPLAY flit at edge 4).
+     - minor
+     - None in the RTL, which would need the layout of both levels redone
+       for a window that any synchronized design has. The specification
+       gives the window as the RTL has it, with its edges, the pins that
+       follow and the counts that the first access after the reset reads
+       (Babusar-TMX interface, section Resets).
+     - ``rx_reset`` (both sides of the window, with the fall ahead of and
+       behind the rx_clk edge), ``core_reset`` for the counts after a core
+       reset
+     - accepted, specified, passes
 
