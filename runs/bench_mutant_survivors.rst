@@ -106,3 +106,106 @@ Not checked
   None of the three is proved equivalent.
 - The checks for survivors 18 and 90 were judged on one seed per run, as
   the sign-off runs them.
+
+
+Survivors 22, 94 and 103 (commit 4703d35)
+-----------------------------------------
+
+The three survivors that the run above left in the partition now have a
+check or a proof. The RTL is unchanged, so the layouts are still those of
+release 1.0.
+
+- Survivor 22 (the elastic read side's reset one core cycle late) passes one
+  more flit to the checker after an rx reset. The specification did not say
+  what happens to flits already in the receive path when ``rx_rst_n``
+  falls. Taken as discarded unchecked, the RTL differed: with a bad flit
+  loaded into the elastic output register at edge 2 after the fall, port 1
+  counted it (CRC errors 22 to 23) and sent REPLAY(0x31) at edge 4. The core
+  side learns of the fall only through its synchronizer, so the
+  specification now gives that window as the RTL has it (interface
+  document, section Resets, commit 3b464d0). ``rx_reset`` puts a bad flit
+  at the last edge of the window on ports 0 and 2 and just after it on
+  ports 1 and 3, with the fall behind the rx_clk edge on ports 2 and 3, and
+  checks ``lane_tx``, ``hold_out``, ``net_out_valid`` and, in the first hclk
+  cycle after the pin rises, STATUS, ``PORTp_STATUS`` and ``PORTp_COUNTS``
+  (commit 4703d35). The mutant counts the flit just after the window on
+  port 1.
+- Survivor 94 (``hist_ce`` set in every cycle) only adds reads that nothing
+  loads, which cost SRAM power. The specification now says when the history
+  SRAM is enabled (commit cbd921e). The SRAM model reports its pins, and
+  every run checks that each port's SRAM writes exactly its new DATA flits,
+  at their seq and with their data, and reads only near a resend flit (from
+  4 cycles before to 8 after, unless the link restarts first), and fails if
+  a history SRAM reported no write (commit e8a9374). The mutant fails
+  ``workload`` at cycle 149, and ``ahb_reset`` first in the mutation run.
+- Survivor 103 (entry 6 of the scatter queue loaded with no write) changes
+  a live entry only when all 40 entries are live. ``make proof-queue``
+  shows by k-induction that one port's token loop (sequencer, freeze
+  register, the partition's ``frz_req`` register, gather and scatter, with
+  everything else free) never holds more than 34 entries with
+  ``queue_limit`` at most 29 (39 at the reset value 34), and that 34 is
+  reached at step 43. A miter of the scatter and its mutant then shows that
+  the mutant changes no output while the queue holds at most 39 (k-induction
+  of depth 4, 1,306 s). A copy that overwrites a live entry fails the miter
+  at step 4 (commits 7b54c51, 11a49c9).
+
+On the way, ``rx_reset`` failed at its lane slip: a link-up REPLAY(0) of the
+next training was taken as a late retry of the failed wait, because the
+REPLAY streak did not end with the link. Streaks now end at each restart
+(commit 8763d56).
+
+Results
+~~~~~~~
+
+Function checks of both levels at commit 4703d35, one after the other::
+
+    tmx_port  PASS  bench     17 of 17 items passed, 88 s
+              PASS  coverage  3 of 3 items passed, 93 s
+              PASS  mutants   2 of 2 items passed, 318 s
+        note: survivor 103 (control): rtl/tmx_scatter.sv:70: u_scatter.queue_write stuck at 1 ...
+    tmx_top   PASS  bench     21 of 21 items passed, 106 s
+              PASS  coverage  3 of 3 items passed, 109 s
+              PASS  mutants   2 of 2 items passed, 608 s
+        note: survivor 105 (control): rtl/tmx_framer.sv:190: 'read_seq != next' stuck at 1 ...
+        note: survivor 107 (control): rtl/tmx_framer.sv:190: 'read_seq != next' stuck at 1 ...
+
+=====================================  ===============  ===============
+figure                                 02a888a          4703d35
+=====================================  ===============  ===============
+top, drawn mutants caught              30 of 30         30 of 30
+top, control mutants caught            18 of 20         18 of 20
+partition, drawn mutants caught        29 of 30         30 of 30
+partition, control mutants caught      18 of 20         19 of 20
+partition, lines covered               99.6%            458 of 460
+partition, branches covered            99.5%            186 of 187
+top, lines covered                     99.7%            769 of 771
+top, branches covered                  99.7%            310 of 311
+bench simulation, partition and top    not recorded     9.6 s, 7.4 s
+=====================================  ===============  ===============
+
+In the partition, 22 is caught by ``rx_reset`` and 94 by ``ahb_reset``. The
+sign-off still counts 103 as a survivor, since its own proof does not reach
+it, and the top's 105 and 107 are the framer's equivalent mutants of row
+C10. The uncovered lines at both levels are ``tmx_checker.sv`` 312 and 313,
+the carry into the upper byte of the REPLAY counter. Each new check was seen
+to fail on its mutant made by hand in a copy of the RTL, the ``core_reset``
+read on a copy whose CRC counter has no reset, and the history check on a
+copy whose history address is off by one and on a model that matches no
+instance.
+
+Not checked
+~~~~~~~~~~~
+
+- Gate-level simulation and the whole sign-off were not run with the new
+  bench. The SRAM model finds its port from its instance name, which the
+  top's flattened netlist keeps (``u_u_hist0.u_ram``), and a model that
+  finds none fails every run.
+- The history check holds each read to a resend nearby, not to one read
+  per flit in walk order as the specification states.
+- The window was measured at one set of rx phases, all with the rx_clk edge
+  within a core period of the fall, and ``rx_reset`` checks it on one seed.
+  The partner's counts after an rx reset are printed, not checked.
+- The queue proof works on copies with each clock gate as a flop enable and
+  without the modules' own assertions, holds ``scan_en`` at 0, and joins its
+  two parts (the bound of the token loop and the miter under a bound of 39)
+  by argument. The two-block bench was not run.
