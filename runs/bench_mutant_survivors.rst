@@ -208,4 +208,7 @@ Not checked
 - The queue proof works on copies with each clock gate as a flop enable and
   without the modules' own assertions, holds ``scan_en`` at 0, and joins its
   two parts (the bound of the token loop and the miter under a bound of 39)
-  by argument. The two-block bench was not run.
+  by argument.
+
+The two-block bench, which shares the SRAM model, passes at both link
+latencies with the new model (``make bench-pair``, 8 s).
