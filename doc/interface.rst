@@ -1062,7 +1062,7 @@ samples it at edge 1, so the receive path cannot stop at the fall itself:
 * The link of port p is in TRAIN from edge 4, and link-up bit p of STATUS and
   ``PORTp_STATUS`` read 0 from then on.
 * From edge 5 ``lane_txp`` carries all-zero words and TRAIN(aligned = 0), and
-  ``hold_out`` is 1 (from edge 4 when a flit of the window put the port in
+  ``hold_out`` is 1 (earlier when a flit of the window put the port in
   WAIT). ``net_out_valid[p]`` is 0 from edge 6. With run = 1, aborted then
   holds ``hold_out`` at 1 until software clears run.
 * The partner counts the all-zero lane words that reach it in DATA ahead of
