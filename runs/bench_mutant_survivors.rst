@@ -204,7 +204,8 @@ Not checked
   per flit in walk order as the specification states.
 - The window was measured at one set of rx phases, all with the rx_clk edge
   within a core period of the fall, and ``rx_reset`` checks it on one seed.
-  The partner's counts after an rx reset are printed, not checked.
+  The partner's counts after an rx reset are printed, not checked, and the
+  link-up bits are read only after the reset, not at edge 4.
 - The queue proof works on copies with each clock gate as a flop enable and
   without the modules' own assertions, holds ``scan_en`` at 0, and joins its
   two parts (the bound of the token loop and the miter under a bound of 39)
