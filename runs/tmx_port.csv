@@ -9,3 +9,5 @@ route_2,signoff,50.0,0.0,10.1,0,0,4902.9,chains kept by clock gate; rx tree at 3
 route_3,signoff,76.1,0.0,5.8,0,0,4940.4,assertions wait for reset; M6 straps 0.576 um for the top's drop; ECO repairs scan_en's slews with the mode pins free; SIGNOFF PASS
 route_4,signoff,73.1,0.0,8.5,0,0,5697.5,receive payload buffer of 34 entries (review P4) and the tap assertion; starting utilization 63.15% on the locked outline; SIGNOFF PASS
 bench_mutant_survivors,signoff,73.1,0.0,8.5,0,0,5697.5,bench with a capture phase in test mode and two more mutant checks on the layout of route_4; SIGNOFF PASS
+route_5,signoff,56.1,0.0,11.0,0,0,5737.1,outline at 54% (122.688 x 82.08 um) from the plan's rule; layout checks pass; rx tree 327.8 ps from five delay buffers misses its 350 +- 15 ps
+route_6,signoff,35.1,0.0,9.6,0,0,5745.9,rx delay buffers until the estimate reaches 350 ps; six buffers and 351.4 ps routed; whole sign-off passes every check but record
