@@ -27,11 +27,12 @@ def pin_regions(g):
 
     regions = []
     # AHB and test pins over the west end, where tmx_ahb stands
+    # Chain 24 runs from the west end to the middle of the die and chain 25 on
+    # to the east end, so each of their pins stands where its chain ends.
     regions.append(("ahb", PIN_EDGE_MARGIN, pairs[0][0] - 2,
                     "ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* "
                     "ahb_hwdata* ahb_hready ahb_hrdata* ahb_hreadyout ahb_hresp "
-                    "test_mode scan_en scan_in[24] scan_in[25] scan_in[26] "
-                    "scan_out[24] scan_out[25] scan_out[26]"))
+                    "test_mode scan_en scan_in[24] scan_in[26] scan_out[26]"))
 
     # net_bus fans out to all four partitions, so it enters at the middle of the die
     net_bus = (center - 28.0, center + 28.0)
@@ -39,7 +40,7 @@ def pin_regions(g):
     # Both clock muxes stand under these pins, so that in shift mode scan_clk
     # reaches them together and the two trees stay as balanced as in function.
     regions.append(("core", net_bus[1] + 1, net_bus[1] + 16,
-                    "core_clk hclk scan_clk core_rst_n net_slot* hold_in hold_out"))
+                    "core_clk hclk scan_clk core_rst_n net_slot* hold_in hold_out scan_out[24] scan_in[25]"))
 
     # net_out and the scan chains of each partition over the logic east of its pair
     for port, (start, end) in enumerate(zip(ends, starts)):
@@ -51,6 +52,8 @@ def pin_regions(g):
             else:
                 low = reserved[1]
         chains = " ".join(f"scan_in[{6 * port + k}] scan_out[{6 * port + k}]" for k in range(6))
+        if port == len(ends) - 1:
+            chains += " scan_out[25]"
         regions.append((f"port{port}", low, high,
                         f"net_out[{96 * port + 95}:{96 * port}] net_out_valid[{port}] {chains}"))
 
