@@ -64,8 +64,10 @@ set_output_delay {*}$bus -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}
 
 # SCAN PORTS
 # The chains are idle in functional mode, but their ends still toggle with the
-# registers behind them, so each is timed on its own chain's clock. Inputs get
-# the lane budget. Nothing samples an output in this mode, so an output keeps
+# registers behind them, so each is timed on its own chain's clock. The
+# partition allows 400 ps outside its scan inputs, and the top's wire from the
+# north pin down to a partition takes up to 140 ps at SS, so an input keeps
+# 250 ps outside. Nothing samples an output in this mode, so an output keeps
 # only 50 ps outside, which makes room for the shift-mode hold cells on the rx
 # chains.
 # Chains 6p to 6p+3 and 24, 25 run on core_clk, 6p+4 and 6p+5 on rx_clkp, 26 on hclk.
@@ -77,7 +79,7 @@ for {set chain 0} {$chain < 27} {incr chain} {
     } else {
         set reference $core
     }
-    set_input_delay {*}$reference -max 355 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$reference -max 250 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$reference -max 50 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]

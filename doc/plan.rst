@@ -931,6 +931,13 @@ pass). The constraint file of the partition holds the figures below.
      - shift mode, as at the top (40% of the scan period)
      - 4 ns
      - 5.7 ns
+   * - ``scan_in``
+     - in
+     - functional mode, where the chains idle but SI is still timed: 250 ps
+       outside the top, and up to 140 ps of wire from the north pin down to
+       the partition
+     - 400 ps
+     - 461 ps
 
 Every partition output comes straight from a register, so the outputs need
 far less than what is left. The SRAM's 50 ps input hold is covered by its

@@ -40,12 +40,13 @@ reason = "the bridge takes SEQ and NONSEQ alike, so it decodes htrans[1] alone"
 # PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
 # The specification budgets the scan ports in shift mode and the functional
 # ports in functional mode. The rest get the same driver and load, the scan
-# inputs the lane budget in functional mode, and every port the scan budget in
-# shift mode.
+# inputs what the partition's scan inputs leave after the top's wire in
+# functional mode (constraints/tmx_top.func.sdc), and every port the scan
+# budget in shift mode.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.355]
+input_ns = [0.0, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
+import importlib.util
 import pathlib
 import sys
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+FLOW = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(FLOW))
 import geometry
+
+spec = importlib.util.spec_from_file_location("port_floorplan", FLOW / "tmx_port" / "floorplan.py")
+port_floorplan = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(port_floorplan)
 
 PIN_EDGE_MARGIN = 5.0       # no pins this close to a die corner
 
@@ -23,7 +29,6 @@ def pin_regions(g):
     pairs = [(s["x"], s["x"] + 2 * sram_width) for s in g["srams"] if s["instance"].startswith("u_sched")]
     ends = [pair[1] for pair in pairs]
     starts = [pair[0] for pair in pairs[1:]] + [width - PIN_EDGE_MARGIN]
-    center = width / 2
 
     regions = []
     # AHB and test pins over the west end, where tmx_ahb stands
@@ -34,8 +39,13 @@ def pin_regions(g):
                     "ahb_hwdata* ahb_hready ahb_hrdata* ahb_hreadyout ahb_hresp "
                     "test_mode scan_en scan_in[24] scan_in[26] scan_out[26]"))
 
-    # net_bus fans out to all four partitions, so it enters at the middle of the die
-    net_bus = (center - 28.0, center + 28.0)
+    # net_bus fans out to all four partitions. It enters midway between the
+    # outer partitions' net_bus pins, which stand east of each partition's
+    # middle, so that the wires to partitions 0 and 3 are equally long.
+    north, _, _ = port_floorplan.pin_plan(port_floorplan.load_outline(), g)
+    local = next((begin, end) for name, begin, end, _ in north if name == "net bus")
+    middle = (g["ports"][0]["x"] + local[0] + g["ports"][-1]["x"] + local[1]) / 2
+    net_bus = (middle - 28.0, middle + 28.0)
     regions.append(("net_bus", net_bus[0], net_bus[1], "net_bus*"))
     # Both clock muxes stand under these pins, so that in shift mode scan_clk
     # reaches them together and the two trees stay as balanced as in function.
