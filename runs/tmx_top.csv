@@ -19,7 +19,7 @@ route_3_eco,eco,20.0,0.0,7.0,,0,1709.5,hclk at 350 ps with every tree balanced i
 bench_mutant_survivors,signoff,20.0,0.0,7.0,,0,1709.5,bench with a capture phase in test mode and two more mutant checks on the layout of route_3_eco; SIGNOFF OPEN on three tool rows
 route_4,eco,--,--,--,75,0,1556.3,first top on the 637.848 x 182.25 um die; partition rx tree 22 ps short; power and IR need the partition's whole sign-off
 route_5,eco,24.0,0.0,12.4,98,0,1611.0,two AHB inputs lost their only buffers to the setup repair after buffer_ports; port-buffer stand-in widened to every port
-route_6,eco,-29.3,-29.3,12.6,98,0,1603.8,input nets closed once buffered; scan_in[25] at the west end misses functional setup through 200 um and hold cells
-route_7,eco,9.8,0.0,13.9,43,0,1583.1,scan pins where chains 24 and 25 end; check-rx-top misses rx scan input setup by 25.3 ps against the partition's 400 ps
+route_6,eco,-29.3,-29.3,12.6,--,0,1603.8,input nets closed once buffered; scan_in[25] at the west end misses functional setup through 200 um and hold cells
+route_7,eco,9.8,0.0,13.9,98,0,1583.1,scan pins where chains 24 and 25 end; check-rx-top misses rx scan input setup by 25.3 ps against the partition's 400 ps
 route_8,eco,--,--,--,65,0,--,scan inputs at 250 ps in functional mode; flat setup -6.2 ps on net_bus to partition 3
 route_9,eco,21.9,0.0,11.6,633,0,1685.7,net_bus pins midway between the outer partitions; flat setup +8.3 ps; open only on the three tool rows; layout of release 1.2
