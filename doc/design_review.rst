@@ -540,9 +540,9 @@ levels is in the README and the run records.
        more core edges and the checker counts them (a bad flit loaded at
        edge 2 counted, with a REPLAY flit at edge 4).
      - minor
-     - None in the RTL, which would need the layout of both levels redone
-       for a window that any synchronized design has. The specification
-       gives the window as the RTL has it, with its edges, the pins that
+     - None in the RTL. Any design whose core side learns of an rx reset
+       through a synchronizer has such a window, and what users need is its
+       exact bound. The specification gives the window as the RTL has it, with its edges, the pins that
        follow and the counts that the first access after the reset reads
        (Babusar-TMX interface, section Resets).
      - ``rx_reset`` (both sides of the window, with the fall ahead of and

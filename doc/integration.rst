@@ -5,9 +5,9 @@ Babusar-TMX is the block ``tmx_top``, placed six times on the interconnect
 chip. Each copy carries four time-multiplexed SerDes links, each to a port of
 another Babusar-TMX block, and exchanges one slot of nets with the emulation
 array in every core cycle. It is built in ASAP7 at 1.125 GHz as two levels.
-The partition ``tmx_port`` (114.48 x 75.60 um, 22,834 cells after synthesis)
+The partition ``tmx_port`` (122.688 x 82.08 um, 22,834 cells after synthesis)
 is hardened once and placed four times in a row on the south edge
-(``u_port0`` to ``u_port3``). The top (615.222 x 175.770 um, 3,750 cells after
+(``u_port0`` to ``u_port3``). The top (637.848 x 182.250 um, 3,750 cells after
 synthesis) holds the eight SRAMs (``fakeram_256x128``), the sequencer, the
 freeze stage and the AHB register port north of them. The block routes M1 to
 M7 and leaves M8 and above to the chip.
@@ -19,16 +19,15 @@ receives. The RTL is that of commit 7c7d46e, which has three changes since
 the freeze at commit 173a326, each with its reason (71e677d, 9680e9d with the
 34-entry receive payload buffer, and 7c7d46e).
 
-The partition is signed off (SIGNOFF PASS, run record Receive payload buffer
-against a late partner, section The partition's fourth sign-off). The top's
-whole sign-off on its layout after the ECO reads SIGNOFF OPEN, with 27 checks
-passed and two open. Both open checks stop at the partition's edge: the rx
-ports count from the bare rx_clk edge because the registers that they reach
-are inside the hardened partition (``make check-rx-top`` times them from
-those registers), and the lane, rx clock and rx reset ports have their
-buffers inside the partition (``make check-port-buffers``). Every figure
-below is marked with the run that made it. Our own checks ran on the same
-layouts, at commit dd716f1.
+Release 1.2 is built from commit 4e31ed1 in a fresh clone (run record
+Release 1.2). The partition is signed off (SIGNOFF PASS). The top's whole
+sign-off reads SIGNOFF OPEN, with every other check passed and two open.
+Both open checks stop at the partition's edge: the rx ports count from the
+bare rx_clk edge because the registers that they reach are inside the
+hardened partition (``make check-rx-top`` times them from those registers),
+and the lane, rx clock and rx reset ports have their buffers inside the
+partition (``make check-port-buffers``). Every figure below comes from that
+run and the own checks on its layouts unless it names another run.
 
 
 Hand-off views
@@ -36,9 +35,7 @@ Hand-off views
 
 ``make handoff`` builds every view into ``build/handoff/<level>/`` and lists
 them with their checksums in ``build/handoff/manifest.txt``. It checks each
-file against the sign-off report of its level. Release 1.1 built the same
-views again from the same layouts, in a clean checkout at commit 28cf2fd
-(run record Release 1.1).
+file against the sign-off report of its level.
 
 .. list-table::
    :header-rows: 1
@@ -53,57 +50,57 @@ views again from the same layouts, in a clean checkout at commit 28cf2fd
      - GDS, LEF
      -
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_port
      - Liberty
      - slow, typical, fast (func)
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_port
      - shift-mode latency
      - slow, fast
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_port
      - netlist, power-pin netlist
      -
      - ``signoff``
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_port
      - SPEF
      - SS, TT, FF
      - ``signoff``
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_port
      - SDC
      - func, shift
      - none, kept in ``constraints/``
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_top
      - GDS (tmx_port merged, SRAMs as black boxes)
      -
      - ``gds-top``
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_top
      - LEF, Liberty
      - slow, typical, fast (func)
      - ``views-top`` (run by ``handoff``)
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_top
      - netlist, power-pin netlist
      -
      - ``signoff``
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_top
      - SPEF
      - SS, TT, FF
      - ``signoff``
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
    * - tmx_top
      - SDC
      - func, shift
      - none, kept in ``constraints/``
-     - release run (run record Release 1.0)
+     - release run (run record Release 1.2)
 
 The Liberty views are functional only, and their clock paths carry the
 insertion delays given under Clocks. The chip team times shift mode flat, as
@@ -122,8 +119,8 @@ partition's rx clock mux, which its functional views do not time. The
 partition's views step measures their latency behind its scan_clk pin and
 writes it to ``tmx_port_shift_slow.latency`` and
 ``tmx_port_shift_fast.latency``. The top balances its scan_clk branches
-against these figures, so that every tree shifts together. The files behind
-the fourth sign-off (``make port-layout`` of that run) give:
+against these figures, so that every tree shifts together. The files of the
+release layout (``make port-layout``) give:
 
 .. list-table::
    :header-rows: 1
@@ -135,12 +132,12 @@ the fourth sign-off (``make port-layout`` of that run) give:
      - Mean latency at FF (range)
    * - rx registers, from ``scan_clk``
      - 2,753
-     - 293.5 ps (285.4 to 301.1)
-     - 149.4 ps (142.4 to 153.8)
+     - 373.5 ps (366.0 to 380.2)
+     - 182.3 ps (179.1 to 185.9)
    * - core registers, from ``core_clk``
      - 7,758
-     - 250.1 ps (234.0 to 262.8)
-     - 130.4 ps (118.5 to 141.0)
+     - 263.5 ps (246.2 to 274.0)
+     - 137.6 ps (127.1 to 145.7)
 
 
 Clocks
@@ -149,7 +146,7 @@ Clocks
 Every pin budget counts from the mean clock arrival at the registers behind
 the pins, so the chip must time its clocks to the block with the insertion
 below. The figures are means at SS over every register of the domain in the
-whole hierarchy (``make check-clocks`` on the layouts of commit dd716f1).
+whole hierarchy (``make check-clocks`` on the release layouts).
 
 .. list-table::
    :header-rows: 1
@@ -162,28 +159,29 @@ whole hierarchy (``make check-clocks`` on the layouts of commit dd716f1).
      - Drives
    * - ``core_clk``
      - chip PLL, 888 ps
-     - north, x = 338.2 um
-     - 601.2 ps over 32,029 registers (576.0 to 639.2 ps), target 595 ps
+     - north, x = 374.4 um
+     - 590.1 ps over 32,029 registers, target 595 ps
      - top, SRAMs, partition core side, TX lanes
    * - ``rx_clk0`` to ``rx_clk3``
      - SerDes of port p, recovered, at core_clk's frequency and any phase
      - south, under partition p
-     - 344.0 ps over 2,753 registers each (skew 15.9 ps), target 350 ps
+     - 351.4 ps over 2,753 registers each (skew 9.6 ps), target 350 ps
      - deskew, elastic buffer write side
    * - ``hclk``
      - fabric, 2.5 ns, asynchronous to the others
-     - north, x = 336.7 um
-     - 350.5 ps over 106 registers (skew 12.0 ps), target 350 ps
+     - north, x = 373.5 um
+     - 352.4 ps over 106 registers (skew 5.9 ps), target 350 ps
      - ``tmx_ahb``
    * - ``scan_clk``
      - tester, 10 ns, shift mode only
-     - north, x = 343.8 um
-     - no target, 716 ps at the top's own registers (top sign-off)
+     - north, x = 376.3 um
+     - no target
      - every register in shift mode
 
-The core_clk skew across the hierarchy is 63.2 ps. The top's own core_clk
-registers reach a mean of 623.7 ps and the partitions' 592.5 to 608.1 ps,
-each partition's own tree taking about 219.5 ps from its pin. hclk has its
+The core_clk skew across the hierarchy is 41.9 ps. The partitions' core_clk
+registers reach a mean of 583.5 to 595.6 ps, each partition's own tree
+taking 228.4 to 231.6 ps from its pin. Each domain's insertion must be met
+within 15 ps (Babusar-TMX plan, section Clocks). hclk has its
 own 350 ps in functional mode. In shift mode scan_clk runs through the
 core_clk and hclk muxes at the top and through each partition's rx clock mux,
 and delay cells on scan_clk's own branches in front of the hclk mux and each
@@ -201,7 +199,7 @@ Scheduled offsets and hold repair
 Two offsets take time from short paths and give it to the replay read and the
 freeze stage. Each is measured against the balanced core_clk latency, the
 mean over every core_clk register of the hierarchy with clock gates and the
-offset sinks left out: 601.2 ps at SS and 324.2 ps at FF over 32,029
+offset sinks left out: 590.1 ps at SS and 318.8 ps at FF over 32,029
 registers. An offset must be met within 15 ps at SS. The hold cost is the
 worst hold slack at FF of the paths that the offset tightens, which are the
 paths launched at an early sink and the paths captured at a late one, and
@@ -221,17 +219,17 @@ the offset at FF is the part of it that the offset takes.
        typical-only view, and crosses the channel into a partition on the
        replay and schedule paths. The address side is one register and a
        short wire.
-     - worst +172.4 ps, on read data into the partitions, of which the
-       offset takes 33.1 to 44.5 ps
+     - worst +177.0 ps, on read data into the partitions, of which the
+       offset takes 27.5 to 38.9 ps
    * - the freeze register ``u_freeze.freeze$_SDFF_PP1_``
      - 60 ps late
      - Its inputs come from all four partitions and route around the
        keep-out. Its output goes to the sequencer beside it.
-     - +18.9 ps, on its scan input from ``hold_out``'s register, of which the
-       offset takes 25.8 ps
+     - +18.8 ps, on its scan input from ``u_regs.ack_rdata[10]``, of which
+       the offset takes 31.9 ps
 
-The figures per sink come from ``make offset-table`` on the layouts of
-commit dd716f1, in ps:
+The figures per sink come from ``make offset-table`` on the release layouts,
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -246,75 +244,75 @@ commit dd716f1, in ps:
      - Worst hold path at FF
    * - ``u_sched0.u_ram/clk``
      - -60
-     - -49.4
-     - -33.1
-     - +202.1
-     - 33.1
+     - -65.6
+     - -33.2
+     - +191.0
+     - 33.2
      - to ``u_port0`` ``sched_q``
    * - ``u_sched1.u_ram/clk``
      - -60
-     - -60.2
-     - -33.9
-     - +189.1
-     - 33.9
+     - -53.3
+     - -32.8
+     - +205.8
+     - 32.8
      - to ``u_port1`` ``sched_q``
    * - ``u_sched2.u_ram/clk``
      - -60
-     - -56.1
-     - -43.6
-     - +173.6
-     - 43.6
-     - to ``u_port2`` ``sched_q``
+     - -58.5
+     - -27.5
+     - +188.3
+     - 27.5
+     - to ``u_regs.ack_rdata``
    * - ``u_sched3.u_ram/clk``
      - -60
-     - -61.5
-     - -44.3
-     - +195.1
-     - 44.3
+     - -60.8
+     - -38.6
+     - +186.6
+     - 38.6
      - to ``u_port3`` ``sched_q``
    * - ``u_hist0.u_ram/clk``
      - -60
-     - -49.6
-     - -33.3
-     - +183.4
-     - 33.3
+     - -65.3
+     - -32.9
+     - +187.1
+     - 32.9
      - to ``u_port0`` ``read_flit``
    * - ``u_hist1.u_ram/clk``
      - -60
-     - -60.6
-     - -34.3
-     - +188.0
-     - 34.3
+     - -52.4
+     - -32.0
+     - +197.2
+     - 32.0
      - to ``u_port1`` ``read_flit``
    * - ``u_hist2.u_ram/clk``
      - -60
-     - -56.4
-     - -43.9
-     - +172.4
-     - 43.9
+     - -60.0
+     - -28.9
+     - +189.0
+     - 28.9
      - to ``u_port2`` ``read_flit``
    * - ``u_hist3.u_ram/clk``
      - -60
-     - -61.7
-     - -44.5
-     - +180.1
-     - 44.5
+     - -61.1
+     - -38.9
+     - +177.0
+     - 38.9
      - to ``u_port3`` ``read_flit``
    * - ``u_freeze.freeze$_SDFF_PP1_/CLK``
      - +60
-     - +56.5
-     - +25.8
-     - +18.9
-     - 25.8
-     - from ``u_freeze.hold_out$_SDFF_PP1_`` at SI
+     - +57.0
+     - +31.9
+     - +18.8
+     - 31.9
+     - from ``u_regs.ack_rdata[10]`` at SI
 
-Every offset is met at SS. Those of partition 0's two SRAMs fall about
-10.5 ps short of the target, inside the tolerance. At FF the offsets shrink with the cell delays that make them,
-and no target applies there.
+Every offset is met at SS, the furthest from its target being partition 1's
+two SRAMs, 6.7 and 7.6 ps short. At FF the offsets shrink with the cell
+delays that make them, and no target applies there.
 
 Hold buffers are the cells that the hold repair names ``hold<N>``. Each
 level must keep them under 8% of its standard-cell area. The partition's are
-counted in one copy (``make offset-table`` on the layouts of commit dd716f1):
+counted in one copy (``make offset-table`` on the release layouts):
 
 .. list-table::
    :header-rows: 1
@@ -326,15 +324,15 @@ counted in one copy (``make offset-table`` on the layouts of commit dd716f1):
      - Share of standard-cell area
      - Standard cells
    * - tmx_port
-     - 1,561
-     - 129.4 um2
-     - 2.27% of 5,697.5 um2
-     - 27,645
+     - 2,010
+     - 170.0 um2
+     - 2.96% of 5,745.9 um2
+     - 28,043
    * - tmx_top
-     - 1,572
-     - 114.2 um2
-     - 6.68% of 1,709.5 um2
-     - 14,267
+     - 1,651
+     - 118.9 um2
+     - 7.05% of 1,685.7 um2
+     - 14,610
 
 
 Pins
@@ -342,7 +340,7 @@ Pins
 
 Every pin stands on the north or the south edge, at both levels. The
 partition's pins, in its own coordinates, come from its pin constraints for
-the 114.48 x 75.60 um outline, 1,061 in all (north 803, south 258), on M3 and
+the 122.688 x 82.08 um outline, 1,061 in all (north 803, south 258), on M3 and
 M5:
 
 .. list-table::
@@ -353,13 +351,13 @@ M5:
      - x (um)
      - Pins
    * - south
-     - 0.5 to 56.2
+     - 0.5 to 60.3
      - ``lane_tx``
    * - south
-     - 56.5 to 58.0
+     - 60.6 to 62.1
      - ``rx_clk``, ``rx_rst_n``
    * - south
-     - 58.2 to 114.0
+     - 62.3 to 122.2
      - ``lane_rx``
    * - north
      - 0.5 to 18.7
@@ -368,21 +366,21 @@ M5:
      - 19.2 to 38.0
      - ``hist_*`` (under the history SRAM)
    * - north
-     - 42.501 to 68.501
+     - 44.845 to 70.845
      - none on any copy, the keep-out's shadow on partition 2 plus 3 um
    * - north
-     - 69.0 to 96.1
+     - 71.3 to 102.0
      - ``net_bus``
    * - north
-     - 96.6 to 103.2
+     - 102.5 to 110.1
      - ``core_clk``, ``core_rst_n``, ``cfg_*``, ``sts_*``, ``frz_req``, scan
        and test
    * - north
-     - 103.7 to 114.0
+     - 110.6 to 122.2
      - ``net_out``, ``net_out_valid``
 
-The keep-out for the chip's thermal and process monitor covers x = 359.133 to
-379.133 um and y = 77.76 to 97.76 um of the top, from the partitions' north
+The keep-out for the chip's thermal and process monitor covers x = 372.709 to
+392.709 um and y = 84.24 to 104.24 um of the top, from the partitions' north
 edge through the channel into the SRAM row. It is a placement blockage and an
 obstruction on M1 to M7. Its shadow falls on the north edge of partition 2,
 and because the partition is hardened once, every copy keeps the same span
@@ -392,7 +390,7 @@ The top's south edge carries 1,032 pins. Each lane, ``rx_clk`` and
 ``rx_rst_n`` pin stands directly under the partition pin that it feeds, on
 the same layer, and has no cell of the top. The 806 north pins stand on M5
 and M7 between the supply straps, in these spans of the top's pin
-constraints, as placed in its signed-off layout:
+constraints:
 
 .. list-table::
    :header-rows: 1
@@ -400,25 +398,30 @@ constraints, as placed in its signed-off layout:
 
    * - x (um)
      - Pins
-   * - 5.0 to 61.6
-     - AHB, ``test_mode``, ``scan_en``, chains 24 to 26
-   * - 99.1 to 187.8
+   * - 5.0 to 56.4
+     - AHB, ``test_mode``, ``scan_en``, ``scan_in[24]``, chain 26
+   * - 93.9 to 190.8
      - ``net_out[95:0]``, ``net_out_valid[0]``, chains 0 to 5
-   * - 225.2 to 278.6
+   * - 228.2 to 315.4
      - ``net_out[191:96]``, ``net_out_valid[1]``, chains 6 to 11
-   * - 279.6 to 335.6
-     - ``net_bus``, over the middle of the die because it reaches all four
-       partitions
-   * - 336.6 to 351.6
+   * - 316.4 to 372.4
+     - ``net_bus``, midway between partition 0's first and partition 3's last
+       ``net_bus`` pin, because it reaches all four partitions
+   * - 373.4 to 388.4
      - ``core_clk``, ``hclk``, ``scan_clk``, ``core_rst_n``, ``net_slot``,
-       ``net_slot_valid``, ``hold_in``, ``hold_out``
-   * - 352.6 to 440.0
+       ``net_slot_valid``, ``hold_in``, ``hold_out``, ``scan_out[24]``,
+       ``scan_in[25]``
+   * - 389.4 to 459.5
      - ``net_out[287:192]``, ``net_out_valid[2]``, chains 12 to 17
-   * - 477.5 to 608.2
-     - ``net_out[383:288]``, ``net_out_valid[3]``, chains 18 to 23
+   * - 496.9 to 630.8
+     - ``net_out[383:288]``, ``net_out_valid[3]``, chains 18 to 23,
+       ``scan_out[25]``
 
 The clock pins stand together because both clock muxes stand under them, so
 that in shift mode scan_clk reaches the core_clk and hclk trees together.
+Chain 24 runs from the west end to the middle of the die and chain 25 from
+there to the east end, and their scan pins stand where the chains begin and
+end.
 
 
 Power
@@ -428,7 +431,7 @@ The top's supply pins are its M7 straps, 0.544 um wide, which run north to
 south over the whole height, VDD at x = 5 + 10k um and VSS at x = 10 + 10k um
 in the block's coordinates. We assume that the chip's grid drops onto them
 every 40 um in each direction. The IR analysis places its sources at these
-points, 60 for VDD and 60 for VSS on the current die:
+points, 80 for VDD and 60 for VSS on the current die:
 
 .. list-table::
    :header-rows: 1
@@ -438,16 +441,19 @@ points, 60 for VDD and 60 for VSS on the current die:
      - Drop points (um)
      - Strap
    * - VDD
-     - (25 + 40i, 20 + 40j)
+     - (25 + 40i, 20 + 40j), except (395, 100) for (385, 100)
      - x = 5 + 10k
    * - VSS
-     - (40 + 40i, 40 + 40j), except (350, 80) for (360, 80)
+     - (40 + 40i, 40 + 40j)
      - x = 10 + 10k
 
-Here i and j count from 0 within the die. The VSS point at (360, 80) um falls
-in the keep-out, where the top has no strap, so we assume the chip grid
-drops it at (350, 80) um instead, on the nearest VSS strap clear of the
-keep-out. The chip team must confirm this point. The top's flow checks after
+Here i and j count from 0 within the die and the core (VDD has a fifth row
+at y = 180 um). The VDD point at (385, 100) um falls in the keep-out, where
+the top has no strap, so we assume the chip grid drops it at (395, 100) um
+instead, on the nearest VDD strap clear of the keep-out. The chip team must
+confirm this point. On the freeze-time die of release 1.1 the point in the
+keep-out was the VSS point at (360, 80) um, so the earlier request no longer
+applies. The top's flow checks after
 each floorplan that every point lands on an M7 strap of its own net.
 
 The partition's supplies are its M6 straps, 0.576 um wide, which the top
@@ -467,17 +473,18 @@ drop above M7 is not part of it.
      - Run
    * - tmx_port
      - 1%
-     - 0.63% VDD, 0.66% VSS
-     - partition's fourth sign-off
+     - 0.46% VDD, 0.57% VSS
+     - partition sign-off of release 1.2
    * - tmx_top
      - 2%
-     - 1.87% VDD (at ``u_sched1``), 1.61% VSS (at ``u_hist3``), through the
+     - 1.54% VDD (at x = 370 um, y = 97 um, beside the keep-out), 1.84% VSS
+       (at x = 344 um, y = 96 um, at the south-west corner of ``u_hist2``), through the
        partitions' own grids
-     - top sign-off
+     - top sign-off of release 1.2
 
-Power on the sign-off's workload run at TT is 7.88 mW for each partition
-(partition's fourth sign-off) and 107.3 mW for the whole block, the four
-partitions and eight SRAMs included (top sign-off).
+Power on the sign-off's workload run at TT is 7.94 mW for each partition and
+107.9 mW for the whole block, the four partitions and eight SRAMs included
+(sign-off of each level in release 1.2).
 
 
 Operation
@@ -545,7 +552,11 @@ and the order of release is free.
    * - ``rx_rst_n`` of port p
      - Port p's deskew and elastic write side reset, and its link trains
        again after the release. Other ports carry on. A run in progress is
-       aborted.
+       aborted. The core side learns of the reset through its synchronizer,
+       so flits that the elastic buffer passes on up to the second core edge
+       after the first rx_clk edge that follows the fall are still checked
+       and counted, and later ones are discarded (interface document,
+       section rx reset during traffic). The counters are not cleared.
    * - ``ahb_hresetn``
      - Only the AHB bridge resets. Core registers and the transport are not
        touched. The bridge raises no request for 6 hclk cycles after the
