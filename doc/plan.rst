@@ -428,16 +428,16 @@ budgets count from the mean arrival.
        replay and schedule paths. The address side is one register and a
        short wire.
      - none at the SRAM inputs, where early capture eases the 50 ps hold
-     - -53.7 to -66.0 ps, passes
+     - -52.4 to -65.6 ps, passes
    * - the freeze register in ``tmx_freeze``
      - 60 ps late
      - Its inputs come from all four partitions and route around the
        keep-out. Its output goes to the sequencer beside it.
      - about 60 ps more on its scan neighbour and on ``hold_in_q`` to it
-     - +69.6 ps, passes
+     - +57.0 ps, passes
 
-The achieved offsets come from the flat clock check on the top's routed layout
-(run record Top routed, second pass), at the slow corner, each against the
+The achieved offsets come from the flat clock check on the layouts of release
+1.2 (run record Release 1.2), at the slow corner, each against the
 mean of every core_clk register of the hierarchy. The top's flow tunes them
 against the partitions' registers, whose mean stands for that of the
 hierarchy.
@@ -569,11 +569,9 @@ H = 80.35 um give a core of 120.96 x 79.92 um (9,667 um2, 54.09%) and a die of
 122.688 x 82.08 um (10,070 um2), on which both levels were laid out again.
 Every figure below that depends on the outline uses it.
 
-Both levels were routed on these outlines, and the outlines became goals of
-the locked limits at the freeze. The partition's figures are those of its
-signed-off layout, and the top's those of its layout after its ECO, which its
-whole sign-off judged (run records Receive payload buffer against a late
-partner and Top routed, third pass).
+Both levels were routed on the outlines at 54%, which are goals of the
+locked limits. The figures are those of release 1.2 (run record Release
+1.2).
 
 .. list-table:: Outlines as routed
    :header-rows: 1
@@ -587,35 +585,33 @@ partner and Top routed, third pass).
      - Source
    * - tmx_port
      - die
-     - 114.48
-     - 75.60
-     - 8,654.69
-     - signed-off layout (fourth sign-off)
+     - 122.688
+     - 82.08
+     - 10,070.23
+     - release 1.2
    * - tmx_port
      - core
-     - 112.752
-     - 73.44
-     - 8,280.51
+     - 120.96
+     - 79.92
+     - 9,667.12
      - same
    * - tmx_top
      - die
-     - 615.222
-     - 175.770
-     - 108,137.57
-     - layout after the ECO (third pass)
+     - 637.848
+     - 182.25
+     - 116,247.80
+     - release 1.2
    * - tmx_top
      - core
-     - 615.222
-     - 172.53
-     - 106,144.25
-     - same, rows from y = 2.16 to 174.69 um
+     - 637.848
+     - 179.01
+     - 114,181.17
+     - same, rows from y = 2.16 to 181.17 um
 
-At its fourth sign-off the partition holds 27,645 placed cells of
-5,697.5 um2, 68.8% of its core, against 22,834 cells after synthesis. The
-receive payload buffer's 18 extra entries (section Receive payload buffer)
-raised the synthesized netlist with scan flops from 4,475 to 5,229 um2, so
-on the locked outline the partition starts at 63.15% instead of the
-specification's 54%. It still routes clean, with setup +73.1 ps. The top's core starts at the
+In release 1.2 the partition holds 28,043 placed cells of 5,745.9 um2,
+59.4% of its core, against 22,834 cells after synthesis, and it starts at
+54.09%. On the freeze-time outline the same netlist started at 63.15% and
+routed at 68.8% (release 1.1). The top's core starts at the
 partitions' south edge, because the strip below carries only lane wires, and
 its rows stop four rows short of the north edge. The floorplan geometry at
 commit f542b73 ran the core to the die's north edge (173.61 um tall).
@@ -751,7 +747,7 @@ registers. After placement at commit f542b73 the top held 14,139 standard cells 
 buffer trees of the 256 ``net_bus`` wires. The outline is set by the SRAMs
 and the partitions, not by cells, so the smaller count changes nothing in it.
 With the 34-entry receive payload buffer the whole block comes to
-4 x 22,834 + 3,750 = 95,086 cells after synthesis and 124,847 placed cells,
+4 x 22,834 + 3,750 = 95,086 cells after synthesis and 126,782 placed cells,
 where the first estimate was about 121,000 placed cells (section Targets
 gives which count is which).
 
@@ -860,16 +856,15 @@ about 0.9 ps/um for a repeated wire on M5 and M6 at the slow corner. The
 partition keeps the period less 27 ps of uncertainty and the top's share.
 
 The top placements met every path across the partition's edge at the slow
-corner with ideal clocks. On the current outline (commit f542b73, run record
-Top placement on the partition's 114.48 x 75.60 um outline), with the
-partition's views from its placed layout, the least slack was 73.9 ps, on
-``net_bus`` to the far partition, with 451 ps at the partition pin after six
-buffers against a setup of 328 ps inside the partition. The partition met
-its side of every budget at sign-off with its clock trees and routing
-(setup +76.1 ps). Timed flat on the top's routed layout with the partition
-behind each copy, every functional path meets setup at SS with at least
-+23.3 ps and hold at FF with at least +10.7 ps (run record Top routed, second
-pass). The constraint file of the partition holds the figures below.
+corner with ideal clocks. On the outline at 54% the top is 22.6 um wider and
+the far ``net_bus`` wires longer, so the ``net_bus`` pins stand midway
+between the outer partitions' ``net_bus`` pins, which leaves up to about
+340 um of wire to the far partition (run record Top on the partition of
+122.688 x 82.08 um). The partition meets its side of every budget at its
+sign-off (setup +35.1 ps). Timed flat on the top's routed layout with the
+partition behind each copy, every functional path meets setup at SS with at
+least +8.3 ps and hold at FF with at least +11.2 ps (run record Release
+1.2). The constraint file of the partition holds the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -882,8 +877,8 @@ pass). The constraint file of the partition holds the figures below.
      - Left to the partition
    * - ``net_bus``
      - in
-     - ``net_bus_q`` beside the north pins (50), up to 290 um of wire to the
-       far partition (260), margin 90
+     - ``net_bus_q`` beside the north pins (50), up to 340 um of wire to the
+       far partition (306), margin 44
      - 400 ps
      - 461 ps
    * - ``sched_word``, ``hist_rdata``
@@ -948,11 +943,10 @@ Targets
 -------
 
 Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF. The
-partition's figures come from its fourth sign-off (run record Receive payload
-buffer against a late partner). The top's come from its whole sign-off and
-from the project's own checks on the same layout (run record Top routed,
-third pass). The flat figures hold the partition's signed-off netlist and
-parasitics behind each copy.
+figures come from the whole sign-off of each level in release 1.2 and from
+the project's own checks on the same layouts (run record Release 1.2). The
+flat figures hold the partition's signed-off netlist and parasitics behind
+each copy.
 
 .. list-table::
    :header-rows: 1
@@ -964,47 +958,47 @@ parasitics behind each copy.
      - tmx_top
    * - clock
      - 1.125 GHz (888 ps), both modes closed
-     - setup +73.1 ps (func, SS), hold +8.5 ps (worst of both modes, shift
+     - setup +35.1 ps (func, SS), hold +9.6 ps (worst of both modes, shift
        at FF)
-     - setup +20.0 ps (func, SS) and shift-mode hold +7.0 ps (FF) at
+     - setup +21.9 ps (func, SS) and shift-mode hold +11.6 ps (FF) at
        sign-off; the rx ports count from the bare clock edge there and are
        timed from the partitions' registers by ``make check-rx-top``
-       (passes). Flat: setup +22.3 ps, hold +11.1 ps in both modes
+       (passes). Flat: setup +8.3 ps, hold +11.2 ps in both modes
    * - SLVT cells
      - at most 28% of cells, per level
-     - 1.69%
-     - 14.68%
+     - 0.40%
+     - 20.21%
    * - hold buffers
      - under 8% of standard-cell area, per level
-     - 2.27% (1,561 buffers, 129.4 um2)
-     - 6.68% (1,572 buffers, 114.2 of 1,709.5 um2)
+     - 2.96% (2,010 buffers, 170.0 um2)
+     - 7.05% (1,651 buffers, 118.9 of 1,685.7 um2)
    * - partition starting utilization
      - 54%
-     - 63.15%, missed: the 34-entry receive payload buffer on the outline
-       fixed at the freeze (section Partition outline)
+     - 54.09% (section Partition outline)
      -
    * - top channels
      - at most 12 um
      -
      - gaps 11.664 um, channel 11.976 um
    * - insertion delay
-     - core_clk 595 ps top pin to partition flops, rx_clk 350 ps, hclk 350 ps
-     - own trees from the partition pins: core_clk mean 219.5 ps, rx_clk
-       mean 344.0 ps
-     - core_clk mean 601.2 ps over the hierarchy; rx_clk 344.0 ps; hclk
-       350.5 ps
+     - core_clk 595 ps top pin to partition flops, rx_clk 350 ps, hclk 350 ps,
+       each within 15 ps
+     - own trees from the partition pins: core_clk mean 228.4 to 231.6 ps,
+       rx_clk mean 351.4 ps
+     - core_clk mean 590.1 ps over the hierarchy; rx_clk 351.4 ps; hclk
+       352.4 ps
    * - skew, offsets excluded
      - 80 ps per partition domain, 100 ps core_clk across the hierarchy
-     - core_clk 30.4 ps and rx_clk 15.9 ps in each copy, flat
-     - core_clk 63.2 ps across the hierarchy
+     - core_clk 28.6 ps and rx_clk 9.6 ps in each copy, flat
+     - core_clk 41.9 ps across the hierarchy
    * - scheduled offsets
      - as listed, each within 15 ps of its target
      - none in the partition
-     - all pass: SRAM pins -49.4 to -61.7 ps, freeze register +56.5 ps
+     - all pass: SRAM pins -52.4 to -65.6 ps, freeze register +57.0 ps
    * - static IR drop
      - 1% in the partition, 2% at the top
-     - 0.63% (VDD), 0.66% (VSS)
-     - 1.87% (VDD, at the SRAMs), 1.61% (VSS)
+     - 0.46% (VDD), 0.57% (VSS)
+     - 1.54% (VDD), 1.84% (VSS, at the history SRAM of partition 2)
    * - throughput
      - 108 Gb/s on the lowest port, from the workload run
      - 108.11 Gb/s (``workload``, recorded at sign-off) at the bench's 888 ps
@@ -1021,8 +1015,8 @@ Cell counts come in three kinds. The sign-off's ``size`` check and its
 and ties aside, the partition four times: 4 x 22,826 + 3,745 = 95,049. The
 synthesis reports count the buffers and ties too (22,834 and 3,750). The
 placed counts add the clock trees, the repair and hold buffers and the port
-buffers of each layout: 27,645 in the partition and 14,267 at the top, so
-124,847 placed cells over the block, where the first plan expected about
+buffers of each layout: 28,043 in the partition and 14,610 at the top, so
+126,782 placed cells over the block, where the first plan expected about
 121,000. The first plan's 26,000 cells for the partition and 17,000 for the
 top's own logic are corrected in sections Partition outline and Top outline:
 the partition's flops are larger than the estimate allowed for, and the top's

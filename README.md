@@ -14,46 +14,47 @@ controller and an AHB-Lite register port.
 
 ![tmx_top routed](runs/tmx_top_routed.png)
 
-**Release 1.1: commit `28cf2fd` (tag `v1.1`).** The partition `tmx_port` is
-signed off (SIGNOFF PASS). The top `tmx_top` is not signed off: its whole
-sign-off is SIGNOFF OPEN, with every check passed but three rows that the
-sign-off command cannot judge, each with an own check in its place that
-passes. The figures below come from the clean-checkout run of
-`make signoff` and `make handoff` at that commit (run record
-`runs/release_1_1.rst`) unless a row names another run. Release 1.1 has the
-RTL, constraints and layouts of release 1.0 (commit `dd716f1`, tag `v1.0`,
-run record `runs/release_1_0.rst`, which also holds the release bars and
-the further DRC seeds) with a stronger bench (run record
-`runs/bench_mutant_survivors.rst`).
+**Release 1.2: commit `4e31ed1`.** Both levels are laid out on the outlines
+that the 54% starting utilization gives for the current netlist. The
+partition `tmx_port` is signed off (SIGNOFF PASS). The top `tmx_top` is not
+signed off: its whole sign-off is SIGNOFF OPEN, with every check passed but
+three rows that the sign-off command cannot judge, each with an own check in
+its place that passes. Every own check passes. The figures below come from
+the run of `make signoff` and `make handoff` in a fresh clone of that commit
+(run record `runs/release_1_2.rst`) unless a row names another run. The
+layout runs that led to it are in run records `runs/tmx_port_route_5.rst`
+and `runs/tmx_top_route_4.rst`. Release 1.1 (commit `28cf2fd`, run record
+`runs/release_1_1.rst`) had the same RTL on the freeze-time outlines.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, both modes | 888 ps (1.125 GHz) | partition: setup +73.1 ps, hold +8.5 ps; top: setup +20.0 ps, shift-mode hold +7.0 ps, the rx ports open as a fault of the command (below) | sign-off of each level |
-| flat timing across the hierarchy | both modes, SS and FF | functional: setup +22.3 ps, hold +11.1 ps; shift: hold +11.1 ps | `make flat-timing` |
+| clock, both modes | 888 ps (1.125 GHz) | partition: setup +35.1 ps, hold +9.6 ps; top: setup +21.9 ps, shift-mode hold +11.6 ps, the rx ports open as a fault of the command (below) | sign-off of each level |
+| flat timing across the hierarchy | both modes, SS and FF | functional: setup +8.3 ps, hold +11.2 ps; shift: hold +11.2 ps | `make flat-timing` |
 | throughput, lowest port | at least 108 Gb/s | 108.11 Gb/s at the bench's 888 ps clock, which is 108.0 Gb/s at 888.9 ps (1.125 GHz) | bench run `workload` |
 | freeze, error to last gather | at most 6 cycles | 5, asserted stage by stage | bench, RTL assertions |
 | replay, REPLAY to first flit | at most 9 cycles | 4, or 7 after a rewind | bench run `long_link`, RTL assertion |
 | receive payload buffer against a late partner | never overflows | peak 32 of 34 entries at L = 24, 22 at L = 12 | `make bench-pair` |
-| SLVT share of cells | at most 28% per level | partition 1.69%, top 14.68% | `make check-targets` |
-| hold buffers, share of cell area | under 8% per level | partition 2.27% (1,561 cells), top 6.68% (1,572 cells) | `make check-targets` |
-| partition starting utilization | 54% | **63.15%, missed** (see below) | `make check-targets` |
-| outlines | die area goals of the locked limits | partition 8,654.69 um2, top 108,137.57 um2 | sign-off `goals` |
+| SLVT share of cells | at most 28% per level | partition 0.40%, top 20.21% | `make check-targets` |
+| hold buffers, share of cell area | under 8% per level | partition 2.96% (2,010 cells), top 7.05% (1,651 cells) | `make check-targets` |
+| partition starting utilization | 54% | 54.09% (5,229.1 of 9,667.1 um2) | `make check-targets` |
+| outlines | die-area goals of the locked limits | partition 10,070.2 um2 (122.688 x 82.08 um), top 116,247.8 um2 (637.848 x 182.25 um) | sign-off `goals` |
 | top channels | at most 12 um | 11.664 um between partitions, 11.976 um to the SRAM row | `make check-targets` |
-| core_clk insertion, top pin to partition flops | 595 ps | 601.2 ps over the hierarchy | `make check-clocks` |
-| rx_clk insertion | 350 ps | 344.0 ps | `make check-clocks` |
-| hclk insertion | 350 ps | 350.5 ps | `make check-clocks` |
-| skew, offsets excluded | 80 ps per partition domain, 100 ps core_clk across the hierarchy | 30.4 ps (core_clk) and 15.9 ps (rx_clk) in each partition, 63.2 ps across | `make check-clocks` |
-| scheduled offsets | within 15 ps of target | SRAM clock pins -49.4 to -61.7 ps against -60, freeze register +56.5 ps against +60 | `make check-clocks`, `make offset-table` |
-| static IR drop | 1% partition, 2% top | partition 0.63% (VDD), 0.66% (VSS); top 1.87%, 1.61% | sign-off `ir` |
-| cells | partition 52,000 ceiling, top 34,000 | 22,834 and 3,750 after synthesis; 27,645 and 14,267 placed, 124,847 placed over the block | sign-off `size` and figures |
+| core_clk insertion, top pin to partition flops | 595 ps, within 15 ps | 590.1 ps over the hierarchy | `make check-clocks` |
+| rx_clk insertion | 350 ps, within 15 ps | 351.4 ps | `make check-clocks` |
+| hclk insertion | 350 ps, within 15 ps | 352.4 ps | `make check-clocks` |
+| skew, offsets excluded | 80 ps per partition domain, 100 ps core_clk across the hierarchy | 28.6 ps (core_clk) and 9.6 ps (rx_clk) in each partition, 41.9 ps across | `make check-clocks` |
+| scheduled offsets | within 15 ps of target | SRAM clock pins -52.4 to -65.6 ps against -60, freeze register +57.0 ps against +60 | `make check-clocks`, `make offset-table` |
+| static IR drop | 1% partition, 2% top | partition 0.46% (VDD), 0.57% (VSS); top 1.54%, 1.84% | sign-off `ir` |
+| cells | partition 52,000 ceiling, top 34,000 | 22,834 and 3,750 after synthesis; 28,043 and 14,610 placed, 126,782 placed over the block | sign-off `size` and figures |
 
 Cell counts: the sign-off's `all_levels_cells` (95,049) counts each level's
 cells after synthesis, buffers and ties aside, the partition four times. The
 placed count adds the tree, repair and hold buffers of the layouts. The
 plan's sizes are corrected to these in its sections Partition outline and Top
-outline.
+outline. The insertion tolerance of 15 ps is derived in the plan, section
+Clocks.
 
 ## Signed off and open
 
@@ -66,13 +67,18 @@ Signed off or closed:
   freeze, each with its failing run as reason: assertions that wait for reset
   (`71e677d`), the receive payload buffer at 34 entries (`9680e9d`, review
   finding P4) and the tap assertion (`7c7d46e`).
+- Outlines: the partition's from the synthesized netlist by the plan's rule
+  (core 120.96 x 79.92 um, 54.09%), the top's from the partition and the
+  SRAM (3.5:1), both within the locked die-area goals.
 - The testbench at both levels with mutants and coverage, and the two-block
-  bench (`make bench-pair`). Since the release the bench also runs a
-  capture phase in test mode and checks that catch five more survivors (run
-  record Bench checks for surviving mutants). The top's mutation run
-  catches 30 of 30 drawn mutants, the partition's 29 of 30.
+  bench (`make bench-pair`). The specification now states what an rx reset
+  does to traffic in flight and when the history SRAM is enabled, and the
+  bench checks both. The top's mutation run catches 30 of 30 drawn mutants
+  and 18 of 20 in control logic (105 and 107 equivalent), the partition's 30
+  of 30 and 19 of 20; the one left, 103, is shown equivalent by k-induction
+  on copies (`make proof-queue`, review row C11).
 - `tmx_port`: SIGNOFF PASS. `tmx_top`: SIGNOFF OPEN on three `tool:` rows
-  alone. The own checks pass but the starting utilization.
+  alone. Every own check passes.
 - Hand-off views of both levels (`make handoff`), listed with the offset
   table and the hold buffers in `doc/integration.rst`.
 
@@ -81,31 +87,32 @@ Open:
 - `tool:` rows of the top in `signoff/pending`, each with a stand-in that
   passes. The rx clocks reach registers inside the partitions alone, and the
   command's mean clock arrival counts no register of a hardened block, so
-  the lane inputs' hold (-249.0 ps at SS) and the rx chains' scan outputs'
-  setup (-205.6 ps) count from the bare clock edge, 346 ps before the
+  the lane inputs' hold (-148.7 ps at SS) and the rx chains' scan outputs'
+  setup (-198.6 ps) count from the bare clock edge, 355 ps before the
   registers they mean. `make check-rx-top` times them from the partitions'
-  registers: input hold +44.0 ps at FF, output setup +138.6 ps at SS. The
+  registers: input hold +92.6 ps at FF, output setup +152.7 ps at SS. The
   1,028 lane, rx clock and rx reset ports go straight to partition pins, as
   the architecture places them, and the command counts no port buffer inside
-  a hardened block; `make check-port-buffers` stands in.
-- The partition starts at 63.15% utilization, not 54%. The 34-entry receive
-  payload buffer that closes P4 added 754 um2 after the freeze, and the
-  outline is held by the locked limits as a die-area goal. The partition
-  routes at 68.8% with setup +73.1 ps.
-- The VSS drop point of the chip grid that falls in the keep-out is assumed
-  at (350, 80) um, which the chip team must confirm (`doc/integration.rst`).
-- DRC is sampled. The deck ran on 36 of the partition's 96 windows and on
-  224 of the top's 1,116 in each run, at sign-off and with four further
-  seeds at each level (run record Release 1.0), and found no marker.
-- Three survivors of the partition's mutation run have no check (review row
-  C11). Two cannot show at the top's pins in correct use (the history SRAM
-  enabled in every cycle, and a scatter queue entry that only a full queue
-  exposes), which is argued and not proved. The third moves the elastic
-  buffer's read-side reset by one cycle after an rx reset, a case that the
-  specification leaves open.
+  a hardened block; `make check-port-buffers` stands in, and also holds every
+  other port to its buffers, since the pending row hides the whole item.
+- The VDD drop point of the chip grid that falls in the keep-out on this die,
+  (385, 100) um, is assumed at (395, 100) um, which the chip team must
+  confirm (`doc/integration.rst`).
+- DRC is sampled. The deck ran on a sample of each die's windows at sign-off
+  and with four further seeds at each level (run record Release 1.2), and
+  found no marker.
+- The proof for survivor 103 is in two parts joined by argument, on copies
+  with the clock gates as enables, and the sign-off still counts 103 as a
+  survivor. The bench's history SRAM check ties each read to a nearby resend
+  flit but not to the walk's order, and the rx reset window was measured at
+  one set of rx clock phases.
 - `queue_limit` resets to 34, above the 29 that the specification supports,
   so software must write it before a run, as the start sequence says. The
   bench runs at the reset value.
+- The top's global route ends with 633 gcell edges one track over the
+  adjusted capacity (each with free tracks), beside the pin edge of the
+  history SRAM of partition 2, where the `net_bus` wires drop over the pair.
+  Detailed routing closes with no violation.
 
 ## Using the repository
 
@@ -113,7 +120,8 @@ The project needs the `signoff` command (its sign-off), the team's
 synthesis, place-and-route, simulation and equivalence tools (named, with
 their versions and the step each runs, in `tools/README.rst`),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-Verilator, KLayout and Python 3. `rumur` runs the protocol models.
+Verilator, KLayout and Python 3. `rumur` runs the protocol models and
+SymbiYosys (`sby`) the scatter queue proofs.
 `build/` is a link to a folder under `/var/cache` that each machine makes by
 hand; `.ci/run` makes its own. Stages depend on content stamps of their
 inputs under `build/stamps`.
@@ -124,6 +132,7 @@ inputs under `build/stamps`.
 | `make signoff` | both levels from a clean checkout to GDS with their whole sign-off runs and the own checks; fails unless each report reads PASS or OPEN and every own check passes |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlists, SPEF and constraints into `build/handoff`, with a manifest checked against the sign-off reports |
 | `make model` | the Murphi models and their failing variants |
+| `make proof-queue` | k-induction proofs of the scatter queue's bound and of survivor 103, with their failing variants (about 20 minutes) |
 | `make own-checks` | flat timing, scan shift through all 27 chains, library, area and clock targets, port buffer stand-in, four-state run, floorplan check |
 | `make bench-pair` | two blocks linked port to port through the hold network, at L = 24 and 12 |
 | `make check-rx-top`, `make offset-table` | the rx ports from the partitions' registers; the offsets and hold buffers |
