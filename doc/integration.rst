@@ -570,8 +570,9 @@ The block has 27 chains at the top pins, ``scan_in[k]`` to ``scan_out[k]``
 at the north edge. No chain mixes functional clock domains, so none has a
 lockup latch. In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every chain
 runs on ``scan_clk`` with 4 ns outside each scan pin, and the resets are held
-steady. The lengths and the polarity come from ``make scan-shift`` on the
-layouts of commit dd716f1, which shifts a random pattern through every
+steady. In functional mode the chains idle, and each scan input keeps 250 ps
+outside the block. The lengths and the polarity come from ``make scan-shift`` on the
+release layouts, which shifts a random pattern through every
 chain. A bit enters each chain as it is driven on ``scan_in`` and leaves on
 ``scan_out`` as given below.
 
@@ -636,5 +637,5 @@ Estimates and unchecked figures
   by their cell libraries only.
 * The workload's activity comes from a run without cell delays, so glitch
   power is left out.
-* The drop points every 40 um and the moved VSS point at (350, 80) um are
+* The drop points every 40 um and the moved VDD point at (395, 100) um are
   assumptions that the chip team must confirm.
