@@ -23,13 +23,16 @@ def chain(index):
     seen = set()
     while net not in seen:
         seen.add(net)
+        # A flop's QN also drives its functional loads, so the next SI is taken before any buffer.
         step = None
-        for inst, pin in connections[net]:
-            if pin == "SI":
-                flops.append(inst)
-                step = pin_net.get((inst, "QN"))
-            elif pin == "A" and (inst, "Y") in pin_net:
-                step = pin_net[(inst, "Y")]
+        scan_inputs = [inst for inst, pin in connections[net] if pin == "SI"]
+        if scan_inputs:
+            flops.append(scan_inputs[0])
+            step = pin_net.get((scan_inputs[0], "QN"))
+        else:
+            for inst, pin in connections[net]:
+                if pin == "A" and (inst, "Y") in pin_net:
+                    step = pin_net[(inst, "Y")]
         if step is None:
             break
         net = step
