@@ -629,9 +629,10 @@ Estimates and unchecked figures
   added to its delays either way, so each path through an SRAM is an
   estimate. Its power is an estimate too (5 mW for each SRAM in the IR
   analysis), and so are the top's drop and power where they count it.
-* DRC ran on sampled windows: 36 of the partition's 96 (fourth sign-off) and
-  224 of the top's 1,116 (top sign-off). ``make drc-seeds`` draws further
-  samples.
+* DRC ran on sampled windows: 36 of the partition's 117 and 244 of the top's
+  1,216 at each level's sign-off of release 1.2, and as many with each of
+  four further seeds (run record Release 1.2). ``make drc-seeds`` draws
+  further samples.
 * Sign-off extracts the parasitics with one set of RC rules, so the SS, TT
   and FF SPEF files of each level are the same extraction. The corners differ
   by their cell libraries only.

@@ -116,7 +116,7 @@ def check_utilization(check, layout, lef_sizes, outline):
     core = outline["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     check.expect(START_UTILIZATION[0] <= outline["utilization"] <= START_UTILIZATION[1],
-                 f"outline sized at {100 * outline['utilization']:.1f}% starting utilization of the frozen netlist",
+                 f"outline sized at {100 * outline['utilization']:.1f}% starting utilization of the synthesized netlist",
                  f"outline sized at {100 * outline['utilization']:.1f}% starting utilization, outside "
                  f"{100 * START_UTILIZATION[0]:.0f} to {100 * START_UTILIZATION[1]:.0f}%")
     die = layout.die
