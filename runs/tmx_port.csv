@@ -11,3 +11,4 @@ route_4,signoff,73.1,0.0,8.5,0,0,5697.5,receive payload buffer of 34 entries (re
 bench_mutant_survivors,signoff,73.1,0.0,8.5,0,0,5697.5,bench with a capture phase in test mode and two more mutant checks on the layout of route_4; SIGNOFF PASS
 route_5,signoff,56.1,0.0,11.0,0,0,5737.1,outline at 54% (122.688 x 82.08 um) from the plan's rule; layout checks pass; rx tree 327.8 ps from five delay buffers misses its 350 +- 15 ps
 route_6,signoff,35.1,0.0,9.6,0,0,5745.9,rx delay buffers until the estimate reaches 350 ps; six buffers and 351.4 ps routed; whole sign-off passes every check but record
+release_1_2,signoff,35.1,0.0,9.6,0,0,5745.9,release 1.2 at commit 4e31ed1 from a fresh clone; layout of route_6 with the bench of the release; SIGNOFF PASS
