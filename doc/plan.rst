@@ -381,13 +381,13 @@ partition pins (estimate). The top's own core_clk sinks are balanced to the
 same 595 ps. rx_clk enters the partition 2 um from the top pin, so the
 partition's rx_clk tree may take the whole 350 ps.
 
-The partition's signed-off trees (run record Partition routed, third
-sign-off) reach its registers from its pins at a mean of 240 ps on core_clk and
-344 ps on rx_clk at the slow corner. Timed flat at the top, each copy's
-core_clk tree spans 27.8 ps and its rx_clk tree 6.8 ps.
+The partition's trees in release 1.2 reach its registers from its pins at a
+mean of 228.4 to 231.6 ps on core_clk and 351.4 ps on rx_clk at the slow
+corner, timed flat at the top, where each copy's core_clk tree spans 28.6 ps
+and its rx_clk tree 9.6 ps (run record Release 1.2).
 
-The rx tree alone came to 196 ps, so six delay buffers stand ahead of the
-partition's rx clock mux to bring it to its 350 ps target.
+The rx tree alone comes to about 200 ps, so six delay buffers stand ahead of
+the partition's rx clock mux to bring it to its 350 ps target.
 
 Skew targets, offsets excluded, are 80 ps within each partition domain and
 100 ps for core_clk across the hierarchy, between any two sinks of the top and
@@ -808,10 +808,11 @@ either side, 0.64 um apart, joined to every partition pin that they cross.
 M7 carries no signal over the partitions, so these bundles cost no tracks.
 
 The static IR limit of 3% per rail is shared between the levels because their
-drops add, 1% in each partition and 2% at the top. The partition's sign-off
-finds a static drop of 0.45%. The top's whole sign-off, which counts the
-partitions' current through their own grids, finds 1.83% on VDD and 1.61% on
-VSS, the worst at the SRAMs (run record Top routed, second pass).
+drops add, 1% in each partition and 2% at the top. In release 1.2 the
+partition's sign-off finds a static drop of 0.46% on VDD and 0.57% on VSS.
+The top's whole sign-off, which counts the partitions' current through their
+own grids, finds 1.54% on VDD and 1.84% on VSS, the worst beside the keep-out
+and at the history SRAM of partition 2 (run record Release 1.2).
 
 
 Partition layout settings

@@ -127,3 +127,26 @@ Liberty at slow, typical and fast in functional mode, the netlist with and
 without supply pins, SPEF at SS, TT and FF (one extraction), both modes' SDC
 and the sign-off report, and the partition's shift-mode latency at slow and
 fast.
+
+DRC over further seeds
+----------------------
+
+Sign-off's DRC runs the deck on a sample of windows. ``make drc-seeds`` ran
+it again with four other seeds at each level in the release clone, the
+partition's one after the other on five threads (1,510 s in all), the top's
+as two runs of two seeds side by side on five threads each (4,005 s and
+3,899 s)::
+
+    pass build/drc_seeds/tmx_port/seed1/report.json: drc pass, windows 36 of 117, 0 markers, 19237 stock markers not judged
+    pass build/drc_seeds/tmx_port/seed2/report.json: drc pass, windows 36 of 117, 0 markers, 18974 stock markers not judged
+    pass build/drc_seeds/tmx_port/seed3/report.json: drc pass, windows 36 of 117, 0 markers, 19969 stock markers not judged
+    pass build/drc_seeds/tmx_port/seed4/report.json: drc pass, windows 36 of 117, 0 markers, 19527 stock markers not judged
+    pass build/drc_seeds/tmx_top/seed1/report.json: drc pass, windows 244 of 1216, 0 markers, 144817 stock markers not judged
+    pass build/drc_seeds/tmx_top/seed2/report.json: drc pass, windows 244 of 1216, 0 markers, 145586 stock markers not judged
+    pass build/drc_seeds/tmx_top/seed3/report.json: drc pass, windows 244 of 1216, 0 markers, 142866 stock markers not judged
+    pass build/drc_seeds/tmx_top/seed4/report.json: drc pass, windows 244 of 1216, 0 markers, 139658 stock markers not judged
+
+With the sign-off's own sample, five samples of each level found no marker.
+How far they overlap is not reported: the partition's five draw 180 windows
+of its 117 and the top's 1,220 of its 1,216, so neither level is checked
+whole.
