@@ -21,10 +21,11 @@ signed off: its whole sign-off is SIGNOFF OPEN, with every check passed but
 three rows that the sign-off command cannot judge, each with an own check in
 its place that passes. Every own check passes. The figures below come from
 the run of `make signoff` and `make handoff` in a fresh clone of that commit
-(run record `runs/release_1_2.rst`) unless a row names another run. The
-layout runs that led to it are in run records `runs/tmx_port_route_5.rst`
-and `runs/tmx_top_route_4.rst`. Release 1.1 (commit `28cf2fd`, run record
-`runs/release_1_1.rst`) had the same RTL on the freeze-time outlines.
+(run record Release 1.2 in `runs/`) unless a row names another run. The
+layout runs that led to it are in the run records Partition on the outline at
+54% and Top on the partition of 122.688 x 82.08 um. Release 1.1 (commit
+`28cf2fd`, run record Release 1.1) had the same RTL on the freeze-time
+outlines.
 
 ## Targets
 
@@ -80,7 +81,7 @@ Signed off or closed:
 - `tmx_port`: SIGNOFF PASS. `tmx_top`: SIGNOFF OPEN on three `tool:` rows
   alone. Every own check passes.
 - Hand-off views of both levels (`make handoff`), listed with the offset
-  table and the hold buffers in `doc/integration.rst`.
+  table and the hold buffers in the integration notes.
 
 Open:
 
@@ -97,7 +98,7 @@ Open:
   other port to its buffers, since the pending row hides the whole item.
 - The VDD drop point of the chip grid that falls in the keep-out on this die,
   (385, 100) um, is assumed at (395, 100) um, which the chip team must
-  confirm (`doc/integration.rst`).
+  confirm (integration notes, section Power).
 - DRC is sampled. The deck ran on a sample of each die's windows at sign-off
   and with four further seeds at each level (run record Release 1.2), and
   found no marker.
