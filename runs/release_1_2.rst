@@ -150,3 +150,28 @@ With the sign-off's own sample, five samples of each level found no marker.
 How far they overlap is not reported: the partition's five draw 180 windows
 of its 117 and the top's 1,220 of its 1,216, so neither level is checked
 whole.
+
+Release bars
+------------
+
+``make release-check`` ran ``signoff run --release`` at each level in the
+release clone, the partition's beside the top's DRC seeds (1,367 s) and the
+top's after it (2,653 s), five threads each::
+
+    SIGNOFF PASS tmx_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL tmx_top (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars allow nothing open, so the top fails on exactly the three
+``tool:`` rows (rx ports' output setup and hold from the bare rx_clk edge,
+port buffers inside the hardened partition) and on nothing else. Each
+level's ``record`` check compared the run's figures with ``runs/signoff.csv``
+and passed.
+
+Not checked
+-----------
+
+- DRC is sampled, five samples at each level, and not run on the whole die.
+- The top's three ``tool:`` rows are judged by their stand-ins alone.
+- Gate simulation ran the bench's configured runs on the synthesized and
+  final netlists; the scan chains were shifted by ``make scan-shift``, not by
+  the bench.
