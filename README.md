@@ -79,7 +79,9 @@ Signed off or closed:
   of 30 and 19 of 20; the one left, 103, is shown equivalent by k-induction
   on copies (`make proof-queue`, review row C11).
 - `tmx_port`: SIGNOFF PASS. `tmx_top`: SIGNOFF OPEN on three `tool:` rows
-  alone. Every own check passes.
+  alone. Every own check passes. With the release bars (`--release`) the
+  partition passes and the top fails on those three rows alone, since the
+  bars allow nothing open.
 - Hand-off views of both levels (`make handoff`), listed with the offset
   table and the hold buffers in the integration notes.
 
