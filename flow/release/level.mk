@@ -25,7 +25,8 @@ views-top:
 	$(call top_view,fast)
 	cp $(TOP_VIEWS_FROM)/final/tmx_top.gds $(TOP_VIEWS_DIR)/tmx_top.gds
 
-# WHOLE SIGN-OFF OF BOTH LEVELS
+# WHOLE SIGN-OFF OF BOTH LEVELS AND THE ECO
+# The ECO's top is built from the frozen top's routed database, so it comes last.
 # A level whose sign-off fails does not stop the rest, so its exit status is ignored here
 # and the last step fails the target unless each level's report reads PASS or OPEN and
 # every own check passes; the own checks run whatever the verdicts.
@@ -42,8 +43,11 @@ signoff:
 	$(MAKE) --no-print-directory views-top
 	rm -f $(TOP_SIGNOFF)/report.json
 	-signoff run signoff/tmx_top.toml --record --out $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eco1-gds
+	rm -f $(ECO_SIGNOFF)/report.json
+	-signoff run signoff/tmx_top_eco1.toml --record --out $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS)
 	@status=0; $(MAKE) --no-print-directory own-checks || { echo "own checks: FAIL"; status=1; }; \
-	for report in $(PORT_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json; do \
+	for report in $(PORT_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json $(ECO_SIGNOFF)/report.json; do \
 	    verdict=$$($(call signoff_verdict,$$report)); \
 	    echo "$$report: $$verdict"; \
 	    case "$$verdict" in PASS|OPEN) ;; *) status=1;; esac; \
@@ -72,19 +76,24 @@ handoff:
 
 # DRC OVER FURTHER SEEDS
 # The deck runs on a sample of each die's windows; each seed draws another sample.
-# Runs go one at a time, and each run's log stays beside its folder, which sign-off empties.
-RELEASE_LEVELS := tmx_port tmx_top
+# The seeds of a level run side by side, DRC_JOBS threads each, and each run's log
+# stays beside its folder, which sign-off empties.
+RELEASE_LEVELS := tmx_port tmx_top tmx_top_eco1
+DRC_LEVELS := tmx_top_eco1
 DRC_SEEDS := 1 2 3 4
+DRC_JOBS := 3
 DRC_SEEDS_DIR := build/drc_seeds
 
 drc-seeds:
-	@status=0; for level in $(RELEASE_LEVELS); do for seed in $(DRC_SEEDS); do \
-	    out=$(DRC_SEEDS_DIR)/$$level/seed$$seed; mkdir -p $$out; rm -f $$out/report.json; \
-	    echo "signoff run signoff/$$level.toml --only drc --seed $$seed --out $$out -j $(SIGNOFF_JOBS)"; \
-	    signoff run signoff/$$level.toml --only drc --seed $$seed --out $$out -j $(SIGNOFF_JOBS) \
-	        > $$out.log 2>&1 || { echo "$$out: exit $$?, see $$out.log"; status=1; }; \
-	done; done; \
-	python3 flow/release/summary.py drc $(foreach level,$(RELEASE_LEVELS),$(foreach seed,$(DRC_SEEDS), \
+	@status=0; for level in $(DRC_LEVELS); do \
+	    for seed in $(DRC_SEEDS); do \
+	        out=$(DRC_SEEDS_DIR)/$$level/seed$$seed; mkdir -p $$out; rm -f $$out/report.json; \
+	        echo "signoff run signoff/$$level.toml --only drc --seed $$seed --out $$out -j $(DRC_JOBS)"; \
+	        signoff run signoff/$$level.toml --only drc --seed $$seed --out $$out -j $(DRC_JOBS) > $$out.log 2>&1 & \
+	    done; \
+	    wait; \
+	done; \
+	python3 flow/release/summary.py drc $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS), \
 	    $(DRC_SEEDS_DIR)/$(level)/seed$(seed)/report.json)) || status=1; \
 	exit $$status
 

@@ -7,8 +7,9 @@ ECO_BUILD := build/tmx_top_eco1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_SIGNOFF := $(ECO_BUILD)/signoff
 
-.PHONY: eco1-sources eco1-synth eco1-budget eco1-cones ci-function-eco1 eco1-layout eco1-gds eco1-views
+.PHONY: eco1-sources eco1-synth eco1-budget eco1-cones ci-function-eco1 eco1-check-rx eco1-layout eco1-gds eco1-views
 
 # PATCHED COPIES
 $(ECO_DESIGN): $(call stamp,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/vectors/*) design.json $(ECO_PATCHES) flow/tmx_top_eco1/patch_design.py)
@@ -86,6 +87,12 @@ eco1-gds: $(ECO_BUILD)/final/tmx_top.gds
 
 eco1-views: $(ECO_BUILD)/final/tmx_top.gds
 	$(MAKE) --no-print-directory views-top TOP_VIEWS_FROM=$(ECO_BUILD)
+
+# RX PORTS
+# The stand-in for the sign-off's slack on the rx clocks' ports, on the ECO's layout.
+eco1-check-rx: $(ECO_BUILD)/eco/eco.def
+	@$(top_environment) TOP_OUT=$(ECO_BUILD)/eco $(TOP_LAYOUT) flow/tmx_top/check_rx.tcl > $(ECO_BUILD)/eco/check_rx.log 2>&1; \
+	    status=$$?; grep -E "^(rx_clk|PASS|FAIL)" $(ECO_BUILD)/eco/check_rx.log; exit $$status
 
 print-eco1-%:
 	@echo '$($*)'
