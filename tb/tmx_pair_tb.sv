@@ -10,6 +10,7 @@ module tmx_pair_tb;
   localparam int HOLD_LINE = 32;
   localparam int SLOT_COUNT = 16;
   localparam int RX_BUFFER_DEPTH = 34;
+  localparam int QUEUE_LIMIT_RESET = 34;  // PORTp_CFG[13:8] after core reset
   localparam int DESKEW_DEPTH = 12;
   localparam int AHB_WAIT_LIMIT = 64;
 
@@ -188,6 +189,7 @@ module tmx_pair_tb;
   // SETTINGS
   int link_latency = 24;
   int queue_limit = 29;
+  bit limit_at_reset = 1'b0;              // PORTp_CFG is read, never written
   int rx_buffer_bound = RX_BUFFER_DEPTH;
   int hold_near = 1;
   int hold_far = 6;
@@ -393,9 +395,14 @@ module tmx_pair_tb;
         if (checking) begin
           if ($isunknown(rx_count[b][p]))
             fail($sformatf("receive payload buffer count of block %s port %0d is unknown", block_name(b), p));
-          if (occupancy > rx_buffer_bound)
-            fail($sformatf("receive payload buffer of block %s port %0d needs %0d entries, bound %0d, with block A %0d tokens ahead after %0d errors",
-                           block_name(b), p, occupancy, rx_buffer_bound, token_count[0] - token_count[1], injected));
+          // Print every port that overflows at this edge, since the run ends on the first failure.
+          if (occupancy > rx_buffer_bound) begin
+            string overflow;
+            overflow = $sformatf("receive payload buffer of block %s port %0d needs %0d entries, bound %0d, with block A %0d tokens ahead after %0d errors",
+                                 block_name(b), p, occupancy, rx_buffer_bound, token_count[0] - token_count[1], injected);
+            $display("%s", overflow);
+            fail(overflow);
+          end
           if (occupancy > rx_peak) begin
             rx_peak = occupancy;
             rx_peak_block = b;
@@ -692,6 +699,13 @@ module tmx_pair_tb;
 
     // queue_limit with enable set and soft_reset clear, as the whole register is written
     for (int p = 0; p < 4; p++) begin
+      if (limit_at_reset) begin
+        ahb_read(b, addr_port_cfg(p), value);
+        if (value !== (32'(QUEUE_LIMIT_RESET) << 8 | 32'h1))
+          fail($sformatf("block %s PORT%0d_CFG reads %h at its reset value, expected queue_limit %0d and enable",
+                         block_name(b), p, value, QUEUE_LIMIT_RESET));
+        continue;
+      end
       ahb_write(b, addr_port_cfg(p), 32'(queue_limit << 8) | 32'h1);
       ahb_read(b, addr_port_cfg(p), value);
       if (value[13:8] != 6'(queue_limit) || value[1:0] != 2'b01)
@@ -819,10 +833,15 @@ module tmx_pair_tb;
     bit burst_data [12];
     logic [31:0] value;
     int error_link;
+    string limit_setting;
 
     if (!$value$plusargs("link_latency=%d", link_latency))
       link_latency = 24;
     queue_limit = link_latency + 5;
+    if ($value$plusargs("queue_limit=%s", limit_setting)) begin
+      limit_at_reset = limit_setting == "reset";
+      queue_limit = limit_at_reset ? QUEUE_LIMIT_RESET : limit_setting.atoi();
+    end
     void'($value$plusargs("rx_buffer_bound=%d", rx_buffer_bound));
     void'($value$plusargs("hold_near=%d", hold_near));
     void'($value$plusargs("hold_far=%d", hold_far));
@@ -860,8 +879,8 @@ module tmx_pair_tb;
     hold_delay[0][1] = hold_far;
     hold_delay[1][0] = hold_far;
     hold_delay[1][1] = hold_far;
-    $display("pair bench %s: queue_limit %0d, hold network %0d stages from A to A, %0d to B and from B",
-             run_name, queue_limit, hold_near, hold_far);
+    $display("pair bench %s: queue_limit %0d%s, hold network %0d stages from A to A, %0d to B and from B",
+             run_name, queue_limit, limit_at_reset ? " (reset value, not written)" : "", hold_near, hold_far);
 
     for (int b = 0; b < BLOCKS; b++)
       for (int p = 0; p < 4; p++)
