@@ -32,3 +32,47 @@ bench-pair:
 	    fi; \
 	done; \
 	exit $$status
+
+# ECO 1 HAZARD
+# The pair bench with queue_limit left at its reset value in both blocks, at both latencies.
+# The frozen RTL resets it to 34 and must overflow a receive payload buffer; the patched
+# copy resets it to 29 and must pass.
+HAZARD_BUILD := build/eco1_hazard
+HAZARD_PLUSARGS := +queue_limit=reset
+HAZARD_OVERFLOW := ^BENCH FAIL .*receive payload buffer of block [AB] port [0-3] needs
+DESIGN_FILES = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))'
+
+.PHONY: eco1-hazard
+
+eco1-hazard: eco1-sources
+	@mkdir -p $(HAZARD_BUILD)
+	@$(DESIGN_FILES) design.json > $(HAZARD_BUILD)/frozen.f
+	@printf '%s\n' $(PAIR_BENCH_FILES) >> $(HAZARD_BUILD)/frozen.f
+	@$(DESIGN_FILES) $(ECO_DESIGN) > $(HAZARD_BUILD)/patched.f
+	@printf '%s\n' $(addprefix $(ECO_SRC)/,$(PAIR_BENCH_FILES)) >> $(HAZARD_BUILD)/patched.f
+	@status=0; \
+	for latency in $(PAIR_LATENCIES); do \
+	    log=$(HAZARD_BUILD)/frozen_L$$latency.log; \
+	    start=$$(date +%s); \
+	    $(call SIM_RUN,$(HAZARD_BUILD)/frozen.f,tmx_pair_tb,$(PAIR_CELLS),+link_latency=$$latency $(HAZARD_PLUSARGS)) > $$log 2>&1; \
+	    code=$$?; \
+	    grep -E "^receive payload buffer|^lead of A|^BENCH (PASS|FAIL)" $$log; \
+	    if [ $$code -ne 0 ] && grep -q "$(HAZARD_OVERFLOW)" $$log; then \
+	        echo "eco1-hazard: frozen RTL overflows at L=$$latency as it must (exit $$code) in $$(( $$(date +%s) - start )) s, log $$log"; \
+	    else \
+	        echo "eco1-hazard: FAIL frozen RTL did not overflow at L=$$latency (exit $$code), log $$log"; \
+	        status=1; \
+	    fi; \
+	    log=$(HAZARD_BUILD)/patched_L$$latency.log; \
+	    start=$$(date +%s); \
+	    $(call SIM_RUN,$(HAZARD_BUILD)/patched.f,tmx_pair_tb,$(PAIR_CELLS),+link_latency=$$latency $(HAZARD_PLUSARGS)) > $$log 2>&1; \
+	    code=$$?; \
+	    grep -E "^receive payload buffer|^lead of A|^BENCH (PASS|FAIL)" $$log; \
+	    if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "eco1-hazard: patched copy passes at L=$$latency in $$(( $$(date +%s) - start )) s, log $$log"; \
+	    else \
+	        echo "eco1-hazard: FAIL patched copy at L=$$latency (exit $$code), log $$log"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
