@@ -587,6 +587,10 @@ module tmx_pair_tb;
 
   // AHB-LITE MASTER
   // One transfer at a time on each block's port, so both blocks can be served together.
+  // Both are forked with join_none and waited for by these flags, because Verilator drops the
+  // variable of a fork...join from its split functions and its C++ then fails to compile.
+  bit block_done [BLOCKS];
+
   task automatic ahb_transfer(input int b, input logic [15:0] addr, input bit write, input logic [31:0] wdata,
                               output logic [31:0] rdata);
     int waited;
@@ -658,10 +662,12 @@ module tmx_pair_tb;
     int start;
     start = cycle;
     do begin
+      block_done = '{1'b0, 1'b0};
       fork
-        ahb_read(0, ADDR_STATUS, status[0]);
-        ahb_read(1, ADDR_STATUS, status[1]);
-      join
+        begin ahb_read(0, ADDR_STATUS, status[0]); block_done[0] = 1'b1; end
+        begin ahb_read(1, ADDR_STATUS, status[1]); block_done[1] = 1'b1; end
+      join_none
+      wait (block_done[0] && block_done[1]);
       if (int'(cycle) - start > limit) begin
         fail($sformatf("links not up after %0d cycles (STATUS %h and %h)", limit, status[0], status[1]));
         break;
@@ -892,17 +898,21 @@ module tmx_pair_tb;
     wait_links();
     cycles(100);
     read_counts(crc_before, replay_before);
+    block_done = '{1'b0, 1'b0};
     fork
-      program_block(0);
-      program_block(1);
-    join
+      begin program_block(0); block_done[0] = 1'b1; end
+      begin program_block(1); block_done[1] = 1'b1; end
+    join_none
+    wait (block_done[0] && block_done[1]);
     cycles(50);
     check_port_status("before the run");
     running = 1'b1;
+    block_done = '{1'b0, 1'b0};
     fork
-      ahb_write(0, ADDR_CTRL, 32'h1);
-      ahb_write(1, ADDR_CTRL, 32'h1);
-    join
+      begin ahb_write(0, ADDR_CTRL, 32'h1); block_done[0] = 1'b1; end
+      begin ahb_write(1, ADDR_CTRL, 32'h1); block_done[1] = 1'b1; end
+    join_none
+    wait (block_done[0] && block_done[1]);
     cycles(400);
     for (int l = 0; l < LINKS; l++) begin
       if (latency[l] != link_latency)
@@ -969,10 +979,12 @@ module tmx_pair_tb;
     end
 
     // STOP AND DRAIN
+    block_done = '{1'b0, 1'b0};
     fork
-      ahb_write(0, ADDR_CTRL, 32'h0);
-      ahb_write(1, ADDR_CTRL, 32'h0);
-    join
+      begin ahb_write(0, ADDR_CTRL, 32'h0); block_done[0] = 1'b1; end
+      begin ahb_write(1, ADDR_CTRL, 32'h0); block_done[1] = 1'b1; end
+    join_none
+    wait (block_done[0] && block_done[1]);
     drain();
     $display("%0d and %0d tokens, every word paired and in order on all 8 ports, %0d flits resent on A0 -> B0",
              token_count[0], token_count[1], resend_flits[link_of(0, 0)]);
@@ -980,7 +992,7 @@ module tmx_pair_tb;
 
     #1.0;
     if (fail_count == 0) begin
-      $display("BENCH PASS %s", run_name);
+      $display("BENCH PASS");
       $finish;
     end
   end
