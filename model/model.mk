@@ -47,22 +47,42 @@ vectors:
 
 # SCATTER QUEUE PROOFS
 # queue_bound shows that one port's token loop never fills its scatter queue past 34 entries
-# with queue_limit at most 29 (past 39 at the reset value 34), and its tight task that 34 is
-# reached. scatter_miter shows that
-# loading queue entry 6 whenever the tail is there (survivor 103 of the partition's mutation
-# run) changes no output while the queue holds at most 39, and its bad task, a copy that
-# overwrites a live entry, must fail. The miter's proof takes about 20 minutes.
+# with queue_limit at most 29, nor past the reset value plus 5 with queue_limit at most the
+# reset value in PROOF_RTL (39 for the frozen 34), and its tight tasks that both bounds are
+# reached. scatter_miter shows that loading queue entry 6 whenever the tail is there (survivor
+# 103 of the partition's mutation run) changes no output while the queue holds at most 39, and
+# its bad task, a copy that overwrites a live entry, must fail. The miter's proof takes about
+# 20 minutes.
+PROOF_RTL := rtl
 PROOF_BUILD := build/proofs
+PROOF_ECO_BUILD := build/proofs_eco1
+MITER_INPUTS := tmx_pkg.sv scatter_orig.sv scatter_mut.sv scatter_bad.sv
 
-.PHONY: proof-queue
+.PHONY: proof-queue proof-queue-bound proof-queue-eco1
 
-proof-queue:
-	python3 $(MODEL_DIR)/proofs/prepare.py rtl $(PROOF_BUILD)
+proof-queue: proof-queue-bound
+	cd $(PROOF_BUILD) && { sby -f scatter_miter.sby bad > bad.log; test $$? -eq 2; } \
+	    || { echo "proof-queue: the miter missed a live entry overwritten"; exit 1; }
+	cd $(PROOF_BUILD) && sby -f scatter_miter.sby prove > scatter_miter.log && tail -1 scatter_miter.log
+
+proof-queue-bound:
+	mkdir -p $(PROOF_BUILD)
 	cp $(MODEL_DIR)/proofs/*.sv $(MODEL_DIR)/proofs/*.sby $(PROOF_BUILD)
+	python3 $(MODEL_DIR)/proofs/prepare.py $(PROOF_RTL) $(PROOF_BUILD)
 	cd $(PROOF_BUILD) && sby -f queue_bound.sby prove > queue_bound.log && tail -1 queue_bound.log
 	cd $(PROOF_BUILD) && sby -f queue_bound.sby reset_value > reset_value.log && tail -1 reset_value.log
 	cd $(PROOF_BUILD) && { sby -f queue_bound.sby tight > tight.log; test $$? -eq 2; } \
 	    || { echo "proof-queue: a bound of 33 was not refuted"; exit 1; }
-	cd $(PROOF_BUILD) && { sby -f scatter_miter.sby bad > bad.log; test $$? -eq 2; } \
-	    || { echo "proof-queue: the miter missed a live entry overwritten"; exit 1; }
-	cd $(PROOF_BUILD) && sby -f scatter_miter.sby prove > scatter_miter.log && tail -1 scatter_miter.log
+	cd $(PROOF_BUILD) && { sby -f queue_bound.sby reset_tight > reset_tight.log; test $$? -eq 2; } \
+	    || { echo "proof-queue: the reset value's bound less one was not refuted"; exit 1; }
+	grep -h "summary:   failed assertion" $(PROOF_BUILD)/tight.log $(PROOF_BUILD)/reset_tight.log
+
+# ECO 1 changes only the register file, which the proofs do not read, so the miter's inputs
+# must come out of both RTL folders the same, and its proof on the frozen RTL then holds.
+proof-queue-eco1: eco1-sources
+	$(MAKE) --no-print-directory proof-queue-bound PROOF_RTL=$(ECO_SRC)/rtl PROOF_BUILD=$(PROOF_ECO_BUILD)
+	python3 $(MODEL_DIR)/proofs/prepare.py $(PROOF_RTL) $(PROOF_ECO_BUILD)/frozen
+	for file in $(MITER_INPUTS); do \
+	    cmp $(PROOF_ECO_BUILD)/$$file $(PROOF_ECO_BUILD)/frozen/$$file || exit 1; \
+	done
+	@echo "proof-queue-eco1: the miter's inputs equal the frozen RTL's"

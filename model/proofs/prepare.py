@@ -8,6 +8,8 @@ GATE = re.compile(
     re.S,
 )
 
+RESET_LIMIT = re.compile(r"cfg_queue_limit <= \{4\{6'd(\d+)\}\};")
+
 ENTRY_LOAD = "if (queue_write && queue_tail[i]) data <= fields;"
 VARIANTS = {
     # survivor 103: entry 6 loads whenever the tail is there, written or not
@@ -39,9 +41,25 @@ def strip_assertions(text):
     return "".join(line for line in text.splitlines(keepends=True) if "assert property" not in line)
 
 
+# The reset-value tasks of queue_bound.sby take queue_limit's reset value from the register file.
+def write_queue_tasks(rtl, out):
+    found = RESET_LIMIT.findall((rtl / "tmx_regs.sv").read_text())
+    if len(found) != 1:
+        sys.exit("the reset value of queue_limit is not where the proof expects it")
+    limit = int(found[0])
+    tasks = (Path(__file__).parent / "queue_bound.sby").read_text()
+    for name, value in (("RESET_LIMIT", limit), ("RESET_BOUND", limit + 5), ("RESET_TIGHT", limit + 4)):
+        if name not in tasks:
+            sys.exit(f"queue_bound.sby has no {name}")
+        tasks = tasks.replace(name, str(value))
+    (out / "queue_bound.sby").write_text(tasks)
+    print(f"queue_limit resets to {limit} in {rtl}: reset-value bound {limit + 5}, tight {limit + 4}")
+
+
 def main():
     rtl, out = Path(sys.argv[1]), Path(sys.argv[2])
     out.mkdir(parents=True, exist_ok=True)
+    write_queue_tasks(rtl, out)
     (out / "tmx_pkg.sv").write_text((rtl / "tmx_pkg.sv").read_text())
     for name in ("tmx_sequencer", "tmx_freeze", "tmx_gather", "tmx_scatter"):
         text = strip_assertions(ungate((rtl / f"{name}.sv").read_text()))
