@@ -20,6 +20,11 @@ $(ECO_DESIGN): $(call stamp,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard 
 	python3 flow/tmx_top_eco1/patch_design.py design.json $(ECO_SRC) > $@
 
 eco1-sources: $(ECO_DESIGN)
+
+# The patched RTL's stamps are taken once the copy is made, so that a change
+# to the bench alone leaves synthesis and the layout as they are.
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+$(call stamp,$(ECO_RTL)): $(ECO_DESIGN)
 include tools/eco1.mk
 
 eco1-synth: $(ECO_NETLIST)
