@@ -808,9 +808,9 @@ freeze rules give. A queue that never holds more than limit + 5 entries pops a
 token's fields at the latest at the edge that pushes the fields of the token
 limit + 5 places later, which is 3 edges after that token issues. The top's
 pin register loads the word one edge after the pop, so with a limit of 29 the
-word is out by the edge of the 38th token after its own. With the reset value
-34 it can take 43 tokens. Slots 0
-to N - 40 meet the rule.
+word is out by the edge of the 38th token after its own, also at the reset
+value. Release 1.2 and earlier reset the limit to 34, with which it can take
+43 tokens. Slots 0 to N - 40 meet the rule.
 
 
 Freeze
@@ -886,6 +886,9 @@ every queue empty in every block of the chip:
 #. Write ``SLOTS`` and the schedules.
 #. Write ``queue_limit`` = L + 5 for each port, with enable = 1 and
    soft_reset = 0 in the same write, because ``PORTp_CFG`` is written whole.
+   The reset value, 29, is safe for every supported latency (L up to 24), so
+   a run may also start without this write. It then holds the leading block
+   later than L + 5 would.
 #. Set run in every block. Each block's ``hold_out`` falls when its links are
    up and run is set, and the sequencers of all blocks start together when
    ``hold_in`` falls.
@@ -931,7 +934,7 @@ and ignore writes.
    * - 0x0100 + 0x10 p
      - PORTp_CFG
      - rw
-     - [0] enable (1), [1] soft_reset (0), [13:8] queue_limit (34)
+     - [0] enable (1), [1] soft_reset (0), [13:8] queue_limit (29)
    * - 0x0104 + 0x10 p
      - PORTp_STATUS
      - ro
@@ -952,6 +955,14 @@ lane words (see Link, Normal operation). Software reads ``PORTp_COUNTS`` at
 link-up and takes that value as the base. ``queue_limit`` values above 29 can
 overflow the receive payload buffer of the partner and are not supported
 (see Freeze).
+
+The reset value of ``queue_limit`` is 29 from functional ECO 1 on. Release 1.2
+and earlier reset it to 34, above the supported range, and a run started on
+those builds without a write of ``PORTp_CFG`` can overflow the partner's
+receive payload buffer. The two-block bench shows it at one-way latencies of
+24 and 12, with 35 entries against 34 (run record Functional ECO 1). ECO 1
+changes only this reset value, and its top (``tmx_top_eco1``) is the one that
+ships.
 
 Transfers
 ~~~~~~~~~

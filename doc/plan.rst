@@ -102,7 +102,8 @@ still push, so the count can reach ``queue_limit`` + 5.
 * With ``queue_limit`` = L + 5 the cause fires at L - 3 + 8, when the block is
   8 tokens ahead, which matches the chip's skew of 8. The queue peaks at
   L + 10, which is 34 for L = 24.
-* The reset value 34 peaks at 39.
+* The reset value peaks at 34 too since ECO 1 (29); the reset value 34 of
+  release 1.2 and earlier peaks at 39.
 * 40 entries hold both, with one to spare. Settings above 35 can overflow the
   queue and are not supported.
 
@@ -144,8 +145,10 @@ more than ``queue_limit`` + 5, so the buffer never holds more than that
 either. With ``queue_limit`` at most 29 (L at most 24, the limit of the
 emulated-cycle rule) 34 entries always suffice. The bench then peaks at 32
 entries at L = 24 and at 22 at L = 12, which is exactly the bound
-(``queue_limit`` + 5 = 22). The reset value 34 of ``queue_limit`` could reach
-39, so software must write L + 5 before run, as the start procedure says.
+(``queue_limit`` + 5 = 22). The reset value 34 of ``queue_limit`` in release
+1.2 and earlier could reach 39, and the bench then overflows the buffer at 35
+entries at both latencies. ECO 1 resets it to 29, which the bound covers, so
+a run is safe before software writes L + 5.
 
 The 18 extra entries of 96 bits cost about 1,750 flip-flops and clock gates
 in each partition, which raise its starting utilization on the outline that
@@ -1080,7 +1083,22 @@ Two more changes followed, each with a failing run as its reason:
   sign-off's design check, which refuses a bench that reaches inside the
   design. Synthesis drops it.
 
-The current RTL is that of commit 7c7d46e.
+The frozen RTL in ``rtl/`` is that of commit 7c7d46e, and release 1.2 was
+built and signed off on it.
+
+Functional ECO 1 follows release 1.2. Its reason is a failing run: the
+two-block bench with ``queue_limit`` left at its reset value of 34 overflows
+the partner's receive payload buffer, with 35 entries against 34, at both
+link latencies that it runs (``make eco1-hazard``, run record Functional
+ECO 1). The specification supports at most 29. ECO 1 sets the reset value to
+29 on every port and changes nothing else. The change is a patch in ``eco/``,
+which make applies to a copy of ``rtl/`` and ``tb/`` in the ECO's build
+folder, so ``rtl/`` stays as frozen and make still rebuilds release 1.2's
+routed top from it. The ECO's top, ``tmx_top_eco1``, is made from that routed
+top by a scripted stage (``flow/tmx_top_eco1``): 24 cells in, 24 out and 93
+nets routed again, with every other cell, wire and the clock tree as in
+release 1.2. It has a sign-off configuration of its own with the top's
+limits, and it is the top that ships from release 1.3 on.
 
 
 Changes from the first plan
@@ -1097,9 +1115,9 @@ models' findings, is in the Babusar-TMX design review.
   tokens, and nothing in the partition needs it.
 * ``frz_req`` has two bits, global and local, so that the queue cause never
   reaches ``hold_out``.
-* The scatter-queue threshold is a register per port, reset 34, set by
-  software to L + 5, so a short link cannot overflow the receive payload
-  buffer.
+* The scatter-queue threshold is a register per port, set by software to
+  L + 5, so a short link cannot overflow the receive payload buffer. It
+  reset to 34 up to release 1.2 and resets to 29 from ECO 1 on.
 * A link restart during a run aborts the run. Aborted holds ``hold_out`` until
   software writes run = 0, training also empties the TX payload FIFO, and the
   slot counter restarts at 0 when run is set. Without this, a restart in mid
