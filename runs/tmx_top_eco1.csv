@@ -1,0 +1,5 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+eco1_1,eco,--,--,--,--,0,--,new cones routed with the router free: 2617 other nets reworked (nets_rerouted 2661 at sign-off); the frozen wiring spliced back broke 78 rules
+eco1_2,eco,--,--,--,--,13,--,every other net held as special wiring; new cells on fill cells under other nets' M1 wires; 13 violations after three rounds
+eco1_3,eco,26.5,0.0,7.1,--,0,--,spots clear of other nets' M1 wires; 0 violations in one round and on the spliced layout; nets_rerouted 117 with new nets on the registers' D pins
+eco1_4,eco,26.5,0.0,7.1,--,0,1685.9,the registers keep their D nets under the new drivers; 24 cells in and out; nets_rerouted 93; frozen table and goals pass; trial sign-off before the bench patch
