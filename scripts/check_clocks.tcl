@@ -141,7 +141,7 @@ foreach {pin target} $offset_pins {
 }
 
 if {[llength $failures]} {
-    puts "check-clocks: FAIL [llength $failures] targets missed"
+    puts "check-clocks: FAIL $::env(FLAT_TOP_NAME), [llength $failures] targets missed"
     exit 1
 }
-puts "check-clocks: PASS"
+puts "check-clocks: PASS $::env(FLAT_TOP_NAME)"

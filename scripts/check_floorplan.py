@@ -282,11 +282,11 @@ def check_chains(check, layout, pins):
 
 
 # MACROS AT THE TOP
-def check_macros(check, layout, pins):
+def check_macros(check, layout, pins, top):
     macros = [name for name, master in layout.components.items() if master.startswith("fakeram")]
     wrong = [name for name in macros if layout.placement.get(name, (0, 0, "?"))[2] not in MACRO_ORIENTATIONS]
-    check.expect(bool(macros) and not wrong, f"{len(macros)} SRAMs placed R0, MY, MX or R180",
-                 f"SRAMs turned or unplaced: {summary(wrong)}" if macros else "the top holds no SRAM")
+    check.expect(bool(macros) and not wrong, f"{top}: {len(macros)} SRAMs placed R0, MY, MX or R180",
+                 f"{top}: SRAMs turned or unplaced: {summary(wrong)}" if macros else f"{top} holds no SRAM")
 
 
 # ROUTING LAYERS
@@ -303,12 +303,15 @@ def check_layers(check, level, settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design and the flow settings to the floorplan targets.")
-    parser.add_argument("--def", dest="layout", required=True, help="the placed DEF of tmx_port")
+    parser.add_argument("--def", dest="layout", help="the placed DEF of tmx_port")
     parser.add_argument("--settings", default=str(REPO / "flow/tmx_port/config.mk"))
+    parser.add_argument("--top", default=os.environ.get("CHECK_TOP", "tmx_top"), help="the top's name in the output")
     parser.add_argument("--top-settings", default=str(REPO / "flow/tmx_top/config.mk"))
-    parser.add_argument("--top-def", help="the placed DEF of tmx_top, for the SRAM orientations")
+    parser.add_argument("--top-def", help="a placed or later DEF of the top, for the SRAM orientations")
     parser.add_argument("--outline", default=str(REPO / "flow/tmx_port/outline.json"))
     args = parser.parse_args()
+    if args.layout is None and args.top_def is None:
+        parser.error("give --def, --top-def or both")
 
     import json
     import geometry
@@ -327,31 +330,37 @@ def main():
                 sizes[master] = float(words[1]) * float(words[3])
 
     check = Check()
-    layout = Def(args.layout)
-    outline = json.loads(pathlib.Path(args.outline).read_text())
-    shadow = geometry.load()["shadow"]
-    settings = read_settings(args.settings)
-    generated = REPO / "flow/tmx_port/generated/floorplan.mk"
-    if generated.exists():
-        settings.update(read_settings(generated))
+    if args.layout is not None:
+        print(f"check-floorplan: tmx_port placed DEF {os.path.abspath(args.layout)}")
+        layout = Def(args.layout)
+        outline = json.loads(pathlib.Path(args.outline).read_text())
+        shadow = geometry.load()["shadow"]
+        settings = read_settings(args.settings)
+        generated = REPO / "flow/tmx_port/generated/floorplan.mk"
+        if generated.exists():
+            settings.update(read_settings(generated))
 
-    check_utilization(check, layout, sizes, outline)
-    check_pins(check, layout, shadow)
-    if shadow:
-        check.expect(f"-exclude top:{shadow[0]:.3f}-{shadow[1]:.3f}" in settings.get("PLACE_PINS_ARGS", ""),
-                     "the pin placer excludes the shadow",
-                     "the pin placer's settings do not exclude the shadow")
-    check_chains(check, layout, pins)
-    check_layers(check, "tmx_port", settings)
+        check_utilization(check, layout, sizes, outline)
+        check_pins(check, layout, shadow)
+        if shadow:
+            check.expect(f"-exclude top:{shadow[0]:.3f}-{shadow[1]:.3f}" in settings.get("PLACE_PINS_ARGS", ""),
+                         "the pin placer excludes the shadow",
+                         "the pin placer's settings do not exclude the shadow")
+        check_chains(check, layout, pins)
+        check_layers(check, "tmx_port", settings)
     check_layers(check, "tmx_top", read_settings(args.top_settings))
-    if args.top_def:
-        check_macros(check, Def(args.top_def), pins)
+    if args.top_def is not None:
+        print(f"check-floorplan: {args.top} DEF {os.path.abspath(args.top_def)}")
+        check_macros(check, Def(args.top_def), pins, args.top)
+    else:
+        print("check-floorplan: no top DEF given, so no top's SRAMs judged")
 
     for line in check.passes:
         print(f"pass  {line}")
     for line in check.failures:
         print(f"FAIL  {line}")
-    print(f"{len(check.passes)} passed, {len(check.failures)} failed")
+    judged = ["tmx_port"] * (args.layout is not None) + [args.top] * (args.top_def is not None)
+    print(f"check-floorplan: {' and '.join(judged)}, {len(check.passes)} passed, {len(check.failures)} failed")
     return 1 if check.failures else 0
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -116,7 +117,7 @@ def read_top_def(path):
     return masters, directions, nets, port_nets
 
 
-def check_top(path, partition_pins):
+def check_top(path, partition_pins, top):
     masters, directions, nets, port_nets = read_top_def(path)
     partitions = {name for name, master in masters.items() if master == "tmx_port"}
     if not partitions:
@@ -130,45 +131,45 @@ def check_top(path, partition_pins):
             continue
         match = TOP_PORT.match(port)
         if not match:
-            faults.append((None, f"tmx_top port {port}: name fits no port group"))
+            faults.append((None, f"{top} port {port}: name fits no port group"))
             continue
         group = match.group(1)
         ports[group].append(port)
         if directions[port] != GROUPS[group]:
-            faults.append((port, f"tmx_top {port}: direction {directions[port]}, not {GROUPS[group]}"))
+            faults.append((port, f"{top} {port}: direction {directions[port]}, not {GROUPS[group]}"))
             continue
         names = port_nets.get(port, [])
         if len(names) != 1:
-            faults.append((port, f"tmx_top {port}: on {len(names)} nets"))
+            faults.append((port, f"{top} {port}: on {len(names)} nets"))
             continue
         line, pins, options = nets[names[0]]
         extra_options = sorted(set(options) - NET_OPTIONS)
         if extra_options:
-            faults.append((port, f"tmx_top {port}: net {names[0]} at line {line} has {' '.join(extra_options)}, not understood"))
+            faults.append((port, f"{top} {port}: net {names[0]} at line {line} has {' '.join(extra_options)}, not understood"))
             continue
         inside = [(component, pin) for component, pin in pins if component in partitions]
         others = [(component, pin) for component, pin in pins if component not in partitions and (component, pin) != ("PIN", port)]
         if others:
             shown = ", ".join(f"{component} {pin} ({masters.get(component, 'no component')})" for component, pin in others[:SHOWN])
-            faults.append((port, f"tmx_top {port}: net {names[0]} also connects {shown}"))
+            faults.append((port, f"{top} {port}: net {names[0]} also connects {shown}"))
             continue
         if len(inside) != 1:
-            faults.append((port, f"tmx_top {port}: net {names[0]} reaches {len(inside)} partition pins"))
+            faults.append((port, f"{top} {port}: net {names[0]} reaches {len(inside)} partition pins"))
             continue
         component, pin = inside[0]
         if group_of(pin) != group:
-            faults.append((port, f"tmx_top {port}: reaches {component} {pin}, outside the {group} pins"))
+            faults.append((port, f"{top} {port}: reaches {component} {pin}, outside the {group} pins"))
             continue
         if (component, pin) in seen:
-            faults.append((port, f"tmx_top {port}: {component} {pin} is reached by {seen[(component, pin)]} too"))
+            faults.append((port, f"{top} {port}: {component} {pin} is reached by {seen[(component, pin)]} too"))
             continue
         seen[(component, pin)] = port
         if pin not in partition_pins:
-            faults.append((port, f"tmx_top {port}: tmx_port has no pin {pin}"))
+            faults.append((port, f"{top} {port}: tmx_port has no pin {pin}"))
             continue
         fault = partition_pins[pin][1]
         if fault:
-            faults.append((port, f"tmx_top {port}: reaches {component} {pin}, whose buffer check fails"))
+            faults.append((port, f"{top} {port}: reaches {component} {pin}, whose buffer check fails"))
             continue
         ports[group][-1] = (port, component, pin, partition_pins[pin][0])
     return ports, faults
@@ -177,7 +178,7 @@ def check_top(path, partition_pins):
 # OTHER TOP PORTS
 # The sign-off's port-buffer row is pending for the lane and rx ports alone, so
 # every other port must meet buffers or inverters and nothing else.
-def check_other_ports(path):
+def check_other_ports(path, top):
     masters, directions, nets, port_nets = read_top_def(path)
     supplies = set()
     for line, words in def_statements(def_sections(path)["PINS"], path):
@@ -191,14 +192,14 @@ def check_other_ports(path):
         checked += 1
         names = port_nets.get(port, [])
         if len(names) != 1:
-            faults.append((port, f"tmx_top {port}: on {len(names)} nets"))
+            faults.append((port, f"{top} {port}: on {len(names)} nets"))
             continue
         _, pins, _ = nets[names[0]]
         cells = [(component, masters.get(component, "no component")) for component, pin in pins if component != "PIN"]
         logic = [(component, master) for component, master in cells if not PORT_BUFFER.match(master)]
         if logic:
             shown = ", ".join(f"{component} ({master})" for component, master in logic[:SHOWN])
-            faults.append((port, f"tmx_top {port}: meets logic with no buffer between: {shown}"))
+            faults.append((port, f"{top} {port}: meets logic with no buffer between: {shown}"))
     return checked, faults
 
 
@@ -482,17 +483,21 @@ def check_partition(path):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="tmx_top", help="the top's name in the output")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--port-netlist", required=True)
     parser.add_argument("--report")
     args = parser.parse_args()
+    print(f"check-port-buffers: {args.top} DEF {os.path.abspath(args.top_def)}")
+    print(f"check-port-buffers: tmx_port netlist {os.path.abspath(args.port_netlist)}")
+    print("check-port-buffers: no parasitics read, the check follows connections alone")
 
     try:
         partition_pins = check_partition(args.port_netlist)
-        ports, faults = check_top(args.top_def, partition_pins)
-        other_count, other_faults = check_other_ports(args.top_def)
+        ports, faults = check_top(args.top_def, partition_pins, args.top)
+        other_count, other_faults = check_other_ports(args.top_def, args.top)
     except (ParseError, OSError, ValueError) as error:
-        print(f"FAIL check can't run: {error}")
+        print(f"FAIL check can't run on {args.top}: {error}")
         return 1
 
     partition_faults = [fault for _, (_, fault) in sorted(partition_pins.items()) if fault]
@@ -503,7 +508,7 @@ def main():
         bad = sum(1 for entry in ports[group] if not isinstance(entry, tuple))
         behind = "with a port buffer behind it" if GROUPS[group] == "INPUT" else "driven by a port buffer"
         if count == 0:
-            faults.append((None, f"tmx_top has no {group} ports"))
+            faults.append((None, f"{args.top} has no {group} ports"))
             print(f"{group}: no ports")
         elif bad:
             print(f"{group}: {count} ports, {bad} not straight to one partition pin {behind}")
@@ -526,9 +531,9 @@ def main():
 
     offenders = partition_faults + [fault for port, fault in faults]
     if offenders:
-        print(f"FAIL {len(offenders)} faults ({len(failed)} top ports): " + "; ".join(offenders[:SHOWN]))
+        print(f"FAIL {args.top}, {len(offenders)} faults ({len(failed)} top ports): " + "; ".join(offenders[:SHOWN]))
         return 1
-    print("PASS")
+    print(f"PASS {args.top}")
     return 0
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -94,13 +95,64 @@ def cell_mix(label, components, sizes, check):
     return area
 
 
+# PARTITION
+def check_partition(args, sizes, check):
+    print(f"check-targets: tmx_port DEF {os.path.abspath(args.port_def)}")
+    _, components = read_def(args.port_def)
+    cell_mix("tmx_port", components, sizes, check)
+    print(f"check-targets: tmx_port floorplan DEF {os.path.abspath(args.port_floorplan_def)}")
+    rows, components = read_def(args.port_floorplan_def)
+    start_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in components
+                     if not NOT_STANDARD.match(master) and master in sizes)
+    if not rows:
+        raise Failure(f"{args.port_floorplan_def}: no rows")
+    rows = sum(sites * sizes[site][0] * sizes[site][1] for site, sites in rows)
+    utilization = 100.0 * start_area / rows
+    check(START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1],
+          f"tmx_port starting utilization {utilization:.2f}% ({start_area:.1f} of {rows:.1f} um2 of rows "
+          f"in {args.port_floorplan_def}; {START_UTILIZATION[0]:.0f}% to {START_UTILIZATION[1]:.0f}%)")
+
+
+# TOP
+def check_top(args, sizes, check):
+    top = args.top
+    print(f"check-targets: {top} DEF {os.path.abspath(args.top_def)}")
+    _, components = read_def(args.top_def)
+    cell_mix(top, components, sizes, check)
+
+    # CHANNELS
+    # Between neighbouring partitions, and from the partitions' north edge
+    # to the SRAM row above them.
+    ports = sorted((location[0], location[1], master) for _, master, location in components
+                   if master == "tmx_port" and location)
+    srams = [(location[0], location[1], master) for _, master, location in components
+             if master.startswith("fakeram") and location]
+    if len(ports) != 4 or len(srams) != 8:
+        raise Failure(f"{top}: {len(ports)} placed partitions and {len(srams)} placed SRAMs, 4 and 8 expected")
+    width, height = sizes["tmx_port"]
+    for (x, y, _), (next_x, _, _) in zip(ports, ports[1:]):
+        gap = next_x - (x + width)
+        check(0 <= gap <= CHANNEL_MAX, f"{top} channel between partitions at x = {x + width:.3f} um: "
+                                       f"{gap:.3f} um (at most {CHANNEL_MAX:.0f} um)")
+    north = max(y + height for _, y, _ in ports)
+    sram_south = min(y for _, y, _ in srams)
+    gap = sram_south - north
+    check(0 <= gap <= CHANNEL_MAX, f"{top} channel from the partitions to the SRAM row: {gap:.3f} um "
+                                   f"(at most {CHANNEL_MAX:.0f} um)")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--port-def", required=True, help="the partition's final or latest DEF")
-    parser.add_argument("--port-floorplan-def", required=True)
-    parser.add_argument("--top-def", required=True, help="the top's final or latest DEF")
+    parser.add_argument("--port-def", help="the partition's final or latest DEF")
+    parser.add_argument("--port-floorplan-def")
+    parser.add_argument("--top", default="tmx_top", help="the top's name in the output")
+    parser.add_argument("--top-def", help="the top's final or latest DEF")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
+    if args.port_def is None and args.top_def is None:
+        parser.error("give --port-def, --top-def or both")
+    if (args.port_def is None) != (args.port_floorplan_def is None):
+        parser.error("--port-def and --port-floorplan-def go together")
 
     failures = []
 
@@ -112,45 +164,14 @@ def main():
     try:
         sizes = lef_sizes(args.lef)
 
-        # PARTITION
-        print(f"check-targets: tmx_port from {args.port_def}")
-        _, components = read_def(args.port_def)
-        cell_mix("tmx_port", components, sizes, check)
-        rows, components = read_def(args.port_floorplan_def)
-        start_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in components
-                         if not NOT_STANDARD.match(master) and master in sizes)
-        if not rows:
-            raise Failure(f"{args.port_floorplan_def}: no rows")
-        rows = sum(sites * sizes[site][0] * sizes[site][1] for site, sites in rows)
-        utilization = 100.0 * start_area / rows
-        check(START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1],
-              f"tmx_port starting utilization {utilization:.2f}% ({start_area:.1f} of {rows:.1f} um2 of rows "
-              f"in {args.port_floorplan_def}; {START_UTILIZATION[0]:.0f}% to {START_UTILIZATION[1]:.0f}%)")
-
-        # TOP
-        print(f"check-targets: tmx_top from {args.top_def}")
-        _, components = read_def(args.top_def)
-        cell_mix("tmx_top", components, sizes, check)
-
-        # CHANNELS
-        # Between neighbouring partitions, and from the partitions' north edge
-        # to the SRAM row above them.
-        ports = sorted((location[0], location[1], master) for _, master, location in components
-                       if master == "tmx_port" and location)
-        srams = [(location[0], location[1], master) for _, master, location in components
-                 if master.startswith("fakeram") and location]
-        if len(ports) != 4 or len(srams) != 8:
-            raise Failure(f"tmx_top: {len(ports)} placed partitions and {len(srams)} placed SRAMs, 4 and 8 expected")
-        width, height = sizes["tmx_port"]
-        for (x, y, _), (next_x, _, _) in zip(ports, ports[1:]):
-            gap = next_x - (x + width)
-            check(0 <= gap <= CHANNEL_MAX, f"tmx_top channel between partitions at x = {x + width:.3f} um: "
-                                           f"{gap:.3f} um (at most {CHANNEL_MAX:.0f} um)")
-        north = max(y + height for _, y, _ in ports)
-        sram_south = min(y for _, y, _ in srams)
-        gap = sram_south - north
-        check(0 <= gap <= CHANNEL_MAX, f"tmx_top channel from the partitions to the SRAM row: {gap:.3f} um "
-                                       f"(at most {CHANNEL_MAX:.0f} um)")
+        if args.port_def is not None:
+            check_partition(args, sizes, check)
+        else:
+            print("check-targets: tmx_port not judged here, see make check-targets-port")
+        if args.top_def is not None:
+            check_top(args, sizes, check)
+        else:
+            print("check-targets: no top judged here, see make check-targets-top")
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"check-targets: FAIL cannot judge: {error}")
         return 1
@@ -158,7 +179,8 @@ def main():
     if failures:
         print(f"check-targets: FAIL {len(failures)} targets missed")
         return 1
-    print("check-targets: PASS")
+    judged = ["tmx_port"] * (args.port_def is not None) + [args.top] * (args.top_def is not None)
+    print(f"check-targets: PASS {' and '.join(judged)}")
     return 0
 
 

@@ -209,4 +209,5 @@ foreach corner {slow fast} {
         }
     }
 }
+puts "flat $mode: [expr {$failures ? "FAIL" : "PASS"}] $::env(FLAT_TOP_NAME)"
 exit [expr {$failures > 0}]

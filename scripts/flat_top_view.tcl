@@ -2,7 +2,8 @@
 foreach lef [concat $::env(TOP_TECH_LEF) $::env(TOP_CELL_LEFS) $::env(TOP_SRAM_LEF) $::env(PORT_LEF)] {
     read_lef $lef
 }
-read_def $::env(FLAT_DEF)
+set layout [file normalize $::env(FLAT_DEF)]
+read_def $layout
 set out $::env(FLAT_OUT)
 file mkdir $out
 write_verilog $out/tmx_top.v
@@ -13,7 +14,7 @@ write_verilog $out/tmx_top.v
 # the placement, which is all that the layout can give yet.
 if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
     file copy -force $::env(FLAT_SPEF) $out/tmx_top.spef
-    puts "flat view: top from $::env(FLAT_DEF) with its parasitics in $::env(FLAT_SPEF)"
+    puts "flat view: netlist written from $layout, parasitics of the stage, [file normalize $::env(FLAT_SPEF)]"
     exit 0
 }
 set routed 0
@@ -25,11 +26,11 @@ if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLAT_RCX_RULES)
     write_spef $out/tmx_top.spef
-    puts "flat view: top extracted from its routed wires in $::env(FLAT_DEF)"
+    puts "flat view: netlist written from $layout, parasitics extracted from its routed wires"
 } else {
     foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
     read_liberty $::env(PORT_SLOW_LIB)
     source $::env(FLAT_RC)
     estimate_parasitics -placement -spef_file $out/tmx_top.spef
-    puts "flat view: top estimated from the placement in $::env(FLAT_DEF), no routed wires"
+    puts "flat view: netlist written from $layout, parasitics estimated from the placement, no routed wires"
 }

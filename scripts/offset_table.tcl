@@ -104,7 +104,8 @@ foreach lef $::env(FLAT_CELL_LEFS) {
 }
 if {![dict size $sizes]} { fail "no cell sizes in $::env(FLAT_CELL_LEFS)" }
 
-foreach level {tmx_port tmx_top} {
+set top_name $::env(FLAT_TOP_NAME)
+foreach level [list tmx_port $top_name] {
     set cells($level) 0
     set area($level) 0.0
     set holds($level) 0
@@ -120,7 +121,7 @@ foreach cell [get_cells -hierarchical *] {
     } elseif {[regexp {^u_port\d/} $name]} {
         continue
     } else {
-        set level tmx_top
+        set level $top_name
         set local $name
     }
     set size [dict get $sizes $master]
@@ -131,10 +132,10 @@ foreach cell [get_cells -hierarchical *] {
         set hold_area($level) [expr {$hold_area($level) + $size}]
     }
 }
-foreach level {tmx_port tmx_top} {
+foreach level [list tmx_port $top_name] {
     if {!$cells($level)} { fail "$level has no standard cells" }
     puts [format "offset-table: hold buffers %s %d cells, %.1f um2, %.2f%% of %.1f um2 standard-cell area (%d cells)" \
         $level $holds($level) $hold_area($level) [expr {100.0 * $hold_area($level) / $area($level)}] \
         $area($level) $cells($level)]
 }
-puts "offset-table: every figure measured"
+puts "offset-table: every figure of $::env(FLAT_TOP_NAME) measured"

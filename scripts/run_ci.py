@@ -8,11 +8,12 @@ if not targets:
     print("run_ci.py: no targets given")
     sys.exit(2)
 
+# A target may carry variables, as in "flat-timing CHECK_TOP=tmx_top_eco1".
 results = []
 for target in targets:
     start = time.monotonic()
     print(f"=== make {target}", flush=True)
-    status = subprocess.run(["make", "--no-print-directory", target]).returncode
+    status = subprocess.run(["make", "--no-print-directory", *target.split()]).returncode
     seconds = time.monotonic() - start
     results.append((target, status, seconds))
     print(f"=== make {target}: {'pass' if status == 0 else 'FAIL'} ({seconds:.0f} s)", flush=True)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import random
 import re
@@ -247,7 +248,8 @@ def models(libraries, macros, cells, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="the module at the level's top")
+    parser.add_argument("--name", help="the level's name in the output, if not its module's")
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--macro-liberty", action="append", default=[])
@@ -258,7 +260,10 @@ def main():
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    label = f"scan-shift {args.top}"
+    label = f"scan-shift {args.name or args.top}"
+    for path in args.netlist:
+        print(f"{label}: netlist {os.path.abspath(path)}")
+    print(f"{label}: no DEF or parasitics read, the chains are simulated from the netlists alone")
 
     try:
         for path in args.netlist + args.liberty + args.macro_liberty + [args.shift_sdc]:
@@ -275,7 +280,7 @@ def main():
         if args.chains is not None and count != args.chains:
             raise Failure(f"{args.top} has {count} scan inputs, {args.chains} expected")
         cells, loads, find = flatten(modules, args.top)
-        print(f"{label}: {sum(1 for _, pins in cells.values() if pins)} connected cells from {', '.join(args.netlist)}, scan clock on {' '.join(clocks)}")
+        print(f"{label}: {sum(1 for _, pins in cells.values() if pins)} connected cells, scan clock on {' '.join(clocks)}")
 
         # Chains that do not trace are failures, but the rest still simulate.
         failures = []
