@@ -228,6 +228,14 @@ test-own-checks:
 	    CHECK_TOP_DEF=$(CHECK_CASES)/port_buffers_ahb_logic.def,port_buffers_ahb_logic,ahb_hwrite: meets logic with no buffer between)
 	@$(call own_expect_failure,$(MAKE) --no-print-directory offset-table \
 	    TOP_FREEZE_REGISTER=u_freeze.missing_register,offset_table_missing_register,offset-table: FAIL no register)
+	@$(call own_expect_failure,$(MAKE) --no-print-directory four-state \
+	    FOUR_STATE_ARGS=tests/cases/four_state_x_hold_in.args,four_state_x_hold_in,four_state: FAIL)
+	@rm -rf $(CHECK_CASES)/sources_moved_sram
+	@python3 tests/cases/sources_moved_sram.py $(CHECK_TOP_SIGNOFF)/report.json $(CHECK_TOP_LAYOUT) \
+	    $(CHECK_CASES)/sources_moved_sram
+	@$(call own_expect_failure,$(MAKE) --no-print-directory check-sources-top CHECK_SOURCE=signoff \
+	    CHECK_TOP_CONFIG=$(CHECK_CASES)/sources_moved_sram/none.toml CHECK_TOP_SIGNOFF=$(CHECK_CASES)/sources_moved_sram/signoff \
+	    CHECK_TOP_LAYOUT=$(CHECK_CASES)/sources_moved_sram/layout.def,sources_moved_sram,layout.def has changed since)
 
 # OFFSET TABLE
 # The scheduled offsets at SS and FF with their hold cost at FF, and each level's
