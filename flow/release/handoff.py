@@ -72,11 +72,13 @@ def read_report(signoff, level):
         raise HandoffError(f"{level} sign-off report: {path} can't be read ({error})")
     if report.get("name") != level:
         raise HandoffError(f"{level} sign-off report: {path} is the report of {report.get('name')}")
+    if not isinstance(report.get("top"), str):
+        raise HandoffError(f"{level} sign-off report: {path} names no top module")
     if verdict not in VERDICTS:
         raise HandoffError(f"{level} sign-off report: {path} says {verdict}, not {' or '.join(VERDICTS)}")
     if report.get("not_run"):
         raise HandoffError(f"{level} sign-off report: {path} left out {', '.join(report['not_run'])}")
-    return path, verdict, inputs, checks
+    return path, verdict, inputs, checks, report["top"]
 
 
 # The handed-off layout, views and constraints must be the files that sign-off judged.
@@ -180,15 +182,55 @@ def check_merged_gds(top_gds, block_gds, level, block):
     return placed, sum(shapes.values()), cell.child_instances()
 
 
+# OFFSET TABLE
+# It must have judged the level from the very netlists and parasitics handed off, and measured
+# every figure. The paths are compared resolved, because the build folder may be a link.
+def check_offset_table(path, name, signoffs):
+    text = need(path, name, "offset table").read_text(errors="replace")
+    lines = [line for line in text.splitlines() if line.startswith("offset-table: ")]
+    if f"offset-table: judges {name}," not in text:
+        raise HandoffError(f"{name} offset table: {path} does not judge {name}")
+    failed = [line for line in text.splitlines() if "FAIL" in line]
+    if failed:
+        raise HandoffError(f"{name} offset table: {path} says {failed[0]}")
+    if f"offset-table: every figure of {name} measured" not in lines:
+        raise HandoffError(f"{name} offset table: {path} did not measure every figure")
+    read = {}
+    for line in lines:
+        found = re.match(r"^offset-table: (\S+) (netlist|parasitics SS|parasitics FF) (\S+)$", line)
+        if found:
+            read[(found.group(1), found.group(2))] = Path(found.group(3)).resolve()
+    for level, signoff in signoffs.items():
+        for what, file in (("netlist", "layout/final.v"), ("parasitics SS", "parasitics/SS.spef"),
+                           ("parasitics FF", "parasitics/FF.spef")):
+            expected = (Path(signoff) / file).resolve()
+            if read.get((level, what)) != expected:
+                raise HandoffError(f"{name} offset table: {path} read {read.get((level, what), 'no')} {level} "
+                                   f"{what}, not {expected}")
+    return [line.removeprefix("offset-table: ") for line in lines if line.startswith("offset-table: hold buffers")]
+
+
 # ONE LEVEL
-def plan_level(name, config_path, signoff, views, configs, inputs_only):
+def plan_level(name, config_path, signoff, views, configs, inputs_only, layouts):
     config = read_config(config_path, name)
-    report, verdict, inputs, checks = read_report(signoff, name)
+    report, verdict, inputs, checks, module = read_report(signoff, name)
     files = []
     notes = [f"{name} sign-off {verdict}: {report}"]
+    if module != name:
+        notes.append(f"{name} is a build of the module {module}, and its files are named after the module")
 
     gds = need(config["files"]["gds"], name, "GDS")
     judged(gds, inputs, name, "GDS")
+
+    # Views written from a layout of their own must be written from the layout that sign-off judged.
+    if name in layouts:
+        layout = need(layouts[name], name, "layout of the views")
+        configured = need(config["files"].get("def") or f"{config_path} files.def", name, "DEF")
+        judged(configured, inputs, name, "DEF")
+        if sha256(layout) != sha256(configured):
+            raise HandoffError(f"{name} views: written from {layout}, which is not {configured}, the DEF that "
+                               f"sign-off judged")
+        notes.append(f"{name} views: written from {layout}, the DEF that sign-off judged as {configured}")
 
     modes = {mode["name"]: mode["sdc"] for mode in config.get("mode", [])}
     if "func" not in modes:
@@ -196,8 +238,8 @@ def plan_level(name, config_path, signoff, views, configs, inputs_only):
     func_sdc = modes["func"][0]
 
     # Views of a hardened block are those that the level above it was signed off with.
-    above = [(parent, macro) for parent, (parent_config, _) in configs.items() if parent != name
-             for macro in parent_config.get("macro", []) if macro.get("name") == name]
+    above = [(parent, macro) for parent, (parent_config, _, _) in configs.items() if parent != name
+             for macro in parent_config.get("macro", []) if macro.get("name") == module]
     if above:
         parent, macro = above[0]
         parent_inputs = configs[parent][1]
@@ -218,25 +260,25 @@ def plan_level(name, config_path, signoff, views, configs, inputs_only):
         lef, libraries, view_dir = None, {}, None
     elif views.get(name):
         view_dir = Path(views[name])
-        lef = need(view_dir / f"{name}.lef", name, "LEF")
-        libraries = {corner: str(view_dir / f"{name}_{corner}.lib") for corner in CORNERS}
+        lef = need(view_dir / f"{module}.lef", name, "LEF")
+        libraries = {corner: str(view_dir / f"{module}_{corner}.lib") for corner in CORNERS}
         notes.append(f"{name} views: written one corner a session into {view_dir}")
     else:
         raise HandoffError(f"{name} views: no level above names {name}, and no --views folder is given")
 
     if view_dir is not None:
         check_view_sdc(view_dir / "func_views.sdc", func_sdc, name)
-        check_text(lef, rf"^MACRO {re.escape(name)}\s*$", name, "LEF")
+        check_text(lef, rf"^MACRO {re.escape(module)}\s*$", name, "LEF")
         for corner in CORNERS:
             library = need(libraries[corner], name, f"Liberty {corner}")
-            check_liberty(library, name, corner)
+            check_liberty(library, module, corner)
             blocks = [macro["lib"][corner] for macro in config.get("macro", []) if "lib" in macro]
             check_view_session(view_dir / f"{corner}.log", name, corner, blocks)
 
-    files.append(("gds", "-", gds, f"{name}.gds"))
+    files.append(("gds", "-", gds, f"{module}.gds"))
     if lef is not None:
-        files.append(("lef", "-", lef, f"{name}.lef"))
-        files += [("liberty", corner, Path(libraries[corner]), f"{name}_{corner}.lib") for corner in CORNERS]
+        files.append(("lef", "-", lef, f"{module}.lef"))
+        files += [("liberty", corner, Path(libraries[corner]), f"{module}_{corner}.lib") for corner in CORNERS]
 
     # A hardened block's rx registers shift behind its scan_clk pin, which its functional views don't time.
     if above and view_dir is not None:
@@ -247,20 +289,20 @@ def plan_level(name, config_path, signoff, views, configs, inputs_only):
 
     # Netlists and parasitics of sign-off's own export
     netlist = need(Path(signoff) / "layout" / "final.v", name, "netlist")
-    check_text(netlist, rf"^module {re.escape(name)} \(", name, "netlist")
-    files.append(("netlist", "-", netlist, f"{name}.v"))
+    check_text(netlist, rf"^module {re.escape(module)} \(", name, "netlist")
+    files.append(("netlist", "-", netlist, f"{module}.v"))
     power_netlist = Path(signoff) / "layout" / "final.pg.v"
     if power_netlist.exists():
         need(power_netlist, name, "power-pin netlist")
-        check_text(power_netlist, rf"^module {re.escape(name)} \(", name, "power-pin netlist")
-        files.append(("netlist", "power", power_netlist, f"{name}.pg.v"))
+        check_text(power_netlist, rf"^module {re.escape(module)} \(", name, "power-pin netlist")
+        files.append(("netlist", "power", power_netlist, f"{module}.pg.v"))
     else:
         notes.append(f"{name} netlist: sign-off wrote no power-pin netlist")
 
     for corner in extraction_corners(checks, report, name):
         spef = need(Path(signoff) / "parasitics" / f"{corner}.spef", name, f"SPEF {corner}")
-        check_text(spef, rf'^\*DESIGN "{re.escape(name)}"', name, f"SPEF {corner}", limit=4096)
-        files.append(("spef", corner, spef, f"{name}_{corner}.spef"))
+        check_text(spef, rf'^\*DESIGN "{re.escape(module)}"', name, f"SPEF {corner}", limit=4096)
+        files.append(("spef", corner, spef, f"{module}_{corner}.spef"))
 
     for mode, sdcs in modes.items():
         for sdc in sdcs:
@@ -271,8 +313,8 @@ def plan_level(name, config_path, signoff, views, configs, inputs_only):
         notes.append(f"{name} liberty shift: none, the views are functional only; shift mode is timed flat, "
                      f"from the top's shift SDC with each level's netlist and SPEF")
 
-    files.append(("report", "-", report, f"{name}.signoff.json"))
-    return files, notes
+    files.append(("report", "-", report, f"{module}.signoff.json"))
+    return files, notes, module
 
 
 def main():
@@ -281,38 +323,56 @@ def main():
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "CONFIG", "SIGNOFF"))
     parser.add_argument("--views", nargs=2, action="append", default=[], metavar=("NAME", "FOLDER"),
                         help="Liberty and LEF of a level that no level above names as a macro")
+    parser.add_argument("--layout", nargs=2, action="append", default=[], metavar=("NAME", "DEF"),
+                        help="the DEF that a level's --views were written from")
+    parser.add_argument("--describe", nargs=2, action="append", default=[], metavar=("NAME", "TEXT"),
+                        help="what a level is, for the manifest")
+    parser.add_argument("--offset-table", nargs=2, action="append", default=[], metavar=("NAME", "FILE"),
+                        help="the output of make offset-table for a level")
     parser.add_argument("--inputs-only", action="store_true", help="check the inputs and copy nothing")
     args = parser.parse_args()
     out = Path(args.out)
     views = dict(args.views)
+    layouts = dict(args.layout)
+    signoffs = {name: signoff for name, _, signoff in args.level}
 
     try:
         configs = {}
         for name, config_path, signoff in args.level:
             config = read_config(config_path, name)
-            configs[name] = (config, read_report(signoff, name)[2])
+            _, _, inputs, _, module = read_report(signoff, name)
+            configs[name] = (config, inputs, module)
 
-        plans = [(name, *plan_level(name, config_path, signoff, views, configs, args.inputs_only))
+        plans = [(name, *plan_level(name, config_path, signoff, views, configs, args.inputs_only, layouts))
                  for name, config_path, signoff in args.level]
 
         # The top's GDS must hold each hardened block that it places.
         merges = []
-        for name, files, _ in plans:
+        for name, files, _, module in plans:
             gds = next(source for view, _, source, _ in files if view == "gds")
             macros = [macro["name"] for macro in configs[name][0].get("macro", [])]
-            for block, block_files, _ in plans:
-                if block != name and block in macros:
+            for block, block_files, _, block_module in plans:
+                if block != name and block_module in macros:
                     block_gds = next(source for view, _, source, _ in block_files if view == "gds")
-                    placed, shapes, instances = check_merged_gds(gds, block_gds, name, block)
-                    merges.append(f"{name} gds: {block} placed {placed} times, {shapes} shapes and "
+                    placed, shapes, instances = check_merged_gds(gds, block_gds, module, block_module)
+                    merges.append(f"{name} gds: {block_module} placed {placed} times, {shapes} shapes and "
                                   f"{instances} instances of its own, as in {block_gds}")
         if args.inputs_only:
-            print(f"handoff: inputs of {', '.join(name for name, _, _ in plans)} are present and signed off")
+            print(f"handoff: inputs of {', '.join(name for name, _, _, _ in plans)} are present and signed off")
             return 0
+
+        for name, path in args.offset_table:
+            if name not in signoffs:
+                raise HandoffError(f"{name} offset table: no --level {name}")
+            hold_lines = check_offset_table(path, name, signoffs)
+            plan = next(plan for plan in plans if plan[0] == name)
+            plan[1].append(("offset table", "-", Path(path), "offset_table.txt"))
+            plan[2].append(f"{name} offset table: measured on the sign-off netlists and parasitics handed off here")
+            plan[2].extend(f"{name} {line}" for line in hold_lines)
 
         # COPIES
         rows = []
-        for name, files, _ in plans:
+        for name, files, _, _ in plans:
             (out / name).mkdir(parents=True, exist_ok=True)
             for view, corner, source, target_name in files:
                 target = out / name / target_name
@@ -327,12 +387,14 @@ def main():
 
     # MANIFEST
     manifest = out / "manifest.txt"
-    lines = [f"# {'level':<8} {'view':<8} {'corner':<8} {'path':<34} {'bytes':>10}  sha256"]
-    lines += [f"{name:<10} {view:<8} {corner:<8} {path:<34} {size:>10}  {digest}"
+    lines = [f"# {name}: {text}" for name, text in args.describe]
+    lines += [f"# {'level':<12} {'view':<12} {'corner':<8} {'path':<40} {'bytes':>10}  sha256"]
+    header = len(lines)
+    lines += [f"{name:<14} {view:<12} {corner:<8} {path:<40} {size:>10}  {digest}"
               for name, view, corner, path, size, digest in rows]
-    lines += [f"# {note}" for _, _, notes in plans for note in notes] + [f"# {merge}" for merge in merges]
+    lines += [f"# {note}" for _, _, notes, _ in plans for note in notes] + [f"# {merge}" for merge in merges]
     manifest.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[len(rows) + 1:]))
+    print("\n".join(lines[:header - 1] + lines[header + len(rows):]))
     print(f"handoff: {len(rows)} files, {sum(row[4] for row in rows)} bytes, {manifest}")
     return 0
 

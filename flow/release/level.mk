@@ -50,25 +50,38 @@ signoff:
 	done; exit $$status
 
 # HANDOFF
-# Both levels' layouts, views, netlists, parasitics and constraints, copied into HANDOFF_DIR with a
-# manifest. The top's views are written again from its final layout into the handoff's own folder,
-# so that build/tmx_top is only read; the partition's are copied from the top's [[macro]] entry.
+# The partition and the top named by HANDOFF_TOP, with their layouts, views, netlists, parasitics,
+# constraints and the top's offset table, copied into HANDOFF_DIR with a manifest. The top's views
+# are written again from its final layout into the handoff's own folder, so that its build is only
+# read; the partition's are copied from the top's [[macro]] entry. The offset table is measured on
+# the sign-off's netlists and parasitics, the ones handed off.
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 4
+HANDOFF_TOP ?= tmx_top_eco1
+HANDOFF_TOP_BUILD = build/$(HANDOFF_TOP)
+HANDOFF_TOP_ORIGIN ?= built from the routed tmx_top of release 1.2 by functional ECO 1, in which queue_limit resets to 29
 HANDOFF_PORT_CONFIG = signoff/tmx_port.toml
-HANDOFF_TOP_CONFIG = signoff/tmx_top.toml
+HANDOFF_TOP_CONFIG = signoff/$(HANDOFF_TOP).toml
 HANDOFF_PORT_SIGNOFF = $(PORT_SIGNOFF)
-HANDOFF_TOP_SIGNOFF = $(TOP_SIGNOFF)
-HANDOFF_TOP_VIEWS := $(HANDOFF_DIR)/views/tmx_top
+HANDOFF_TOP_SIGNOFF = $(HANDOFF_TOP_BUILD)/signoff
+HANDOFF_TOP_VIEWS := $(HANDOFF_DIR)/views/$(HANDOFF_TOP)
+HANDOFF_OFFSET_TABLE := $(HANDOFF_DIR)/offset_table/$(HANDOFF_TOP).txt
 HANDOFF = $(PYTHON_EXE) flow/release/handoff.py --out $(HANDOFF_DIR) \
     --level tmx_port $(HANDOFF_PORT_CONFIG) $(HANDOFF_PORT_SIGNOFF) \
-    --level tmx_top $(HANDOFF_TOP_CONFIG) $(HANDOFF_TOP_SIGNOFF)
+    --level $(HANDOFF_TOP) $(HANDOFF_TOP_CONFIG) $(HANDOFF_TOP_SIGNOFF) \
+    --describe $(HANDOFF_TOP) "$(HANDOFF_TOP_ORIGIN)"
 
 handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(HANDOFF) --inputs-only
-	$(MAKE) --no-print-directory views-top TOP_VIEWS_DIR=$(HANDOFF_TOP_VIEWS) TOP_THREADS=$(HANDOFF_THREADS)
-	$(HANDOFF) --views tmx_top $(HANDOFF_TOP_VIEWS)
+	$(MAKE) --no-print-directory views-top TOP_VIEWS_FROM=$(HANDOFF_TOP_BUILD) TOP_VIEWS_DIR=$(HANDOFF_TOP_VIEWS) \
+	    TOP_THREADS=$(HANDOFF_THREADS)
+	@mkdir -p $(dir $(HANDOFF_OFFSET_TABLE))
+	$(MAKE) --no-print-directory offset-table CHECK_TOP=$(HANDOFF_TOP) CHECK_TOP_BUILD=$(HANDOFF_TOP_BUILD) \
+	    CHECK_TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) CHECK_SOURCE=signoff CHECK_THREADS=$(HANDOFF_THREADS) \
+	    > $(HANDOFF_OFFSET_TABLE) 2>&1 || { cat $(HANDOFF_OFFSET_TABLE); exit 1; }
+	$(HANDOFF) --views $(HANDOFF_TOP) $(HANDOFF_TOP_VIEWS) --layout $(HANDOFF_TOP) $(HANDOFF_TOP_BUILD)/eco/eco.def \
+	    --offset-table $(HANDOFF_TOP) $(HANDOFF_OFFSET_TABLE)
 
 # DRC OVER FURTHER SEEDS
 # The deck runs on a sample of each die's windows; each seed draws another sample.
