@@ -4,14 +4,18 @@ foreach lib $::env(FLAT_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FLAT_FAST_LIBS) { read_liberty -corner fast $lib }
 
 # FILES READ
+proc full_path {path} {
+    if {$path eq ""} { return "none" }
+    file join [pwd] $path
+}
 set check $::env(FLAT_CHECK)
 set top_name $::env(FLAT_TOP_NAME)
 puts "$check: judges $top_name, with tmx_port behind each of its four copies"
 foreach {level code} [list tmx_port PORT $top_name TOP] {
-    puts "$check: $level netlist [file normalize $::env(FLAT_${code}_NETLIST)]"
-    puts "$check: $level parasitics SS [file normalize $::env(FLAT_${code}_SPEF_SS)]"
-    puts "$check: $level parasitics FF [file normalize $::env(FLAT_${code}_SPEF_FF)]"
-    puts "$check: $level layout DEF [file normalize $::env(FLAT_${code}_DEF)]"
+    puts "$check: $level netlist [full_path $::env(FLAT_${code}_NETLIST)]"
+    puts "$check: $level parasitics SS [full_path $::env(FLAT_${code}_SPEF_SS)]"
+    puts "$check: $level parasitics FF [full_path $::env(FLAT_${code}_SPEF_FF)]"
+    puts "$check: $level layout DEF [full_path $::env(FLAT_${code}_DEF)]"
 }
 
 # NETLISTS

@@ -2,7 +2,7 @@
 foreach lef [concat $::env(TOP_TECH_LEF) $::env(TOP_CELL_LEFS) $::env(TOP_SRAM_LEF) $::env(PORT_LEF)] {
     read_lef $lef
 }
-set layout [file normalize $::env(FLAT_DEF)]
+set layout [file join [pwd] $::env(FLAT_DEF)]
 read_def $layout
 set out $::env(FLAT_OUT)
 file mkdir $out
@@ -14,7 +14,7 @@ write_verilog $out/tmx_top.v
 # the placement, which is all that the layout can give yet.
 if {[info exists ::env(FLAT_SPEF)] && $::env(FLAT_SPEF) ne ""} {
     file copy -force $::env(FLAT_SPEF) $out/tmx_top.spef
-    puts "flat view: netlist written from $layout, parasitics of the stage, [file normalize $::env(FLAT_SPEF)]"
+    puts "flat view: netlist written from $layout, parasitics of the stage, [file join [pwd] $::env(FLAT_SPEF)]"
     exit 0
 }
 set routed 0
