@@ -13,6 +13,7 @@ import klayout.db as db
 
 CORNERS = ("slow", "typical", "fast")
 KIT_CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
+VIEW_EXTRACTIONS = {corner: code for code, corner in KIT_CORNERS.items()}
 VERDICTS = ("PASS", "OPEN")
 LIBERTY_READ = re.compile(r"^read (\S+\.lib(?:\.gz)?)\b", re.M)
 LIBERTY_CORNER = re.compile(r"_(SS|TT|FF)_|_(slow|typical|fast)\.lib")
@@ -134,6 +135,16 @@ def check_view_session(log, level, corner, blocks):
         if seen != corner:
             raise HandoffError(f"{level} Liberty {corner}: {log} also read {library}, a {seen} library")
     return read
+
+
+# Views written for the handoff must have read the parasitics handed off, one extraction a corner.
+def check_view_parasitics(log, level, corner, signoff):
+    first = need(log, level, f"Liberty {corner} log").read_text(errors="replace").partition("\n")[0]
+    found = re.match(rf"^views {corner}: parasitics (\S+)$", first)
+    expected = (Path(signoff) / "parasitics" / f"{VIEW_EXTRACTIONS[corner]}.spef").resolve()
+    if not found or Path(found.group(1)).resolve() != expected:
+        raise HandoffError(f"{level} Liberty {corner}: {log} names {found.group(1) if found else 'no'} parasitics, "
+                           f"not {expected}")
 
 
 def check_view_sdc(sdc, func_sdc, level):
@@ -262,7 +273,10 @@ def plan_level(name, config_path, signoff, views, configs, inputs_only, layouts)
         view_dir = Path(views[name])
         lef = need(view_dir / f"{module}.lef", name, "LEF")
         libraries = {corner: str(view_dir / f"{module}_{corner}.lib") for corner in CORNERS}
-        notes.append(f"{name} views: written one corner a session into {view_dir}")
+        for corner in CORNERS:
+            check_view_parasitics(view_dir / f"{corner}.log", name, corner, signoff)
+        notes.append(f"{name} views: written one corner a session into {view_dir}, each from the sign-off's "
+                     f"parasitics of its corner")
     else:
         raise HandoffError(f"{name} views: no level above names {name}, and no --views folder is given")
 

@@ -10,11 +10,20 @@ TOP_VIEW_LIBS_slow = $(TOP_SLOW_LIBS) $(PORT_SLOW_LIB)
 TOP_VIEW_LIBS_typical = $(filter-out %FAKE.lib,$(call top_libs,TT)) $(TOP_SRAM_LIB) $(PORT_TYPICAL_LIB)
 TOP_VIEW_LIBS_fast = $(TOP_FAST_LIBS) $(PORT_FAST_LIB)
 
+# Parasitics of the final layout's own extraction, or with TOP_VIEWS_PARASITICS the SS, TT and FF
+# SPEFs of a folder, such as a sign-off output's. Each view's log opens with the SPEF that it read.
+TOP_VIEWS_PARASITICS ?=
+top_view_extraction_slow = SS
+top_view_extraction_typical = TT
+top_view_extraction_fast = FF
+top_view_spef = $(if $(TOP_VIEWS_PARASITICS),$(TOP_VIEWS_PARASITICS)/$(top_view_extraction_$(1)).spef,$(TOP_VIEWS_FROM)/eco/eco.spef)
+
 # The driving cells come out of the constraints, because write_timing_model would add their delay to every arc.
-top_view = VIEW_CORNER=$(1) VIEW_LIBS="$(TOP_VIEW_LIBS_$(1))" \
-    VIEW_DB=$(TOP_VIEWS_FROM)/eco/eco.odb VIEW_SPEF=$(TOP_VIEWS_FROM)/eco/eco.spef \
+top_view = echo "views $(1): parasitics $(abspath $(call top_view_spef,$(1)))" > $(TOP_VIEWS_DIR)/$(1).log; \
+    VIEW_CORNER=$(1) VIEW_LIBS="$(TOP_VIEW_LIBS_$(1))" \
+    VIEW_DB=$(TOP_VIEWS_FROM)/eco/eco.odb VIEW_SPEF=$(call top_view_spef,$(1)) \
     VIEW_SDC=$(TOP_VIEWS_DIR)/func_views.sdc VIEW_DIR=$(TOP_VIEWS_DIR) \
-    $(TOP_LAYOUT) flow/tmx_top/views.tcl > $(TOP_VIEWS_DIR)/$(1).log 2>&1 \
+    $(TOP_LAYOUT) flow/tmx_top/views.tcl >> $(TOP_VIEWS_DIR)/$(1).log 2>&1 \
     || { tail -20 $(TOP_VIEWS_DIR)/$(1).log; exit 1; }
 
 views-top:
@@ -53,8 +62,9 @@ signoff:
 # The partition and the top named by HANDOFF_TOP, with their layouts, views, netlists, parasitics,
 # constraints and the top's offset table, copied into HANDOFF_DIR with a manifest. The top's views
 # are written again from its final layout into the handoff's own folder, so that its build is only
-# read; the partition's are copied from the top's [[macro]] entry. The offset table is measured on
-# the sign-off's netlists and parasitics, the ones handed off.
+# read; the partition's are copied from the top's [[macro]] entry. The top's views and its offset
+# table take the sign-off's parasitics, the ones handed off, rather than the layout's own
+# extraction, which puts the core_clk tree about 5 ps earlier.
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS := 4
 HANDOFF_TOP ?= tmx_top_eco1
@@ -75,7 +85,7 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(HANDOFF) --inputs-only
 	$(MAKE) --no-print-directory views-top TOP_VIEWS_FROM=$(HANDOFF_TOP_BUILD) TOP_VIEWS_DIR=$(HANDOFF_TOP_VIEWS) \
-	    TOP_THREADS=$(HANDOFF_THREADS)
+	    TOP_VIEWS_PARASITICS=$(HANDOFF_TOP_SIGNOFF)/parasitics TOP_THREADS=$(HANDOFF_THREADS)
 	@mkdir -p $(dir $(HANDOFF_OFFSET_TABLE))
 	$(MAKE) --no-print-directory offset-table CHECK_TOP=$(HANDOFF_TOP) CHECK_TOP_BUILD=$(HANDOFF_TOP_BUILD) \
 	    CHECK_TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) CHECK_SOURCE=signoff CHECK_THREADS=$(HANDOFF_THREADS) \
