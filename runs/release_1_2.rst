@@ -78,7 +78,8 @@ Own checks
     pass      15 s  check-floorplan
 
 - Flat timing: functional setup +8.3 ps (SS), hold +11.2 ps (FF); shift-mode
-  hold +11.2 ps (FF).
+  hold +11.2 ps (FF). These and the clock figures below were not those of the
+  release run; see Correction below.
 - Scan shift: all 6 chains of the partition and all 27 of the top.
 - Clocks: core_clk 590.1 ps over the hierarchy (skew 41.9 ps), rx_clk
   351.4 ps, hclk 352.4 ps, each within 15 ps of its target, and every offset
@@ -175,3 +176,37 @@ Not checked
 - Gate simulation ran the bench's configured runs on the synthesized and
   final netlists; the scan chains were shifted by ``make scan-shift``, not by
   the bench.
+
+
+Correction
+----------
+
+The flat timing, clock and offset figures above, in the table against
+release 1.1 and in the documents of release 1.2 came from a working build,
+not from this run. The own checks then picked each level's sources by file
+date, and in that build they timed the top on its layout stage's own
+extraction (``build/tmx_top/eco/eco.spef``) beside the partition's sign-off
+output. The release run timed both levels on the sign-off's parasitics. The
+same layouts, rebuilt by ``make signoff`` in an empty build folder at commit
+d5137c3 (the flows of release 1.2, unchanged), with the own checks on both
+levels' sign-off netlists and parasitics, give:
+
+==========================================  ===============  ===============
+figure                                      as given above   release run
+==========================================  ===============  ===============
+core_clk insertion over the hierarchy       590.1 ps         595.6 ps
+core_clk skew across the hierarchy          41.9 ps          43.0 ps
+hclk insertion                              352.4 ps         356.2 ps
+offsets at the SRAM clock pins              -52.4 to -65.6   -49.3 to -59.4
+offset at the freeze register               +57.0 ps         +60.8 ps
+flat functional setup (SS)                  +8.3 ps          +20.4 ps
+flat functional hold (FF)                   +11.2 ps         +11.2 ps
+==========================================  ===============  ===============
+
+The rx_clk figures are the same from both sources. The netlist makes no
+difference: the sign-off's netlist with the flow's extraction gives the
+figures of the first column exactly. Every figure passes either way. The own
+checks now take a level's sign-off output only when its report names the
+level and recorded the present content of the level's DEF, say which files
+they read, and ``make own-checks`` fails without such an output.
+
