@@ -17,16 +17,23 @@ interface document, and sizes, clocking and floorplan are derived in the
 Babusar-TMX plan. Here we collect what the chip must provide and what it
 receives. The RTL is that of commit 7c7d46e, which has three changes since
 the freeze at commit 173a326, each with its reason (71e677d, 9680e9d with the
-34-entry receive payload buffer, and 7c7d46e).
+34-entry receive payload buffer, and 7c7d46e). Functional ECO 1 then resets
+``queue_limit`` to 29 in place of 34, because a run started at the old reset
+value overflows the partner's receive payload buffer in the two-block bench
+(run record Functional ECO 1). It is a patch in ``eco/`` on a copy of the RTL,
+and a scripted stage on the routed top of release 1.2 that replaces 24 gates
+and routes 93 nets again. Its top, ``tmx_top_eco1``, is the one that ships.
 
-Release 1.2 is built from commit 4e31ed1 in a fresh clone (run record
-Release 1.2). The partition is signed off (SIGNOFF PASS). The top's whole
-sign-off reads SIGNOFF OPEN, with every other check passed and two open.
+Release 1.3 is built in a fresh clone (run record Release 1.3). It ships the
+partition and the ECO's top, ``tmx_top_eco1``. The partition is signed off
+(SIGNOFF PASS). The whole sign-off of the ECO's top, like that of the frozen
+top it is made from, reads SIGNOFF OPEN, with every other check passed and
+two open.
 Both open checks stop at the partition's edge: the rx ports count from the
 bare rx_clk edge because the registers that they reach are inside the
-hardened partition (``make check-rx-top`` times them from those registers),
+hardened partition (``make eco1-check-rx`` times them from those registers),
 and the lane, rx clock and rx reset ports have their buffers inside the
-partition (``make check-port-buffers``). Every figure below comes from that
+partition (``make check-port-buffers CHECK_TOP=tmx_top_eco1``). Every figure below comes from that
 run and the own checks on its layouts unless it names another run.
 
 
@@ -34,8 +41,12 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff/<level>/`` and lists
-them with their checksums in ``build/handoff/manifest.txt``. It checks each
-file against the sign-off report of its level.
+them with their checksums in ``build/handoff/manifest.txt``, whose first line
+names the top that it holds (``tmx_top_eco1``, built from the routed top of
+release 1.2 by functional ECO 1). It checks each file against the sign-off
+report of its level, and adds the offset table and the hold buffers of the
+ECO's top, timed on the sign-off's netlists and parasitics. The top's cells
+keep the module name ``tmx_top``.
 
 .. list-table::
    :header-rows: 1
@@ -50,57 +61,57 @@ file against the sign-off report of its level.
      - GDS, LEF
      -
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.2)
+     - release run (run record Release 1.3)
    * - tmx_port
      - Liberty
      - slow, typical, fast (func)
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.2)
+     - release run (run record Release 1.3)
    * - tmx_port
      - shift-mode latency
      - slow, fast
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.2)
+     - release run (run record Release 1.3)
    * - tmx_port
      - netlist, power-pin netlist
      -
      - ``signoff``
-     - release run (run record Release 1.2)
+     - release run (run record Release 1.3)
    * - tmx_port
      - SPEF
      - SS, TT, FF
      - ``signoff``
-     - release run (run record Release 1.2)
+     - release run (run record Release 1.3)
    * - tmx_port
      - SDC
      - func, shift
      - none, kept in ``constraints/``
-     - release run (run record Release 1.2)
-   * - tmx_top
+     - release run (run record Release 1.3)
+   * - tmx_top_eco1
      - GDS (tmx_port merged, SRAMs as black boxes)
      -
-     - ``gds-top``
-     - release run (run record Release 1.2)
-   * - tmx_top
+     - ``eco1-gds``
+     - release run (run record Release 1.3)
+   * - tmx_top_eco1
      - LEF, Liberty
-     - slow, typical, fast (func)
+     - slow, typical, fast (func), on the sign-off's parasitics
      - ``views-top`` (run by ``handoff``)
-     - release run (run record Release 1.2)
-   * - tmx_top
+     - release run (run record Release 1.3)
+   * - tmx_top_eco1
      - netlist, power-pin netlist
      -
      - ``signoff``
-     - release run (run record Release 1.2)
-   * - tmx_top
+     - release run (run record Release 1.3)
+   * - tmx_top_eco1
      - SPEF
      - SS, TT, FF
      - ``signoff``
-     - release run (run record Release 1.2)
-   * - tmx_top
+     - release run (run record Release 1.3)
+   * - tmx_top_eco1
      - SDC
      - func, shift
      - none, kept in ``constraints/``
-     - release run (run record Release 1.2)
+     - release run (run record Release 1.3)
 
 The Liberty views are functional only, and their clock paths carry the
 insertion delays given under Clocks. The chip team times shift mode flat, as
@@ -160,7 +171,7 @@ whole hierarchy (``make check-clocks`` on the release layouts).
    * - ``core_clk``
      - chip PLL, 888 ps
      - north, x = 374.4 um
-     - 590.1 ps over 32,029 registers, target 595 ps
+     - 595.7 ps over 32,029 registers, target 595 ps
      - top, SRAMs, partition core side, TX lanes
    * - ``rx_clk0`` to ``rx_clk3``
      - SerDes of port p, recovered, at core_clk's frequency and any phase
@@ -170,7 +181,7 @@ whole hierarchy (``make check-clocks`` on the release layouts).
    * - ``hclk``
      - fabric, 2.5 ns, asynchronous to the others
      - north, x = 373.5 um
-     - 352.4 ps over 106 registers (skew 5.9 ps), target 350 ps
+     - 356.2 ps over 106 registers (skew 5.8 ps), target 350 ps
      - ``tmx_ahb``
    * - ``scan_clk``
      - tester, 10 ns, shift mode only
@@ -178,9 +189,10 @@ whole hierarchy (``make check-clocks`` on the release layouts).
      - no target
      - every register in shift mode
 
-The core_clk skew across the hierarchy is 41.9 ps. The partitions' core_clk
-registers reach a mean of 583.5 to 595.6 ps, each partition's own tree
-taking 228.4 to 231.6 ps from its pin. Each domain's insertion must be met
+The core_clk skew across the hierarchy is 43.0 ps. The partitions' core_clk
+registers reach a mean of 589.0 to 601.0 ps, each partition's own tree
+taking 228.5 to 231.6 ps from its pin. These figures come from the
+sign-off's netlists and parasitics of both levels. Each domain's insertion must be met
 within 15 ps (Babusar-TMX plan, section Clocks). hclk has its
 own 350 ps in functional mode. In shift mode scan_clk runs through the
 core_clk and hclk muxes at the top and through each partition's rx clock mux,
@@ -199,7 +211,7 @@ Scheduled offsets and hold repair
 Two offsets take time from short paths and give it to the replay read and the
 freeze stage. Each is measured against the balanced core_clk latency, the
 mean over every core_clk register of the hierarchy with clock gates and the
-offset sinks left out: 590.1 ps at SS and 318.8 ps at FF over 32,029
+offset sinks left out: 595.7 ps at SS and 322.8 ps at FF over 32,029
 registers. An offset must be met within 15 ps at SS. The hold cost is the
 worst hold slack at FF of the paths that the offset tightens, which are the
 paths launched at an early sink and the paths captured at a late one, and
@@ -219,14 +231,14 @@ the offset at FF is the part of it that the offset takes.
        typical-only view, and crosses the channel into a partition on the
        replay and schedule paths. The address side is one register and a
        short wire.
-     - worst +177.0 ps, on read data into the partitions, of which the
-       offset takes 27.5 to 38.9 ps
+     - worst +178.1 ps, on read data into the partitions, of which the
+       offset takes 25.5 to 37.4 ps
    * - the freeze register ``u_freeze.freeze$_SDFF_PP1_``
      - 60 ps late
      - Its inputs come from all four partitions and route around the
        keep-out. Its output goes to the sequencer beside it.
-     - +18.8 ps, on its scan input from ``u_regs.ack_rdata[10]``, of which
-       the offset takes 31.9 ps
+     - +17.2 ps, on its scan input from ``u_regs.ack_rdata[10]``, of which
+       the offset takes 35.1 ps
 
 The figures per sink come from ``make offset-table`` on the release layouts,
 in ps:
@@ -244,70 +256,70 @@ in ps:
      - Worst hold path at FF
    * - ``u_sched0.u_ram/clk``
      - -60
-     - -65.6
-     - -33.2
-     - +191.0
-     - 33.2
+     - -59.3
+     - -28.2
+     - +193.1
+     - 28.2
      - to ``u_port0`` ``sched_q``
    * - ``u_sched1.u_ram/clk``
      - -60
-     - -53.3
-     - -32.8
-     - +205.8
-     - 32.8
+     - -50.2
+     - -31.5
+     - +206.9
+     - 31.5
      - to ``u_port1`` ``sched_q``
    * - ``u_sched2.u_ram/clk``
      - -60
-     - -58.5
-     - -27.5
-     - +188.3
-     - 27.5
+     - -55.7
+     - -25.5
+     - +187.1
+     - 25.5
      - to ``u_regs.ack_rdata``
    * - ``u_sched3.u_ram/clk``
      - -60
-     - -60.8
-     - -38.6
-     - +186.6
-     - 38.6
+     - -59.0
+     - -37.1
+     - +188.1
+     - 37.1
      - to ``u_port3`` ``sched_q``
    * - ``u_hist0.u_ram/clk``
      - -60
-     - -65.3
-     - -32.9
-     - +187.1
-     - 32.9
+     - -59.0
+     - -28.0
+     - +190.3
+     - 28.0
      - to ``u_port0`` ``read_flit``
    * - ``u_hist1.u_ram/clk``
      - -60
-     - -52.4
-     - -32.0
-     - +197.2
-     - 32.0
+     - -49.4
+     - -30.8
+     - +198.7
+     - 30.8
      - to ``u_port1`` ``read_flit``
    * - ``u_hist2.u_ram/clk``
      - -60
-     - -60.0
-     - -28.9
-     - +189.0
-     - 28.9
+     - -57.2
+     - -27.0
+     - +192.7
+     - 27.0
      - to ``u_port2`` ``read_flit``
    * - ``u_hist3.u_ram/clk``
      - -60
-     - -61.1
-     - -38.9
-     - +177.0
-     - 38.9
+     - -59.3
+     - -37.4
+     - +178.1
+     - 37.4
      - to ``u_port3`` ``read_flit``
    * - ``u_freeze.freeze$_SDFF_PP1_/CLK``
      - +60
-     - +57.0
-     - +31.9
-     - +18.8
-     - 31.9
+     - +61.9
+     - +35.1
+     - +17.2
+     - 35.1
      - from ``u_regs.ack_rdata[10]`` at SI
 
 Every offset is met at SS, the furthest from its target being partition 1's
-two SRAMs, 6.7 and 7.6 ps short. At FF the offsets shrink with the cell
+two SRAMs, 10.6 and 9.8 ps short. At FF the offsets shrink with the cell
 delays that make them, and no target applies there.
 
 Hold buffers are the cells that the hold repair names ``hold<N>``. Each
@@ -328,10 +340,10 @@ counted in one copy (``make offset-table`` on the release layouts):
      - 170.0 um2
      - 2.96% of 5,745.9 um2
      - 28,043
-   * - tmx_top
+   * - tmx_top_eco1
      - 1,651
      - 118.9 um2
-     - 7.05% of 1,685.7 um2
+     - 7.05% of 1,685.9 um2
      - 14,610
 
 
@@ -474,17 +486,17 @@ drop above M7 is not part of it.
    * - tmx_port
      - 1%
      - 0.46% VDD, 0.57% VSS
-     - partition sign-off of release 1.2
-   * - tmx_top
+     - partition sign-off of release 1.3
+   * - tmx_top_eco1
      - 2%
      - 1.54% VDD (at x = 370 um, y = 97 um, beside the keep-out), 1.84% VSS
        (at x = 344 um, y = 96 um, at the south-west corner of ``u_hist2``), through the
        partitions' own grids
-     - top sign-off of release 1.2
+     - sign-off of the ECO's top, release 1.3
 
 Power on the sign-off's workload run at TT is 7.94 mW for each partition and
 107.9 mW for the whole block, the four partitions and eight SRAMs included
-(sign-off of each level in release 1.2).
+(sign-off of the partition and of the ECO's top in release 1.3).
 
 
 Operation
@@ -520,8 +532,10 @@ leading block waits once it is about 8 tokens ahead of its partner. The
 limit of 29 comes from the receive payload buffer. It holds 34 payloads, and
 it never holds more than the partner's scatter queue did, which never holds
 more than ``queue_limit`` + 5 (interface document, section Freeze). A higher
-setting, the reset value 34 included, can overflow the partner's buffer,
-which fails the link.
+setting can overflow the partner's buffer, which fails the link. The reset
+value is 29 from ECO 1 on, so a run that starts before software writes
+``PORTp_CFG`` stays within the buffer at every supported latency. Release 1.2
+and earlier reset it to 34, which can overflow it.
 
 ``hold_in`` must be the chip hold network's OR of every block's ``hold_out``,
 with the same delay to every block. The start procedure is given in the
@@ -630,8 +644,9 @@ Estimates and unchecked figures
   estimate. Its power is an estimate too (5 mW for each SRAM in the IR
   analysis), and so are the top's drop and power where they count it.
 * DRC ran on sampled windows: 36 of the partition's 117 and 244 of the top's
-  1,216 at each level's sign-off of release 1.2, and as many with each of
-  four further seeds (run record Release 1.2). ``make drc-seeds`` draws
+  1,216 at each level's sign-off of release 1.3, as many with each of four
+  further seeds at each level in release 1.2, and on the ECO's top with four
+  further seeds (run record Release 1.3). ``make drc-seeds`` draws
   further samples.
 * Sign-off extracts the parasitics with one set of RC rules, so the SS, TT
   and FF SPEF files of each level are the same extraction. The corners differ
