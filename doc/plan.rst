@@ -431,16 +431,17 @@ budgets count from the mean arrival.
        replay and schedule paths. The address side is one register and a
        short wire.
      - none at the SRAM inputs, where early capture eases the 50 ps hold
-     - -52.4 to -65.6 ps, passes
+     - -49.4 to -59.3 ps, passes
    * - the freeze register in ``tmx_freeze``
      - 60 ps late
      - Its inputs come from all four partitions and route around the
        keep-out. Its output goes to the sequencer beside it.
      - about 60 ps more on its scan neighbour and on ``hold_in_q`` to it
-     - +57.0 ps, passes
+     - +61.9 ps, passes
 
-The achieved offsets come from the flat clock check on the layouts of release
-1.2 (run record Release 1.2), at the slow corner, each against the
+The achieved offsets come from the flat clock check on the sign-off's
+netlists and parasitics of the partition and the ECO's top of release 1.3
+(run record Release 1.3), at the slow corner, each against the
 mean of every core_clk register of the hierarchy. The top's flow tunes them
 against the partitions' registers, whose mean stands for that of the
 hierarchy.
@@ -867,8 +868,8 @@ between the outer partitions' ``net_bus`` pins, which leaves up to about
 122.688 x 82.08 um). The partition meets its side of every budget at its
 sign-off (setup +35.1 ps). Timed flat on the top's routed layout with the
 partition behind each copy, every functional path meets setup at SS with at
-least +8.3 ps and hold at FF with at least +11.2 ps (run record Release
-1.2). The constraint file of the partition holds the figures below.
+least +21.3 ps and hold at FF with at least +11.2 ps (the ECO's top of
+release 1.3, run record Release 1.3). The constraint file of the partition holds the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -947,10 +948,12 @@ Targets
 -------
 
 Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF. The
-figures come from the whole sign-off of each level in release 1.2 and from
-the project's own checks on the same layouts (run record Release 1.2). The
-flat figures hold the partition's signed-off netlist and parasitics behind
-each copy.
+figures come from the whole sign-off of the partition and of the ECO's top
+in release 1.3 and from the project's own checks on the sign-off's netlists
+and parasitics of the same layouts (run record Release 1.3). The frozen top
+of release 1.2, from which the ECO's top is made, gives the same figures
+within 1.1 ps. The flat figures hold the partition's signed-off netlist and
+parasitics behind each copy.
 
 .. list-table::
    :header-rows: 1
@@ -959,15 +962,15 @@ each copy.
    * - Target
      - Limit
      - tmx_port, signed off
-     - tmx_top
+     - tmx_top_eco1, which ships
    * - clock
      - 1.125 GHz (888 ps), both modes closed
      - setup +35.1 ps (func, SS), hold +9.6 ps (worst of both modes, shift
        at FF)
-     - setup +21.9 ps (func, SS) and shift-mode hold +11.6 ps (FF) at
+     - setup +22.7 ps (func, SS) and shift-mode hold +11.5 ps (FF) at
        sign-off; the rx ports count from the bare clock edge there and are
-       timed from the partitions' registers by ``make check-rx-top``
-       (passes). Flat: setup +8.3 ps, hold +11.2 ps in both modes
+       timed from the partitions' registers by ``make eco1-check-rx``
+       (passes). Flat: setup +21.3 ps, hold +11.2 ps in both modes
    * - SLVT cells
      - at most 28% of cells, per level
      - 0.40%
@@ -975,7 +978,7 @@ each copy.
    * - hold buffers
      - under 8% of standard-cell area, per level
      - 2.96% (2,010 buffers, 170.0 um2)
-     - 7.05% (1,651 buffers, 118.9 of 1,685.7 um2)
+     - 7.05% (1,651 buffers, 118.9 of 1,685.9 um2)
    * - partition starting utilization
      - 54%
      - 54.09% (section Partition outline)
@@ -987,18 +990,18 @@ each copy.
    * - insertion delay
      - core_clk 595 ps top pin to partition flops, rx_clk 350 ps, hclk 350 ps,
        each within 15 ps
-     - own trees from the partition pins: core_clk mean 228.4 to 231.6 ps,
+     - own trees from the partition pins: core_clk mean 228.5 to 231.6 ps,
        rx_clk mean 351.4 ps
-     - core_clk mean 590.1 ps over the hierarchy; rx_clk 351.4 ps; hclk
-       352.4 ps
+     - core_clk mean 595.7 ps over the hierarchy; rx_clk 351.4 ps; hclk
+       356.2 ps
    * - skew, offsets excluded
      - 80 ps per partition domain, 100 ps core_clk across the hierarchy
      - core_clk 28.6 ps and rx_clk 9.6 ps in each copy, flat
-     - core_clk 41.9 ps across the hierarchy
+     - core_clk 43.0 ps across the hierarchy
    * - scheduled offsets
      - as listed, each within 15 ps of its target
      - none in the partition
-     - all pass: SRAM pins -52.4 to -65.6 ps, freeze register +57.0 ps
+     - all pass: SRAM pins -49.4 to -59.3 ps, freeze register +61.9 ps
    * - static IR drop
      - 1% in the partition, 2% at the top
      - 0.46% (VDD), 0.57% (VSS)
@@ -1021,7 +1024,9 @@ synthesis reports count the buffers and ties too (22,834 and 3,750). The
 placed counts add the clock trees, the repair and hold buffers and the port
 buffers of each layout: 28,043 in the partition and 14,610 at the top, so
 126,782 placed cells over the block, where the first plan expected about
-121,000. The first plan's 26,000 cells for the partition and 17,000 for the
+121,000. The ECO's patched top synthesizes to 3,756 cells (3,751 without
+buffers and ties, so 95,055 over the block), and its layout keeps 14,610
+placed cells, since it replaces 24 gates by 24. The first plan's 26,000 cells for the partition and 17,000 for the
 top's own logic are corrected in sections Partition outline and Top outline:
 the partition's flops are larger than the estimate allowed for, and the top's
 own logic is control around its SRAMs.
