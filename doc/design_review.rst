@@ -294,6 +294,9 @@ levels is in the README and the run records.
      - fixed, passes; peaks of 32 entries at L = 24 and 22 at L = 12
        (run record Receive payload buffer against a late partner). The
        Murphi pipeline model keeps its 7-entry buffer and was not run again.
+       Left at its reset value of 34, ``queue_limit`` still overflowed the
+       buffer at both latencies (``make eco1-hazard``); functional ECO 1
+       resets it to 29, with peaks of 32 and 34.
 
 .. list-table:: Found against the first RTL
    :header-rows: 1
