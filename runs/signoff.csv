@@ -27,3 +27,17 @@ tmx_top,setup_slack_ns,-0.198618
 tmx_top,synth_cells,3750
 tmx_top,timed_endpoints,13757
 tmx_top,wire_length_um,519428
+tmx_top_eco1,bench_net_gbps,108.11
+tmx_top_eco1,cell_area_um2,1685.9
+tmx_top_eco1,core_area_um2,114181
+tmx_top_eco1,die_area_um2,116248
+tmx_top_eco1,excepted_endpoints,2186
+tmx_top_eco1,exceptions,12
+tmx_top_eco1,hold_slack_ns,-0.148707
+tmx_top_eco1,max_delays_ns,0.888
+tmx_top_eco1,period_ns,0.888
+tmx_top_eco1,power_mw,107.884
+tmx_top_eco1,setup_slack_ns,-0.198609
+tmx_top_eco1,synth_cells,3756
+tmx_top_eco1,timed_endpoints,13757
+tmx_top_eco1,wire_length_um,519884

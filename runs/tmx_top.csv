@@ -24,3 +24,4 @@ route_7,eco,9.8,0.0,13.9,98,0,1583.1,scan pins where chains 24 and 25 end; check
 route_8,eco,--,--,--,65,0,--,scan inputs at 250 ps in functional mode; flat setup -6.2 ps on net_bus to partition 3
 route_9,eco,21.9,0.0,11.6,633,0,1685.7,net_bus pins midway between the outer partitions; flat setup +8.3 ps; open only on the three tool rows; layout of release 1.2
 release_1_2,signoff,21.9,0.0,11.6,633,0,1685.7,release 1.2 at commit 4e31ed1 from a fresh clone; layout of route_9; SIGNOFF OPEN on the three tool rows alone; own checks 7 of 7
+release_1_3,signoff,21.9,0.0,11.6,633,0,1685.7,frozen top rebuilt in the release 1.3 clone; the same layout and figures as release 1.2; SIGNOFF OPEN on the three tool rows alone

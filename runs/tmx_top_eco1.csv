@@ -3,3 +3,4 @@ eco1_1,eco,--,--,--,--,0,--,new cones routed with the router free: 2617 other ne
 eco1_2,eco,--,--,--,--,13,--,every other net held as special wiring; new cells on fill cells under other nets' M1 wires; 13 violations after three rounds
 eco1_3,eco,26.5,0.0,7.1,--,0,--,spots clear of other nets' M1 wires; 0 violations in one round and on the spliced layout; nets_rerouted 117 with new nets on the registers' D pins
 eco1_4,eco,26.5,0.0,7.1,--,0,1685.9,the registers keep their D nets under the new drivers; 24 cells in and out; nets_rerouted 93; frozen table and goals pass; trial sign-off before the bench patch
+release_1_3,signoff,22.7,0.0,11.5,--,0,1685.9,release 1.3 from a fresh clone; layout of eco1_4 with the bench patch; SIGNOFF OPEN on the three tool rows alone; frozen table and goals pass
