@@ -138,8 +138,8 @@ Not run
   244 windows each, no marker). They ran on the working build of this
   session, whose ECO DEF is byte-identical to the release clone's and whose
   GDS differs only in the date fields of its headers. Seeds 3 and 4 were
-  stopped to free the machine for the release's sign-off and started again
-  after it; they had not finished when this record was written.
+  stopped twice to free the machine for the release's sign-off and its bars,
+  and did not run.
 - Release bars: ``signoff run signoff/tmx_top_eco1.toml --release`` was
   started on the release's build after its sign-off and had not finished
   when this record was written. It must fail on the three ``tool:`` rows
