@@ -61,6 +61,16 @@ mutation run catches 30 of 30 drawn mutants and 18 of 20 in control logic
 99.68% of branches. DRC on 244 of 1,216 windows found no marker, and the
 GDS's wires, vias and cells match the database.
 
+Release bars
+------------
+
+``signoff run signoff/tmx_top_eco1.toml --release`` ran on the release's
+build after its own checks (2,519 s). It fails on the three ``tool:`` rows
+alone, as the bars allow nothing open, and compares the recorded figures::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL tmx_top_eco1 (not signed off): 29 passed; failed: slack, electrical; not applicable: antenna, rebuilt, faults
+
 Own checks
 ----------
 
@@ -140,10 +150,7 @@ Not run
   GDS differs only in the date fields of its headers. Seeds 3 and 4 were
   stopped twice to free the machine for the release's sign-off and its bars,
   and did not run.
-- Release bars: ``signoff run signoff/tmx_top_eco1.toml --release`` was
-  started on the release's build after its sign-off and had not finished
-  when this record was written. It must fail on the three ``tool:`` rows
-  alone, as the bars allow nothing open. The partition's and the frozen
-  top's bars were not run for this release. Their layouts and every sign-off
-  figure are those of release 1.2, whose bars gave SIGNOFF PASS for the
-  partition and SIGNOFF FAIL for the top on the three rows alone.
+- Release bars of the partition and the frozen top: not run for this
+  release. Their layouts and every sign-off figure are those of release 1.2,
+  whose bars gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the
+  top on the three rows alone.

@@ -115,11 +115,11 @@ Open:
   check-port-buffers` stands in, and also holds every other port to its
   buffers, since the pending row hides the whole item. The rows were tried
   again with this session's command (1.6d), with the same result.
-- The release bars (`--release`) of release 1.3 are not complete: the ECO's
-  top's run had not finished at this commit, and the partition's and the
-  frozen top's were not run again (their layouts and figures are those of
-  release 1.2, whose bars passed the partition and failed the top on its
-  three tool rows alone). Two of the four further DRC seeds on the ECO's top
+- Release bars (`--release`): the ECO's top fails them on its three tool
+  rows alone, as the bars allow nothing open, with the recorded figures
+  compared. The partition's and the frozen top's were not run again for
+  release 1.3 (their layouts and figures are those of release 1.2, whose bars
+  passed the partition and failed the top on its three tool rows alone). Two of the four further DRC seeds on the ECO's top
   ran (no marker); seeds 3 and 4 were stopped to free the machine and did
   not run (run record Release 1.3).
 - The ECO's goal for rerouted nets is 93, one more than the 92 that the two
