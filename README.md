@@ -119,9 +119,10 @@ Open:
   rows alone, as the bars allow nothing open, with the recorded figures
   compared. The partition's and the frozen top's were not run again for
   release 1.3 (their layouts and figures are those of release 1.2, whose bars
-  passed the partition and failed the top on its three tool rows alone). Two of the four further DRC seeds on the ECO's top
-  ran (no marker); seeds 3 and 4 were stopped to free the machine and did
-  not run (run record Release 1.3).
+  passed the partition and failed the top on its three tool rows alone).
+- Two of the four further DRC seeds on the ECO's top ran (no marker); seeds
+  3 and 4 were stopped to free the machine and did not run (run record
+  Release 1.3).
 - The ECO's goal for rerouted nets is 93, one more than the 92 that the two
   synthesized netlists give, because the routed top's old cones read a net
   that the layout's buffers split off (run record Functional ECO 1).
