@@ -6,6 +6,14 @@
 STAMPS := build/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 
+# SPEED GRADE
+# GRADE=1200 builds the 1.2 GHz grade beside the released one, with its own
+# constraints, design files, settings and build folders.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_SRC := build/tmx_top$(GRADE_SUFFIX)/src
+GRADE_DESIGN := build/tmx_top$(GRADE_SUFFIX)/design.json
+
 include tools/tools.mk
 -include model/model.mk
 include $(wildcard flow/*/level.mk)

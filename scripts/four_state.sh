@@ -39,6 +39,12 @@ for file in "$hook" $(cat "$list") "${libraries[@]}"; do
 done
 echo "four_state: no netlist, DEF or parasitics read, the run is of the RTL"
 
+# The bench runs at the period of the design file's core clock.
+period=$(python3 -c 'import json, sys
+clocks = {clock["port"]: clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"]}
+print(clocks["core_clk"])' "$design") || { echo "four_state: FAIL $design gives no core_clk period"; exit 2; }
+echo "four_state: core_clk period $period ns"
+
 # A plusargs file added to the run, for the cases in tests/cases.
 plusargs=()
 if [ $# -gt 0 ]; then
@@ -54,7 +60,7 @@ fi
 # The bench checks every control output of tmx_top for X and Z at each edge after reset.
 log=$out/four_state.log
 "$hook" "$log" "$list" tmx_tb 1ns/1ps "${libraries[@]}" -- \
-  +test=reset_check +period_ns=0.888 "${plusargs[@]}"
+  +test=reset_check +period_ns=$period "${plusargs[@]}"
 status=$?
 
 # RESULT

@@ -7,7 +7,7 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 # TOP UNDER CHECK
 # The top-level checks judge the top that CHECK_TOP names, from its own build and
 # sign-off folders, with the one partition below it.
-CHECK_TOP ?= tmx_top
+CHECK_TOP ?= tmx_top$(GRADE_SUFFIX)
 CHECK_TOP_BUILD ?= build/$(CHECK_TOP)
 CHECK_TOP_SIGNOFF ?= $(CHECK_TOP_BUILD)/signoff
 CHECK_TOP_CONFIG ?= signoff/$(CHECK_TOP).toml
@@ -16,6 +16,7 @@ CHECK_OUT = $(CHECKS_BUILD)/$(CHECK_TOP)
 # The ECO's design file names its patched copy of the RTL.
 check_design_tmx_top = design.json
 check_design_tmx_top_eco1 = $(ECO_DESIGN)
+check_design_tmx_top_1200 = $(GRADE_DESIGN)
 CHECK_TOP_DESIGN ?= $(check_design_$(CHECK_TOP))
 
 # SOURCES
@@ -30,12 +31,12 @@ CHECK_PORT_SOURCE ?= $(CHECK_SOURCE)
 CHECK_TOP_SOURCE ?= $(CHECK_SOURCE)
 check_sources = python3 scripts/check_sources.py --level $(1) --config $(2) --signoff $(3) --layout "$(4)" --source $(5)
 
-PORT_SIGNOFF := build/tmx_port/signoff
-TOP_SIGNOFF := build/tmx_top/signoff
-PORT_CONFIG := signoff/tmx_port.toml
-PORT_LAYOUT := build/tmx_port/def/6_final.def
-PORT_FLOW_RESULTS := build/tmx_port/orfs/results/asap7/tmx_port/base
-CHECK_PORT_SOURCES = $(call check_sources,tmx_port,$(PORT_CONFIG),$(PORT_SIGNOFF),$(PORT_LAYOUT),$(CHECK_PORT_SOURCE))
+PORT_SIGNOFF := build/tmx_port$(GRADE_SUFFIX)/signoff
+TOP_SIGNOFF := build/tmx_top$(GRADE_SUFFIX)/signoff
+PORT_CONFIG := signoff/tmx_port$(GRADE_SUFFIX).toml
+PORT_LAYOUT := build/tmx_port$(GRADE_SUFFIX)/def/6_final.def
+PORT_FLOW_RESULTS := build/tmx_port$(GRADE_SUFFIX)/orfs/results/asap7/tmx_port/base
+CHECK_PORT_SOURCES = $(call check_sources,tmx_port$(GRADE_SUFFIX),$(PORT_CONFIG),$(PORT_SIGNOFF),$(PORT_LAYOUT),$(CHECK_PORT_SOURCE))
 
 # Each choice is made once a make run, when first needed.
 CHECK_PORT_FROM = $(eval CHECK_PORT_FROM := $$(shell $$(CHECK_PORT_SOURCES)))$(CHECK_PORT_FROM)
@@ -44,8 +45,9 @@ CHECK_PORT_NETLIST = $(if $(CHECK_PORT_SIGNED),$(PORT_SIGNOFF)/layout/final.v,$(
 CHECK_PORT_SPEF_SS = $(if $(CHECK_PORT_SIGNED),$(PORT_SIGNOFF)/parasitics/SS.spef,$(PORT_FLOW_RESULTS)/6_final.spef)
 CHECK_PORT_SPEF_FF = $(if $(CHECK_PORT_SIGNED),$(PORT_SIGNOFF)/parasitics/FF.spef,$(PORT_FLOW_RESULTS)/6_final.spef)
 CHECK_PORT_DEF ?= $(if $(CHECK_PORT_SIGNED),$(PORT_SIGNOFF)/layout/final.def,$(firstword $(wildcard $(PORT_LAYOUT) \
-    build/tmx_port/def/5_3_fillcell.def build/tmx_port/def/4_cts.def build/tmx_port/def/3_place.def)))
-CHECK_PORT_FLOORPLAN_DEF ?= build/tmx_port/def/2_floorplan.def
+    build/tmx_port$(GRADE_SUFFIX)/def/5_3_fillcell.def build/tmx_port$(GRADE_SUFFIX)/def/4_cts.def \
+    build/tmx_port$(GRADE_SUFFIX)/def/3_place.def)))
+CHECK_PORT_FLOORPLAN_DEF ?= build/tmx_port$(GRADE_SUFFIX)/def/2_floorplan.def
 
 # The top's stages each keep their DEF, and from the route on an extracted SPEF
 # beside it. A DEF given as CHECK_TOP_DEF on the command line stands for the layout.
@@ -109,8 +111,8 @@ CHECK_FLAT_ENV = FLAT_SLOW_LIBS="$(TOP_SLOW_LIBS)" FLAT_FAST_LIBS="$(TOP_FAST_LI
     FLAT_PORT_DEF=$(CHECK_PORT_DEF) FLAT_TOP_DEF=$(CHECK_TOP_DEF) FLAT_FAULT=$(FLAT_FAULT)
 FLAT_FUNC_SDC ?= $(TOP_FUNC_SDC)
 FLAT_SHIFT_SDC ?= $(TOP_SHIFT_SDC)
-FLAT_PORT_FUNC_SDC ?= constraints/tmx_port.func.sdc
-FLAT_PORT_SHIFT_SDC ?= constraints/tmx_port.shift.sdc
+FLAT_PORT_FUNC_SDC ?= constraints/tmx_port$(GRADE_SUFFIX).func.sdc
+FLAT_PORT_SHIFT_SDC ?= constraints/tmx_port$(GRADE_SUFFIX).shift.sdc
 FLAT_MODES ?= func shift
 flat-timing: flat-top-view
 	@status=0; for mode in $(FLAT_MODES); do \
@@ -129,7 +131,7 @@ scan-shift:
 	    $(MAKE) --no-print-directory scan-shift-top || status=1; exit $$status
 
 scan-shift-port: check-sources-port
-	@python3 scripts/scan_shift.py --top tmx_port --chains 6 --shift-sdc constraints/tmx_port.shift.sdc \
+	@python3 scripts/scan_shift.py --top tmx_port --chains 6 --shift-sdc constraints/tmx_port$(GRADE_SUFFIX).shift.sdc \
 	    --netlist $(CHECK_PORT_NETLIST) $(addprefix --liberty ,$(CHECK_CELL_LIBS)) --out $(CHECKS_BUILD)/tmx_port/scan
 
 scan-shift-top: flat-top-view
@@ -187,7 +189,7 @@ check-floorplan-top: check-sources-top
 # The partition's checks run once, and the top's for each top in OWN_CHECK_TOPS.
 # They judge a release, so each level must have a current sign-off output unless
 # OWN_CHECK_SOURCE says otherwise (auto while the layouts still move).
-OWN_CHECK_TOPS ?= tmx_top tmx_top_eco1
+OWN_CHECK_TOPS ?= $(if $(GRADE),tmx_top$(GRADE_SUFFIX),tmx_top tmx_top_eco1)
 OWN_CHECK_SOURCE ?= signoff
 OWN_PORT_CHECKS := scan-shift-port check-targets-port check-floorplan-port
 OWN_TOP_CHECKS := flat-timing scan-shift-top check-targets-top check-clocks check-port-buffers four-state check-floorplan-top
@@ -208,7 +210,7 @@ test-own-checks:
 	@mkdir -p $(CHECK_CASES)
 	@python3 tests/cases/scan_shift_se_tied.py < $(CHECK_PORT_NETLIST) > $(CHECK_CASES)/scan_shift_se_tied.v
 	@$(call own_expect_failure,python3 scripts/scan_shift.py --top tmx_port --chains 6 \
-	    --shift-sdc constraints/tmx_port.shift.sdc --netlist $(CHECK_CASES)/scan_shift_se_tied.v \
+	    --shift-sdc constraints/tmx_port$(GRADE_SUFFIX).shift.sdc --netlist $(CHECK_CASES)/scan_shift_se_tied.v \
 	    $(addprefix --liberty ,$(CHECK_CELL_LIBS)) --out $(CHECK_CASES)/scan_shift_se_tied,scan_shift_se_tied,bits wrong)
 	@python3 tests/cases/check_targets_wide_channel.py < $(CHECK_TOP_DEF) > $(CHECK_CASES)/check_targets_wide_channel.def
 	@$(call own_expect_failure,$(MAKE) --no-print-directory check-targets \

@@ -6,10 +6,14 @@ PORT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(PORT_FLOW_DIR)/../..)
 include $(PORT_FLOW_DIR)/generated/floorplan.mk
 
+# A speed grade names its own build folder and constraints on the command line.
+PORT_BUILD ?= build/tmx_port
+PORT_FUNC_SDC ?= constraints/tmx_port.func.sdc
+
 # SYNTHESIS
 # The netlist comes from the project's own synthesis, run before the flow.
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/tmx_port/synth/tmx_port.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/tmx_port.func.sdc
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(PORT_BUILD)/synth/tmx_port.v
+export SDC_FILE = $(PROJECT_DIR)/$(PORT_FUNC_SDC)
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
@@ -51,5 +55,11 @@ export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_R \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
 export PORT_FLOW_DIR
-export PORT_SDC = $(PROJECT_DIR)/constraints/tmx_port.func.sdc
+export PORT_SDC = $(PROJECT_DIR)/$(PORT_FUNC_SDC)
 
+
+# SPEED GRADE
+# The grade's own settings follow the released ones and override them.
+ifneq ($(GRADE),)
+include $(PORT_FLOW_DIR)/config_$(GRADE).mk
+endif

@@ -1,7 +1,10 @@
 # PATHS
-PORT_BUILD := build/tmx_port
+PORT_NAME := tmx_port$(GRADE_SUFFIX)
+PORT_BUILD := build/$(PORT_NAME)
 PORT_FLOW := flow/tmx_port
-PORT_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tmx_port.json'))['files']))")
+PORT_FUNC_SDC := constraints/$(PORT_NAME).func.sdc
+PORT_SHIFT_SDC := constraints/$(PORT_NAME).shift.sdc
+PORT_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(PORT_NAME).json'))['files']))")
 PORT_DESKEW_DEPTH ?= default
 PORT_NETLIST := $(PORT_BUILD)/synth/tmx_port.v
 PORT_WORK := $(CURDIR)/$(PORT_BUILD)/orfs
@@ -13,15 +16,16 @@ PORT_PLACED_DEF := $(PORT_DEF)/3_place.def
 # DFFHQx4 and DFFLQx4 have no scan twin.
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 PORT_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(PORT_WORK) \
-    DONT_USE_CELLS='$(PORT_DONT_USE)' $(PORT_FLOW_EXTRA)
+    DONT_USE_CELLS='$(PORT_DONT_USE)' $(if $(GRADE),GRADE=$(GRADE) PORT_BUILD=$(PORT_BUILD) PORT_FUNC_SDC=$(PORT_FUNC_SDC)) \
+    $(PORT_FLOW_EXTRA)
 
 .PHONY: port-synth port-floorplan port-place port-cts port-grt port-route port-eco port-final port-layout port-def port-outline port-check-place port-views port-picture \
     ci-port eq-port early-port check-floorplan test-checks
 
 # SYNTHESIS
-$(PORT_NETLIST): $(call stamp,$(PORT_RTL) constraints/tmx_port.func.sdc tools/synth_port.tcl)
+$(PORT_NETLIST): $(call stamp,$(PORT_RTL) $(PORT_FUNC_SDC) tools/synth_port.tcl)
 	@mkdir -p $(@D)
-	$(SYNTH_PORT) $(@D) constraints/tmx_port.func.sdc $(PORT_DESKEW_DEPTH) $(PORT_RTL) > $(@D)/synth.log 2>&1 \
+	$(SYNTH_PORT) $(@D) $(PORT_FUNC_SDC) $(PORT_DESKEW_DEPTH) $(PORT_RTL) > $(@D)/synth.log 2>&1 \
 	    || { tail -30 $(@D)/synth.log; exit 1; }
 	python3 $(PORT_FLOW)/cells.py $@ | tee $(@D)/cells.txt
 
@@ -33,9 +37,12 @@ port-synth: $(PORT_NETLIST)
 # its content changes, and git then shows a new outline with the netlist that made it.
 $(STAMPS)/$(PORT_NETLIST).sha256: $(PORT_NETLIST)
 
+# A speed grade keeps the released outline, so its netlist never rewrites it.
+ifeq ($(GRADE),)
 $(PORT_FLOW)/outline.json: $(call stamp,$(PORT_NETLIST) $(PORT_FLOW)/floorplan.py)
 	python3 $(PORT_FLOW)/floorplan.py outline $(PORT_NETLIST) --write > /dev/null
 	touch $@
+endif
 
 $(STAMPS)/$(PORT_FLOW)/outline.json.sha256: $(PORT_FLOW)/outline.json
 
@@ -52,10 +59,10 @@ $(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST)
 	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
 	cp $< $@
 
-$(PORT_RESULTS)/1_2_yosys.sdc: $(call stamp,constraints/tmx_port.func.sdc)
+$(PORT_RESULTS)/1_2_yosys.sdc: $(call stamp,$(PORT_FUNC_SDC))
 	@mkdir -p $(@D)
 	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
-	cp constraints/tmx_port.func.sdc $@
+	cp $(PORT_FUNC_SDC) $@
 
 PORT_FLOW_INPUTS = $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc \
     $(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk
@@ -93,11 +100,11 @@ PORT_ECO_ENV = ECO_DONT_USE='$(PORT_DONT_USE)' PORT_FLOW_DIR=$(CURDIR)/$(PORT_FL
 port-eco:
 	@mkdir -p $(PORT_BUILD)/logs
 	$(PORT_ECO_ENV) ECO_DB=$(PORT_RESULTS)/$(PORT_ECO_INPUT).odb ECO_OUT=$(PORT_RESULTS)/5_4_eco_shift.odb \
-	    ECO_SDC=constraints/tmx_port.shift.sdc ECO_REPORTS=$(PORT_BUILD)/reports/eco_shift \
+	    ECO_SDC=$(PORT_SHIFT_SDC) ECO_REPORTS=$(PORT_BUILD)/reports/eco_shift \
 	    $(PNR_SCRIPT) $(PORT_FLOW)/eco.tcl > $(PORT_BUILD)/logs/eco_shift.log 2>&1 \
 	    || { tail -30 $(PORT_BUILD)/logs/eco_shift.log; exit 1; }
 	$(PORT_ECO_ENV) ECO_DB=$(PORT_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(PORT_RESULTS)/5_4_eco.odb \
-	    ECO_SDC=constraints/tmx_port.func.sdc ECO_REPORTS=$(PORT_BUILD)/reports/eco_func \
+	    ECO_SDC=$(PORT_FUNC_SDC) ECO_REPORTS=$(PORT_BUILD)/reports/eco_func \
 	    $(PNR_SCRIPT) $(PORT_FLOW)/eco.tcl > $(PORT_BUILD)/logs/eco_func.log 2>&1 \
 	    || { tail -30 $(PORT_BUILD)/logs/eco_func.log; exit 1; }
 	grep -h "^eco" $(PORT_BUILD)/logs/eco_shift.log $(PORT_BUILD)/logs/eco_func.log
@@ -121,7 +128,7 @@ port-def:
 
 # CHECKS
 # Placement gate: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies.
-PORT_CHECK_SDC ?= constraints/tmx_port.func.sdc
+PORT_CHECK_SDC ?= $(PORT_FUNC_SDC)
 port-check-place:
 	@mkdir -p $(PORT_BUILD)/reports
 	STAGE_DB=$(PORT_RESULTS)/3_place.odb REPORT_DIR=$(PORT_BUILD)/reports SDC=$(PORT_CHECK_SDC) $(PORT_CHECK_FAULT) \
@@ -145,7 +152,7 @@ eq-port:
 	    $(PORT_DESKEW_DEPTH) $(PORT_RTL)
 
 early-port: $(PORT_PLACED_DEF)
-	signoff run signoff/tmx_port.toml --early $(PORT_PLACED_DEF) --out $(PORT_BUILD)/early
+	signoff run signoff/$(PORT_NAME).toml --early $(PORT_PLACED_DEF) --out $(PORT_BUILD)/early
 
 check-floorplan: $(PORT_PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PORT_PLACED_DEF) $(if $(TOP_PLACED_DEF),--top-def $(TOP_PLACED_DEF))
@@ -154,20 +161,29 @@ check-floorplan: $(PORT_PLACED_DEF)
 # Timing views come one corner a session, from constraints without the driving cells, which
 # write_timing_model would count into every arc. They are functional, so the rx registers'
 # latency behind the scan_clk pin in shift mode is measured beside them for the top's tree.
+# With PORT_VIEWS_PARASITICS, each corner takes that folder's SPEF of its corner (SS, TT, FF), such as
+# the sign-off's, in place of the flow's own extraction. Each log opens with the SPEF that it read.
 PORT_VIEWS_DIR := $(PORT_BUILD)/views
+PORT_VIEWS_PARASITICS ?=
+port_view_spef = $(if $(PORT_VIEWS_PARASITICS),$(PORT_VIEWS_PARASITICS)/$$extraction.spef,$(PORT_RESULTS)/6_final.spef)
+port_view_extraction = case $$corner in slow) extraction=SS;; typical) extraction=TT;; *) extraction=FF;; esac; \
+    spef=$(port_view_spef); test -f $$spef || { echo "port-views: FAIL no $$spef"; exit 1; }
+
 port-views:
 	@mkdir -p $(PORT_VIEWS_DIR)
-	grep -v set_driving_cell constraints/tmx_port.func.sdc > $(PORT_VIEWS_DIR)/func_views.sdc
+	grep -v set_driving_cell $(PORT_FUNC_SDC) > $(PORT_VIEWS_DIR)/func_views.sdc
 	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner STAGE_DB=$(PORT_RESULTS)/6_final.odb VIEW_SPEF=$(PORT_RESULTS)/6_final.spef \
+	    $(port_view_extraction); echo "views $$corner: parasitics $$spef" > $(PORT_VIEWS_DIR)/$$corner.log; \
+	    VIEW_CORNER=$$corner STAGE_DB=$(PORT_RESULTS)/6_final.odb VIEW_SPEF=$$spef \
 	        VIEW_SDC=$(PORT_VIEWS_DIR)/func_views.sdc VIEW_DIR=$(PORT_VIEWS_DIR) \
-	        $(PNR_SCRIPT) $(PORT_FLOW)/views.tcl > $(PORT_VIEWS_DIR)/$$corner.log 2>&1 \
+	        $(PNR_SCRIPT) $(PORT_FLOW)/views.tcl >> $(PORT_VIEWS_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(PORT_VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner STAGE_DB=$(PORT_RESULTS)/6_final.odb VIEW_SPEF=$(PORT_RESULTS)/6_final.spef \
-	        VIEW_SDC=constraints/tmx_port.shift.sdc VIEW_DIR=$(PORT_VIEWS_DIR) \
-	        $(PNR_SCRIPT) $(PORT_FLOW)/shift_latency.tcl > $(PORT_VIEWS_DIR)/shift_$$corner.log 2>&1 \
+	    $(port_view_extraction); echo "views shift_$$corner: parasitics $$spef" > $(PORT_VIEWS_DIR)/shift_$$corner.log; \
+	    VIEW_CORNER=$$corner STAGE_DB=$(PORT_RESULTS)/6_final.odb VIEW_SPEF=$$spef \
+	        VIEW_SDC=$(PORT_SHIFT_SDC) VIEW_DIR=$(PORT_VIEWS_DIR) \
+	        $(PNR_SCRIPT) $(PORT_FLOW)/shift_latency.tcl >> $(PORT_VIEWS_DIR)/shift_$$corner.log 2>&1 \
 	        || { tail -20 $(PORT_VIEWS_DIR)/shift_$$corner.log; exit 1; }; \
 	    grep "^shift latency" $(PORT_VIEWS_DIR)/shift_$$corner.log; \
 	done

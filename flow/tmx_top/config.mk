@@ -1,5 +1,5 @@
 TOP_DESIGN = tmx_top
-TOP_BUILD = build/tmx_top
+TOP_BUILD = build/tmx_top$(GRADE_SUFFIX)
 TOP_THREADS = 6
 
 # PLATFORM
@@ -21,15 +21,16 @@ TOP_FAST_LIBS = $(filter-out %FAKE.lib,$(call top_libs,FF)) $(TOP_SRAM_LIB)
 
 # PARTITION VIEWS
 # The partition flow writes these once tmx_port is placed.
-PORT_VIEWS ?= build/tmx_port/views
+PORT_VIEWS ?= build/tmx_port$(GRADE_SUFFIX)/views
 PORT_LEF = $(PORT_VIEWS)/tmx_port.lef
 PORT_SLOW_LIB = $(PORT_VIEWS)/tmx_port_slow.lib
 PORT_FAST_LIB = $(PORT_VIEWS)/tmx_port_fast.lib
 PORT_SHIFT_LATENCY = $(PORT_VIEWS)/tmx_port_shift_slow.latency
 
 # CONSTRAINTS
-TOP_FUNC_SDC = constraints/tmx_top.func.sdc
-TOP_SHIFT_SDC = constraints/tmx_top.shift.sdc
+TOP_FUNC_SDC = constraints/tmx_top$(GRADE_SUFFIX).func.sdc
+TOP_SHIFT_SDC = constraints/tmx_top$(GRADE_SUFFIX).shift.sdc
+TOP_CONFIG = signoff/tmx_top$(GRADE_SUFFIX).toml
 
 # FLOORPLAN
 TOP_SITE = asap7sc7p5t
@@ -79,3 +80,9 @@ TOP_OFFSET_TOLERANCE = 5
 TOP_KLAYOUT_TECH = $(TOP_PLATFORM)/KLayout/asap7.lyt
 TOP_CELL_GDS = $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PORT_GDS = $(PORT_VIEWS)/tmx_port.gds
+
+# SPEED GRADE
+# The grade's own settings follow the released ones and override them.
+ifneq ($(GRADE),)
+include flow/tmx_top/config_$(GRADE).mk
+endif

@@ -1,6 +1,12 @@
 include flow/tmx_top/config.mk
 
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A speed grade synthesizes its own patched copy of the RTL.
+# Its stamps are taken once the copy is made.
+ifneq ($(GRADE),)
+TOP_RTL := $(addprefix $(GRADE_SRC)/,$(TOP_RTL))
+$(call stamp,$(TOP_RTL)): $(GRADE_DESIGN)
+endif
 TOP_NETLIST = $(TOP_BUILD)/synth/tmx_top.v
 include tools/top.mk
 
@@ -39,7 +45,7 @@ $(TOP_BUILD)/floorplan/floorplan.def: $(TOP_NETLIST) $(TOP_BUILD)/floorplan/gene
         $(call stamp,flow/tmx_top/floorplan.tcl flow/tmx_top/pins.tcl flow/tmx_top/pdn.tcl flow/tmx_top/config.mk)
 	$(top_environment) TOP_GENERATED=$(TOP_BUILD)/floorplan/generated.tcl TOP_OUT=$(@D) \
 	    $(TOP_LAYOUT) -log $(@D)/floorplan.log flow/tmx_top/floorplan.tcl > /dev/null
-	python3 flow/tmx_top/power_sources.py check signoff/tmx_top.toml --def $@
+	python3 flow/tmx_top/power_sources.py check $(TOP_CONFIG) --def $@
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.def
 
@@ -126,5 +132,5 @@ picture-eco-top: $(TOP_BUILD)/eco/eco.def
 TOP_EARLY ?= $(TOP_NETLIST)
 
 early-top: $(TOP_EARLY) $(PORT_LEF) $(PORT_SLOW_LIB)
-	python3 flow/tmx_top/power_sources.py check signoff/tmx_top.toml
-	signoff run signoff/tmx_top.toml --early $(TOP_EARLY) --out $(TOP_BUILD)/early
+	python3 flow/tmx_top/power_sources.py check $(TOP_CONFIG)
+	signoff run $(TOP_CONFIG) --early $(TOP_EARLY) --out $(TOP_BUILD)/early

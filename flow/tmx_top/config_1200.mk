@@ -1,0 +1,1 @@
+# SPEED GRADE 1.2 GHZ

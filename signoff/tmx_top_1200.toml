@@ -1,0 +1,174 @@
+include = "signoff/tmx_top_1200.limits.toml"
+
+# The 1.2 GHz grade of the top: release 1.3's function (ECO 1's patched copy of the RTL and bench)
+# with core_clk and rx_clk at 832 ps, on four tmx_port_1200 partitions.
+design = "build/tmx_top_1200/design.json"
+
+[files]
+synth = "build/tmx_top_1200/synth/tmx_top.v"
+def = "build/tmx_top_1200/eco/eco.def"
+gds = "build/tmx_top_1200/final/tmx_top.gds"
+
+# The grade drops into the chip floorplan of release 1.3, so its ports, pins and outline are
+# those of release 1.3's routed ECO top.
+[frozen]
+start = "build/tmx_top_eco1/eco/eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade keeps release 1.3's outline and pins, so that it drops into the same chip floorplan"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmx_top_1200.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmx_top_1200.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# The partition is hardened once and placed four times.
+[[macro]]
+name = "tmx_port"
+lef = "build/tmx_port_1200/views/tmx_port.lef"
+gds = "build/tmx_port_1200/views/tmx_port.gds"
+report = "build/tmx_port_1200/signoff/report.json"
+lib = { slow = "build/tmx_port_1200/views/tmx_port_slow.lib", typical = "build/tmx_port_1200/views/tmx_port_typical.lib", fast = "build/tmx_port_1200/views/tmx_port_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after placement; the RTL ties the scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the bridge takes SEQ and NONSEQ alike, so it decodes htrans[1] alone"
+
+# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
+# The specification budgets the scan ports in shift mode and the functional
+# ports in functional mode. The rest get the same driver and load, the scan
+# inputs what the partition's scan inputs leave after the top's wire in
+# functional mode (constraints/tmx_top_1200.func.sdc), and every port the scan
+# budget in shift mode.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.150]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Nothing samples a scan output in functional mode, so it keeps only 50 ps outside.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.050]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "hold_*"
+modes = ["shift"]
+load_ff = 10.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses u_core_reset_sync, so the tester drives the reset straight to every register and partition; it is held steady while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+reason = "rx reset pins go straight to the partitions, which synchronize them at their rx clock roots; checked at the partition level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req"]
+reason = "bridge request from hclk into core_clk, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "register file acknowledge from core_clk into hclk, four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_addr", "u_ahb.req_write", "u_ahb.req_wdata"]
+reason = "held in hclk from before the request rises until the acknowledge returns; read in core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "held in core_clk while the acknowledge is high; read in hclk only after the synchronized acknowledge"
+
+# POWER
+# Drop points of the chip grid on the top's M7 straps, every 40 um each way and
+# staggered between the rails. flow/tmx_top/power_sources.py writes the lists
+# from the floorplan geometry, leaving out points off the die. The VDD point at
+# (385, 100) falls in the keep-out, where the top has no strap, and is taken at
+# the nearest VDD strap clear of it, (395, 100), as the integration notes ask of
+# the chip grid.
+[power]
+sources.VDD = [
+    ["M7", 25.0, 20.0], ["M7", 25.0, 60.0], ["M7", 25.0, 100.0], ["M7", 25.0, 140.0],
+    ["M7", 25.0, 180.0], ["M7", 65.0, 20.0], ["M7", 65.0, 60.0], ["M7", 65.0, 100.0],
+    ["M7", 65.0, 140.0], ["M7", 65.0, 180.0], ["M7", 105.0, 20.0], ["M7", 105.0, 60.0],
+    ["M7", 105.0, 100.0], ["M7", 105.0, 140.0], ["M7", 105.0, 180.0], ["M7", 145.0, 20.0],
+    ["M7", 145.0, 60.0], ["M7", 145.0, 100.0], ["M7", 145.0, 140.0], ["M7", 145.0, 180.0],
+    ["M7", 185.0, 20.0], ["M7", 185.0, 60.0], ["M7", 185.0, 100.0], ["M7", 185.0, 140.0],
+    ["M7", 185.0, 180.0], ["M7", 225.0, 20.0], ["M7", 225.0, 60.0], ["M7", 225.0, 100.0],
+    ["M7", 225.0, 140.0], ["M7", 225.0, 180.0], ["M7", 265.0, 20.0], ["M7", 265.0, 60.0],
+    ["M7", 265.0, 100.0], ["M7", 265.0, 140.0], ["M7", 265.0, 180.0], ["M7", 305.0, 20.0],
+    ["M7", 305.0, 60.0], ["M7", 305.0, 100.0], ["M7", 305.0, 140.0], ["M7", 305.0, 180.0],
+    ["M7", 345.0, 20.0], ["M7", 345.0, 60.0], ["M7", 345.0, 100.0], ["M7", 345.0, 140.0],
+    ["M7", 345.0, 180.0], ["M7", 385.0, 20.0], ["M7", 385.0, 60.0], ["M7", 385.0, 140.0],
+    ["M7", 385.0, 180.0], ["M7", 395.0, 100.0], ["M7", 425.0, 20.0], ["M7", 425.0, 60.0],
+    ["M7", 425.0, 100.0], ["M7", 425.0, 140.0], ["M7", 425.0, 180.0], ["M7", 465.0, 20.0],
+    ["M7", 465.0, 60.0], ["M7", 465.0, 100.0], ["M7", 465.0, 140.0], ["M7", 465.0, 180.0],
+    ["M7", 505.0, 20.0], ["M7", 505.0, 60.0], ["M7", 505.0, 100.0], ["M7", 505.0, 140.0],
+    ["M7", 505.0, 180.0], ["M7", 545.0, 20.0], ["M7", 545.0, 60.0], ["M7", 545.0, 100.0],
+    ["M7", 545.0, 140.0], ["M7", 545.0, 180.0], ["M7", 585.0, 20.0], ["M7", 585.0, 60.0],
+    ["M7", 585.0, 100.0], ["M7", 585.0, 140.0], ["M7", 585.0, 180.0], ["M7", 625.0, 20.0],
+    ["M7", 625.0, 60.0], ["M7", 625.0, 100.0], ["M7", 625.0, 140.0], ["M7", 625.0, 180.0],
+]
+sources.VSS = [
+    ["M7", 40.0, 40.0], ["M7", 40.0, 80.0], ["M7", 40.0, 120.0], ["M7", 40.0, 160.0],
+    ["M7", 80.0, 40.0], ["M7", 80.0, 80.0], ["M7", 80.0, 120.0], ["M7", 80.0, 160.0],
+    ["M7", 120.0, 40.0], ["M7", 120.0, 80.0], ["M7", 120.0, 120.0], ["M7", 120.0, 160.0],
+    ["M7", 160.0, 40.0], ["M7", 160.0, 80.0], ["M7", 160.0, 120.0], ["M7", 160.0, 160.0],
+    ["M7", 200.0, 40.0], ["M7", 200.0, 80.0], ["M7", 200.0, 120.0], ["M7", 200.0, 160.0],
+    ["M7", 240.0, 40.0], ["M7", 240.0, 80.0], ["M7", 240.0, 120.0], ["M7", 240.0, 160.0],
+    ["M7", 280.0, 40.0], ["M7", 280.0, 80.0], ["M7", 280.0, 120.0], ["M7", 280.0, 160.0],
+    ["M7", 320.0, 40.0], ["M7", 320.0, 80.0], ["M7", 320.0, 120.0], ["M7", 320.0, 160.0],
+    ["M7", 360.0, 40.0], ["M7", 360.0, 80.0], ["M7", 360.0, 120.0], ["M7", 360.0, 160.0],
+    ["M7", 400.0, 40.0], ["M7", 400.0, 80.0], ["M7", 400.0, 120.0], ["M7", 400.0, 160.0],
+    ["M7", 440.0, 40.0], ["M7", 440.0, 80.0], ["M7", 440.0, 120.0], ["M7", 440.0, 160.0],
+    ["M7", 480.0, 40.0], ["M7", 480.0, 80.0], ["M7", 480.0, 120.0], ["M7", 480.0, 160.0],
+    ["M7", 520.0, 40.0], ["M7", 520.0, 80.0], ["M7", 520.0, 120.0], ["M7", 520.0, 160.0],
+    ["M7", 560.0, 40.0], ["M7", 560.0, 80.0], ["M7", 560.0, 120.0], ["M7", 560.0, 160.0],
+    ["M7", 600.0, 40.0], ["M7", 600.0, 80.0], ["M7", 600.0, 120.0], ["M7", 600.0, 160.0],
+]
