@@ -64,9 +64,39 @@ $(PORT_RESULTS)/1_2_yosys.sdc: $(call stamp,$(PORT_FUNC_SDC))
 	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_*
 	cp $(PORT_FUNC_SDC) $@
 
+# The stock flow does not see our settings and hooks, so a change to one removes the results of
+# its stage and of every later one.
+PORT_PLACE_SETTINGS := $(PORT_FLOW)/config.mk $(wildcard $(PORT_FLOW)/config_$(GRADE).mk) $(PORT_FLOW)/pdn.tcl \
+    $(PORT_FLOW)/wire_rc.tcl $(PORT_FLOW)/scan_swap.tcl $(PORT_FLOW)/scan_stitch.tcl
+PORT_CTS_SETTINGS := $(PORT_FLOW)/post_cts.tcl $(PORT_FLOW)/clock_report.tcl
+
+$(PORT_RESULTS)/settings_place.done: $(call stamp,$(PORT_PLACE_SETTINGS))
+	@mkdir -p $(@D)
+	rm -f $(PORT_RESULTS)/2_* $(PORT_RESULTS)/3_* $(PORT_RESULTS)/4_*
+	touch $@
+
+$(PORT_RESULTS)/settings_cts.done: $(call stamp,$(PORT_CTS_SETTINGS))
+	@mkdir -p $(@D)
+	rm -f $(PORT_RESULTS)/4_*
+	touch $@
+
 PORT_FLOW_INPUTS = $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc \
-    $(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk
+    $(PORT_FLOW)/generated/pins.tcl $(PORT_FLOW)/generated/floorplan.mk \
+    $(PORT_RESULTS)/settings_place.done $(PORT_RESULTS)/settings_cts.done
 PORT_KEEP = -o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
+
+# RELEASED PINS
+# A speed grade keeps the released partition's pins: its settings fix them just ahead of the pin
+# placer, which then has none left to place. New pins restart the placement.
+ifneq ($(GRADE),)
+PORT_RELEASED_DEF := build/tmx_port/def/6_final.def
+$(PORT_BUILD)/floorplan/pins.tcl: $(PORT_RELEASED_DEF) $(call stamp,flow/grade/pins.py)
+	@mkdir -p $(@D) $(PORT_RESULTS)
+	python3 flow/grade/pins.py $< > $@.part
+	cmp -s $@.part $@ && rm $@.part || { mv $@.part $@; rm -f $(PORT_RESULTS)/3_*; }
+
+PORT_FLOW_INPUTS += $(PORT_BUILD)/floorplan/pins.tcl
+endif
 
 port-floorplan: $(PORT_FLOW_INPUTS)
 	$(PNR_FLOW) $(PORT_FLOW_ARGS) $(PORT_KEEP) floorplan

@@ -48,6 +48,25 @@ source $::env(PORT_FLOW_DIR)/clock_report.tcl
 report_worst_slack -max
 report_worst_slack -min
 
+# PORT BUFFERS
+# The inputs that PORT_HELD_INPUTS names get a port buffer where the placement stage left them
+# none, and the nets from their pins to the buffers are held, so that repair can neither remove
+# the buffer nor put logic on the pin. Their hold delay then goes behind the buffer.
+if {[info exists ::env(PORT_HELD_INPUTS)]} {
+    foreach port [get_ports $::env(PORT_HELD_INPUTS)] {
+        set name [get_full_name $port]
+        set net [get_nets -of_objects $port]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {!([llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]])} {
+            set label [regsub -all {[^A-Za-z0-9]+} $name _]
+            insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_${label} \
+                -net_name port_${label}
+            puts "post_cts: port buffer on $name"
+        }
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
+
 # REPAIR AT BOTH CORNERS
 repair_timing_helper
 detailed_placement

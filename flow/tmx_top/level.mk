@@ -24,7 +24,8 @@ top_environment = TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" 
     TOP_SRAM_OFFSET=$(TOP_SRAM_OFFSET) TOP_FREEZE_REGISTER='$(TOP_FREEZE_REGISTER)' TOP_FREEZE_OFFSET=$(TOP_FREEZE_OFFSET) \
     TOP_OFFSET_CELL=$(TOP_OFFSET_CELL) TOP_CLOCK_TAP_CELL=$(TOP_CLOCK_TAP_CELL) TOP_OFFSET_CELLS="$(TOP_OFFSET_CELLS)" \
     TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_SHIFT_INPUT_MARGIN=$(TOP_SHIFT_INPUT_MARGIN) TOP_HOLD_CELLS="$(TOP_HOLD_CELLS)" TOP_SHIFT_DELAY_CELL=$(TOP_SHIFT_DELAY_CELL) TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
-    TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_OFFSET_TOLERANCE=$(TOP_OFFSET_TOLERANCE)
+    TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_OFFSET_TOLERANCE=$(TOP_OFFSET_TOLERANCE) \
+    TOP_FIXED_PINS=$(TOP_FIXED_PINS) TOP_PIN_REGISTERS="$(TOP_PIN_REGISTERS)"
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top gds-top check-rx-top picture-top picture-eco-top early-top
 
@@ -41,7 +42,18 @@ $(TOP_BUILD)/floorplan/generated.tcl: $(call stamp,flow/tmx_top/floorplan.py flo
 	mkdir -p $(@D)
 	python3 flow/tmx_top/floorplan.py $@
 
-$(TOP_BUILD)/floorplan/floorplan.def: $(TOP_NETLIST) $(TOP_BUILD)/floorplan/generated.tcl $(PORT_LEF) $(PORT_SLOW_LIB) \
+# RELEASED PINS
+# A speed grade keeps the released top's pins, which its floorplan fixes from that layout.
+ifneq ($(GRADE),)
+TOP_RELEASED_DEF := build/tmx_top_eco1/eco/eco.def
+TOP_FIXED_PINS := $(TOP_BUILD)/floorplan/pins.tcl
+
+$(TOP_FIXED_PINS): $(TOP_RELEASED_DEF) $(call stamp,flow/grade/pins.py)
+	mkdir -p $(@D)
+	python3 flow/grade/pins.py $< > $@.part && mv $@.part $@
+endif
+
+$(TOP_BUILD)/floorplan/floorplan.def: $(TOP_NETLIST) $(TOP_BUILD)/floorplan/generated.tcl $(PORT_LEF) $(PORT_SLOW_LIB) $(TOP_FIXED_PINS) \
         $(call stamp,flow/tmx_top/floorplan.tcl flow/tmx_top/pins.tcl flow/tmx_top/pdn.tcl flow/tmx_top/config.mk)
 	$(top_environment) TOP_GENERATED=$(TOP_BUILD)/floorplan/generated.tcl TOP_OUT=$(@D) \
 	    $(TOP_LAYOUT) -log $(@D)/floorplan.log flow/tmx_top/floorplan.tcl > /dev/null

@@ -1,3 +1,10 @@
+# RELEASED PINS
+# A speed grade keeps the released top's pins, fixed from its layout, so the placer has none left.
+if {[info exists ::env(TOP_FIXED_PINS)] && $::env(TOP_FIXED_PINS) ne ""} {
+    source $::env(TOP_FIXED_PINS)
+    return
+}
+
 # LANE PINS
 # Each lane, rx clock and rx reset port stands on the south edge right under the
 # partition pin that it feeds, on the same layer, so its wire is a straight drop.

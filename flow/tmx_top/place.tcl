@@ -16,6 +16,27 @@ set out $::env(TOP_OUT)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
 
+# PIN REGISTERS
+# TOP_PIN_REGISTERS pairs a port with the registers that must stand beside it, as PORT:PATTERN.
+# Each is moved next to its pin's inner edge once placed, and detailed placement takes it from there.
+if {[info exists ::env(TOP_PIN_REGISTERS)]} {
+    set block [ord::get_db_block]
+    foreach pair $::env(TOP_PIN_REGISTERS) {
+        lassign [split $pair :] port pattern
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+        set registers [get_cells -quiet $pattern]
+        if {[llength $registers] == 0} { error "no register $pattern for $port" }
+        foreach register $registers {
+            [$block findInst [get_full_name $register]] setLocation $x $y
+            puts "place: [get_full_name $register] beside $port"
+        }
+    }
+}
+
 # SCAN CHAINS
 stitch_scan_chains
 write_db $out/global.odb
