@@ -34,9 +34,9 @@ set_output_delay {*}$core_edge -max 355 [get_ports lane_tx*]
 set_output_delay {*}$core_edge -min 0 [get_ports lane_tx*]
 
 # NET BUS AND NET OUT
-# net_bus leaves the top's pin register beside the north pins: clock to output 50 ps and up to 340 um of
-# repeated wire to the farthest partition, 380 ps with margin.
-set_input_delay {*}$core_edge -max 380 [get_ports net_bus*]
+# net_bus leaves the top's pin register beside the north pins: clock to output about 100 ps at SS and up to
+# 340 um of repeated wire to the farthest partition, which measured 392 ps on release 1.3's top.
+set_input_delay {*}$core_edge -max 400 [get_ports net_bus*]
 set_input_delay {*}$core_edge -min 0 [get_ports net_bus*]
 # net_out goes back to the top's pin register at the north edge: about 200 um of wire 180 ps, setup 30 ps.
 set_output_delay {*}$core_edge -max 380 [get_ports net_out*]
@@ -48,8 +48,8 @@ set_output_delay {*}$core_edge -min 0 [get_ports net_out*]
 # latest leaves as margin.
 set_input_delay {*}$core_edge -max 330 [get_ports {sched_word* hist_rdata*}]
 set_input_delay {*}$core_edge -min 130 [get_ports {sched_word* hist_rdata*}]
-# sched_valid comes from a top register near the row's center, up to about 250 um away.
-set_input_delay {*}$core_edge -max 380 [get_ports sched_valid]
+# sched_valid comes from a top register near the row's center, up to about 250 um away, 396 ps on release 1.3's top.
+set_input_delay {*}$core_edge -max 400 [get_ports sched_valid]
 set_input_delay {*}$core_edge -min 0 [get_ports sched_valid]
 # Address, enables and write data: at most 57 um of wire to the SRAM pins (51 ps), SRAM setup with 10% (55 ps),
 # and the SRAM's 60 ps early clock.
@@ -62,7 +62,7 @@ set_output_delay {*}$core_edge -min 0 [get_ports {hist_addr* hist_ce hist_we his
 # core reset go to and from tmx_regs near the row's center.
 set_output_delay {*}$core_edge -max 380 [get_ports {frz_req* sts_*}]
 set_output_delay {*}$core_edge -min 0 [get_ports {frz_req* sts_*}]
-set_input_delay {*}$core_edge -max 380 [get_ports {cfg_* core_rst_n}]
+set_input_delay {*}$core_edge -max 400 [get_ports {cfg_* core_rst_n}]
 set_input_delay {*}$core_edge -min 0 [get_ports {cfg_* core_rst_n}]
 
 # SCAN PORTS

@@ -45,8 +45,9 @@ set_output_delay {*}$scan -min 0 $functional_outputs
 
 # RESET INPUTS
 # The reset synchronizers are bypassed in test mode, so the tester drives the
-# resets directly. They are held steady while the chains shift and need only a
-# bound of one core period.
+# resets directly. They are held steady while the chains shift, so no clock
+# times them, and they keep the longest bound that the specification allows
+# on an asynchronous input, one core period.
 set_max_delay 832 -from [get_ports {core_rst_n rx_rst_n*}]
 # No hold check from a reset pin that stays steady during shift.
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n*}]

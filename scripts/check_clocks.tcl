@@ -48,6 +48,15 @@ if {[llength $offset_pins] != 18} {
     puts "check-clocks: FAIL cannot judge: [expr {[llength $offset_pins] / 2}] offset sinks found, 9 expected"
     exit 1
 }
+# A grade's late registers, when it names them, are offset sinks too.
+if {[info exists ::env(FLAT_LATE_REGISTERS)] && $::env(FLAT_LATE_REGISTERS) ne ""} {
+    set late_pins [get_pins -of_objects [get_cells -quiet $::env(FLAT_LATE_REGISTERS)] -filter "name == CLK"]
+    if {[llength $late_pins] == 0} {
+        puts "check-clocks: FAIL cannot judge: no late register $::env(FLAT_LATE_REGISTERS)"
+        exit 1
+    }
+    foreach pin $late_pins { lappend offset_pins [get_full_name $pin] $::env(FLAT_LATE_OFFSET) }
+}
 set offset_names [dict keys $offset_pins]
 
 proc sinks {clock} {

@@ -37,7 +37,22 @@ foreach pin [get_pins -of_objects $freeze -filter "direction == input"] {
 if {[llength $freeze_clock] != 1} {
     fail "$::env(FLAT_FREEZE_REGISTER) has [llength $freeze_clock] clock pins, 1 expected"
 }
-lappend sinks [list [lindex $freeze_clock 0] $::env(FLAT_FREEZE_OFFSET) capture]
+lappend sinks [list [lindex $freeze_clock 0] $::env(FLAT_FREEZE_OFFSET) capture $freeze_data]
+
+# A grade's late registers, when it names them, capture late like the freeze register.
+if {[info exists ::env(FLAT_LATE_REGISTERS)] && $::env(FLAT_LATE_REGISTERS) ne ""} {
+    set late [get_cells -quiet $::env(FLAT_LATE_REGISTERS)]
+    if {$late eq ""} { fail "no late register $::env(FLAT_LATE_REGISTERS)" }
+    foreach register $late {
+        set clock {}
+        set data {}
+        foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+            if {[sta::is_clock $pin]} { lappend clock $pin } else { lappend data $pin }
+        }
+        if {[llength $clock] != 1} { fail "[get_full_name $register] has [llength $clock] clock pins, 1 expected" }
+        lappend sinks [list [lindex $clock 0] $::env(FLAT_LATE_OFFSET) capture $data]
+    }
+}
 set sink_names [lmap sink $sinks { get_full_name [lindex $sink 0] }]
 
 # BALANCED LATENCY
@@ -64,7 +79,7 @@ puts [format "offset-table: balanced core_clk latency %.1f ps at SS, %.1f ps at 
 puts [format "offset-table: %-32s %7s %7s %7s %8s %8s  %s" sink target SS FF "hold FF" "offset" "worst hold path at FF"]
 set rows {}
 foreach sink $sinks {
-    lassign $sink pin target side
+    lassign $sink pin target side data_pins
     set name [get_full_name $pin]
     foreach scene {slow fast} {
         set offset($scene) [expr {[arrival $pin $scene] - $balanced($scene)}]
@@ -72,7 +87,7 @@ foreach sink $sinks {
     if {$side eq "launch"} {
         set path [lindex [find_timing_paths -path_delay min -scene fast -from $pin -sort_by_slack -group_path_count 1] 0]
     } else {
-        set path [lindex [find_timing_paths -path_delay min -scene fast -to $freeze_data -sort_by_slack -group_path_count 1] 0]
+        set path [lindex [find_timing_paths -path_delay min -scene fast -to $data_pins -sort_by_slack -group_path_count 1] 0]
     }
     if {$path eq ""} { fail "no hold path $side at $name at FF" }
     set slack [sta::time_sta_ui [$path slack]]

@@ -46,7 +46,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "net_bus*"
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -81,21 +81,21 @@ load_ff = 4.0
 [[timing.port]]
 name = "sched_valid"
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -155,7 +155,8 @@ check-targets-top: check-sources-top
 # A top without its tree gives no insertion delay to judge. The partitions'
 # own trees are still measured from their pins, and the check fails.
 CHECK_CLOCK_ENV = $(CHECK_FLAT_ENV) FLAT_SDC=$(TOP_FUNC_SDC) FLAT_SRAM_MASTER=$(TOP_SRAM_MASTER) \
-    FLAT_SRAM_OFFSET=$(TOP_SRAM_OFFSET) FLAT_FREEZE_REGISTER='$(TOP_FREEZE_REGISTER)' FLAT_FREEZE_OFFSET=$(TOP_FREEZE_OFFSET)
+    FLAT_SRAM_OFFSET=$(TOP_SRAM_OFFSET) FLAT_FREEZE_REGISTER='$(TOP_FREEZE_REGISTER)' FLAT_FREEZE_OFFSET=$(TOP_FREEZE_OFFSET) \
+    FLAT_LATE_REGISTERS='$(TOP_LATE_REGISTERS)' FLAT_LATE_OFFSET=$(TOP_LATE_OFFSET)
 check-clocks: flat-top-view
 	@tree=1; case "$(CHECK_TOP_SIGNED)$(CHECK_TOP_DEF)" in *placed.def) tree=0;; esac; \
 	    [ $$tree = 1 ] || echo "check-clocks: FAIL $(CHECK_TOP) has no clock tree in $(CHECK_TOP_DEF), only the partitions' own trees count"; \

@@ -3,7 +3,7 @@
 # a released target on the grade's constraints, design files, settings and build folders.
 grade_period_1200 := 0.832
 
-.PHONY: grade-sources signoff-1200 signoff-grade handoff-1200 ci-function-1200 hazard-1200
+.PHONY: grade-sources signoff-1200 signoff-grade handoff-1200 ci-function-1200 hazard-1200 hazard-grade
 
 # PATCHED COPIES
 # The grade's top is release 1.3's function, so ECO 1's patches are applied to its copy of rtl/ and
@@ -58,3 +58,31 @@ handoff-1200:
 ci-function-1200:
 	$(MAKE) --no-print-directory GRADE=1200 grade-sources
 	signoff run signoff/tmx_top_1200.toml --only lock,design,bench --out build/ci/function_1200
+
+# LINK LATENCY AT THE GRADE'S CLOCK
+# The queue and receive buffer are sized in cycles, so the two-block bench runs at the grade's
+# period, on its patched copy, with queue_limit left at its reset value, at both latencies.
+hazard-1200:
+	$(MAKE) --no-print-directory GRADE=1200 grade-sources
+	$(MAKE) --no-print-directory GRADE=1200 hazard-grade
+
+hazard-grade:
+	@mkdir -p $(TOP_BUILD)/hazard
+	@$(DESIGN_FILES) $(GRADE_DESIGN) > $(TOP_BUILD)/hazard/files.f
+	@printf '%s\n' $(addprefix $(GRADE_SRC)/,$(PAIR_BENCH_FILES)) >> $(TOP_BUILD)/hazard/files.f
+	@status=0; \
+	for latency in $(PAIR_LATENCIES); do \
+	    log=$(TOP_BUILD)/hazard/L$$latency.log; \
+	    start=$$(date +%s); \
+	    $(call SIM_RUN,$(TOP_BUILD)/hazard/files.f,tmx_pair_tb,$(PAIR_CELLS),+link_latency=$$latency \
+	        +period_ns=$(grade_period_$(GRADE)) $(HAZARD_PLUSARGS)) > $$log 2>&1; \
+	    code=$$?; \
+	    grep -E "^receive payload buffer|^lead of A|^BENCH (PASS|FAIL)" $$log; \
+	    if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "hazard-$(GRADE): passes at L=$$latency, $(grade_period_$(GRADE)) ns, in $$(( $$(date +%s) - start )) s, log $$log"; \
+	    else \
+	        echo "hazard-$(GRADE): FAIL at L=$$latency (exit $$code), log $$log"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status

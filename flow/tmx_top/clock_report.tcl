@@ -93,6 +93,12 @@ proc offset_pins {} {
     }
     lappend pins [get_full_name [get_pins -of_objects [get_cells $::env(TOP_FREEZE_REGISTER)] -filter "name == CLK"]] \
         $::env(TOP_FREEZE_OFFSET)
+    if {[info exists ::env(TOP_LATE_REGISTERS)] && $::env(TOP_LATE_REGISTERS) ne ""} {
+        foreach pin [get_pins -of_objects [get_cells $::env(TOP_LATE_REGISTERS)] -filter "name == CLK"] {
+            lappend pins [get_full_name $pin] $::env(TOP_LATE_OFFSET)
+        }
+    }
+    return $pins
 }
 
 # SHIFT MODE BALANCE

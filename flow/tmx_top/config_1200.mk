@@ -4,3 +4,15 @@
 # The hold network's budget leaves the block 327 ps at 832 ps, against 381 at 888, so its two port
 # registers stand beside their pins.
 TOP_PIN_REGISTERS = hold_in:u_freeze.hold_in_q* hold_out:u_freeze.hold_out*
+
+# REPAIR
+# The final shift-mode pass leaves alone the cells of functional paths with less than this setup
+# slack at SS, since the top alone reads about 6 ps more than the flat timing on the hold network.
+TOP_SETUP_GUARD = 25
+
+# CLOCK TREE
+# The register file's read-back registers are clocked late. At 832 ps the reads from the farthest
+# schedule SRAM and from the partitions' status reach them through the read mux 20 to 40 ps short,
+# and they send on only into hclk, under a bound that ignores clock latency.
+TOP_LATE_REGISTERS = u_regs.ack_rdata*
+TOP_LATE_OFFSET = 60

@@ -316,7 +316,35 @@ set best [tune_offset $buffer "" $freeze_pin [expr {$balanced + $::env(TOP_FREEZ
 puts [format "freeze register: %s, %+.1f ps off the target" [lindex $best 2] [lindex $best 0]]
 lappend offset_pins $freeze_pin $::env(TOP_FREEZE_OFFSET)
 
+# LATE REGISTERS
+# TOP_LATE_REGISTERS, when set, are clocked late by TOP_LATE_OFFSET, one offset buffer for the
+# group's registers on each leaf net, so that each keeps its place on the tree.
+set late_buffers {}
+if {[info exists ::env(TOP_LATE_REGISTERS)] && $::env(TOP_LATE_REGISTERS) ne ""} {
+    set late_pins [get_pins -of_objects [get_cells $::env(TOP_LATE_REGISTERS)] -filter "name == CLK"]
+    set by_net {}
+    foreach pin $late_pins {
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    set index 0
+    dict for {net pins} $by_net {
+        set buffer [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(TOP_OFFSET_CELL) \
+            -buffer_name late_clock$index -net_name late_clock$index]]
+        set best [tune_offset $buffer "" [lindex $pins 0] [expr {$balanced + $::env(TOP_LATE_OFFSET)}] \
+            $::env(TOP_OFFSET_CELLS) {{0 "" 0 0}}]
+        puts [format "late registers on %s: %d, %s, %+.1f ps off the target" $net [llength $pins] [lindex $best 2] [lindex $best 0]]
+        dict set late_buffers $buffer [lindex $pins 0]
+        foreach pin $pins { lappend offset_pins $pin $::env(TOP_LATE_OFFSET) }
+        incr index
+    }
+}
+
 set balanced [dict get [report_clock_tree $offset_pins] core_clk partitions_slow]
+dict for {buffer pin} $late_buffers {
+    unset_dont_touch [get_cells $buffer]
+    set best [tune_offset $buffer "" $pin [expr {$balanced + $::env(TOP_LATE_OFFSET)}] $::env(TOP_OFFSET_CELLS) {{0 "" 0 0}}]
+    puts [format "%s again: %s, %+.1f ps off the target" $buffer [lindex $best 2] [lindex $best 0]]
+}
 dict for {buffer entry} $sram_taps {
     lassign $entry tap pin ranked
     unset_dont_touch [get_cells [list $buffer $tap]]

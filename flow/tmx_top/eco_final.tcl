@@ -38,6 +38,24 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco final %s: setup %.1f ps, hold %.1f ps on the extracted wires, %d offset buffers retuned" \
     $mode $setup $hold $retuned]
 
+# SETUP GUARD
+# With TOP_SETUP_GUARD (ps), the functional pass lists the gates and buffers on paths left with less
+# setup slack than that at SS, and the shift pass holds those cells and their nets, so that its hold
+# repair does not spend the functional margin (it once turned a buffer on hold_in's path into a
+# hold cell, 25 ps at SS, where shift mode kept 22 ps of hold).
+set guard_file $out/setup_guard.txt
+set guarded {}
+if {$mode eq "shift" && [info exists ::env(TOP_SETUP_GUARD)] && $::env(TOP_SETUP_GUARD) ne ""} {
+    set channel [open $guard_file]
+    set guarded [read -nonewline $channel]
+    close $channel
+    foreach name $guarded {
+        set_dont_touch [get_cells $name]
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $name]]]
+    }
+    puts "eco final shift: [llength $guarded] cells on setup-critical functional paths held"
+}
+
 if {$retuned || $hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGIN))} {
     remove_fillers
     global_route -start_incremental
@@ -70,6 +88,29 @@ if {$retuned || $hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGI
 }
 
 if {$mode eq "shift"} { set_input_delay {*}$reference -min 0 [get_ports scan_in*] }
+
+foreach name $guarded {
+    unset_dont_touch [get_cells $name]
+    unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $name]]]
+}
+if {$mode eq "func" && [info exists ::env(TOP_SETUP_GUARD)] && $::env(TOP_SETUP_GUARD) ne ""} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(TOP_SETUP_GUARD) -group_path_count 100000 \
+            -endpoint_path_count 1 -corner slow] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set master [[$block findInst [get_full_name $cell]] getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            lappend cells [get_full_name $cell]
+        }
+    }
+    set cells [lsort -unique $cells]
+    set channel [open $guard_file w]
+    puts $channel $cells
+    close $channel
+    puts "eco final func: [llength $cells] cells on paths under $::env(TOP_SETUP_GUARD) ps of setup slack"
+}
 
 # SAVE
 # The DEF is written before extraction, which drops the router's patches.

@@ -17,22 +17,45 @@ set out $::env(TOP_OUT)
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
 
 # PIN REGISTERS
-# TOP_PIN_REGISTERS pairs a port with the registers that must stand beside it, as PORT:PATTERN.
-# Each is moved next to its pin's inner edge once placed, and detailed placement takes it from there.
+# TOP_PIN_REGISTERS pairs a port with the register that must stand beside it, as PORT:PATTERN.
+# Once placed, the register and the gates between it and its pin (up to three deep, buffers aside)
+# are moved next to the pin's inner edge, and detailed placement takes them from there.
+proc pin_path_cells {net register depth forward} {
+    if {$depth == 0 || $net eq "NULL"} { return {} }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {$forward != [$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $register} { return [list $register] }
+        if {[[$inst getMaster] isSequential]} continue
+        set step [expr {[string match BUF* [[$inst getMaster] getName]] ? 0 : 1}]
+        foreach pin [$inst getITerms] {
+            if {$forward != [$pin isOutputSignal] || [$pin getSigType] ne "SIGNAL"} continue
+            set beyond [pin_path_cells [$pin getNet] $register [expr {$depth - $step}] $forward]
+            if {[llength $beyond]} { set found [concat $found [list $inst] $beyond] }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 if {[info exists ::env(TOP_PIN_REGISTERS)]} {
     set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set inset [expr {2 * [$block getDbUnitsPerMicron]}]
     foreach pair $::env(TOP_PIN_REGISTERS) {
         lassign [split $pair :] port pattern
-        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-        set core [$block getCoreArea]
-        set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+        set bterm [$block findBTerm $port]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
         set registers [get_cells -quiet $pattern]
-        if {[llength $registers] == 0} { error "no register $pattern for $port" }
-        foreach register $registers {
-            [$block findInst [get_full_name $register]] setLocation $x $y
-            puts "place: [get_full_name $register] beside $port"
+        if {[llength $registers] != 1} { error "$pattern names [llength $registers] registers for $port, not one" }
+        set register [$block findInst [get_full_name $registers]]
+        set cells [pin_path_cells [$bterm getNet] $register 4 [expr {[$bterm getIoType] eq "INPUT"}]]
+        if {[lsearch $cells $register] < 0} { error "no path of up to three gates and any buffers from $port to $pattern" }
+        foreach inst $cells {
+            $inst setLocation $x $y
+            puts "place: [$inst getName] beside $port"
         }
     }
 }

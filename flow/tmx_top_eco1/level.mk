@@ -1,6 +1,8 @@
 # FUNCTIONAL ECO 1
 # queue_limit resets to 29. rtl/ and tb/ stay as frozen: the patches in eco/ are applied
 # to copies here, and the layout starts from the frozen top's routed database.
+# A speed grade reads the ECO's top as built here, so none of these rules stand in its builds.
+ifeq ($(GRADE),)
 include flow/tmx_top/config.mk
 
 ECO_BUILD := build/tmx_top_eco1
@@ -101,3 +103,5 @@ eco1-check-rx: $(ECO_BUILD)/eco/eco.def
 
 print-eco1-%:
 	@echo '$($*)'
+
+endif
