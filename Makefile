@@ -20,7 +20,7 @@ include $(wildcard flow/*/level.mk)
 
 .PHONY: ci ci-function-top ci-function-port ci-early-top
 
-CI_TARGETS := model-selftest ci-function-top ci-function-eco1 eco1-hazard proof-queue-eco1 ci-function-port ci-port eq-port check-floorplan early-port ci-early-top
+CI_TARGETS := model-selftest ci-function-top ci-function-eco1 ci-function-1200 eco1-hazard hazard-1200 proof-queue-eco1 ci-function-port ci-port eq-port check-floorplan early-port ci-early-top
 
 ci:
 	python3 scripts/run_ci.py $(CI_TARGETS)

@@ -12,3 +12,6 @@ export PORT_HELD_INPUTS = rx_rst_n
 # scan clock, which reaches each copy on a plain net, arrived at the rx registers over 95 ps in shift
 # mode. One mux keeps both clocks on the one balanced tree below it.
 CTS_ARGS += -no_gate_clones
+# The rx tree's delay buffers stop at the count that comes nearest the 350 ps target: the sixth
+# buffer took the routed tree to 366.7 ps, outside the 15 ps tolerance.
+export PORT_RX_NEAREST = 1

@@ -31,10 +31,15 @@ proc rx_mean_latency {} {
 set delay_buffers 0
 # The routed tree reaches its registers about 15 ps sooner than this estimate, so the
 # estimate is taken up to the 350 ps target itself.
-while {[rx_mean_latency] < 350 && $delay_buffers < 12} {
+# With PORT_RX_NEAREST, a buffer goes in only if the step that the last one made would bring the
+# estimate nearer the target, since a whole step overshot it by 22 ps once routed.
+set step 0.0
+while {[set before [rx_mean_latency]] < 350 && $delay_buffers < 12} {
+    if {[info exists ::env(PORT_RX_NEAREST)] && $step > 0 && $before + $step - 350 > 350 - $before} break
     insert_buffer -net rx_clk -buffer_cell BUFx2_ASAP7_75t_R -buffer_name rx_clk_delay -net_name rx_clk_delay
     incr delay_buffers
     estimate_parasitics -placement
+    set step [expr {[rx_mean_latency] - $before}]
 }
 puts [format "post_cts: %d buffers ahead of the rx clock mux, mean rx latency %.1f ps" $delay_buffers [rx_mean_latency]]
 
