@@ -7,3 +7,6 @@ grade_place_5,eco,1.2,0.0,9.0,,,,scan clock wire to the rx mux held too; rx regi
 grade_place_6,eco,1.9,0.0,7.3,,,,run 4 again; the rx registers' shift-mode latency spreads 95 ps behind 21 copies of the rx clock mux
 grade_place_7,eco,30.0,0.0,7.7,,,5741.8,one rx clock mux (no gate copies); shift-mode spread 6 ps; nothing to repair in func mode
 grade_signoff_1,signoff,42.9,0.0,8.3,,0,5741.8,layout of grade_place_7; SIGNOFF PASS (28 passed); IR 0.62%; power 8.39 mW on the workload
+grade_place_8,eco,39.2,0.0,10.7,,,,"net_bus, sched_valid, cfg and core reset budgets back at 400 ps, as measured on release 1.3's top"
+grade_signoff_2,signoff,51.5,0.0,10.7,,0,5721.1,"layout of grade_place_8; SIGNOFF PASS; rx_clk arrives at 366.7 ps, outside 350 +- 15, behind 6 delay buffers"
+grade_place_9,eco,53.4,0.0,10.7,,,,"rx delay buffers stop at the count nearest 350 ps: 5 buffers, estimate 349.6 ps"

@@ -100,7 +100,9 @@ if {$mode eq "func" && [info exists ::env(TOP_SETUP_GUARD)] && $::env(TOP_SETUP_
         foreach pin [[$path_end path] pins] {
             set cell [get_cells -quiet -of_objects $pin]
             if {$cell eq ""} continue
-            set master [[$block findInst [get_full_name $cell]] getMaster]
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL"} continue
+            set master [$inst getMaster]
             if {[$master isSequential] || [$master isBlock]} continue
             lappend cells [get_full_name $cell]
         }
