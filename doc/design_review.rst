@@ -553,3 +553,127 @@ levels is in the README and the run records.
        reset
      - accepted, specified, passes
 
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan's section Speed grade 1.2 GHz and the grade's limits were reviewed
+before they were locked, rows G1 to G5. The plan's own section for the grade
+(starting point, fixes and headroom) was then reviewed once against the
+requirements, the budgets and the baseline, apart from its writing, rows H1
+to H6. That review came after the grade's first layout runs of the
+partition and the top (run record Speed grade 1.2 GHz), not before them, and
+before the runs that were signed off.
+
+.. list-table:: Speed grade reviews
+   :header-rows: 1
+   :widths: 5 29 9 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - G1
+     - The sign-off runs the bench at the period of the design file's first
+       clock, so with the released design files the grade's workload, power
+       and IR would run at 888 ps.
+     - serious
+     - Each grade configuration names a design file of its own with its
+       clocks at 832 ps (``designs/tmx_port_1200.json``, and the top's made
+       by ``flow/grade/design.py`` on ECO 1's patched copy).
+     - the grade's bench in CI (``make ci-function-1200``) and the
+       partition's sign-off: workload, power and IR at 832 ps
+     - fixed, passes: ``net_gbps`` 115.38, partition power 8.29 mW and drop
+       0.60% at 832 ps
+   * - G2
+     - At 833 ps the bench's half period cannot be drawn on its 1 ps grid.
+     - serious
+     - The grade runs at 832 ps, each half period 416 ps.
+     - the workload run at both levels
+     - fixed, passes: 115.38 Gb/s against 115.2
+   * - G3
+     - Build folders, flow names and own checks tied to the released names
+       would make the grade overwrite release 1.3 or time it against the
+       released partition.
+     - serious
+     - ``make GRADE=1200`` gives every level, check and hand-off its own
+       build folder, constraints, design file and configuration; the frozen
+       tables read the released layouts, and the released targets' commands
+       are unchanged (compared by dry runs).
+     - the grade's layouts and own checks in the working build, which print
+       the files that they read
+     - fixed; the run from a clean checkout (``make signoff-1200``) is part
+       of release 1.4 and has not been made
+   * - G4
+     - The partition's worst path at 888 ps was a budget (``scan_in``, about
+       -19 ps at 832 ps), which sizing cannot remove.
+     - serious
+     - The partition's budgets were derived again at 832 ps (plan, section
+       Port budgets of the partition): the functional scan inputs at 300 ps,
+       the outputs into top registers at 380 ps, and the inputs from top
+       registers kept at 400 ps as measured (row H3).
+     - the partition's sign-off at 832 ps
+     - fixed, passes: ``tmx_port_1200`` SIGNOFF PASS, setup +53.9 ps
+   * - G5
+     - A link qualified in nanoseconds for the 1.125 GHz grade can exceed
+       the grade's 24 cycles, which are 20.0 ns at 832 ps.
+     - serious
+     - The grade supports L up to 24 cycles, 20.0 ns; the integration notes
+       give the figure per grade, and the two-block bench runs at 832 ps.
+     - ``make hazard-1200`` (in CI)
+     - fixed, passes: peak 32 of 34 entries at L = 24 and 34 at L = 12, at
+       the reset ``queue_limit``
+   * - H1
+     - The section's fix for the shift-mode reset path (-22.5 ps against
+       the one-period bound) was a repair that no pass makes, since the
+       top's shift-mode passes repair hold alone.
+     - serious
+     - The path is placed and repaired at 832 ps in functional mode and
+       judged flat and at sign-off; the constraint's comment now gives its
+       reason without a running core clock.
+     - the grade's flat shift-mode timing and its sign-off
+     - see the run record
+   * - H2
+     - The drop estimate scaled the logic's current (1.07), but the worst
+       point is at an SRAM whose current grows by 1.08, about 1.99% of 2%,
+       and the fallback would have widened the M7 straps, which are the
+       top's frozen supply pins.
+     - serious
+     - The estimate is restated, the grid is kept, and any reinforcement
+       goes below M7 in straps that are not pins.
+     - the grade's sign-off ``ir``
+     - see the run record
+   * - H3
+     - The top's measured share of the ``net_bus`` and ``sched_valid``
+       budgets is 392 and 396 ps, over the 380 ps first planned, because the
+       top's registers take about 100 ps from clock to output at SS.
+     - minor
+     - Those budgets stay at 400 ps, from the measured paths.
+     - the partition's sign-off at 400 ps and the flat timing
+     - fixed, passes (partition setup +53.9 ps)
+   * - H4
+     - The hold claim left out the top timed alone, where the lane and rx
+       scan ports fail as the released tool rows do, and the grade's pending
+       rows were not planned.
+     - minor
+     - The claim is limited to flat timing, and the grade's top restates the
+       three tool rows with its own figures and stand-ins.
+     - ``signoff/pending``, ``make GRADE=1200 check-rx-top``
+     - see the run record
+   * - H5
+     - The baseline table's fix column named budgets that do not change,
+       called the lane inputs' hold cells shift-mode ones, and lacked the
+       scan shift and the resets and synchronizers classes.
+     - minor
+     - The table was corrected and the two rows added.
+     - the plan
+     - fixed
+   * - H6
+     - The section gave neither the grade's link limit (20.0 ns) nor its
+       throughput goal.
+     - minor
+     - Both are in the plan's section and the integration notes.
+     - the plan, the integration notes
+     - fixed

@@ -943,6 +943,59 @@ Every partition output comes straight from a register, so the outputs need
 far less than what is left. The SRAM's 50 ps input hold is covered by its
 early clock, so we expect no hold buffers on ``hist_*``.
 
+At 832 ps the partition keeps 807 ps less the top's share, 54 ps less than
+at 888 ps, and the top's share is the same wire in picoseconds. The inputs
+from top registers keep the top's share as measured on release 1.3's top,
+with the registers' clock to output of about 100 ps at SS rather than the
+50 ps estimated above: ``net_bus`` took 392 ps and ``sched_valid`` 396 ps
+from the mean arrival, so both stay at 400 ps. The outputs into top
+registers take far less than 380 ps, and the functional scan inputs are
+idle, so those budgets give the partition the time back. The SRAM, lane,
+shift-mode and history-output budgets are physical or the requirements',
+and they stay.
+
+.. list-table:: Partition budgets of the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 30 14 30 26
+
+   * - Ports
+     - Budget
+     - Top's path and margin
+     - Left to the partition
+   * - ``net_bus``
+     - 400 ps
+     - 392 ps measured on release 1.3's top, to the far partition
+     - 407 ps
+   * - ``sched_valid``, ``cfg_*``, ``core_rst_n``
+     - 400 ps
+     - 396 ps measured for ``sched_valid``
+     - 407 ps
+   * - ``net_out``, ``frz_req``, ``sts_*``, ``scan_out`` (func)
+     - 380 ps
+     - at most about 230 ps of wire, gate and setup (above)
+     - 427 ps
+   * - ``scan_in`` (func)
+     - 300 ps
+     - 140 ps of wire from the north pin, 150 ps outside the top (250 at
+       888 ps), since the chains idle in this mode
+     - 507 ps
+   * - ``sched_word``, ``hist_rdata``
+     - 330 ps, earliest 130 ps
+     - unchanged
+     - 477 ps
+   * - ``hist_*`` outputs
+     - 200 ps
+     - unchanged
+     - 607 ps
+   * - ``lane_rx``, ``lane_tx``
+     - 355 ps
+     - the requirement's
+     - 452 ps
+   * - every port, shift mode
+     - 4 ns
+     - the requirement's
+     - 5.7 ns
+
 
 Targets
 -------
@@ -1104,6 +1157,277 @@ top by a scripted stage (``flow/tmx_top_eco1``): 24 cells in, 24 out and 93
 nets routed again, with every other cell, wire and the clock tree as in
 release 1.2. It has a sign-off configuration of its own with the top's
 limits, and it is the top that ships from release 1.3 on.
+
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade is release 1.3's block with core_clk and rx_clk at 832 ps,
+built beside the 1.125 GHz grade. Its configurations are ``tmx_port_1200``
+and ``tmx_top_1200``, with design files, constraints, settings and build
+folders of their own (``make GRADE=1200`` runs any layout or check target on
+them, and ``make signoff-1200`` builds and signs off both levels). The top's
+design file names ECO 1's patched copy of the RTL and bench. Modules,
+instances, clocks and ports keep the released names, and each level keeps
+release 1.3's die, pins and pin order, which the sign-off's frozen table
+holds against the released layouts.
+
+Starting point
+~~~~~~~~~~~~~~
+
+``make baseline-1200`` times release 1.3's partition and ECO top at 832 ps
+and 25 ps of setup uncertainty, on their sign-off netlists and parasitics,
+with the released constraints otherwise unchanged (run record Speed grade
+1.2 GHz, baseline). At 888 ps the same run gives the released flat figures,
++21.3 ps setup and +11.2 ps hold. Setup is at SS, hold at SS and FF; times
+are in ps and each row gives the worst path of its class. Hold passes in
+every class at both corners and in both modes, at least +10.0 ps at FF, so
+the table shows setup.
+
+.. list-table:: Partition at 832 ps, functional mode, per copy
+   :header-rows: 1
+   :widths: 20 10 8 40 22
+
+   * - Class
+     - Setup
+     - Failing
+     - Worst path
+     - Fix
+   * - deskew and elastic write (rx_clk)
+     - +139.5
+     - 0
+     - rx reset synchronizer to ``u_deskew.flit``, 11 cells
+     - none needed
+   * - elastic read
+     - +92.9
+     - 0
+     - ``read_bin`` to ``read_flit``, 10 cells
+     - none needed
+   * - checker CRC
+     - +0.5
+     - 0
+     - ``u_elastic.read_flit`` to ``u_checker.tries``, 19 cells, 752 ps of
+       cells and 3 of wire
+     - repair at 832 ps (sizing, threshold)
+   * - scatter crossbar and queue
+     - +9.6
+     - 0
+     - ``buffer_head`` to ``u_scatter.net_out``, 12 cells
+     - repair at 832 ps
+   * - gather crossbar
+     - +51.0
+     - 0
+     - ``u_checker.link_data`` to a gather entry's clock-gate enable
+     - none needed
+   * - framer CRC and history write
+     - -4.2
+     - 6
+     - ``u_elastic.read_flit`` to ``u_framer.walk``, 16 cells, 765 ps of
+       cells and 4 of wire
+     - repair at 832 ps
+   * - freeze request registers
+     - -2.0
+     - 1
+     - ``u_elastic.read_flit`` to ``frz_req``, 17 cells
+     - repair at 832 ps
+   * - replay read (``hist_rdata``)
+     - +233.4
+     - 0
+     - budget 330 and 5 cells, 4 of them hold buffers
+     - none needed
+   * - ``lane_rx`` in
+     - +18.6
+     - 0
+     - budget 355, then 10 buffers, 9 of them hold buffers
+     - none, the budget is the requirement's
+   * - ``net_bus`` in
+     - -1.4
+     - 2
+     - budget 400, 6 cells into a gather entry
+     - repair at 832 ps; the budget stays 400 (section Port budgets of the
+       partition)
+   * - ``cfg_*`` in
+     - -5.4
+     - 1
+     - budget 400, ``cfg_queue_limit`` through 8 cells to ``frz_req``
+     - repair at 832 ps
+   * - ``scan_in`` in
+     - -17.5
+     - 2
+     - budget 400, 10 buffers, 9 of them for shift-mode hold, into a deskew
+       register's scan input
+     - budget derived again (300)
+   * - other inputs (``sched_*``, ``core_rst_n``, ``rx_rst_n``)
+     - +110.6
+     - 0
+     - ``sched_valid``, budget 400
+     - none needed, budgets unchanged
+   * - outputs (``lane_tx``, ``net_out``, ``hist_*``, ``frz_req``,
+       ``sts_*``, ``scan_out``)
+     - +79.6
+     - 0
+     - ``sts_*``, budget 400, 3 cells
+     - ``net_out``, ``frz_req``, ``sts_*`` and ``scan_out`` at 380 ps,
+       the rest unchanged
+
+Shift mode passes in the partition, with setup above +5.3 ns and hold at
+least +10.0 ps at FF.
+
+.. list-table:: Top at 832 ps, flat with the partition behind each copy
+   :header-rows: 1
+   :widths: 20 10 8 40 22
+
+   * - Class
+     - Setup
+     - Failing
+     - Worst path
+     - Fix
+   * - hold network in and out
+     - -32.7
+     - 1
+     - ``hold_in`` to ``u_freeze.hold_in_q``: budget 480, the reference
+       clock at 643.5 late and the capture clock at 566.8 early (77 ps of
+       derates), then 249 ps of cells (three repeaters, since the register
+       stands far from its pin, and three hold buffers) and 12 of wire
+     - the two port registers placed beside their pins, with the gates
+       between
+   * - net bus in and out
+     - +21.0
+     - 0
+     - ``net_bus_q`` to a gather entry in ``u_port0``, 13 cells, 8 of them
+       repeaters
+     - none needed
+   * - schedule and history reads
+     - -18.4
+     - 1
+     - ``u_sched3`` read data to ``u_regs.ack_rdata``, 12 cells, 7 of them
+       repeaters, 47 ps of wire; the reads into the partitions pass with
+       their 330 ps budget inside the partition (+248.5 and +233.4)
+     - repair at 832 ps, and ``u_regs`` is placed by the flow
+   * - register bridge
+     - -8.5
+     - 1
+     - a partition's CRC error count to ``u_regs.ack_rdata``, 15 cells
+     - repair at 832 ps
+   * - freeze register
+     - +70.8
+     - 0
+     - a partition's ``frz_req`` to ``u_freeze.freeze``, with its 60 ps late
+       offset
+     - none needed
+   * - SRAM writes, sequencer, resets
+     - +39.9
+     - 0
+     - ``u_regs.sched_wdata`` to ``u_sched3``
+     - none needed
+   * - lanes and scan ports
+     - +8.0
+     - 0
+     - ``scan_in`` to a deskew register's scan input
+     - budget derived again (top 150, partition 300)
+   * - resets and synchronizers
+     - +112.5
+     - 0
+     - the synchronized core reset into the top's registers; the
+       partitions' crossings, bounded at one period, keep +480.6
+     - none needed
+   * - scan shift (shift mode)
+     - hold +12.4 at FF
+     - 0
+     - every chain, at 10 ns
+     - none needed
+   * - shift-mode resets
+     - -22.5
+     - 5
+     - ``core_rst_n`` to ``net_bus_q`` in shift mode, 783 ps through 21
+       cells against the reset's one-period bound, now 832
+     - placement and repair at 832 ps, since no pass repairs setup in shift
+       mode; judged flat and at sign-off
+
+These are flat figures. Timed alone, the top also fails its lane and rx scan
+ports (lanes -148.7 ps hold at SS), because there the rx clocks reach no
+register and the budgets count from the bare clock edge. They are the
+sign-off's three tool rows of the released grade, and the grade's top keeps
+them as pending rows of its own with this layout's figures, each with its
+stand-in.
+
+Every failing class is a path of logic or wire that the repair at the
+grade's clock can size or move, an offset can pay for, or a budget that the
+top no longer needs.
+None needs the RTL to change. The hold network is the one path that the
+repair cannot reach, because at 832 ps it keeps only 832 - 480 - 25 = 327 ps,
+about 250 ps once the derates between the reference and the capture clock
+are counted, and the hold delay that its zero minimum budget needs costs
+about 110 ps of that. So its two registers and the gates between them and
+their pins are moved beside the pins after global placement.
+
+The register file's read-back was planned for repair at 832 ps. On the
+grade's first layouts the top's flow still left the reads from the farthest
+schedule SRAM and from the partitions' status 20 to 40 ps short at
+``u_regs.ack_rdata``, after the final repair had crowded the cells around
+the register file (19 routing violations left for two rounds). Those 32
+registers are therefore clocked late, a third scheduled offset of the grade:
+
+.. list-table:: Scheduled offset of the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 18 12 36 22 12
+
+   * - Sinks
+     - Target
+     - Reason
+     - Hold cost at FF
+     - Achieved
+   * - ``u_regs.ack_rdata``, 32 registers
+     - 60 ps late
+     - Their data comes through the read mux from SRAMs and partitions up to
+       300 um away. They send on only into hclk, under a bound that ignores
+       clock latency, with more than 200 ps to spare.
+     - on the register file's own reads into them, which hold repair pays
+     - see the run record
+
+Each leaf net of the tree that carries some of them gets one offset buffer
+for its share, so they keep their places on the tree. The flow, the clock
+check and the offset table count them as offset sinks.
+
+Headroom at the top
+~~~~~~~~~~~~~~~~~~~
+
+Three top targets have the least headroom, and we budget them before
+closure:
+
+* Hold buffers, 7.05% of the cell area against 8%. The grade adds no hold
+  budget, and the hold network's registers beside their pins need the same
+  delay as before, so we allow 7.5%.
+* SLVT, 20.21% of the cells against 28%. The repair at 832 ps swaps
+  thresholds first on the failing classes above, a few hundred cells, so we
+  allow 24%.
+* Static drop, 1.84% against 2%. The worst point is at a history SRAM,
+  where the SRAMs' current dominates, and each SRAM counts 5.4 mW instead
+  of 5.0 (8% more) while the logic switches 7% faster, so the worst drop
+  grows to about 1.84 x 1.08 = 1.99%, before any leakage that more SLVT
+  adds. The M7 straps are the top's supply pins, which the grade keeps, so
+  the grid is kept as released and the grade's sign-off judges the drop. If
+  it reads more than 2%, the reinforcement goes below M7, in straps that
+  are not pins.
+
+Link and throughput
+~~~~~~~~~~~~~~~~~~~
+
+The queue and receive buffer are sized in cycles, for a one-way link latency
+of up to 24 cycles, which is 20.0 ns at 832 ps against 21.3 ns at 888 ps.
+The two-block bench runs at 832 ps at L = 24 and 12 with ``queue_limit`` at
+its reset value (``make hazard-1200``). One flit per port per cycle gives
+115.38 Gb/s of nets at 832 ps against the grade's 115.2.
+
+Closure
+~~~~~~~
+
+The grade's constraints are the released ones at 832 ps, with 25 ps of setup
+uncertainty and every one-period bound at 832 ps. Each exception keeps its
+reason, which does not depend on the period. The partition's budgets are
+derived again in section Port budgets of the partition. Synthesis at 832 ps
+keeps the released partition's area within 0.2% (4,471.8 against
+4,463.0 um2 at the floorplan), so the released outline still starts at 54%.
 
 
 Changes from the first plan

@@ -297,7 +297,7 @@ def plan_level(name, config_path, signoff, views, configs, inputs_only, layouts)
     # A hardened block's rx registers shift behind its scan_clk pin, which its functional views don't time.
     if above and view_dir is not None:
         for corner in ("slow", "fast"):
-            latency = need(view_dir / f"{name}_shift_{corner}.latency", name, f"shift-mode latency {corner}")
+            latency = need(view_dir / f"{module}_shift_{corner}.latency", name, f"shift-mode latency {corner}")
             check_text(latency, r"^rx_registers \{\d+ ", name, f"shift-mode latency {corner}")
             files.append(("shift latency", corner, latency, latency.name))
 

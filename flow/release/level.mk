@@ -74,14 +74,14 @@ HANDOFF_THREADS := 4
 HANDOFF_TOP ?= tmx_top_eco1
 HANDOFF_TOP_BUILD = build/$(HANDOFF_TOP)
 HANDOFF_TOP_ORIGIN ?= built from the routed tmx_top of release 1.2 by functional ECO 1, in which queue_limit resets to 29
-HANDOFF_PORT_CONFIG = signoff/tmx_port.toml
+HANDOFF_PORT_CONFIG = signoff/tmx_port$(GRADE_SUFFIX).toml
 HANDOFF_TOP_CONFIG = signoff/$(HANDOFF_TOP).toml
 HANDOFF_PORT_SIGNOFF = $(PORT_SIGNOFF)
 HANDOFF_TOP_SIGNOFF = $(HANDOFF_TOP_BUILD)/signoff
 HANDOFF_TOP_VIEWS := $(HANDOFF_DIR)/views/$(HANDOFF_TOP)
 HANDOFF_OFFSET_TABLE := $(HANDOFF_DIR)/offset_table/$(HANDOFF_TOP).txt
 HANDOFF = $(PYTHON_EXE) flow/release/handoff.py --out $(HANDOFF_DIR) \
-    --level tmx_port $(HANDOFF_PORT_CONFIG) $(HANDOFF_PORT_SIGNOFF) \
+    --level tmx_port$(GRADE_SUFFIX) $(HANDOFF_PORT_CONFIG) $(HANDOFF_PORT_SIGNOFF) \
     --level $(HANDOFF_TOP) $(HANDOFF_TOP_CONFIG) $(HANDOFF_TOP_SIGNOFF) \
     --describe $(HANDOFF_TOP) "$(HANDOFF_TOP_ORIGIN)"
 

@@ -16,3 +16,6 @@ TOP_SETUP_GUARD = 25
 # and they send on only into hclk, under a bound that ignores clock latency.
 TOP_LATE_REGISTERS = u_regs.ack_rdata*
 TOP_LATE_OFFSET = 60
+# Outputs left short of hold after the final functional pass get delay cells in front of their
+# ports in the final shift pass, ahead of the general repair.
+TOP_PAD_OUTPUTS = 1

@@ -136,6 +136,32 @@ proc pad_rx_scan_outputs {} {
     }
 }
 
+# OUTPUTS SHORT OF HOLD
+# Delay cells in front of each output port under the hold margin, until it keeps the margin, as for
+# the rx chains' scan outputs, named as hold buffers. Repair alone once answered 16 net_out ports
+# 2.6 ps short in shift mode with 1,391 hold buffers over the top. Returns how many cells went in.
+proc pad_outputs_short_of_hold {} {
+    set count 0
+    foreach output [all_outputs] {
+        if {[endpoint_hold $output] >= $::env(TOP_HOLD_MARGIN)} continue
+        set added 0
+        while {[endpoint_hold $output] < $::env(TOP_HOLD_MARGIN) && $added < 4} {
+            set net [get_full_name [get_nets -of_objects $output]]
+            unset_dont_touch [get_nets $net]
+            set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+            set location [lmap value [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] {
+                expr {$value / 1000.0}
+            }]
+            insert_buffer -net $net -buffer_cell $::env(TOP_SHIFT_DELAY_CELL) -location $location \
+                -buffer_name hold -net_name hold_delay
+            incr added
+        }
+        puts [format "eco: %s %d delay cells, hold %.1f ps" [get_full_name $output] $added [endpoint_hold $output]]
+        incr count $added
+    }
+    return $count
+}
+
 # SCHEDULED OFFSETS
 # An offset buffer that lands its pins further than the tolerance from the
 # target takes again the cell that comes nearest, and keeps its tap. Returns

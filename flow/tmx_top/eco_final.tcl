@@ -40,9 +40,10 @@ puts [format "eco final %s: setup %.1f ps, hold %.1f ps on the extracted wires, 
 
 # SETUP GUARD
 # With TOP_SETUP_GUARD (ps), the functional pass lists the gates and buffers on paths left with less
-# setup slack than that at SS, and the shift pass holds those cells and their nets, so that its hold
-# repair does not spend the functional margin (it once turned a buffer on hold_in's path into a
-# hold cell, 25 ps at SS, where shift mode kept 22 ps of hold).
+# setup slack than that at SS, and the shift pass holds those cells, so that its hold repair does
+# not resize them and spend the functional margin (it once turned a buffer on hold_in's path into a
+# hold cell, 25 ps at SS, where shift mode kept 22 ps of hold). Their nets stay free: held too,
+# they left the repair 1,390 hold buffers elsewhere for 16 endpoints.
 set guard_file $out/setup_guard.txt
 set guarded {}
 if {$mode eq "shift" && [info exists ::env(TOP_SETUP_GUARD)] && $::env(TOP_SETUP_GUARD) ne ""} {
@@ -51,9 +52,8 @@ if {$mode eq "shift" && [info exists ::env(TOP_SETUP_GUARD)] && $::env(TOP_SETUP
     close $channel
     foreach name $guarded {
         set_dont_touch [get_cells $name]
-        set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $name]]]
     }
-    puts "eco final shift: [llength $guarded] cells on setup-critical functional paths held"
+    puts "eco final shift: [llength $guarded] cells on setup-critical functional paths held from resizing"
 }
 
 if {$retuned || $hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGIN))} {
@@ -64,6 +64,9 @@ if {$retuned || $hold < 0 || ($mode eq "func" && $setup < $::env(TOP_SETUP_MARGI
     }
     if {$mode eq "shift"} {
         pad_rx_scan_outputs
+        if {[info exists ::env(TOP_PAD_OUTPUTS)] && $::env(TOP_PAD_OUTPUTS) ne ""} {
+            puts "eco final shift: [pad_outputs_short_of_hold] delay cells in front of outputs short of hold"
+        }
         set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     }
     if {$hold < 0} { repair_hold 0 }
@@ -91,7 +94,6 @@ if {$mode eq "shift"} { set_input_delay {*}$reference -min 0 [get_ports scan_in*
 
 foreach name $guarded {
     unset_dont_touch [get_cells $name]
-    unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $name]]]
 }
 if {$mode eq "func" && [info exists ::env(TOP_SETUP_GUARD)] && $::env(TOP_SETUP_GUARD) ne ""} {
     set cells {}
