@@ -37,6 +37,58 @@ partition (``make check-port-buffers CHECK_TOP=tmx_top_eco1``). Every figure bel
 run and the own checks on its layouts unless it names another run.
 
 
+Speed grades
+------------
+
+The block comes in two speed grades from one RTL and one floorplan. The
+1.125 GHz grade is release 1.3's (``tmx_port``, ``tmx_top_eco1``). The
+1.2 GHz grade (``tmx_port_1200``, ``tmx_top_1200``) is the same function, ECO
+1 included, with core_clk and rx_clk at 832 ps, and keeps release 1.3's die,
+pins and pin order at both levels, so either grade drops into the same chip
+floorplan. Module, instance, clock and port names are the same in both. The
+1.2 GHz grade has not been released: its figures below come from its
+sign-off runs in the working build (run record Speed grade 1.2 GHz), not yet
+from a run in a clean checkout.
+
+.. list-table:: Figures that differ by grade
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - core_clk and rx_clk period
+     - 888 ps
+     - 832 ps
+   * - supported one-way link latency
+     - 24 cycles, 21.3 ns
+     - 24 cycles, 20.0 ns
+   * - nets per port and cycle, workload
+     - 108.11 Gb/s
+     - 115.38 Gb/s
+   * - power per SRAM counted for IR
+     - 5.0 mW
+     - 5.4 mW
+@@TOPROWS@@
+   * - partition, worst setup and hold at sign-off
+     - +35.1 ps, +9.6 ps
+     - +53.9 ps, +10.6 ps
+   * - partition power on the workload, static drop
+     - 7.94 mW, 0.57%
+     - 8.29 mW, 0.60%
+   * - partition input budgets changed
+     - ``scan_in`` 400 ps, outputs into top registers 400 ps
+     - ``scan_in`` 300 ps, ``net_out``, ``frz_req``, ``sts_*`` and
+       ``scan_out`` 380 ps
+   * - scheduled offsets
+     - SRAM clocks 60 ps early, freeze register 60 ps late
+     - the same, and ``u_regs.ack_rdata`` 60 ps late
+
+A link must be qualified in cycles of the grade that it runs with: a link of
+21 ns is within the 1.125 GHz grade's 24 cycles and is 25.2 cycles, outside
+the supported range, at 1.2 GHz. The two-block bench runs at each grade's
+clock (``make eco1-hazard``, ``make hazard-1200``).
+
 Hand-off views
 --------------
 
@@ -522,7 +574,7 @@ run. The setting is per link:
 
    * - One-way latency L of the port's link
      - ``queue_limit``
-   * - up to 24 cycles
+   * - up to 24 cycles (21.3 ns at 1.125 GHz, 20.0 ns at 1.2 GHz)
      - L + 5, at most 29 (for example 17 at L = 12, 29 at L = 24)
    * - above 24 cycles
      - not supported

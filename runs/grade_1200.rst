@@ -129,3 +129,107 @@ Rx insertion. The tree step adds BUFx2 cells ahead of the rx clock mux until
 its estimate reaches 350 ps. With a sixth buffer the routed tree came to
 366.7 ps, outside the 15 ps tolerance. The grade stops at the count whose
 estimate is nearest the target (5 buffers, 349.6 ps).
+
+The partition's sign-off of place_9 (``signoff run
+signoff/tmx_port_1200.toml``, 22 min) reads SIGNOFF PASS, 28 checks passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmx_port_1200: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   setup_slack_func_SS_ns 0.053943   hold_slack_ns 0.010617 (func and shift at FF)
+   clock_arrival_core_clk_func_SS_ns 0.2399   clock_arrival_rx_clk_func_SS_ns 0.3424   clock_skew_ns 0.0339
+   bench_net_gbps 115.38   mutants 100% (control 95%)   ir_drop_pct 0.599   power_mw 8.287   drc_violations 0
+
+Its own checks (``make GRADE=1200 check-targets-port check-floorplan-port
+scan-shift-port``, from the sign-off's netlist): SLVT 467 of 27,708 cells
+(1.69%), hold buffers 1,499 cells of 127.8 um2 (2.23%), starting utilization
+54.12%, all 6 chains shift, 25 floorplan checks pass. Its timing views for the
+top are written from the sign-off's SS, TT and FF parasitics (``make GRADE=1200
+port-views PORT_VIEWS_PARASITICS=build/tmx_port_1200/signoff/parasitics``).
+
+.. image:: tmx_port_1200_routed.png
+
+Top
+---
+
+The top takes ECO 1's patched copy of the RTL, synthesized at 832 ps, on the
+released die and SRAM places, with release 1.3's pins. The runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Run
+     - Change and result
+     - Func setup, flow
+     - Shift hold, flow
+   * - route_1
+     - released settings at 832 ps, pins left to the pin placer
+     - +17.2 ps
+     - +5.9 ps
+   * - route_2
+     - stopped at once: the released ECO's rules took the released top's
+       DEF, which the grade reads, for a target of their own
+     -
+     -
+   * - route_3
+     - release 1.3's pins fixed, the hold network's registers and the gates
+       to their pins moved beside the pins; flat func setup -9.1 ps at
+       ``u_freeze.hold_in_q``
+     - +22.2 ps
+     - +0.5 ps
+   * - route_4
+     - partition views from its sign-off; the final functional pass
+       repaired -21.3 ps at ``u_regs.ack_rdata`` and needed three routing
+       rounds for 19 violations around the register file
+     - not judged
+     -
+   * - route_5
+     - setup guard for the final shift pass, ``ack_rdata`` 60 ps late;
+       stopped by the guard's script on a port
+     -
+     -
+   * - route_6
+     - the final shift pass answered 16 ``net_out`` ports 2.6 ps short of
+       hold with 1,391 hold buffers, 9.71% of cell area
+     - +11.0 ps
+     - +5.2 ps
+   * - route_7
+     - delay cells in front of the 141 outputs under the 5 ps margin
+       instead; rebuilt by make to the same DEF
+     - +11.0 ps
+     - +4.0 ps
+
+Hold network. At 832 ps ``hold_in`` to ``u_freeze.hold_in_q`` keeps 327 ps
+after its 480 ps budget and the uncertainty. With the register and the gates
+between it and the pin moved beside the pin after global placement, flat
+setup went from -32.7 to -9.1 ps (route_3), and what was left was a
+buffer on the path that the final shift pass had turned into a hold cell
+(HB2, 25 ps more at SS) while shift mode kept 22 ps of hold there. The final
+functional pass now lists the cells of paths under 25 ps of setup slack, and
+the final shift pass may not resize them.
+
+Read-back. ``u_regs.ack_rdata`` collects the schedule SRAMs' read data and
+the partitions' status through the register file's read mux, from up to
+300 um away. The flow's repair took those paths from -37.5 ps to about -3 ps
+and crowded the register file (route_4). Clocked 60 ps late (plan, section
+Speed grade 1.2 GHz), the registers leave the repair little to do.
+
+Outputs in shift mode. After the final functional pass 16 ``net_out``
+ports were 2.6 ps short of hold in shift mode. The general hold repair
+answered with 1,391 hold buffers over the top (route_6). The final shift
+pass now puts delay cells in front of each output under the 5 ps margin
+first, named as hold buffers: 141 cells, and no repair is left to do.
+
+Flat timing of route_7 on the flow's extraction, with the partition's
+sign-off netlist and parasitics behind each copy (``make GRADE=1200
+flat-timing CHECK_PORT_SOURCE=signoff CHECK_TOP_SOURCE=flow``):
+
+.. code-block:: text
+
+   flat func slow setup: pass worst slack 4.0 ps at u_port0/u_gather.g_entry[4].data[22]$_DFF_P_/D
+   flat func fast hold: pass worst slack 7.1 ps at net_bus_q[106]$_SDFF_PP0_/D
+   flat shift slow setup: pass worst slack 35.9 ps at u_regs.sched_wdata[110]$_SDFFE_PP0P_/D
+   flat shift fast hold: pass worst slack 10.6 ps at u_port0/u_scatter.g_queue[32].data[35]$_DFF_P_/SI
+
+.. image:: tmx_top_1200_routed.png

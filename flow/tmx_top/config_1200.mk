@@ -19,3 +19,9 @@ TOP_LATE_OFFSET = 60
 # Outputs left short of hold after the final functional pass get delay cells in front of their
 # ports in the final shift pass, ahead of the general repair.
 TOP_PAD_OUTPUTS = 1
+
+# POWER GRID
+# At 832 ps the static drop on VSS reached 2.02% beside the keep-out, over partition 2 and the
+# history SRAM above it, where the current runs sideways on M6 to the M7 straps that carry drop
+# points. The M7 straps are the top's frozen supply pins, so the M6 straps are widened instead.
+TOP_M6_STRAP_WIDTH = 0.800

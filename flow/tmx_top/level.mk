@@ -27,7 +27,7 @@ top_environment = TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" 
     TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_OFFSET_TOLERANCE=$(TOP_OFFSET_TOLERANCE) \
     TOP_FIXED_PINS=$(TOP_FIXED_PINS) TOP_PIN_REGISTERS="$(TOP_PIN_REGISTERS)" TOP_SETUP_GUARD=$(TOP_SETUP_GUARD) \
     TOP_LATE_REGISTERS="$(TOP_LATE_REGISTERS)" TOP_LATE_OFFSET=$(TOP_LATE_OFFSET) \
-    TOP_PAD_OUTPUTS=$(TOP_PAD_OUTPUTS)
+    TOP_PAD_OUTPUTS=$(TOP_PAD_OUTPUTS) TOP_M6_STRAP_WIDTH=$(TOP_M6_STRAP_WIDTH)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top gds-top check-rx-top picture-top picture-eco-top early-top
 
@@ -56,7 +56,8 @@ $(TOP_FIXED_PINS): $(TOP_RELEASED_DEF) $(call stamp,flow/grade/pins.py)
 endif
 
 $(TOP_BUILD)/floorplan/floorplan.def: $(TOP_NETLIST) $(TOP_BUILD)/floorplan/generated.tcl $(PORT_LEF) $(PORT_SLOW_LIB) $(TOP_FIXED_PINS) \
-        $(call stamp,flow/tmx_top/floorplan.tcl flow/tmx_top/pins.tcl flow/tmx_top/pdn.tcl flow/tmx_top/config.mk)
+        $(call stamp,flow/tmx_top/floorplan.tcl flow/tmx_top/pins.tcl flow/tmx_top/pdn.tcl flow/tmx_top/config.mk \
+        $(wildcard flow/tmx_top/config_$(GRADE).mk))
 	$(top_environment) TOP_GENERATED=$(TOP_BUILD)/floorplan/generated.tcl TOP_OUT=$(@D) \
 	    $(TOP_LAYOUT) -log $(@D)/floorplan.log flow/tmx_top/floorplan.tcl > /dev/null
 	python3 flow/tmx_top/power_sources.py check $(TOP_CONFIG) --def $@
