@@ -99,7 +99,8 @@ route-top: $(TOP_BUILD)/route/route.def
 
 # ECO ON THE ROUTED DATABASE
 $(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def \
-        $(call stamp,flow/tmx_top/eco.tcl flow/tmx_top/eco_common.tcl flow/tmx_top/eco_final.tcl $(TOP_SHIFT_SDC))
+        $(call stamp,flow/tmx_top/eco.tcl flow/tmx_top/eco_common.tcl flow/tmx_top/eco_final.tcl $(TOP_SHIFT_SDC) \
+        $(if $(TOP_PIN_REGISTERS),flow/tmx_top/eco_trim.tcl))
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/route.spef $(@D)/
 	$(top_environment) TOP_OUT=$(@D) ECO_MODE=shift ECO_INPUT=route TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
@@ -110,6 +111,8 @@ $(TOP_BUILD)/eco/eco.def: $(TOP_BUILD)/route/route.def \
 	    $(TOP_LAYOUT) -log $(@D)/eco_final_func.log flow/tmx_top/eco_final.tcl > /dev/null
 	$(top_environment) TOP_OUT=$(@D) ECO_MODE=shift ECO_INPUT=eco_final_func ECO_OUTPUT=eco \
 	    TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) $(TOP_LAYOUT) -log $(@D)/eco_final_shift.log flow/tmx_top/eco_final.tcl > /dev/null
+	$(if $(TOP_PIN_REGISTERS),$(top_environment) TOP_OUT=$(@D) \
+	    $(TOP_LAYOUT) -log $(@D)/eco_trim.log flow/tmx_top/eco_trim.tcl > /dev/null)
 
 eco-top: $(TOP_BUILD)/eco/eco.def
 
