@@ -23,5 +23,13 @@ TOP_PAD_OUTPUTS = 1
 # POWER GRID
 # At 832 ps the static drop on VSS reached 2.02% beside the keep-out, over partition 2 and the
 # history SRAM above it, where the current runs sideways on M6 to the M7 straps that carry drop
-# points. The M7 straps are the top's frozen supply pins, so the M6 straps are widened instead.
-TOP_M6_STRAP_WIDTH = 0.800
+# points. The M7 straps are the top's frozen supply pins, so the M6 straps carry more metal
+# instead. 0.800 um straps took the drop to 1.71% but broke the deck's 640 nm limit on an M6
+# width, and a width may not be an even multiple of the 32 nm minimum, so the widest legal strap
+# is 0.608 um; the pitch closes from 5.4 to 4.6 um, so that the straps cover 26.4% of M6, against
+# 20.1% at release 1.3 and 29.6% at 0.800 um. The offset puts the first pair of the
+# channel above the partitions 1.22 um off their north edge, as the 0.800 um straps were, and
+# the last pair of the die 2.40 um under the core's top edge.
+TOP_M6_STRAP_WIDTH = 0.608
+TOP_M6_STRAP_PITCH = 4.6
+TOP_M6_STRAP_OFFSET = 0.8

@@ -15,9 +15,16 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # The M6 straps keep 2.4 um off the partitions' north edge, where the wires
 # into the partition pins need the room.
 add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
-# A speed grade can widen them (TOP_M6_STRAP_WIDTH) where its logic draws more current.
-set m6_width [expr {[info exists ::env(TOP_M6_STRAP_WIDTH)] && $::env(TOP_M6_STRAP_WIDTH) ne "" ? $::env(TOP_M6_STRAP_WIDTH) : 0.544}]
-add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.096 -pitch 5.4 -offset 2.7
+# A speed grade can widen them and set them closer (TOP_M6_STRAP_WIDTH, _PITCH and _OFFSET)
+# where its logic draws more current.
+proc m6_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+set m6_width [m6_setting TOP_M6_STRAP_WIDTH 0.544]
+set m6_pitch [m6_setting TOP_M6_STRAP_PITCH 5.4]
+set m6_offset [m6_setting TOP_M6_STRAP_OFFSET 2.7]
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 set strap_width [dict get $m7_straps width]
 set strap_pitch [dict get $m7_straps pitch]
 # The offset places the centre of the first strap, not its edge.
