@@ -8,6 +8,19 @@ proc clock_arrival {pin scene} {
     expr {($early + $late) / 2.0}
 }
 
+# Whether the clock pins that an offset buffer drives keep their slew within
+# TOP_OFFSET_MAX_SLEW (ps, at the slowest corner loaded). With no bound set,
+# every cell passes.
+proc offset_slew_ok {buffer} {
+    if {![info exists ::env(TOP_OFFSET_MAX_SLEW)] || $::env(TOP_OFFSET_MAX_SLEW) eq ""} { return 1 }
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    expr {$worst <= $::env(TOP_OFFSET_MAX_SLEW)}
+}
+
 # Rising clock tree path behind a clock pin of the partition, from its view, at
 # the given input slew: the earliest and the latest of its registers.
 proc partition_tree_path {lib slew {clock core_clk}} {

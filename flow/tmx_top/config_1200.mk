@@ -16,6 +16,18 @@ TOP_SETUP_GUARD = 25
 # and they send on only into hclk, under a bound that ignores clock latency.
 TOP_LATE_REGISTERS = u_regs.ack_rdata*
 TOP_LATE_OFFSET = 60
+# Each group of them gets a delay cell ahead of its offset buffer: the delay cell makes the delay,
+# in any of the delay cells and buffers of three thresholds, and the buffer drives the registers.
+# Driving eight registers alone, an offset buffer found nothing between BUFx2 (17 ps early) and
+# HB1 (16 ps late) in the released cells, and sign-off read that group 20 ps early; an HB1 in SLVT
+# then came within 4 ps but left its clock pins at 68.3 ps of slew at TT, against 60.
+TOP_LATE_DELAY = HB1xp67_ASAP7_75t_R
+TOP_OFFSET_CELLS += $(foreach vt,L SL,HB1xp67_ASAP7_75t_$(vt) HB2xp67_ASAP7_75t_$(vt) HB3xp67_ASAP7_75t_$(vt) \
+    HB4xp67_ASAP7_75t_$(vt))
+# A later pass may give any offset buffer another cell, but none that leaves its clock pins slower
+# than this at SS in the flow's timing: that HB1 read 57.5 ps there, and 45 ps keeps about 6 ps
+# under the limit.
+TOP_OFFSET_MAX_SLEW = 45
 # Outputs left short of hold after the final functional pass get delay cells in front of their
 # ports in the final shift pass, ahead of the general repair.
 TOP_PAD_OUTPUTS = 1

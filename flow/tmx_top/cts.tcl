@@ -194,7 +194,9 @@ proc tune_offset {buffer tap pin target cells candidates} {
         }
         set candidates [lrange [lsort -real -index 0 $scored] 0 3]
     }
+    # A cell that breaks the clock slew bound counts only if no cell keeps it.
     set best {}
+    set fallback {}
     foreach candidate $candidates {
         lassign $candidate rank net x y
         if {$tap ne ""} { move_tap $tap $net $x $y }
@@ -202,9 +204,12 @@ proc tune_offset {buffer tap pin target cells candidates} {
             replace_cell [get_cells $buffer] $cell
             estimate_parasitics -placement
             set error [expr {[clock_arrival $pin slow] - $target}]
+            if {$fallback eq "" || abs($error) < abs([lindex $fallback 0])} { set fallback [list $error $net $cell $x $y] }
+            if {![offset_slew_ok $buffer]} continue
             if {$best eq "" || abs($error) < abs([lindex $best 0])} { set best [list $error $net $cell $x $y] }
         }
     }
+    if {$best eq ""} { set best $fallback }
     lassign $best error net cell x y
     if {$tap ne ""} {
         move_tap $tap $net $x $y
@@ -330,6 +335,14 @@ if {[info exists ::env(TOP_LATE_REGISTERS)] && $::env(TOP_LATE_REGISTERS) ne ""}
     dict for {net pins} $by_net {
         set buffer [get_full_name [insert_buffer -load_pins [get_pins $pins] -buffer_cell $::env(TOP_OFFSET_CELL) \
             -buffer_name late_clock$index -net_name late_clock$index]]
+        # With TOP_LATE_DELAY, a delay cell ahead of the offset buffer makes the delay and the
+        # buffer drives the registers, so that a weak delay cell slows no clock pin.
+        if {[info exists ::env(TOP_LATE_DELAY)] && $::env(TOP_LATE_DELAY) ne ""} {
+            set driver $buffer
+            set buffer [get_full_name [insert_buffer -load_pins [get_pins $driver/A] -buffer_cell $::env(TOP_LATE_DELAY) \
+                -buffer_name late_delay$index -net_name late_delay$index]]
+            set_dont_touch [get_cells $driver]
+        }
         set best [tune_offset $buffer "" [lindex $pins 0] [expr {$balanced + $::env(TOP_LATE_OFFSET)}] \
             $::env(TOP_OFFSET_CELLS) {{0 "" 0 0}}]
         puts [format "late registers on %s: %d, %s, %+.1f ps off the target" $net [llength $pins] [lindex $best 2] [lindex $best 0]]

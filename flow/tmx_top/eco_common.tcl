@@ -177,11 +177,15 @@ proc tune_offsets {} {
         if {abs($error) <= $::env(TOP_OFFSET_TOLERANCE)} continue
         unset_dont_touch [get_cells $driver]
         set best {}
+        set fallback {}
         foreach cell $::env(TOP_OFFSET_CELLS) {
             replace_cell [get_cells $driver] $cell
             set error [expr {[clock_arrival $pin slow] - $balanced - $target}]
+            if {$fallback eq "" || abs($error) < abs([lindex $fallback 0])} { set fallback [list $error $cell] }
+            if {![offset_slew_ok $driver]} continue
             if {$best eq "" || abs($error) < abs([lindex $best 0])} { set best [list $error $cell] }
         }
+        if {$best eq ""} { set best $fallback }
         replace_cell [get_cells $driver] [lindex $best 1]
         set_dont_touch [get_cells $driver]
         incr changed
