@@ -195,8 +195,10 @@ def check_merged_gds(top_gds, block_gds, level, block):
 
 # OFFSET TABLE
 # It must have judged the level from the very netlists and parasitics handed off, and measured
-# every figure. The paths are compared resolved, because the build folder may be a link.
-def check_offset_table(path, name, signoffs):
+# every figure. The paths are compared resolved, because the build folder may be a link. The table
+# names the top that it judges by its level and each block behind it by its module, which a speed
+# grade's partition shares with the released one.
+def check_offset_table(path, name, signoffs, modules):
     text = need(path, name, "offset table").read_text(errors="replace")
     lines = [line for line in text.splitlines() if line.startswith("offset-table: ")]
     if f"offset-table: judges {name}," not in text:
@@ -212,11 +214,12 @@ def check_offset_table(path, name, signoffs):
         if found:
             read[(found.group(1), found.group(2))] = Path(found.group(3)).resolve()
     for level, signoff in signoffs.items():
+        label = level if level == name else modules[level]
         for what, file in (("netlist", "layout/final.v"), ("parasitics SS", "parasitics/SS.spef"),
                            ("parasitics FF", "parasitics/FF.spef")):
             expected = (Path(signoff) / file).resolve()
-            if read.get((level, what)) != expected:
-                raise HandoffError(f"{name} offset table: {path} read {read.get((level, what), 'no')} {level} "
+            if read.get((label, what)) != expected:
+                raise HandoffError(f"{name} offset table: {path} read {read.get((label, what), 'no')} {label} "
                                    f"{what}, not {expected}")
     return [line.removeprefix("offset-table: ") for line in lines if line.startswith("offset-table: hold buffers")]
 
@@ -378,7 +381,8 @@ def main():
         for name, path in args.offset_table:
             if name not in signoffs:
                 raise HandoffError(f"{name} offset table: no --level {name}")
-            hold_lines = check_offset_table(path, name, signoffs)
+            hold_lines = check_offset_table(path, name, signoffs,
+                                            {level: module for level, (_, _, module) in configs.items()})
             plan = next(plan for plan in plans if plan[0] == name)
             plan[1].append(("offset table", "-", Path(path), "offset_table.txt"))
             plan[2].append(f"{name} offset table: measured on the sign-off netlists and parasitics handed off here")
