@@ -6,7 +6,7 @@ grade (``make GRADE=1200``, configurations ``tmx_port_1200`` and
 ``tmx_top_1200``). This record covers the baseline, the partition's and the
 top's layout runs and their sign-off. Every layout run here was made in the
 working build. The whole-grade run from a clean checkout (``make
-signoff-1200``) belongs to release 1.4, which has not been run.
+signoff-1200``) is in run record Release 1.4.
 
 Baseline
 --------
@@ -196,9 +196,50 @@ released die and SRAM places, with release 1.3's pins. The runs:
      - +5.2 ps
    * - route_7
      - delay cells in front of the 141 outputs under the 5 ps margin
-       instead; rebuilt by make to the same DEF
+       instead; rebuilt by make to the same DEF; sign-off fails ``ir``
+       alone beside the tool rows (VSS 2.018%)
      - +11.0 ps
      - +4.0 ps
+   * - route_8
+     - M6 straps of the grid 0.800 um wide instead of 0.544 (drop 1.714%),
+       in a copy of the working tree; sign-off setup -13.0 ps at
+       ``u_freeze.hold_in_q``, where the final shift pass had added hold
+       cells
+     - +26.2 ps
+     - +0.9 ps
+   * - route_8 trimmed
+     - the scripted trim on the routed database takes one HB1 off the
+       ``hold_in`` path; sign-off fails ``drc`` on the straps (M6.W.2, 75
+       markers: an M6 wire may be at most 640 nm wide)
+     - +14.3 ps
+     - +11.6 ps
+   * - route_9
+     - M6 straps 0.608 um wide at a 4.6 um pitch; ``make signoff-1200`` in
+       the working build: sign-off OPEN on the three tool rows alone, drop
+       1.81%, DRC clean; the own clock check fails on eight read-back
+       registers 20 ps early (+40.0 ps against +60)
+     - not kept
+     - not kept
+   * - route_10
+     - the offset buffers also take the delay cells in the two faster
+       thresholds: every late group within 6 ps in the flow, but sign-off
+       ``clocks`` fails on the same eight registers, 68.3 ps of clock slew at
+       TT against 60, behind an SLVT HB1; the run was stopped there
+     - not kept
+     - not kept
+   * - route_10b
+     - with a 45 ps slew bound at SS on the offset buffers alone, the large
+       groups could reach only 17 to 24 ps early at the tree step; stopped
+       there
+     -
+     -
+   * - route_11
+     - a delay cell ahead of each late group's offset buffer, tuned over
+       delay cells and buffers of three thresholds, the buffer driving the
+       registers, and the slew bound on later passes; sign-off OPEN on the
+       three tool rows alone
+     - +19.9 ps
+     - +8.5 ps
 
 Hold network. At 832 ps ``hold_in`` to ``u_freeze.hold_in_q`` keeps 327 ps
 after its 480 ps budget and the uncertainty. With the register and the gates
@@ -221,6 +262,44 @@ answered with 1,391 hold buffers over the top (route_6). The final shift
 pass now puts delay cells in front of each output under the 5 ps margin
 first, named as hold buffers: 141 cells, and no repair is left to do.
 
+Static drop. route_7's sign-off read 2.018% on VSS (14.1 mV at
+(343.7, 95.6) um), over partition 2 west of the keep-out and below the
+history SRAM, where the release read 1.84%. The drop points on M7 lie 40 um
+apart and the keep-out cuts the way east, so the current of that corner runs
+sideways on M6 to the M7 straps that carry points. The M7 straps are the
+top's frozen supply pins, so route_8 widens the M6 straps from 0.544 to
+0.800 um in the grade's grid, and the drop fell to 1.714%. The deck allows
+an M6 wire at most 640 nm across (M6.W.2) and no width that is an even
+multiple of its 32 nm minimum (M6.W.3), so 0.608 um is the widest legal
+strap. route_9 sets 0.608 um straps at a 4.6 um pitch in place of 5.4, so
+that the straps cover 26.4% of M6 (29.6% at 0.800 um, 20.1% as released),
+with the first pair above the partitions 1.22 um off their north edge, as
+route_8's, and the last 2.40 um under the core's top edge. The drop read
+1.81% on VSS at (343.8, 95.6) um and 1.45% on VDD, with no DRC marker.
+
+Read-back offsets. Each leaf net that carries some of the 32 late
+registers gets one offset buffer for its share. On route_9 a group of eight
+found nothing in the released offset cells between BUFx2 (17 ps early) and
+HB1 (16 ps late), and the own clock check read those eight at +40.0 ps
+against +60 within 15. The delay cells in the two faster thresholds fill
+the steps (route_10), but a delay cell driving eight clock pins left them
+at 68.3 ps of slew at TT, over the sign-off's 60 ps; a slew bound alone
+leaves only buffers, which fall 17 to 24 ps short (route_10b). route_11
+puts a delay cell ahead of each group's offset buffer: the delay cell,
+tuned over the 24 offset cells, makes the delay, and the buffer drives the
+registers. Later passes may change an offset buffer's cell only within
+45 ps of slew at SS in the flow's timing (the SLVT HB1 had read 57.5 ps
+there). Every late group landed within 2 ps at the tree step.
+
+Trim. On route_8 the final shift pass added two hold cells on
+``hold_in``'s path, and the sign-off read setup -13.0 ps there while
+both modes kept about 35 ps of hold at FF. ``flow/tmx_top/eco_trim.tcl``, a
+last scripted stage on the routed database, takes hold cells off a pin
+register's input path from the register end while the path misses setup
+and keeps twice the 5 ps hold margin at FF: one HB1 (13.3 ps at FF) came
+off, setup went from -16.0 to +13.9 ps in the flow's timing, and 56 nets
+were routed again with no violation.
+
 Flat timing of route_7 on the flow's extraction, with the partition's
 sign-off netlist and parasitics behind each copy (``make GRADE=1200
 flat-timing CHECK_PORT_SOURCE=signoff CHECK_TOP_SOURCE=flow``):
@@ -233,3 +312,39 @@ flat-timing CHECK_PORT_SOURCE=signoff CHECK_TOP_SOURCE=flow``):
    flat shift fast hold: pass worst slack 10.6 ps at u_port0/u_scatter.g_queue[32].data[35]$_DFF_P_/SI
 
 .. image:: tmx_top_1200_routed.png
+
+Sign-off of route_11
+--------------------
+
+``signoff run signoff/tmx_top_1200.toml`` on route_11 in the working build
+(commit ad365ad, 25 min) reads SIGNOFF OPEN, 28 checks passed, open on the
+three ``tool:`` rows of ``signoff/pending`` alone, restated with these lines:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tmx_top_1200 (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
+   fail output_setup/func/SS: -0.16384 ns (at least 0), u_port0/scan_out[4] to scan_out[4]; 8 of 971 endpoints miss
+   fail hold/func/SS: -0.225 ns (at least 0), lane_rx0[121] to u_port0/lane_rx[121]; 520 of 5899 endpoints miss
+   fail port_buffers: 1028 ports meet logic with no buffer or pad between: lane_rx0[0], ...
+   pass setup/func/SS 0.023382 ns, u_sched0.u_ram/rd_out[47] to u_regs.ack_rdata[15]$_SDFFE_PP0P_/D
+   pass hold/shift/FF 0.008942 ns, u_regs.ahb_we[3]$_SDFF_PP0_/QN to u_regs.ack_rdata[2]$_SDFFE_PP0P_/SI
+   pass ir drop/VSS 1.8066 % (at most 2), 12.6 mV at (343.791, 95.58); drop/VDD 1.4511 %
+   pass frozen ports, pins, pin_order, outline: 0 changes against release 1.3's ECO top
+   pass clocks 13 of 13; drc 3 of 3; mutants 30 of 30, control 18 of 20 (105 and 107)
+   figures: power_mw 114.43, placed_cells 13688, cell_area_um2 1629.4, bench_net_gbps 115.38
+
+The own checks of the grade's top on the sign-off's netlists and parasitics
+(``make GRADE=1200 own-checks``, 10 of 10 pass): flat functional setup
++24.3 ps at SS and hold +8.9 ps at FF, flat shift-mode setup +196.2 ps and
+hold +8.9 ps; all 27 chains shift; core_clk 594.0 ps (skew 37.1 ps across
+the hierarchy), rx_clk 341.2 ps (skew 18.7 ps), hclk 352.3 ps; offsets at
+the SRAM clock pins -51.6 to -61.3 ps against -60, the freeze register
++54.7 ps against +60, the read-back registers +57.2 to +61.7 ps against
++60; SLVT 16.19%, hold buffers 4.26% of cell area, channels 11.664 and
+11.976 um; port buffers, the four-state run at 832 ps and the floorplan
+check pass. ``make GRADE=1200 check-rx-top`` times the rx ports from the
+partitions' registers: input hold +48.7 ps at FF, output setup +173.9 ps at
+SS.
+
+The release run of the grade from a clean checkout is in run record Release
+1.4.
