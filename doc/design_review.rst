@@ -604,8 +604,10 @@ before the runs that were signed off.
        are unchanged (compared by dry runs).
      - the grade's layouts and own checks in the working build, which print
        the files that they read
-     - fixed; the run from a clean checkout (``make signoff-1200``) is part
-       of release 1.4 and has not been made
+     - fixed, passes: ``make signoff-1200`` in a fresh clone built the
+       grade beside the released layouts, both grades' layouts byte-identical
+       to their working builds', with every own check printing its files
+       (run record Release 1.4)
    * - G4
      - The partition's worst path at 888 ps was a budget (``scan_in``, about
        -19 ps at 832 ps), which sizing cannot remove.
@@ -634,7 +636,8 @@ before the runs that were signed off.
        judged flat and at sign-off; the constraint's comment now gives its
        reason without a running core clock.
      - the grade's flat shift-mode timing and its sign-off
-     - see the run record
+     - fixed, passes: shift-mode setup at sign-off +477.8 ps at SS, worst
+       at ``core_rst_n`` (run record Speed grade 1.2 GHz, route_11)
    * - H2
      - The drop estimate scaled the logic's current (1.07), but the worst
        point is at an SRAM whose current grows by 1.08, about 1.99% of 2%,
@@ -644,7 +647,8 @@ before the runs that were signed off.
      - The estimate is restated, the grid is kept, and any reinforcement
        goes below M7 in straps that are not pins.
      - the grade's sign-off ``ir``
-     - see the run record
+     - fixed, passes: the kept grid read 2.018% (route_7); M6 straps of
+       0.608 um at a 4.6 um pitch, below the M7 pins, read 1.81% (route_11)
    * - H3
      - The top's measured share of the ``net_bus`` and ``sched_valid``
        budgets is 392 and 396 ps, over the 380 ps first planned, because the
@@ -661,7 +665,9 @@ before the runs that were signed off.
      - The claim is limited to flat timing, and the grade's top restates the
        three tool rows with its own figures and stand-ins.
      - ``signoff/pending``, ``make GRADE=1200 check-rx-top``
-     - see the run record
+     - fixed: ``tmx_top_1200`` reads SIGNOFF OPEN on the three rows alone,
+       restated with route_11's lines; the stand-ins pass (input hold
+       +48.7 ps at FF, output setup +173.9 ps at SS)
    * - H5
      - The baseline table's fix column named budgets that do not change,
        called the lane inputs' hold cells shift-mode ones, and lacked the

@@ -45,10 +45,12 @@ The block comes in two speed grades from one RTL and one floorplan. The
 1.2 GHz grade (``tmx_port_1200``, ``tmx_top_1200``) is the same function, ECO
 1 included, with core_clk and rx_clk at 832 ps, and keeps release 1.3's die,
 pins and pin order at both levels, so either grade drops into the same chip
-floorplan. Module, instance, clock and port names are the same in both. The
-1.2 GHz grade has not been released: its figures below come from its
-sign-off runs in the working build (run record Speed grade 1.2 GHz), not yet
-from a run in a clean checkout.
+floorplan. Module, instance, clock and port names are the same in both.
+Release 1.4 ships both grades, and the figures below come from its runs in
+clean checkouts (run record Release 1.4). Each grade has its own hand-off:
+``make handoff`` for the 1.125 GHz grade into ``build/handoff``, ``make
+handoff-1200`` for the 1.2 GHz grade into ``build/handoff_1200``, each with a
+manifest whose first line names its top and grade.
 
 .. list-table:: Figures that differ by grade
    :header-rows: 1
@@ -69,7 +71,21 @@ from a run in a clean checkout.
    * - power per SRAM counted for IR
      - 5.0 mW
      - 5.4 mW
-@@TOPROWS@@
+   * - top, worst setup and shift-mode hold at sign-off, rx ports aside
+     - +22.7 ps, +11.5 ps
+     - +23.4 ps, +8.9 ps
+   * - flat across the hierarchy, setup and hold
+     - +21.3 ps, +11.2 ps
+     - +24.3 ps, +8.9 ps
+   * - top power on the workload, static drop
+     - 107.88 mW, 1.84%
+     - 114.43 mW, 1.81%
+   * - top M6 straps of the supply grid
+     - 0.544 um at a 5.4 um pitch
+     - 0.608 um at a 4.6 um pitch
+   * - top hold buffers, SLVT share
+     - 7.05% of cell area, 20.21% of cells
+     - 4.26% of cell area, 16.19% of cells
    * - partition, worst setup and hold at sign-off
      - +35.1 ps, +9.6 ps
      - +53.9 ps, +10.6 ps

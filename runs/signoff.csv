@@ -13,6 +13,20 @@ tmx_port,setup_slack_ns,0.035125
 tmx_port,synth_cells,22834
 tmx_port,timed_endpoints,43029
 tmx_port,wire_length_um,202736
+tmx_port_1200,bench_net_gbps,115.38
+tmx_port_1200,cell_area_um2,5736.87
+tmx_port_1200,core_area_um2,9667.12
+tmx_port_1200,die_area_um2,10070.2
+tmx_port_1200,excepted_endpoints,286
+tmx_port_1200,exceptions,10
+tmx_port_1200,hold_slack_ns,0.010617
+tmx_port_1200,max_delays_ns,0.832
+tmx_port_1200,period_ns,0.832
+tmx_port_1200,power_mw,8.28668
+tmx_port_1200,setup_slack_ns,0.053943
+tmx_port_1200,synth_cells,22932
+tmx_port_1200,timed_endpoints,43029
+tmx_port_1200,wire_length_um,201887
 tmx_top,bench_net_gbps,108.11
 tmx_top,cell_area_um2,1685.67
 tmx_top,core_area_um2,114181
@@ -27,6 +41,20 @@ tmx_top,setup_slack_ns,-0.198618
 tmx_top,synth_cells,3750
 tmx_top,timed_endpoints,13757
 tmx_top,wire_length_um,519428
+tmx_top_1200,bench_net_gbps,115.38
+tmx_top_1200,cell_area_um2,1629.43
+tmx_top_1200,core_area_um2,114181
+tmx_top_1200,die_area_um2,116248
+tmx_top_1200,excepted_endpoints,2186
+tmx_top_1200,exceptions,12
+tmx_top_1200,hold_slack_ns,-0.224998
+tmx_top_1200,max_delays_ns,0.832
+tmx_top_1200,period_ns,0.832
+tmx_top_1200,power_mw,114.434
+tmx_top_1200,setup_slack_ns,-0.16384
+tmx_top_1200,synth_cells,3753
+tmx_top_1200,timed_endpoints,13757
+tmx_top_1200,wire_length_um,548561
 tmx_top_eco1,bench_net_gbps,108.11
 tmx_top_eco1,cell_area_um2,1685.9
 tmx_top_eco1,core_area_um2,114181

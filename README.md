@@ -7,34 +7,45 @@ CRC-16 as one 128-bit flit on four 32-bit SerDes lanes, and scatters the 12
 bytes that its link partner sent into its 96 bits of the 384-bit return bus.
 Damaged or lost flits are replayed go-back-N from a 256-flit history SRAM, and
 the emulated clock is held through the chip's hold network until the replay
-has landed. The block runs at 1.125 GHz in ASAP7 and is built as two levels:
-the port partition `tmx_port`, hardened once and placed four times, and the
-top `tmx_top` with eight 256 x 128 SRAMs, the slot sequencer, the freeze
-controller and an AHB-Lite register port.
+has landed. The block is built in ASAP7 as two levels: the port partition
+`tmx_port`, hardened once and placed four times, and the top `tmx_top` with
+eight 256 x 128 SRAMs, the slot sequencer, the freeze controller and an
+AHB-Lite register port. It comes in two speed grades from one RTL and one
+floorplan: 1.125 GHz (`tmx_port`, `tmx_top_eco1`) and 1.2 GHz (`tmx_port_1200`,
+`tmx_top_1200`, core and rx clocks at 832 ps, `make GRADE=1200`), on the same
+outline, pins and pin order.
 
-![tmx_top routed, release 1.2, which ECO 1 changes by 24 gates](runs/tmx_top_routed.png)
+![tmx_top_1200 routed, the 1.2 GHz grade's top (route_11)](runs/tmx_top_1200_routed.png)
 
-**Release 1.3: commit `b9ee879` for the layouts and sign-off, `638441d` for
-the own checks and the hand-off.** It ships the partition `tmx_port` and the
-top `tmx_top_eco1`, which functional ECO 1 makes from the routed top of
-release 1.2: `queue_limit` resets to 29 in place of 34, because a run
-started at the old reset value overflows the partner's receive payload buffer
-in the two-block bench (run record Functional ECO 1). `rtl/` stays as frozen,
-and the change is a patch in `eco/`. The partition is signed off (SIGNOFF
-PASS). Neither top is signed off: the whole sign-off of the ECO's top and of
-the frozen top `tmx_top` each read SIGNOFF OPEN, with every check passed but
-three rows that the sign-off command cannot judge, each with an own check in
-its place that passes. The ECO's frozen table and its goals pass (24 cells
-in, 24 out, none moved, 93 nets rerouted). Every own check passes on both
-tops. The figures below are those of the ECO's top and come from the release
-run: `make signoff` in a fresh clone of `b9ee879`, then `make own-checks`
-and `make handoff` at `638441d` on the same build folder, a commit that
-changes only the own checks, the hand-off and documents (run record Release
-1.3). Release 1.2 (commit `4e31ed1`, run record Release 1.2) is the frozen
-top's; its clock, offset and flat figures were restated there from the
-sign-off's parasitics.
+**Release 1.4: commit `56873e8`.** It ships both grades. Each was built from
+a fresh clone of `ee1df70` with an empty build link under /var/cache, `make
+signoff` in one clone and `make signoff-1200` in another, side by side; both
+clones were then brought to `56873e8`, which changes only the hand-off
+script, for each grade's hand-off, the further DRC seeds on each shipped top
+and the release bars of each configuration (run record Release 1.4). The
+commits after it change only documents and run records, which no layout,
+sign-off or own check reads.
 
-## Targets
+- 1.125 GHz grade: release 1.3's build, made again. `tmx_port` reads SIGNOFF
+  PASS; `tmx_top_eco1` and the frozen top `tmx_top` read SIGNOFF OPEN, with
+  every check passed but three rows that the sign-off command cannot judge,
+  each with an own check in its place that passes. Every verdict, figure and
+  own check repeats release 1.3's.
+- 1.2 GHz grade: `tmx_port_1200` reads SIGNOFF PASS and `tmx_top_1200`
+  SIGNOFF OPEN on the same three `tool:` rows alone, restated with its own
+  lines, each stand-in passing; the frozen tables of both levels pass against
+  release 1.3's partition and ECO top, and every own check of its top
+  passes.
+
+`rtl/`, `tb/` and `eco/` are unchanged since release 1.3. Release 1.3
+(commits `b9ee879` and `638441d`, run record Release 1.3) and release 1.2
+(`4e31ed1`) are the earlier records of the 1.125 GHz grade.
+
+## Targets of the 1.125 GHz grade
+
+Figures of the ECO's top and the partition from the release run (`make
+signoff` in a fresh clone of `ee1df70`, run record Release 1.4), which
+repeat release 1.3's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,6 +77,37 @@ tolerance of 15 ps is derived in the plan, section Clocks. The own checks
 time each level on its sign-off netlist and parasitics and say which files
 they read.
 
+## Targets of the 1.2 GHz grade
+
+The grade's limits are locked with its configurations (`tmx_port_1200`,
+`tmx_top_1200`): core_clk and rx_clk at 832 ps with 25 ps of setup
+uncertainty, every port budget of the top unchanged in picoseconds, 5.4 mW
+per SRAM for the drop, at least 115.2 Gb/s, and release 1.3's die areas.
+Figures from the release run (`make signoff-1200` in a fresh clone of
+`ee1df70`, run record Release 1.4).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clock, both modes | 832 ps (1.2 GHz) | partition: setup +53.9 ps, hold +10.6 ps; top: setup +23.4 ps, shift-mode hold +8.9 ps, the rx ports open as a fault of the command (below) | sign-off of each level |
+| flat timing across the hierarchy | both modes, SS and FF | functional: setup +24.3 ps, hold +8.9 ps; shift: setup +196.2 ps, hold +8.9 ps | `make GRADE=1200 flat-timing CHECK_TOP=tmx_top_1200` |
+| throughput, lowest port | at least 115.2 Gb/s | 115.38 Gb/s at 832 ps, at the reset `queue_limit` | bench run `workload` at both levels |
+| receive payload buffer against a late partner | never overflows | peak 32 of 34 entries at L = 24 and 34 at L = 12, at the reset `queue_limit`, at 832 ps | `make hazard-1200` |
+| supported link latency | 24 cycles | 20.0 ns (21.3 ns at 1.125 GHz) | integration notes |
+| SLVT share of cells | at most 28% per level | partition 1.69%, top 16.19% | `make GRADE=1200 check-targets-port`, `check-targets-top` |
+| hold buffers, share of cell area | under 8% per level | partition 2.23% (1,499 cells), top 4.26% (1,092 cells) | the same |
+| partition starting utilization | 54% | 54.12% (5,231.8 of 9,667.1 um2); synthesized area 0.06% over the released netlist's | `make GRADE=1200 check-targets-port` |
+| outline, pins and pin order | release 1.3's | 0 changes at both levels | sign-off `frozen` |
+| top channels | at most 12 um | 11.664 um between partitions, 11.976 um to the SRAM row | `make GRADE=1200 check-targets-top` |
+| core_clk insertion | 595 ps, within 15 ps | 594.0 ps over the hierarchy | `make GRADE=1200 check-clocks` |
+| rx_clk insertion | 350 ps, within 15 ps | 341.2 ps | the same |
+| hclk insertion | 350 ps, within 15 ps | 352.3 ps | the same |
+| skew, offsets excluded | 80 ps per partition domain, 100 ps core_clk across | 27.6 ps (core_clk) and 18.7 ps (rx_clk) in each partition, 37.1 ps across | the same |
+| scheduled offsets | within 15 ps of target | SRAM clock pins -51.6 to -61.3 ps against -60, freeze register +54.7 ps against +60, the 32 read-back registers `u_regs.ack_rdata` +57.2 to +61.7 ps against +60 | the same, `make GRADE=1200 offset-table` |
+| static IR drop | 1% partition, 2% top | partition 0.60%; top 1.45% (VDD), 1.81% (VSS) | sign-off `ir` |
+| power on the workload | recorded | partition 8.29 mW (7.94 at 1.125 GHz), top 114.43 mW (107.88) | sign-off `power` |
+| cells | partition 52,000 ceiling, top 34,000 | 22,932 and 3,753 after synthesis; 27,708 and 13,688 placed | sign-off `size` and figures |
+| mutants and coverage | as at 1.125 GHz | top: 30 of 30, control 18 of 20 (105 and 107, as released); lines 99.74%, branches 99.68% | sign-off `mutants`, `coverage` |
+
 ## Signed off and open
 
 Signed off or closed:
@@ -77,7 +119,8 @@ Signed off or closed:
   freeze, each with its failing run as reason: assertions that wait for reset
   (`71e677d`), the receive payload buffer at 34 entries (`9680e9d`, review
   finding P4) and the tap assertion (`7c7d46e`). Functional ECO 1 follows as
-  a patch in `eco/`, with its failing run (`make eco1-hazard`).
+  a patch in `eco/`, with its failing run (`make eco1-hazard`). The 1.2 GHz
+  grade needed no RTL change.
 - Functional ECO 1 (`make eco1-gds`, `flow/tmx_top_eco1`): the changed
   registers found by function from both synthesized netlists, their new cones
   copied into the routed top and the old ones removed, the new cells placed in
@@ -88,62 +131,88 @@ Signed off or closed:
   of 34 at the new reset value (`make proof-queue-eco1`).
 - Outlines: the partition's from the synthesized netlist by the plan's rule
   (core 120.96 x 79.92 um, 54.09%), the top's from the partition and the
-  SRAM (3.5:1), both within the locked die-area goals.
+  SRAM (3.5:1), both within the locked die-area goals; the 1.2 GHz grade
+  keeps both, with release 1.3's pins and pin order.
 - The testbench at both levels with mutants and coverage, and the two-block
   bench (`make bench-pair`). The top's mutation run catches 30 of 30 drawn
   mutants and 18 of 20 in control logic (105 and 107 equivalent), on the
-  frozen and the patched copy alike, the partition's 30 of 30 and 19 of 20;
-  the one left, 103, is shown equivalent by k-induction on copies (`make
-  proof-queue`, review row C11).
-- `tmx_port`: SIGNOFF PASS. `tmx_top_eco1` and `tmx_top`: SIGNOFF OPEN on
-  three `tool:` rows alone. Every own check passes on both tops.
-- Hand-off views of the partition and the ECO's top (`make handoff`), listed
-  with the offset table and the hold buffers in the integration notes.
+  frozen and the patched copy and at 832 ps alike, the partition's 30 of 30
+  and 19 of 20; the one left, 103, is shown equivalent by k-induction on
+  copies (`make proof-queue`, review row C11).
+- Release 1.4, 1.125 GHz grade: `tmx_port` SIGNOFF PASS; `tmx_top_eco1` and
+  `tmx_top` SIGNOFF OPEN on three `tool:` rows alone; every own check passes
+  on both tops (17 of 17); hand-off of the partition and the ECO's top (`make
+  handoff`), listed with the offset table and the hold buffers in the
+  integration notes.
+- Release 1.4, 1.2 GHz grade: `tmx_port_1200` SIGNOFF PASS; `tmx_top_1200`
+  SIGNOFF OPEN on the same three `tool:` rows alone, restated in
+  `signoff/pending` with its own lines, each stand-in passing (`make
+  GRADE=1200 check-rx-top`: input hold +48.7 ps at FF, output setup
+  +173.9 ps at SS; `check-port-buffers`); the frozen tables of both levels
+  pass against release 1.3's partition and ECO top; every own check of its
+  top passes (10 of 10); its hand-off (`make handoff-1200`); the two-block
+  bench at 832 ps (`make hazard-1200`) and the grade's bench in CI. Review
+  findings G1 to G5 each have their run in the review table.
+- Release 1.4's DRC seeds: four further seeds on each shipped top, seeds 3
+  to 6 on `tmx_top_eco1` (3 and 4 had not run for release 1.3) and 1 to 4
+  on `tmx_top_1200`, 244 windows each, no marker. Release bars (`--release`)
+  of all five configurations: both partitions pass, with the recorded
+  figures compared; every top fails on its three `tool:` rows alone (below).
 
 Open:
 
-- `tool:` rows of both tops in `signoff/pending`, each with a stand-in that
+- `tool:` rows of every top in `signoff/pending`, each with a stand-in that
   passes. The rx clocks reach registers inside the partitions alone, and the
   command's mean clock arrival counts no register of a hardened block, so
-  the lane inputs' hold (-148.7 ps at SS) and the rx chains' scan outputs'
-  setup (-198.6 ps) count from the bare clock edge, 355 ps before the
-  registers they mean. `make eco1-check-rx` (`make check-rx-top` on the
-  frozen top) times them from the partitions' registers: input hold +92.6 ps
-  at FF, output setup +152.7 ps at SS. The 1,028 lane, rx clock and rx reset
-  ports go straight to partition pins, as the architecture places them, and
-  the command counts no port buffer inside a hardened block; `make
+  the lane inputs' hold and the rx chains' scan outputs' setup count from
+  the bare clock edge, 355 ps (342 ps in the 1.2 GHz grade) before the
+  registers they mean: on the ECO's top hold -148.7 ps at SS and setup
+  -198.6 ps, on the grade's top -225.0 ps and -163.8 ps. The stand-ins time
+  them from the partitions' registers: `make eco1-check-rx` gives input hold
+  +92.6 ps at FF and output setup +152.7 ps at SS, `make GRADE=1200
+  check-rx-top` +48.7 ps and +173.9 ps. The 1,028 lane, rx clock and rx
+  reset ports go straight to partition pins, as the architecture places
+  them, and the command counts no port buffer inside a hardened block; `make
   check-port-buffers` stands in, and also holds every other port to its
   buffers, since the pending row hides the whole item. The rows were tried
-  again with this session's command (1.6d), with the same result.
-- Release bars (`--release`): the ECO's top fails them on its three tool
-  rows alone, as the bars allow nothing open, with the recorded figures
-  compared. The partition's and the frozen top's were not run again for
-  release 1.3 (their layouts and figures are those of release 1.2, whose bars
-  passed the partition and failed the top on its three tool rows alone).
-- Two of the four further DRC seeds on the ECO's top ran (no marker); seeds
-  3 and 4 were stopped to free the machine and did not run (run record
-  Release 1.3).
+  again with this session's command (signoff 1.6d), with the same result.
+- The release bars allow nothing open, so every top fails them on its three
+  `tool:` rows (run record Release 1.4).
+- The own flat check in shift mode leaves the scan flops' D pins out, while
+  the sign-off times them in shift mode (the partition's shift-mode hold
+  report lists D pins of scan flops). The chip team's recipe in the
+  integration notes says the same, and both should be changed to keep them.
+- The 1.125 GHz top is timed by partition views written from the flow's own
+  extraction, as released; the 1.2 GHz grade's come from the partition's
+  sign-off parasitics. The flat check on the sign-off's parasitics passes on
+  both.
+- The plan's section for the 1.2 GHz grade was reviewed after the grade's
+  first layout runs, not before them (review table, section Speed grade
+  1.2 GHz).
+- The 1.2 GHz grade's least margins are hold: +8.9 ps at FF, flat and at
+  sign-off in shift mode, into a late read-back register's scan input
+  (`u_regs.ack_rdata[2]`).
 - The ECO's goal for rerouted nets is 93, one more than the 92 that the two
   synthesized netlists give, because the routed top's old cones read a net
   that the layout's buffers split off (run record Functional ECO 1).
-- The two-block hazard case runs in `make eco1-hazard` and in CI, not inside
-  the sign-off: the sign-off's mutation check builds the design flat and
-  cannot take a bench that reaches into it.
+- The two-block hazard case runs in `make eco1-hazard`, `make hazard-1200`
+  and in CI, not inside the sign-off: the sign-off's mutation check builds
+  the design flat and cannot take a bench that reaches into it.
 - The VDD drop point of the chip grid that falls in the keep-out on this die,
   (385, 100) um, is assumed at (395, 100) um, which the chip team must
   confirm (integration notes, section Power).
 - DRC is sampled: 244 of the top's 1,216 windows and 36 of the partition's
-  117 at each sign-off, with four further seeds at each level in release 1.2
-  and two on the ECO's top, and no marker found.
+  117 at each sign-off, with the further seeds above, and no marker found;
+  no level is checked whole.
 - The proof for survivor 103 is in two parts joined by argument, on copies
   with the clock gates as enables, and the sign-off still counts 103 as a
   survivor. The bench's history SRAM check ties each read to a nearby resend
   flit but not to the walk's order, and the rx reset window was measured at
   one set of rx clock phases.
-- The top's global route ends with 633 gcell edges one track over the
-  adjusted capacity (each with free tracks), beside the pin edge of the
-  history SRAM of partition 2, where the `net_bus` wires drop over the pair.
-  Detailed routing closes with no violation.
+- The tops' global routes end with gcell edges over the adjusted capacity
+  (633 on the 1.125 GHz top, 339 on the grade's, each with free tracks), at
+  the pin edges of the history SRAMs where the `net_bus` wires drop over the
+  pairs. Detailed routing closes with no violation on both.
 
 ## Using the repository
 
@@ -159,7 +228,7 @@ inputs under `build/stamps`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI gate (`.ci/run` calls it): model self-test, bench at both levels with mutants and coverage at the top, the partition's flow through placement with its checks, equivalence of the placed netlist, floorplan and scan check, early sign-off of both levels |
+| `make ci` | the CI gate (`.ci/run` calls it): model self-test, bench at both levels with mutants and coverage at the top, the ECO's and the 1.2 GHz grade's benches and two-block benches, the partition's flow through placement with its checks, equivalence of the placed netlist, floorplan and scan check, early sign-off of both levels |
 | `make signoff` | both levels and the ECO from a clean checkout to GDS with their whole sign-off runs and the own checks on both tops; fails unless each report reads PASS or OPEN and every own check passes |
 | `make handoff` | the partition's and the ECO's top's GDS, LEF, Liberty, netlists, SPEF and constraints into `build/handoff`, with a manifest checked against the sign-off reports |
 | `make eco1-gds` | functional ECO 1 on the frozen top's routed database: patched copies (`eco1-sources`), synthesis (`eco1-synth`), cones (`eco1-budget`, `eco1-cones`), layout (`eco1-layout`) and GDS |
@@ -169,7 +238,10 @@ inputs under `build/stamps`.
 | `make own-checks` | flat timing, scan shift through all 27 chains, library, area and clock targets, port buffer stand-in, four-state run, floorplan check, on both tops (`CHECK_TOP` picks one for a single check) |
 | `make bench-pair` | two blocks linked port to port through the hold network, at L = 24 and 12 |
 | `make check-rx-top`, `make eco1-check-rx`, `make offset-table` | the rx ports from the partitions' registers on each top; the offsets and hold buffers |
-| `make drc-seeds`, `make release-check` | further DRC samples of the ECO's top and the release bars of each configuration |
+| `make drc-seeds`, `make release-check` | further DRC samples of the tops named in `DRC_LEVELS` with the seeds of `DRC_SEEDS`, and the release bars of each configuration in `RELEASE_LEVELS` (the 1.125 GHz grade's by default) |
+| `make GRADE=1200 <target>` | any layout, check or view target on the 1.2 GHz grade's constraints, design files, settings and build folders |
+| `make signoff-1200`, `make handoff-1200` | the 1.2 GHz grade from a clean checkout after the released layouts that its frozen tables read, with both sign-off runs and the own checks of its top; its hand-off into `build/handoff_1200` |
+| `make baseline-1200`, `make hazard-1200` | release 1.3's layouts timed at 832 ps by path class; the two-block bench at 832 ps |
 
 ## Layout of the repository
 
@@ -179,7 +251,7 @@ inputs under `build/stamps`.
 | `tb/` | the testbench, its SRAM model and the reference model's vectors |
 | `eco/` | the RTL and bench patches of functional ECO 1, which make applies to copies |
 | `model/` | reference model, its self tests and the Murphi models |
-| `constraints/` | SDC of each level for the functional and shift modes |
+| `constraints/` | SDC of each level for the functional and shift modes, of each speed grade |
 | `flow/` | floorplan generators, power grid, scan, clock tree, routing and ECO scripts of each level, and the own checks |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
