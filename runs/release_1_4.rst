@@ -208,4 +208,5 @@ CI
 
 ``.ci/run`` in a fresh clone of ee1df70 with an empty HOME passed 13 of 13
 in 456 s, the grade's bench (``ci-function-1200``) and its two-block bench
-(``hazard-1200``) among them.
+(``hazard-1200``) among them, and again in a fresh clone of c6c1640, the
+commit that added this record, 13 of 13 in 476 s.
