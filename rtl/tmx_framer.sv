@@ -318,19 +318,22 @@ module tmx_framer
 
   // ASSERTIONS
   // Replay latency: counted from the REPLAY in the elastic output register (age 1
-  // at the decode edge) to its first resent flit in the lane register.
+  // at the decode edge) to its first resent flit in the lane register. Every decode
+  // starts the count again, and a REPLAY(next), which ends the walk, clears it.
   logic [3:0] replay_age;
   logic       resend_to_lane;
 
   assign resend_to_lane = link_data && !replay_send && read_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_data || resend_to_lane)
+    if (!rst_n || !link_data)
+      replay_age <= '0;
+    else if (decode)
+      replay_age <= replay_equal ? 4'd0 : 4'd1;
+    else if (resend_to_lane)
       replay_age <= '0;
     else if (replay_age != '0)
       replay_age <= replay_age + 4'd1;
-    else if (decode && !replay_equal)
-      replay_age <= 4'd1;
   end
 
   a_replay_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(replay_age >= 4'd8 && !resend_to_lane));

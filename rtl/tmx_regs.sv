@@ -280,14 +280,13 @@ module tmx_regs (
   end
 
   // RESPONSE
-  // Held with ack until the request falls.
+  // No reset here. The bridge can copy the answer up to two hclk edges after a
+  // core reset has cleared ack, and the hold-off keeps the next answer back
+  // until then.
   assign respond = ((state == EXECUTE) & ~sram_read) | (state == SRAM_DATA);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_rdata <= 32'd0;
-      ack_error <= 1'b0;
-    end else if (respond) begin
+    if (respond) begin
       ack_rdata <= read_data | sched_part;
       ack_error <= decode_error;
     end

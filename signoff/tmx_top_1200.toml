@@ -123,7 +123,7 @@ reason = "held in hclk from before the request rises until the acknowledge retur
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata", "u_regs.ack_error"]
-reason = "held in core_clk while the acknowledge is high; read in hclk only after the synchronized acknowledge"
+reason = "loaded in core_clk at the edge that raises the acknowledge and changed only by the next access's answer; a core reset leaves them, and the 15-cycle hold-off after it keeps the next answer back until the bridge has copied them; read in hclk only after the synchronized acknowledge"
 
 # POWER
 # Drop points of the chip grid on the top's M7 straps, every 40 um each way and
