@@ -1,7 +1,7 @@
 # Babusar-TMX port partition (tmx_port), hardened once and placed four times.
 kind = "block"
 kit = "asap7"
-cells = 52000                  # ceiling: twice the planned 26,000 cells
+cells = 26000                  # planned size; the size check allows 1.5 times it
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of the 3% static drop; the top holds the other 2%

@@ -2,7 +2,7 @@
 # The 1.125 GHz grade's limits with the core and rx clocks at 832 ps, 1.2 GHz with each half period a whole picosecond; outline and port names as that grade's.
 kind = "block"
 kit = "asap7"
-cells = 52000                  # ceiling: twice the planned 26,000 cells
+cells = 26000                  # planned size; the size check allows 1.5 times it
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of the 3% static drop; the top holds the other 2%

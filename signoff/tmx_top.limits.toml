@@ -1,7 +1,7 @@
 # Babusar-TMX top level (tmx_top): four tmx_port partitions, eight SRAMs and the top logic.
 kind = "block"
 kit = "asap7"
-cells = 34000                  # ceiling: twice the planned 17,000 cells of the top's own
+cells = 17000                  # planned size of the top's own cells; the size check allows 1.5 times it
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% static drop; each partition holds the other 1%

@@ -3,7 +3,7 @@
 # which a faster clock does not shorten; outline and port names as that grade's.
 kind = "block"
 kit = "asap7"
-cells = 34000                  # ceiling: twice the planned 17,000 cells of the top's own
+cells = 17000                  # planned size of the top's own cells; the size check allows 1.5 times it
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% static drop; each partition holds the other 1%

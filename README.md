@@ -66,7 +66,7 @@ repeat release 1.3's.
 | skew, offsets excluded | 80 ps per partition domain, 100 ps core_clk across the hierarchy | 28.6 ps (core_clk) and 9.6 ps (rx_clk) in each partition, 43.0 ps across | `make check-clocks` |
 | scheduled offsets | within 15 ps of target | SRAM clock pins -49.4 to -59.3 ps against -60, freeze register +61.9 ps against +60 | `make check-clocks`, `make offset-table` |
 | static IR drop | 1% partition, 2% top | partition 0.46% (VDD), 0.57% (VSS); top 1.54%, 1.84% | sign-off `ir` |
-| cells | partition 52,000 ceiling, top 34,000 | 22,834 and 3,756 after synthesis; 28,043 and 14,610 placed, 126,782 placed over the block | sign-off `size` and figures |
+| cells | planned 26,000 (partition) and 17,000 (top); the size check allows 1.5 times, 39,000 and 25,500 | 22,834 and 3,756 after synthesis; 28,043 and 14,610 placed, 126,782 placed over the block | sign-off `size` and figures |
 
 The frozen top gives the same figures within 1.1 ps (setup +21.9 ps, flat
 setup +20.4 ps, core_clk 595.6 ps, freeze register +60.8 ps). Cell counts:
@@ -105,7 +105,7 @@ Figures from the release run (`make signoff-1200` in a fresh clone of
 | scheduled offsets | within 15 ps of target | SRAM clock pins -51.6 to -61.3 ps against -60, freeze register +54.7 ps against +60, the 32 read-back registers `u_regs.ack_rdata` +57.2 to +61.7 ps against +60 | the same, `make GRADE=1200 offset-table` |
 | static IR drop | 1% partition, 2% top | partition 0.60%; top 1.45% (VDD), 1.81% (VSS) | sign-off `ir` |
 | power on the workload | recorded | partition 8.29 mW (7.94 at 1.125 GHz), top 114.43 mW (107.88) | sign-off `power` |
-| cells | partition 52,000 ceiling, top 34,000 | 22,932 and 3,753 after synthesis; 27,708 and 13,688 placed | sign-off `size` and figures |
+| cells | planned 26,000 (partition) and 17,000 (top); the size check allows 1.5 times, 39,000 and 25,500 | 22,932 and 3,753 after synthesis; 27,708 and 13,688 placed | sign-off `size` and figures |
 | mutants and coverage | as at 1.125 GHz | top: 30 of 30, control 18 of 20 (105 and 107, as released); lines 99.74%, branches 99.68% | sign-off `mutants`, `coverage` |
 
 ## Signed off and open
