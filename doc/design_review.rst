@@ -369,7 +369,7 @@ levels is in the README and the run records.
    * - A5
      - With the fix of A1, a rewind that hits any flit of the walk after the
        first, or the rewind by a waiting request, leaves two IDLE flits on
-       the lanes. The partner counts a sequence error on the newer IDLE and
+       the lanes. The partner takes the newer IDLE as a sequence error and
        sends one extra REPLAY.
      - minor
      - None. Nothing is lost, and the extra REPLAY starts an ordinary
@@ -437,8 +437,8 @@ levels is in the README and the run records.
      - fixed, passes
    * - C5
      - A REPLAY that restarts the partner's walk leaves two IDLE flits, and
-       a receiver that has left its wait on the old walk's copy counts a
-       sequence error and sends one REPLAY more than the errors asked for
+       a receiver that has left its wait on the old walk's copy takes them
+       as a sequence error and sends one REPLAY more than the errors asked for
        (97 for 96 errors at L = 24). The specification described the gap for
        the port's own rewinds only.
      - minor
@@ -620,10 +620,12 @@ before the runs that were signed off.
      - fixed, passes: ``tmx_port_1200`` SIGNOFF PASS, setup +53.9 ps
    * - G5
      - A link qualified in nanoseconds for the 1.125 GHz grade can exceed
-       the grade's 24 cycles, which are 20.0 ns at 832 ps.
+       the grade's 24 cycles, which leave 13 cycles, 10.8 ns at 832 ps, for
+       SerDes, channel and lane skew.
      - serious
-     - The grade supports L up to 24 cycles, 20.0 ns; the integration notes
-       give the figure per grade, and the two-block bench runs at 832 ps.
+     - The grade supports L up to 24 cycles, which leave 10.8 ns for SerDes,
+       channel and lane skew; the integration notes give the figure per
+       grade, and the two-block bench runs at 832 ps.
      - ``make hazard-1200`` (in CI)
      - fixed, passes: peak 32 of 34 entries at L = 24 and 34 at L = 12, at
        the reset ``queue_limit``
@@ -677,8 +679,8 @@ before the runs that were signed off.
      - the plan
      - fixed
    * - H6
-     - The section gave neither the grade's link limit (20.0 ns) nor its
-       throughput goal.
+     - The section gave neither the grade's link limit (10.8 ns for SerDes,
+       channel and lane skew) nor its throughput goal.
      - minor
      - Both are in the plan's section and the integration notes.
      - the plan, the integration notes

@@ -62,9 +62,10 @@ manifest whose first line names its top and grade.
    * - core_clk and rx_clk period
      - 888 ps
      - 832 ps
-   * - supported one-way link latency
-     - 24 cycles, 21.3 ns
-     - 24 cycles, 20.0 ns
+   * - SerDes, channel and lane skew within the supported one-way link
+       latency of 24 cycles
+     - 13 cycles, 11.5 ns
+     - 13 cycles, 10.8 ns
    * - nets per port and cycle, workload
      - 108.11 Gb/s
      - 115.38 Gb/s
@@ -100,10 +101,11 @@ manifest whose first line names its top and grade.
      - SRAM clocks 60 ps early, freeze register 60 ps late
      - the same, and ``u_regs.ack_rdata`` 60 ps late
 
-A link must be qualified in cycles of the grade that it runs with: a link of
-21 ns is within the 1.125 GHz grade's 24 cycles and is 25.2 cycles, outside
-the supported range, at 1.2 GHz. The two-block bench runs at each grade's
-clock (``make eco1-hazard``, ``make hazard-1200``).
+A link must be qualified in cycles of the grade that it runs with. For
+example, 11 ns of SerDes, channel and lane skew is 12.4 cycles at 1.125 GHz,
+within the 13 cycles left to them at L = 24 (section Operation), and 13.2
+cycles, outside the supported range, at 1.2 GHz. The two-block bench runs at
+each grade's clock (``make eco1-hazard``, ``make hazard-1200``).
 
 Hand-off views
 --------------
@@ -590,20 +592,36 @@ run. The setting is per link:
 
    * - One-way latency L of the port's link
      - ``queue_limit``
-   * - up to 24 cycles (21.3 ns at 1.125 GHz, 20.0 ns at 1.2 GHz)
+   * - up to 24 cycles (SerDes, channel and lane skew within 11.5 ns at
+       1.125 GHz, 10.8 ns at 1.2 GHz)
      - L + 5, at most 29 (for example 17 at L = 12, 29 at L = 24)
    * - above 24 cycles
      - not supported
 
-L counts from a token to its flit in the partner's checker. With L + 5 the
-leading block waits once it is about 8 tokens ahead of its partner. The
-limit of 29 comes from the receive payload buffer. It holds 34 payloads, and
-it never holds more than the partner's scatter queue did, which never holds
-more than ``queue_limit`` + 5 (interface document, section Freeze). A higher
-setting can overflow the partner's buffer, which fails the link. The reset
-value is 29 from ECO 1 on, so a run that starts before software writes
-``PORTp_CFG`` stays within the buffer at every supported latency. Release 1.2
-and earlier reset it to 34, which can overflow it.
+L counts from a token to its flit in the partner's checker, and so it
+includes the cycles of both blocks. The sending block loads the flit into its
+TX lane register 5 cycles after the token, when no REPLAY or resend flit takes
+the lane. The receiving block takes the word of the latest lane from the lane
+pins at an rx_clk edge. The word then passes the deskew output register and
+the buffer entry in rx_clk, the two synchronizer stages of the write pointer
+from the next core_clk edge, one cycle of slack that the read side keeps, and
+the elastic buffer's output register, where the flit is checked. This takes
+5 cycles plus the part of a cycle up to that core_clk edge, which can be a
+whole cycle, because rx_clk is asynchronous. The blocks' own share of L is
+therefore up to 11 cycles (9.8 ns at 1.125 GHz, 9.2 ns at 1.2 GHz). The rest,
+from the edge that loads the TX lane register to the rx_clk edge that takes
+the word of the latest lane, covers the SerDes at both ends, the channel and
+the lane skew. At L = 24 it must stay within 13 cycles, which is 11.5 ns at
+1.125 GHz and 10.8 ns at 1.2 GHz.
+
+With L + 5 the leading block waits once it is about 8 tokens ahead of its
+partner. The limit of 29 comes from the receive payload buffer. It holds 34
+payloads, and it never holds more than the partner's scatter queue did, which
+never holds more than ``queue_limit`` + 5 (interface document, section
+Freeze). A higher setting can overflow the partner's buffer, which fails the
+link. The reset value is 29 from ECO 1 on, so a run that starts before
+software writes ``PORTp_CFG`` stays within the buffer at every supported
+latency. Release 1.2 and earlier reset it to 34, which can overflow it.
 
 ``hold_in`` must be the chip hold network's OR of every block's ``hold_out``,
 with the same delay to every block. The start procedure is given in the
@@ -627,7 +645,8 @@ and the order of release is free.
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - Every core_clk register resets, with run = 0 and ``hold_out`` = 1.
+     - Every core_clk register but the register file's answer to a transfer
+       resets, with run = 0 and ``hold_out`` = 1.
        All four links train again, and the register file takes no request
        for 15 core cycles after the release. SRAM contents and deskew taps
        are kept.

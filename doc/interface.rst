@@ -314,18 +314,15 @@ are derived in the Babusar-TMX plan, section Port budgets of the partition.
      - core_clk
      - north
      - ``tmx_freeze``, bit 0 global, bit 1 local
-   * - ``cfg_enable``, ``cfg_soft_reset``
-     - 1 each
+   * - ``cfg_enable``, ``cfg_soft_reset``, ``cfg_queue_limit``
+     - 1, 1 and 6
      - in
      - core_clk
      - north
-     - ``PORTp_CFG``
-   * - ``cfg_queue_limit``
-     - 6
-     - in
-     - core_clk
-     - north
-     - ``PORTp_CFG``
+     - ``PORTp_CFG``. Sampled at every edge. ``queue_limit``, the enable
+       term of ``frz_req`` and the clearing of ``link_failed`` act at the
+       sampling edge, and a restart by ``soft_reset`` or enable = 0 at the
+       next edge.
    * - ``sts_link_up``, ``sts_link_failed``, ``sts_replay_wait``, ``sts_resend``
      - 1 each
      - out
@@ -515,8 +512,8 @@ The receiver checks every flit that leaves the elastic buffer:
      - ignored
 
 Every CRC error in DATA increments ``sts_crc_errors``, which saturates at
-0xFFFF. Errors in TRAIN are not counted. An accepted payload goes to the
-receive payload buffer.
+0xFFFF. Errors in TRAIN are not counted. Sequence errors are not counted. An
+accepted payload goes to the receive payload buffer.
 
 The counters are not 0 after a clean training. A port that enters DATA
 before its partner reads the zero lane words that the partner still sends in
@@ -533,7 +530,10 @@ REPLAY(expected) again, adds one to tries and restarts the timer. When tries
 would pass 8 the link fails, so a wait sends at most 8 REPLAY flits and the
 link fails 1024 cycles after the wait began. A failed link sets the sticky
 ``sts_link_failed`` and restarts. Every REPLAY flit sent increments
-``sts_replays``, which saturates at 0xFFFF.
+``sts_replays``, which saturates at 0xFFFF. A CRC error shows in
+``sts_crc_errors`` two edges after its flit is in the elastic buffer's output
+register, and a REPLAY flit in ``sts_replays`` one edge after the TX lane
+register loads it.
 
 The 128-cycle timer must exceed the round trip from the error to the first
 replayed flit, and that round trip includes the REPLAY flit's own trip to the
@@ -558,13 +558,15 @@ A good REPLAY(s) decoded in DATA is handled by comparing s with next:
 A REPLAY(s) decoded during a resend restarts the walk at s, or ends it when
 s = next. Resend in progress lasts from the REPLAY decode until the walk has
 ended and the TX payload FIFO is empty again, together with the one payload
-that the framer holds staged in front of its CRC. The first resent flit
-reaches the TX lane registers at most 9 cycles after the REPLAY flit is in the
-elastic buffer's output register. It takes 4 cycles, or 7 when the port's own
-REPLAY flit takes the lane just as the first resent flit leaves the history
-read pipeline. That pipeline cannot stall, so the walk then rewinds to the
-displaced flit and reads it again (Babusar-TMX plan, section Freeze and replay
-latency).
+that the framer holds staged in front of its CRC. ``sts_resend`` falls at the
+edge that loads the walk's last flit into the TX lane register when no payload
+waits, and otherwise one edge after the last waiting payload leaves as a DATA
+flit. The first resent flit reaches the TX lane registers at most 9 cycles
+after the REPLAY flit is in the elastic buffer's output register. It takes 4
+cycles, or 7 when the port's own REPLAY flit takes the lane just as the first
+resent flit leaves the history read pipeline. That pipeline cannot stall, so
+the walk then rewinds to the displaced flit and reads it again (Babusar-TMX
+plan, section Freeze and replay latency).
 
 A REPLAY request of the port's own that meets the first flit of a rewound
 walk waits one cycle. The rewound flit is sent, and the REPLAY flit follows
@@ -578,8 +580,8 @@ one, because the receiver spaces its requests two cycles or more apart.
 A rewind that hits any flit of the walk after the first, and the walk rewound
 by a waiting request, leave two IDLE flits on the lanes while the history
 read pipeline refills. The partner receives an IDLE newer than
-its expected number, counts a sequence error and sends one REPLAY more than
-the errors asked for. Nothing is lost, and the resend that follows is an
+its expected number, takes it as a sequence error and sends one REPLAY more
+than the errors asked for. Nothing is lost, and the resend that follows is an
 ordinary one.
 
 A REPLAY(s) that restarts a walk leaves the same two IDLE flits. When the old
@@ -606,8 +608,9 @@ when that edge does one of these:
   walk reads again from its new start. Reads in flight when the walk or the
   link restarts are dropped.
 
-In every other cycle, TRAIN and IDLE cycles included, ``hist_ce`` is 0 and
-``hist_addr`` and ``hist_wdata`` carry no meaning.
+In every other cycle, TRAIN and IDLE cycles included, ``hist_ce`` is 0, apart
+from the walk reads at a restart (section Training), and ``hist_addr`` and
+``hist_wdata`` carry no meaning.
 
 Each cycle the framer sends the first of these that has something to send:
 
@@ -639,17 +642,22 @@ and its partner cannot leave TRAIN either. The 32-cycle training slot counter
 runs freely and is not cleared by a restart.
 
 Entering TRAIN clears next, expected, the scatter queue, the receive payload
-buffer, the TX payload FIFO, the replay and resend state and tries. While in
-TRAIN every push into the scatter queue and into the TX payload FIFO is
-dropped. The elastic buffer is cleared by the resets only, because it carries
-the TRAIN flits. History contents from before a restart are never sent again.
+buffer, the TX payload FIFO, the replay and resend state and tries. The
+transmitter acts on a restart one edge after the link enters TRAIN
+(``sts_link_up`` falls): at that edge it still sends, reads the history and
+sets ``sts_resend`` as in DATA, and at the next edge it can still issue one
+walk read, whose data are dropped. While in TRAIN every push into the scatter
+queue and into the TX payload FIFO is dropped. The elastic buffer is cleared
+by the resets only, because it carries the TRAIN flits. History contents from
+before a restart are never sent again.
 
 A port ignores every received flit for 64 core cycles after it enters TRAIN,
-counted from the last cycle of a level cause. Flits that either end sent
-before the restart are still in flight for up to a round trip, and a port
-that counted them could finish a handshake that its partner has already left.
-The guard must therefore exceed twice the one-way latency (64 > 2 x 24).
-Ignored flits are not checked and not counted.
+counted from the last cycle of a level cause. After a core reset the 64 cycles
+start two edges after the reset ends, because the partition registers the
+reset again. Flits that either end sent before the restart are still in flight
+for up to a round trip, and a port that counted them could finish a handshake
+that its partner has already left. The guard must therefore exceed twice the
+one-way latency (64 > 2 x 24). Ignored flits are not checked and not counted.
 
 In TRAIN the port sends TRAIN(aligned) in every 32nd cycle. Aligned is 1 once
 it has received a good TRAIN flit after its guard ended. It enters DATA when,
@@ -693,11 +701,14 @@ min(``DESKEW_DEPTH`` - 1, 15) cycles, which is 11 for the depth of 12. The
 window can never reach 16, because TRAIN repeats every 32 cycles and a skew of
 half that period or more would look like a negative one. The tap code is 4
 bits wide. Codes 11 to 15 are never measured and select the line's last word.
-The rx side locks once a TRAIN flit is seen on all four tapped outputs in the same
-cycle. The taps are then held until the next rx reset, or until the core side
-asks for a new measurement. It asks after 256 cycles in TRAIN without a good
-TRAIN flit, holds the request for 8 cycles, and asks again every 264 cycles
-while none arrives. Lane-to-lane skew of up to 11 words is removed.
+The rx side locks once a TRAIN flit is seen on all four tapped outputs in the
+same cycle. For ``DESKEW_DEPTH`` rx_clk cycles after an rx reset ends, the
+deskew sends all-zero words while its lines refill, so a TRAIN flit that would
+leave it in that time is lost and the link trains on the next one. The taps
+are then held until the next rx reset, or until the core side asks for a new
+measurement. It asks after 256 cycles in TRAIN without a good TRAIN flit,
+holds the request for 8 cycles, and asks again every 264 cycles while none
+arrives. Lane-to-lane skew of up to 11 words is removed.
 
 The elastic buffer moves flits from rx_clk into core_clk. It is read in every
 core cycle and never holds a flit back, so IDLE, REPLAY and TRAIN flits never
@@ -798,9 +809,9 @@ partner's i-th accepted payload, before and after any replay, and the i-th word
 on port q's ``net_out`` is scatter(schedule of q for slot s_i, gather(schedule
 of the partner for s_i, nets of the partner's i-th token)).
 
-A payload that arrives while the receive payload buffer holds 34, a push into
-a full scatter queue and a push into a full TX payload FIFO each fail the link.
-None of them is reached in correct use, and each is an RTL assertion.
+A push into a full receive payload buffer, scatter queue or TX payload FIFO
+with no pop at the same edge fails the link at the next edge. None of them is
+reached in correct use, and each is an RTL assertion.
 
 The 40-token bound of the emulated-cycle rule (see Assumptions for the chip
 team) holds for ``queue_limit`` up to 29, which covers every setting that the
@@ -826,7 +837,8 @@ Each partition registers two causes at its boundary:
 * ``frz_req[0]`` (global) = enable and (replay outstanding, or resend in
   progress, or link not in DATA);
 * ``frz_req[1]`` (local) = enable and (scatter queue count >=
-  ``cfg_queue_limit``).
+  ``cfg_queue_limit``), registered from the count before the edge, so it can
+  read 1 for one edge after the link enters TRAIN.
 
 ``tmx_freeze`` has one register stage:
 
@@ -1019,13 +1031,14 @@ in the first cycle after a reset ends is taken.
      - While asserted
      - After it ends
    * - ``core_rst_n``
-     - Every core_clk register resets, run = 0, ``hold_out`` = 1, the freeze
-       register and ``hold_in_q`` = 1, ``net_slot_valid`` = 0,
-       ``net_out_valid`` = 0, ``lane_tx`` carries all-zero words and
-       ``net_bus`` is ignored. Each elastic buffer's write side is held
-       through a synchronized copy of the reset. Deskew taps are kept. AHB
-       transfers to core registers wait with ``ahb_hreadyout`` = 0, and
-       transfers the bridge refuses by itself still get ERROR.
+     - Every core_clk register but the register file's answer to a transfer
+       resets, run = 0, ``hold_out`` = 1, the freeze register and
+       ``hold_in_q`` = 1, ``net_slot_valid`` = 0, ``net_out_valid`` = 0,
+       ``lane_tx`` carries all-zero words and ``net_bus`` is ignored. Each
+       elastic buffer's write side is held through a synchronized copy of
+       the reset. Deskew taps are kept. AHB transfers to core registers wait
+       with ``ahb_hreadyout`` = 0, and transfers the bridge refuses by itself
+       still get ERROR.
      - All four links train again and their partners restart on the first
        TRAIN with aligned = 0. The register file takes no request in the
        first 15 core cycles, so that a request from before the reset is not

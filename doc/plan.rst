@@ -312,10 +312,10 @@ offsets, which reaches the waiting request. It checks that the resend starts
 after 4 or 7 cycles, that the counts are as expected and that no flit is
 lost.
 
-A rewind that hits a flit of the walk after the first, and the walk rewound
-by a waiting request, leave two IDLE flits on the lanes. The partner counts a
-sequence error and sends one extra REPLAY. Nothing is lost, and we make no
-fix (Babusar-TMX design review, case A5). The same ``long_link`` cases
+A rewind that hits a flit of the walk after the first, and the walk rewound by
+a waiting request, leave two IDLE flits on the lanes. The partner takes the
+first as a sequence error and sends one extra REPLAY. Nothing is lost, and we
+make no fix (Babusar-TMX design review, case A5). The same ``long_link`` cases
 produce these gaps and find every flit delivered.
 
 A receiver that waits repeats its REPLAY every 128 cycles. The timer must
@@ -1424,10 +1424,11 @@ Link and throughput
 ~~~~~~~~~~~~~~~~~~~
 
 The queue and receive buffer are sized in cycles, for a one-way link latency
-of up to 24 cycles, which is 20.0 ns at 832 ps against 21.3 ns at 888 ps.
-The two-block bench runs at 832 ps at L = 24 and 12 with ``queue_limit`` at
-its reset value (``make hazard-1200``). One flit per port per cycle gives
-115.38 Gb/s of nets at 832 ps against the grade's 115.2.
+of up to 24 cycles. The SerDes, the channel and the lane skew have 13 of them
+(Babusar-TMX integration notes, section Operation), which is 10.8 ns at 832 ps
+against 11.5 ns at 888 ps. The two-block bench runs at 832 ps at L = 24 and 12
+with ``queue_limit`` at its reset value (``make hazard-1200``). One flit per
+port per cycle gives 115.38 Gb/s of nets at 832 ps against the grade's 115.2.
 
 Closure
 ~~~~~~~

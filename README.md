@@ -92,7 +92,7 @@ Figures from the release run (`make signoff-1200` in a fresh clone of
 | flat timing across the hierarchy | both modes, SS and FF | functional: setup +24.3 ps, hold +8.9 ps; shift: setup +196.2 ps, hold +8.9 ps | `make GRADE=1200 flat-timing CHECK_TOP=tmx_top_1200` |
 | throughput, lowest port | at least 115.2 Gb/s | 115.38 Gb/s at 832 ps, at the reset `queue_limit` | bench run `workload` at both levels |
 | receive payload buffer against a late partner | never overflows | peak 32 of 34 entries at L = 24 and 34 at L = 12, at the reset `queue_limit`, at 832 ps | `make hazard-1200` |
-| supported link latency | 24 cycles | 20.0 ns (21.3 ns at 1.125 GHz) | integration notes |
+| supported link latency | 24 cycles | 13 cycles, 10.8 ns, left for SerDes, channel and lane skew (11.5 ns at 1.125 GHz) | integration notes |
 | SLVT share of cells | at most 28% per level | partition 1.69%, top 16.19% | `make GRADE=1200 check-targets-port`, `check-targets-top` |
 | hold buffers, share of cell area | under 8% per level | partition 2.23% (1,499 cells), top 4.26% (1,092 cells) | the same |
 | partition starting utilization | 54% | 54.12% (5,231.8 of 9,667.1 um2); synthesized area 0.06% over the released netlist's | `make GRADE=1200 check-targets-port` |
