@@ -606,7 +606,7 @@ when that edge does one of these:
 * issues a read of a resend walk (``hist_we`` = 0). A walk reads each flit
   from its start to next - 1 once, one a cycle, and a restarted or rewound
   walk reads again from its new start. Reads in flight when the walk or the
-  link restarts are dropped.
+  link restarts, or when a REPLAY(next) ends the walk, are dropped.
 
 In every other cycle, TRAIN and IDLE cycles included, ``hist_ce`` is 0, apart
 from the walk reads at a restart (section Training), and ``hist_addr`` and

@@ -280,6 +280,7 @@ module tmx_tb;
   int first_train_entry [4] = '{-1, -1, -1, -1};   // the first since the test cleared them
   int first_data_entry [4] = '{-1, -1, -1, -1};
   int forge_seq [4] = '{-1, -1, -1, -1};      // a REPLAY(seq) added to the channel from this port
+  int forge_after [4] = '{-1, -1, -1, -1};    // a second REPLAY(seq), one flit behind that one
   int forge_type [4] = '{-1, -1, -1, -1};     // a flit of an unknown type with a good CRC
   int echo_first [4] = '{-1, -1, -1, -1};     // corrupt this flit and the third after it behind a REPLAY
   int since_replay [4] = '{-1, -1, -1, -1};
@@ -695,7 +696,8 @@ module tmx_tb;
         replay_seq[partner(p)] = forge_seq[p];
         stream[p][write_ptr[p] % STREAM_DEPTH] = forged;
         write_ptr[p]++;
-        forge_seq[p] = -1;
+        forge_seq[p] = forge_after[p];
+        forge_after[p] = -1;
       end
       if (forge_type[p] >= 0 && kind == TYPE_DATA) begin
         logic [127:0] forged;
@@ -729,13 +731,16 @@ module tmx_tb;
   // Sampled at the falling edge, after the SRAM model and the TX monitor have both taken the
   // rising one, so both show what the edge before loaded. A read must lie within a resend, so
   // one with no resend flit from 4 cycles before it to 8 after it fails, unless the link
-  // restarts first and drops it.
+  // restarts first and drops it. A REPLAY(next) that ends the walk drops it too, and reaches
+  // the lanes at most REPLAY_BOUND cycles before the read, since it is decoded no more than
+  // two edges after the decode that issued the read.
   localparam int READ_BEFORE = 4;
   localparam int READ_AFTER = 8;
   int hist_writes [4] = '{0, 0, 0, 0};
   int hist_reads [4] = '{0, 0, 0, 0};
   int last_resend_cycle [4] = '{-1000, -1000, -1000, -1000};
   int hist_pending [4] = '{-1, -1, -1, -1};
+  int walk_end_cycle [4] = '{-1000, -1000, -1000, -1000};   // last good REPLAY(next) on the lanes
 
   always @(negedge core_clk) begin
     for (int p = 0; p < 4; p++) begin
@@ -770,7 +775,8 @@ module tmx_tb;
 
       if (ce && !we) begin
         hist_reads[p]++;
-        if (int'(cycle) - last_resend_cycle[p] > READ_BEFORE && hist_pending[p] < 0)
+        if (int'(cycle) - last_resend_cycle[p] > READ_BEFORE && hist_pending[p] < 0 &&
+            int'(cycle) - walk_end_cycle[p] > REPLAY_BOUND)
           hist_pending[p] = cycle;
       end
       if (hist_pending[p] >= 0 && int'(cycle) - hist_pending[p] > READ_AFTER)
@@ -796,6 +802,10 @@ module tmx_tb;
     localparam int SOURCE = d ^ 1;
 
     always @(posedge rx_clk[d]) begin
+      logic [127:0] arriving;
+      arriving = stream[SOURCE][((read_ptr[SOURCE] - max_skew(SOURCE)) % STREAM_DEPTH + STREAM_DEPTH) % STREAM_DEPTH];
+      if (arriving[127:120] == TYPE_REPLAY && int'(arriving[119:112]) == tx_next[d] && flit_good(arriving))
+        walk_end_cycle[d] = cycle;
       if (error_pos[SOURCE] >= 0 && error_arrival[SOURCE] < 0 &&
           read_ptr[SOURCE] - max_skew(SOURCE) == error_pos[SOURCE]) begin
         error_arrival[SOURCE] = cycle;
@@ -1774,6 +1784,10 @@ module tmx_tb;
     int base;
     int start;
     int lost_edge_latency [4];
+    int crc_pair [4];
+    int replay_pair [4];
+    int pair_next [4];
+    int source;
     link_latency[0] = 4;
     link_latency[1] = 5;
     bring_up(5);
@@ -1856,6 +1870,47 @@ module tmx_tb;
       if (resend_flits[p] != resent[p])
         fail($sformatf("port %0d resent flits for REPLAY(next) or a newer REPLAY", p));
     expect_tokens_flowing("after REPLAY(next)");
+
+    // REPLAY(next - 1) and then REPLAY(next) two flits behind it, with the tokens held. The
+    // second decodes while the walk's only read is still in the history pipeline and ends
+    // the walk, so flit next - 1 is resent at most once and the resend cause clears.
+    hold_force = 1'b1;
+    cycles(60);
+    read_counts(crc_pair, replay_pair);
+    resent = resend_flits;
+    for (int p = 0; p < 4; p++) begin
+      pair_next[p] = tx_next[p];
+      forge_seq[partner(p)] = (tx_next[p] + 255) % 256;
+      forge_after[partner(p)] = tx_next[p];
+    end
+    cycles(2);
+
+    // both REPLAY flits on the channel, one flit between them
+    for (int p = 0; p < 4; p++) begin
+      source = partner(p);
+      if (stream[source][(write_ptr[source] - 3) % STREAM_DEPTH][127:112] !== {TYPE_REPLAY, 8'(pair_next[p] + 255)} ||
+          stream[source][(write_ptr[source] - 1) % STREAM_DEPTH][127:112] !== {TYPE_REPLAY, 8'(pair_next[p])})
+        fail($sformatf("REPLAY flits into port %0d not two flits apart on the channel", p));
+    end
+
+    // at most flit next - 1 resent, no errors, resend ended
+    cycles(60);
+    read_counts(crc_after, replay_after);
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: REPLAY(%0d) and REPLAY(%0d) two flits behind it, %0d flits resent",
+               p, (pair_next[p] + 255) % 256, pair_next[p], resend_flits[p] - resent[p]);
+      if (resend_flits[p] - resent[p] > 1)
+        fail($sformatf("port %0d resent %0d flits for REPLAY(next - 1) ended by REPLAY(next) two flits later",
+                       p, resend_flits[p] - resent[p]));
+      if (tx_next[p] != pair_next[p])
+        fail($sformatf("port %0d sent new DATA with the tokens held", p));
+      if (crc_after[p] != crc_pair[p] || replay_after[p] != replay_pair[p])
+        fail($sformatf("port %0d counted %0d CRC errors and sent %0d REPLAY flits for two good REPLAY flits",
+                       p, crc_after[p] - crc_pair[p], replay_after[p] - replay_pair[p]));
+      check_port_status(p, 4'b0001);
+    end
+    hold_force = 1'b0;
+    expect_tokens_flowing("after REPLAY(next - 1) and REPLAY(next) two flits apart");
 
     stop_run();
     drain();
@@ -2215,7 +2270,89 @@ module tmx_tb;
     end
   endtask
 
+  // SLOTS ANSWER ACROSS A CORE RESET
+  // The bridge copies the answer up to two hclk edges after its first acknowledge flop has
+  // taken ack, so a core reset that falls in that window must not touch the answer. The
+  // reset falls 0 to 12 ns after the address phase in steps of 0.5 ns, which puts several
+  // falls in the window, and lasts 6 core cycles. A read answers the value from before the
+  // reset or the reset value. A write refused while run = 1 answers ERROR, or OKAY when it
+  // is taken after the reset, with run = 0, and SLOTS then holds it.
+  localparam int CUT_POINTS = 25;
+  localparam real CUT_STEP_NS = 0.5;
+  localparam logic [31:0] SLOTS_SET = 32'd124;
+  localparam logic [31:0] SLOTS_REFUSED = 32'd77;
+
+  task automatic slots_answer_cut_by_core_reset(input bit refused, output int wrong);
+    string access;
+    logic [31:0] answer;
+    logic [31:0] value;
+    bit error;
+    int taken_before;
+    int taken_after;
+    access = refused ? "write refused while running" : "read";
+    taken_before = 0;
+    taken_after = 0;
+    wrong = 0;
+    // hold_in keeps the run from issuing tokens on links that train between the resets
+    hold_force = refused;
+    for (int point = 0; point < CUT_POINTS; point++) begin
+      // known value, and run for the refused write
+      ahb_write(ADDR_SLOTS, SLOTS_SET);
+      ahb_read(ADDR_SLOTS, value);
+      if (refused)
+        start_run();
+      cycles(8);
+
+      // transfer cut by the reset
+      hclk_fall();
+      ahb_push(ADDR_SLOTS, refused, refused ? SLOTS_REFUSED : 32'h0, 3'd2, 2);
+      reads_load_models = 1'b1;
+      ahb_start(1'b1);
+      @(posedge hclk);
+      if (point > 0)
+        #(CUT_STEP_NS * point);
+      core_reset_models();
+      cycles(6);
+      core_rst_n = 1'b1;
+      for (int p = 0; p < 4; p++)
+        hold_cadence(p, 1'b1);
+      wait (!ahb_busy);
+      if (!response_done[0])
+        fail($sformatf("SLOTS %s across a core reset never completed", access));
+      answer = response_rdata[0];
+      error = response_error[0];
+      cycles(4);
+      core_in_reset = 1'b0;
+
+      // The read-back loads the models, which then follow whichever outcome happened.
+      ahb_read(ADDR_SLOTS, value);
+      reads_load_models = 1'b0;
+      if (!refused && !error && answer === SLOTS_SET && value === 32'd255)
+        taken_before++;
+      else if (!refused && !error && answer === 32'd255 && value === 32'd255)
+        taken_after++;
+      else if (refused && error && value === 32'd255)
+        taken_before++;
+      else if (refused && !error && value === SLOTS_REFUSED)
+        taken_after++;
+      else begin
+        wrong++;
+        $display("SLOTS %s with a core reset %0.1f ns after the address phase: %s %h, SLOTS then reads %h",
+                 access, CUT_STEP_NS * point, error ? "ERROR" : "OKAY", answer, value);
+      end
+    end
+    hold_force = 1'b0;
+
+    $display("SLOTS %s across a core reset at %0d points: %0d answered from before the reset, %0d from after it, %0d otherwise",
+             access, CUT_POINTS, taken_before, taken_after, wrong);
+    if (wrong == 0 && (taken_before == 0 || taken_after == 0))
+      fail($sformatf("SLOTS %s across a core reset: %0d answers from before it and %0d from after it, the sweep missed the acknowledge",
+                     access, taken_before, taken_after));
+  endtask
+
   task automatic test_core_reset();
+    int read_wrong;
+    int write_wrong;
     bring_up(4);
     start_run();
     cycles(250);
@@ -2280,6 +2417,20 @@ module tmx_tb;
     for (int cut = 0; cut < 6; cut++)
       write_cut_by_core_reset(cut % 3, 2 + 2 * cut);
     ahb_write(addr_port_cfg(1), 32'h0000_2201);
+    wait_links(4'hF);
+    program_schedule(4);
+    cycles(150);
+    start_run();
+    cycles(150);
+    stop_run();
+    drain();
+
+    // SLOTS read and refused SLOTS write whose answer meets a core reset
+    slots_answer_cut_by_core_reset(1'b0, read_wrong);
+    slots_answer_cut_by_core_reset(1'b1, write_wrong);
+    if (read_wrong > 0 || write_wrong > 0)
+      fail($sformatf("SLOTS answers across a core reset outside the allowed outcomes at %0d of %0d read points and %0d of %0d refused write points",
+                     read_wrong, CUT_POINTS, write_wrong, CUT_POINTS));
     wait_links(4'hF);
     program_schedule(4);
     cycles(150);
@@ -2606,6 +2757,7 @@ module tmx_tb;
       "workload":      watchdog_ns = 50000.0;
       "rx_reset":      watchdog_ns = 90000.0;
       "long_freeze":   watchdog_ns = 25000.0;
+      "core_reset":    watchdog_ns = 20000.0;
       "sched_access":  watchdog_ns = 20000.0;
       default:         watchdog_ns = 16000.0;
     endcase
