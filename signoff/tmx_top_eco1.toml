@@ -1,6 +1,6 @@
 include = "signoff/tmx_top_eco1.limits.toml"
 
-# Functional ECO 1 on the routed top of release 1.2: queue_limit resets to 29.
+# Functional ECO 1 on the routed top tmx_top: queue_limit resets to 29.
 # The design and bench are the copies that eco/ patches; every setting below
 # the frozen table follows signoff/tmx_top.toml.
 design = "build/tmx_top_eco1/design.json"
@@ -14,52 +14,67 @@ gds = "build/tmx_top_eco1/final/tmx_top.gds"
 start = "build/tmx_top/eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-    "_06939_",
-    "_06940_",
-    "_06942_",
-    "_06944_",
-    "_06946_",
-    "_06947_",
-    "_06950_",
-    "_06951_",
-    "_06952_",
-    "_06953_",
-    "_06954_",
-    "_06955_",
-    "_06958_",
-    "_06959_",
-    "_06960_",
-    "_06961_",
     "_06962_",
     "_06963_",
     "_06965_",
-    "_06966_",
     "_06967_",
-    "_06968_",
     "_06969_",
     "_06970_",
+    "_06973_",
+    "_06974_",
+    "_06975_",
+    "_06976_",
+    "_06977_",
+    "_06978_",
+    "_06981_",
+    "_06982_",
+    "_06983_",
+    "_06984_",
+    "_06985_",
+    "_06986_",
+    "_06989_",
+    "_06990_",
+    "_06991_",
+    "_06992_",
+    "_06993_",
+    "_06994_",
+    "load_slew19926",
+    "load_slew20051",
+    "load_slew20163",
+    "load_slew20233",
+    "load_slew20306",
+    "load_slew20492",
+    "max_length15906",
+    "rebuffer12704",
+    "rebuffer675",
+    "rebuffer677",
+    "rebuffer678",
+    "rebuffer8602",
+    "rebuffer8609",
+    "rebuffer8611",
+    "rebuffer8615",
 ]
-reason = "the old cones' cells that nothing reads once the new cones drive the queue_limit registers; flow/tmx_top_eco1/cones.py lists them from the routed top"
+reason = "the old cones' cells, the layout's repair buffers among them, that nothing reads once the new cones drive the queue_limit registers; flow/tmx_top_eco1/cones.py lists them from the routed top"
 
-# ECO targets. The two synthesized netlists give 24 cells added, 24 removed and
-# 92 nets rerouted (make eco1-budget). In the routed top the old cones read one
-# net more, since the layout's buffers split the cones' inputs (make eco1-cones,
-# run record Functional ECO 1), so 93 nets change there.
+# ECO targets. The two synthesized netlists give 29 cells added, 24 removed and
+# 100 nets touched (make eco1-budget). In the routed top the old cones also hold
+# 15 repair buffers of the layout, which go with them and take their output nets,
+# so 39 cells are removed and 115 nets change (make eco1-cones).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 24
+max = 29
 
 [[goal]]
 figure = "cells_removed"
-max = 24
+max = 39
 
 [[goal]]
 figure = "nets_rerouted"
-max = 93
+max = 115
 
 [[mode]]
 name = "func"

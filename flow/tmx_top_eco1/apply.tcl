@@ -19,6 +19,25 @@ report_worst_slack -max
 report_worst_slack -min
 
 source $::env(ECO_PATCH)
+
+# Slack of every pin on the routed nets that the new cones connect to, read
+# before the edits, which leave the new cells unplaced.
+set block [ord::get_db_block]
+set slack_before {}
+foreach cell $eco_cells {
+    foreach {pin reference} [lindex $cell 2] {
+        lassign $reference kind name
+        if {$kind ne "routed"} continue
+        foreach iterm [[$block findNet $name] getITerms] {
+            set full "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set sta_pin [get_pins -quiet [string map {\[ \\[ \] \\] * \\* ? \\?} $full]]
+            if {[llength $sta_pin] != 1} continue
+            set slack [get_property $sta_pin slack_max]
+            if {[string is double -strict $slack] && $slack < 1000.0} { dict set slack_before $full $slack }
+        }
+    }
+}
+
 set cells_before [cell_snapshot]
 set pins_before [net_pins]
 global_route -start_incremental
@@ -26,21 +45,27 @@ global_route -start_incremental
 # OLD CONES
 # A changed register keeps its net, whose old driver goes with the cells that
 # only it read. The new cones' last cells take those nets over.
+# An old cone can hold a chain of repair buffers, so every old cell goes before
+# their nets are checked for loads left outside the cones.
 set db [ord::get_db]
 set taken {}
 foreach cell $eco_cells {
     foreach {pin reference} [lindex $cell 2] { dict set taken [lindex $reference 1] 1 }
 }
+set old_outputs {}
 foreach name $eco_removed {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL" || [$net isSpecial]} continue
         $iterm disconnect
-        if {[dict exists $taken [$net getName]]} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]]} { error "$name still drives [$net getName]" }
-        odb::dbNet_destroy $net
+        if {![dict exists $taken [$net getName]]} { dict set old_outputs [$net getName] $name }
     }
     odb::dbInst_destroy $inst
+}
+dict for {name driver} $old_outputs {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]]} { error "$driver still drives $name" }
+    odb::dbNet_destroy $net
 }
 
 # NEW CONES
@@ -73,8 +98,10 @@ puts [format "eco1: %d cells added, %d removed" [llength $eco_cells] [llength $e
 # PLACEMENT OF THE NEW CELLS
 # Each new cell goes into a run of fill cells near the cells that it connects
 # to, where no other net's wire crosses M1: the frozen wiring stays, and fill
-# cells let wires pass over them. A spot under fewer M2 wires is taken first,
-# for the pins' access. Only the fill cells that a new cell covers go, every
+# cells let wires pass over them. Each M2 wire over a spot costs as much as
+# 2 um of distance, and a spot under three or more is not taken: the pins
+# need M2 tracks, and among the registers' own wiring the router found no
+# access under three. Only the fill cells that a new cell covers go, every
 # other cell keeps its place, and the gaps are filled again afterwards.
 proc is_fill {inst} {
     set master [[$inst getMaster] getName]
@@ -84,7 +111,26 @@ proc is_fill {inst} {
     return 0
 }
 
-# The drivers of its inputs and the loads of its output
+# The drivers of its inputs and the loads of its output, each weighted by the
+# inverse square of its slack in the routed top. The weighted median in x and
+# y puts a new load on a critical net, such as a weak register's own output,
+# next to its driver, however far the cell's other nets reach.
+proc pin_slack {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $::slack_before $name]} { return [dict get $::slack_before $name] }
+    return 1000.0
+}
+
+proc weighted_median {points} {
+    set total 0.0
+    foreach point $points { set total [expr {$total + [lindex $point 1]}] }
+    set sum 0.0
+    foreach point [lsort -real -index 0 $points] {
+        set sum [expr {$sum + [lindex $point 1]}]
+        if {$sum >= $total / 2.0} { return [expr {round([lindex $point 0])}] }
+    }
+}
+
 proc cell_target {inst} {
     set xs {}
     set ys {}
@@ -97,18 +143,20 @@ proc cell_target {inst} {
             if {!$output && [$other getIoType] ne "OUTPUT"} continue
             lassign [$other getAvgXY] found x y
             if {!$found} continue
-            lappend xs $x
-            lappend ys $y
+            set weight [expr {1.0 / max(10.0, [pin_slack $other]) ** 2}]
+            lappend xs [list $x $weight]
+            lappend ys [list $y $weight]
         }
     }
     if {![llength $xs]} { error "[$inst getName] connects to no placed cell" }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    return [list [weighted_median $xs] [weighted_median $ys]]
 }
 
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set search [expr {10 * $dbu}]
 set spacing [expr {$dbu / 50}]
-set m2_penalty [expr {$dbu / 2}]
+set m2_penalty [expr {2 * $dbu}]
+set m2_most 2
 
 set targets {}
 foreach cell $eco_cells {
@@ -202,7 +250,9 @@ foreach cell $eco_cells {
                     set cost [expr {abs($x - $target_x) + abs($y - $target_y)}]
                     if {$best ne "" && $cost >= [lindex $best 0]} continue
                     if {[overlapping $row_m1 [expr {$x - $spacing}] $y [expr {$x + $width + $spacing}] [expr {$y + $height}]]} continue
-                    set cost [expr {$cost + $m2_penalty * [overlapping $row_m2 $x $y [expr {$x + $width}] [expr {$y + $height}]]}]
+                    set m2 [overlapping $row_m2 $x $y [expr {$x + $width}] [expr {$y + $height}]]
+                    if {$m2 > $m2_most} continue
+                    set cost [expr {$cost + $m2_penalty * $m2}]
                     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $y] }
                 }
             }
