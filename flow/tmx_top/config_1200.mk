@@ -6,6 +6,11 @@
 TOP_PIN_REGISTERS = hold_in:u_freeze.hold_in_q* hold_out:u_freeze.hold_out*
 
 # REPAIR
+# The repair on global routes leaves this much setup slack. The net_bus paths from the top's
+# registers into the partitions cross the SRAMs' pin edges, where the detailed route detours,
+# and there they lost 52 ps from global to detailed routes with 10 ps left at global route,
+# more than the repair after routing could win back.
+TOP_GRT_SETUP_MARGIN = 50
 # The final shift-mode pass leaves alone the cells of functional paths with less than this setup
 # slack at SS, since the top alone reads about 6 ps more than the flat timing on the hold network.
 TOP_SETUP_GUARD = 25

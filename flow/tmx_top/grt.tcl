@@ -30,7 +30,9 @@ report_worst_slack -min
 # and over the partitions for sharper edges that no limit asks for, and their
 # detours cost more slack than they save. Real limit misses are left to the ECO.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+set margin $::env(TOP_SETUP_MARGIN)
+if {[info exists ::env(TOP_GRT_SETUP_MARGIN)] && $::env(TOP_GRT_SETUP_MARGIN) ne ""} { set margin $::env(TOP_GRT_SETUP_MARGIN) }
+repair_timing -setup -setup_margin $margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
