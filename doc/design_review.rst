@@ -685,3 +685,51 @@ before the runs that were signed off.
      - Both are in the plan's section and the integration notes.
      - the plan, the integration notes
      - fixed
+
+
+After release 1.4
+-----------------
+
+Two defects were found in the released RTL by running cases against the
+interface document, rows F1 and F2. Both are fixed in the RTL and the bench,
+and every level was laid out and signed off again.
+
+.. list-table:: Found after release 1.4
+   :header-rows: 1
+   :widths: 5 29 9 27 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - F1
+     - A core reset that falls after the bridge's first acknowledge flop has
+       taken ``ack`` and before the bridge copies the answer cleared the
+       answer word, so a ``SLOTS`` read completed with 0 and OKAY, and a
+       ``SLOTS`` write refused while running completed with OKAY and no
+       effect. In a chip the clearing edge can also meet the copying hclk
+       edge.
+     - serious
+     - The register file's answer word has no reset. The bridge copies it
+       within two hclk edges of its first acknowledge flop, and the 15-cycle
+       hold-off after a core reset keeps the next answer back until then.
+       The crossing entry of every top says so.
+     - ``core_reset``, which sweeps a core reset over 0 to 12 ns after the
+       address phase of a ``SLOTS`` read and of a refused ``SLOTS`` write
+       (25 points each); before the fix 10 reads and 9 writes answered
+       outside the allowed outcomes
+     - fixed, passes
+   * - F2
+     - ``a_replay_latency`` fired on a REPLAY(next) that ends a walk before
+       any resent flit reaches the lane, which a working partner sends (it
+       asks for n - 1 and then n two cycles later). Its counter also kept
+       the age of a walk that a later REPLAY restarted.
+     - moderate
+     - The counter starts again at every decoded REPLAY and clears at
+       REPLAY(next).
+     - ``long_link``, which forges REPLAY(next - 1) and REPLAY(next) two
+       flits apart into every port; before the fix the assertion failed 8
+       times on each port
+     - fixed, passes
