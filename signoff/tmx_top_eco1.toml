@@ -59,14 +59,16 @@ reason = "the old cones' cells, the layout's repair buffers among them, that not
 # ECO targets. The two synthesized netlists give 29 cells added, 24 removed and
 # 100 nets touched (make eco1-budget). In the routed top the old cones also hold
 # 15 repair buffers of the layout, which go with them and take their output nets,
-# so 39 cells are removed and 115 nets change (make eco1-cones).
+# and 6 routed nets that the new cones read more than 40 um from their drivers
+# get a buffer each beside the driver, so 35 cells are added, 39 removed and
+# 121 nets change (make eco1-cones).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 29
+max = 35
 
 [[goal]]
 figure = "cells_removed"
@@ -74,7 +76,7 @@ max = 39
 
 [[goal]]
 figure = "nets_rerouted"
-max = 115
+max = 121
 
 [[mode]]
 name = "func"

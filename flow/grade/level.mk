@@ -6,7 +6,7 @@ grade_period_1200 := 0.832
 .PHONY: grade-sources signoff-1200 signoff-grade handoff-1200 ci-function-1200 hazard-1200 hazard-grade
 
 # PATCHED COPIES
-# The grade's top is release 1.3's function, so ECO 1's patches are applied to its copy of rtl/ and
+# The grade's top has the function of the ECO's top, so ECO 1's patches are applied to its copy of rtl/ and
 # tb/, and its design file names that copy and the grade's clocks.
 ifneq ($(GRADE),)
 GRADE_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -52,7 +52,7 @@ signoff-grade:
 # HAND-OFF
 handoff-1200:
 	$(MAKE) --no-print-directory GRADE=1200 handoff HANDOFF_TOP=tmx_top_1200 HANDOFF_DIR=build/handoff_1200 \
-	    HANDOFF_TOP_ORIGIN="the 1.2 GHz grade, release 1.3's function with core_clk and rx_clk at 832 ps"
+	    HANDOFF_TOP_ORIGIN="the 1.2 GHz grade, the function of tmx_top_eco1 with core_clk and rx_clk at 832 ps"
 
 # CI
 ci-function-1200:

@@ -23,6 +23,8 @@ WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 PATTERN_SEED = 20261221
 MACROS = {"tmx_port", "fakeram_256x128"}
+REDRIVE_DISTANCE = 40000                # 40 um in DEF units
+REDRIVE_BUFFER = "BUFx4f_ASAP7_75t_R"
 
 sys.setrecursionlimit(100000)
 
@@ -482,7 +484,7 @@ def main():
         if master not in functions:
             raise SystemExit(f"cones: FAIL {net} is a leaf of the patched netlist that the routed top lacks")
         name = f"eco1_{len(new_cells)}"
-        record = {"name": name, "master": master, "synthesized": cell, "pins": {}}
+        record = {"name": name, "master": master, "synthesized": cell, "pins": {}, "near": near}
         new_cells.append(record)
         new_nets[net] = {"routed": output} if output else {"new": f"eco1_net_{len(new_cells) - 1}"}
         for input_pin in input_pins(patched, cell):
@@ -503,9 +505,13 @@ def main():
         if keep == exclusive:
             break
         exclusive = keep
-    removed_guess = {net_of(routed, cell) for cell in exclusive}
-    # Nets that the old cones read are taken first, so that fewer nets change.
-    old_inputs = {routed.cells[cell][1][pin] for cell in exclusive for pin in input_pins(routed, cell)}
+    # The layout's repair buffers inside the old cones stay candidates, and the
+    # nets that the old gates read, at the ends of those buffers, are taken
+    # first: they carry the cones' inputs across the die with sound slews, and
+    # fewer nets change.
+    buffers = {cell for cell in exclusive if routed.cells[cell][0].startswith("BUF")}
+    removed_guess = {net_of(routed, cell) for cell in exclusive - buffers}
+    old_inputs = {routed.cells[cell][1][pin] for cell in exclusive - buffers for pin in input_pins(routed, cell)}
 
     # Each changed pin keeps its net, which the new cone's last cell drives in
     # place of the old one's.
@@ -521,6 +527,30 @@ def main():
             raise SystemExit(f"cones: FAIL {key} is not driven by a gate in the routed top")
         source = build(patched_net, routed.locations.get(cell), routed_net)
         reconnect.append({"cell": cell, "pin": pin, "old_net": routed_net, "net": source, "old_driver": driver})
+
+    # A routed net that the new cones read far from its driver gets a buffer
+    # of its own beside the driver, which drives the new loads' wire: the
+    # nets found by function can lie across the die, on a weak driver.
+    redriven = {}
+    for record in list(new_cells):
+        if record["near"] is None:
+            continue
+        for pin in input_pins(patched, record["synthesized"]):
+            net = record["pins"][pin].get("routed")
+            if net is None or net not in routed.driver:
+                continue
+            driver = routed.driver[net][0]
+            if driver == "port" or driver not in routed.locations:
+                continue
+            x, y = routed.locations[driver]
+            if abs(x - record["near"][0]) + abs(y - record["near"][1]) <= REDRIVE_DISTANCE:
+                continue
+            if net not in redriven:
+                index = len(new_cells)
+                redriven[net] = {"new": f"eco1_net_{index}"}
+                new_cells.append({"name": f"eco1_{index}", "master": REDRIVE_BUFFER, "synthesized": None,
+                                  "pins": {"A": {"routed": net}, "Y": redriven[net]}, "near": None})
+            record["pins"][pin] = redriven[net]
 
     # Old cones: the drivers that the new cones replace, and the cells that
     # nothing reads once those are gone.
@@ -601,7 +631,8 @@ def main():
           f"the frozen netlist's {len(frozen_cone)}")
     print(f"cones: {len(new_cells)} cells to add, {len(removed)} to remove, {len(touched)} nets touched "
           f"({len(reused)} routed nets reused as cone inputs, {len(removed_nets)} nets removed, "
-          f"{sum(1 for item in new_nets.values() if 'new' in item)} new)")
+          f"{len({reference['new'] for record in new_cells for reference in record['pins'].values() if 'new' in reference})} new, "
+          f"{len(redriven)} driven again by a buffer)")
 
 
 def net_of(netlist, cell):
