@@ -7,7 +7,7 @@ another Babusar-TMX block, and exchanges one slot of nets with the emulation
 array in every core cycle. It is built in ASAP7 at 1.125 GHz as two levels.
 The partition ``tmx_port`` (122.688 x 82.08 um, 22,834 cells after synthesis)
 is hardened once and placed four times in a row on the south edge
-(``u_port0`` to ``u_port3``). The top (637.848 x 182.250 um, 3,750 cells after
+(``u_port0`` to ``u_port3``). The top (637.848 x 182.250 um, 3,779 cells after
 synthesis) holds the eight SRAMs (``fakeram_256x128``), the sequencer, the
 freeze stage and the AHB register port north of them. The block routes M1 to
 M7 and leaves M8 and above to the chip.
@@ -15,20 +15,23 @@ M7 and leaves M8 and above to the chip.
 The ports, registers and link rules are specified in the Babusar-TMX
 interface document, and sizes, clocking and floorplan are derived in the
 Babusar-TMX plan. Here we collect what the chip must provide and what it
-receives. The RTL is that of commit 7c7d46e, which has three changes since
+receives. The RTL is that of commit 3585e8c, which has four changes since
 the freeze at commit 173a326, each with its reason (71e677d, 9680e9d with the
-34-entry receive payload buffer, and 7c7d46e). Functional ECO 1 then resets
-``queue_limit`` to 29 in place of 34, because a run started at the old reset
-value overflows the partner's receive payload buffer in the two-block bench
-(run record Functional ECO 1). It is a patch in ``eco/`` on a copy of the RTL,
-and a scripted stage on the routed top of release 1.2 that replaces 24 gates
-and routes 93 nets again. Its top, ``tmx_top_eco1``, is the one that ships.
+34-entry receive payload buffer, 7c7d46e, and 3585e8c, which keeps the
+register file's answer word through a core reset and mends the
+replay-latency assertion). Functional ECO 1 then resets ``queue_limit`` to 29
+in place of 34, because a run started at the old reset value overflows the
+partner's receive payload buffer in the two-block bench (run record
+Functional ECO 1). It is a patch in ``eco/`` on a copy of the RTL, and a
+scripted stage on the routed top ``tmx_top`` that adds 35 cells, removes 24
+gates and 15 repair buffers and routes 121 nets again. Its top,
+``tmx_top_eco1``, is the one that ships.
 
-Release 1.3 is built in a fresh clone (run record Release 1.3). It ships the
+Release 1.5 is built in a fresh clone (run record Release 1.5). It ships the
 partition and the ECO's top, ``tmx_top_eco1``. The partition is signed off
-(SIGNOFF PASS). The whole sign-off of the ECO's top, like that of the frozen
-top it is made from, reads SIGNOFF OPEN, with every other check passed and
-two open.
+(SIGNOFF PASS). The whole sign-off of the ECO's top, like that of the top it
+is made from, reads SIGNOFF OPEN, with every other check passed and two
+open.
 Both open checks stop at the partition's edge: the rx ports count from the
 bare rx_clk edge because the registers that they reach are inside the
 hardened partition (``make eco1-check-rx`` times them from those registers),
@@ -41,13 +44,13 @@ Speed grades
 ------------
 
 The block comes in two speed grades from one RTL and one floorplan. The
-1.125 GHz grade is release 1.3's (``tmx_port``, ``tmx_top_eco1``). The
+1.125 GHz grade is ``tmx_port`` and ``tmx_top_eco1``. The
 1.2 GHz grade (``tmx_port_1200``, ``tmx_top_1200``) is the same function, ECO
 1 included, with core_clk and rx_clk at 832 ps, and keeps release 1.3's die,
 pins and pin order at both levels, so either grade drops into the same chip
 floorplan. Module, instance, clock and port names are the same in both.
-Release 1.4 ships both grades, and the figures below come from its runs in
-clean checkouts (run record Release 1.4). Each grade has its own hand-off:
+Release 1.5 ships both grades, and the figures below come from its runs in
+a clean checkout (run record Release 1.5). Each grade has its own hand-off:
 ``make handoff`` for the 1.125 GHz grade into ``build/handoff``, ``make
 handoff-1200`` for the 1.2 GHz grade into ``build/handoff_1200``, each with a
 manifest whose first line names its top and grade.
@@ -73,20 +76,20 @@ manifest whose first line names its top and grade.
      - 5.0 mW
      - 5.4 mW
    * - top, worst setup and shift-mode hold at sign-off, rx ports aside
-     - +22.7 ps, +11.5 ps
-     - +23.4 ps, +8.9 ps
+     - +22.0 ps, +11.9 ps
+     - +7.7 ps, +5.0 ps
    * - flat across the hierarchy, setup and hold
-     - +21.3 ps, +11.2 ps
-     - +24.3 ps, +8.9 ps
+     - +21.5 ps, +8.5 ps
+     - +5.5 ps, +5.8 ps
    * - top power on the workload, static drop
-     - 107.88 mW, 1.84%
-     - 114.43 mW, 1.81%
+     - 107.14 mW, 1.84%
+     - 115.42 mW, 1.80%
    * - top M6 straps of the supply grid
      - 0.544 um at a 5.4 um pitch
      - 0.608 um at a 4.6 um pitch
    * - top hold buffers, SLVT share
-     - 7.05% of cell area, 20.21% of cells
-     - 4.26% of cell area, 16.19% of cells
+     - 4.26% of cell area, 11.18% of cells
+     - 4.72% of cell area, 19.56% of cells
    * - partition, worst setup and hold at sign-off
      - +35.1 ps, +9.6 ps
      - +53.9 ps, +10.6 ps
@@ -112,8 +115,8 @@ Hand-off views
 
 ``make handoff`` builds every view into ``build/handoff/<level>/`` and lists
 them with their checksums in ``build/handoff/manifest.txt``, whose first line
-names the top that it holds (``tmx_top_eco1``, built from the routed top of
-release 1.2 by functional ECO 1). It checks each file against the sign-off
+names the top that it holds (``tmx_top_eco1``, built from the routed top
+``tmx_top`` by functional ECO 1). It checks each file against the sign-off
 report of its level, and adds the offset table and the hold buffers of the
 ECO's top, timed on the sign-off's netlists and parasitics. The top's cells
 keep the module name ``tmx_top``.
@@ -131,57 +134,57 @@ keep the module name ``tmx_top``.
      - GDS, LEF
      -
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_port
      - Liberty
      - slow, typical, fast (func)
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_port
      - shift-mode latency
      - slow, fast
      - ``port-layout`` (``port-views``)
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_port
      - netlist, power-pin netlist
      -
      - ``signoff``
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_port
      - SPEF
      - SS, TT, FF
      - ``signoff``
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_port
      - SDC
      - func, shift
      - none, kept in ``constraints/``
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_top_eco1
      - GDS (tmx_port merged, SRAMs as black boxes)
      -
      - ``eco1-gds``
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_top_eco1
      - LEF, Liberty
      - slow, typical, fast (func), on the sign-off's parasitics
      - ``views-top`` (run by ``handoff``)
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_top_eco1
      - netlist, power-pin netlist
      -
      - ``signoff``
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_top_eco1
      - SPEF
      - SS, TT, FF
      - ``signoff``
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
    * - tmx_top_eco1
      - SDC
      - func, shift
      - none, kept in ``constraints/``
-     - release run (run record Release 1.3)
+     - release run (run record Release 1.5)
 
 The Liberty views are functional only, and their clock paths carry the
 insertion delays given under Clocks. The chip team times shift mode flat, as
@@ -281,7 +284,7 @@ Scheduled offsets and hold repair
 Two offsets take time from short paths and give it to the replay read and the
 freeze stage. Each is measured against the balanced core_clk latency, the
 mean over every core_clk register of the hierarchy with clock gates and the
-offset sinks left out: 595.7 ps at SS and 322.8 ps at FF over 32,029
+offset sinks left out: 593.3 ps at SS and 324.8 ps at FF over 32,029
 registers. An offset must be met within 15 ps at SS. The hold cost is the
 worst hold slack at FF of the paths that the offset tightens, which are the
 paths launched at an early sink and the paths captured at a late one, and
@@ -301,14 +304,14 @@ the offset at FF is the part of it that the offset takes.
        typical-only view, and crosses the channel into a partition on the
        replay and schedule paths. The address side is one register and a
        short wire.
-     - worst +178.1 ps, on read data into the partitions, of which the
-       offset takes 25.5 to 37.4 ps
+     - worst +170.2 ps, on read data into the partitions and the register
+       file, of which the offset takes 33.6 to 47.5 ps
    * - the freeze register ``u_freeze.freeze$_SDFF_PP1_``
      - 60 ps late
      - Its inputs come from all four partitions and route around the
        keep-out. Its output goes to the sequencer beside it.
-     - +17.2 ps, on its scan input from ``u_regs.ack_rdata[10]``, of which
-       the offset takes 35.1 ps
+     - +15.3 ps, on its scan input from ``u_freeze.hold_out``, of which the
+       offset takes 25.1 ps
 
 The figures per sink come from ``make offset-table`` on the release layouts,
 in ps:
@@ -326,70 +329,70 @@ in ps:
      - Worst hold path at FF
    * - ``u_sched0.u_ram/clk``
      - -60
-     - -59.3
-     - -28.2
-     - +193.1
-     - 28.2
+     - -56.8
+     - -37.4
+     - +187.8
+     - 37.4
      - to ``u_port0`` ``sched_q``
    * - ``u_sched1.u_ram/clk``
      - -60
-     - -50.2
-     - -31.5
-     - +206.9
-     - 31.5
+     - -70.7
+     - -44.2
+     - +188.4
+     - 44.2
      - to ``u_port1`` ``sched_q``
    * - ``u_sched2.u_ram/clk``
      - -60
-     - -55.7
-     - -25.5
-     - +187.1
-     - 25.5
+     - -49.5
+     - -34.2
+     - +170.2
+     - 34.2
      - to ``u_regs.ack_rdata``
    * - ``u_sched3.u_ram/clk``
      - -60
-     - -59.0
-     - -37.1
-     - +188.1
-     - 37.1
+     - -67.3
+     - -47.5
+     - +182.7
+     - 47.5
      - to ``u_port3`` ``sched_q``
    * - ``u_hist0.u_ram/clk``
      - -60
-     - -59.0
-     - -28.0
-     - +190.3
-     - 28.0
+     - -56.6
+     - -37.2
+     - +183.6
+     - 37.2
      - to ``u_port0`` ``read_flit``
    * - ``u_hist1.u_ram/clk``
      - -60
-     - -49.4
-     - -30.8
-     - +198.7
-     - 30.8
+     - -60.0
+     - -33.6
+     - +194.3
+     - 33.6
      - to ``u_port1`` ``read_flit``
    * - ``u_hist2.u_ram/clk``
      - -60
-     - -57.2
-     - -27.0
-     - +192.7
-     - 27.0
+     - -51.3
+     - -36.1
+     - +189.5
+     - 36.1
      - to ``u_port2`` ``read_flit``
    * - ``u_hist3.u_ram/clk``
      - -60
-     - -59.3
-     - -37.4
-     - +178.1
-     - 37.4
+     - -67.3
+     - -47.5
+     - +176.3
+     - 47.5
      - to ``u_port3`` ``read_flit``
    * - ``u_freeze.freeze$_SDFF_PP1_/CLK``
      - +60
-     - +61.9
-     - +35.1
-     - +17.2
-     - 35.1
-     - from ``u_regs.ack_rdata[10]`` at SI
+     - +64.3
+     - +25.1
+     - +15.3
+     - 25.1
+     - from ``u_freeze.hold_out`` at SI
 
-Every offset is met at SS, the furthest from its target being partition 1's
-two SRAMs, 10.6 and 9.8 ps short. At FF the offsets shrink with the cell
+Every offset is met at SS, the furthest from its target being ``u_sched1``,
+10.7 ps early, and ``u_sched2``, 10.5 ps short. At FF the offsets shrink with the cell
 delays that make them, and no target applies there.
 
 Hold buffers are the cells that the hold repair names ``hold<N>``. Each
@@ -411,10 +414,10 @@ counted in one copy (``make offset-table`` on the release layouts):
      - 2.96% of 5,745.9 um2
      - 28,043
    * - tmx_top_eco1
-     - 1,651
-     - 118.9 um2
-     - 7.05% of 1,685.9 um2
-     - 14,610
+     - 1,020
+     - 67.2 um2
+     - 4.26% of 1,578.3 um2
+     - 13,058
 
 
 Pins
@@ -556,17 +559,17 @@ drop above M7 is not part of it.
    * - tmx_port
      - 1%
      - 0.46% VDD, 0.57% VSS
-     - partition sign-off of release 1.3
+     - partition sign-off of release 1.5
    * - tmx_top_eco1
      - 2%
-     - 1.54% VDD (at x = 370 um, y = 97 um, beside the keep-out), 1.84% VSS
-       (at x = 344 um, y = 96 um, at the south-west corner of ``u_hist2``), through the
-       partitions' own grids
-     - sign-off of the ECO's top, release 1.3
+     - 1.52% VDD (at x = 201 um, y = 138 um, at ``u_sched1``), 1.84% VSS
+       (at x = 344 um, y = 95 um, at the south-west corner of ``u_hist2``),
+       through the partitions' own grids
+     - sign-off of the ECO's top, release 1.5
 
 Power on the sign-off's workload run at TT is 7.94 mW for each partition and
-107.9 mW for the whole block, the four partitions and eight SRAMs included
-(sign-off of the partition and of the ECO's top in release 1.3).
+107.1 mW for the whole block, the four partitions and eight SRAMs included
+(sign-off of the partition and of the ECO's top in release 1.5).
 
 
 Operation
@@ -731,10 +734,9 @@ Estimates and unchecked figures
   estimate. Its power is an estimate too (5 mW for each SRAM in the IR
   analysis), and so are the top's drop and power where they count it.
 * DRC ran on sampled windows: 36 of the partition's 117 and 244 of the top's
-  1,216 at each level's sign-off of release 1.3, as many with each of four
-  further seeds at each level in release 1.2, and on the ECO's top with four
-  further seeds (run record Release 1.3). ``make drc-seeds`` draws
-  further samples.
+  1,216 at each level's sign-off of release 1.5. Release 1.4 ran four
+  further seeds on its tops, which this release's layouts have not had.
+  ``make drc-seeds`` draws further samples.
 * Sign-off extracts the parasitics with one set of RC rules, so the SS, TT
   and FF SPEF files of each level are the same extraction. The corners differ
   by their cell libraries only.

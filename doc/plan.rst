@@ -750,8 +750,9 @@ registers. After placement at commit f542b73 the top held 14,139 standard cells 
 1,492 um2 (estimate with ideal clocks), most of them port buffers and the
 buffer trees of the 256 ``net_bus`` wires. The outline is set by the SRAMs
 and the partitions, not by cells, so the smaller count changes nothing in it.
-With the 34-entry receive payload buffer the whole block comes to
-4 x 22,834 + 3,750 = 95,086 cells after synthesis and 126,782 placed cells,
+With the 34-entry receive payload buffer and the answer word of release 1.5
+the whole block comes to 4 x 22,834 + 3,767 = 95,103 cells after synthesis
+and 125,234 placed cells,
 where the first estimate was about 121,000 placed cells (section Targets
 gives which count is which).
 
@@ -1072,14 +1073,15 @@ parasitics behind each copy.
 
 Cell counts come in three kinds. The sign-off's ``size`` check and its
 ``all_levels_cells`` figure count each level's cells after synthesis, buffers
-and ties aside, the partition four times: 4 x 22,826 + 3,745 = 95,049. The
-synthesis reports count the buffers and ties too (22,834 and 3,750). The
+and ties aside, the partition four times: 4 x 22,826 + 3,762 = 95,066. The
+synthesis reports count the buffers and ties too (22,834 and 3,767). The
 placed counts add the clock trees, the repair and hold buffers and the port
-buffers of each layout: 28,043 in the partition and 14,610 at the top, so
-126,782 placed cells over the block, where the first plan expected about
-121,000. The ECO's patched top synthesizes to 3,756 cells (3,751 without
-buffers and ties, so 95,055 over the block), and its layout keeps 14,610
-placed cells, since it replaces 24 gates by 24. The first plan's 26,000 cells for the partition and 17,000 for the
+buffers of each layout: 28,043 in the partition and 13,062 at the top, so
+125,234 placed cells over the block, where the first plan expected about
+121,000 (release 1.5). The ECO's patched top synthesizes to 3,779 cells
+(3,774 without buffers and ties, so 95,078 over the block), and its layout
+holds 13,058 placed cells, since it adds 35 cells and removes 24 gates and
+15 repair buffers. The first plan's 26,000 cells for the partition and 17,000 for the
 top's own logic are corrected in sections Partition outline and Top outline:
 the partition's flops are larger than the estimate allowed for, and the top's
 own logic is control around its SRAMs.

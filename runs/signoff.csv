@@ -28,44 +28,44 @@ tmx_port_1200,synth_cells,22932
 tmx_port_1200,timed_endpoints,43029
 tmx_port_1200,wire_length_um,201887
 tmx_top,bench_net_gbps,108.11
-tmx_top,cell_area_um2,1685.67
+tmx_top,cell_area_um2,1578.47
 tmx_top,core_area_um2,114181
 tmx_top,die_area_um2,116248
-tmx_top,excepted_endpoints,2186
+tmx_top,excepted_endpoints,2120
 tmx_top,exceptions,12
 tmx_top,hold_slack_ns,-0.148707
 tmx_top,max_delays_ns,0.888
 tmx_top,period_ns,0.888
-tmx_top,power_mw,107.891
-tmx_top,setup_slack_ns,-0.198618
-tmx_top,synth_cells,3750
+tmx_top,power_mw,107.142
+tmx_top,setup_slack_ns,-0.128484
+tmx_top,synth_cells,3767
 tmx_top,timed_endpoints,13757
-tmx_top,wire_length_um,519428
+tmx_top,wire_length_um,528876
 tmx_top_1200,bench_net_gbps,115.38
-tmx_top_1200,cell_area_um2,1629.43
+tmx_top_1200,cell_area_um2,1730.08
 tmx_top_1200,core_area_um2,114181
 tmx_top_1200,die_area_um2,116248
-tmx_top_1200,excepted_endpoints,2186
+tmx_top_1200,excepted_endpoints,2120
 tmx_top_1200,exceptions,12
 tmx_top_1200,hold_slack_ns,-0.224998
 tmx_top_1200,max_delays_ns,0.832
 tmx_top_1200,period_ns,0.832
-tmx_top_1200,power_mw,114.434
-tmx_top_1200,setup_slack_ns,-0.16384
-tmx_top_1200,synth_cells,3753
+tmx_top_1200,power_mw,115.419
+tmx_top_1200,setup_slack_ns,-0.201571
+tmx_top_1200,synth_cells,3776
 tmx_top_1200,timed_endpoints,13757
-tmx_top_1200,wire_length_um,548561
+tmx_top_1200,wire_length_um,539542
 tmx_top_eco1,bench_net_gbps,108.11
-tmx_top_eco1,cell_area_um2,1685.9
+tmx_top_eco1,cell_area_um2,1578.33
 tmx_top_eco1,core_area_um2,114181
 tmx_top_eco1,die_area_um2,116248
-tmx_top_eco1,excepted_endpoints,2186
+tmx_top_eco1,excepted_endpoints,2120
 tmx_top_eco1,exceptions,12
 tmx_top_eco1,hold_slack_ns,-0.148707
 tmx_top_eco1,max_delays_ns,0.888
 tmx_top_eco1,period_ns,0.888
-tmx_top_eco1,power_mw,107.884
-tmx_top_eco1,setup_slack_ns,-0.198609
-tmx_top_eco1,synth_cells,3756
+tmx_top_eco1,power_mw,107.141
+tmx_top_eco1,setup_slack_ns,-0.128484
+tmx_top_eco1,synth_cells,3779
 tmx_top_eco1,timed_endpoints,13757
-tmx_top_eco1,wire_length_um,519884
+tmx_top_eco1,wire_length_um,529266

@@ -13,3 +13,4 @@ route_5,signoff,56.1,0.0,11.0,0,0,5737.1,outline at 54% (122.688 x 82.08 um) fro
 route_6,signoff,35.1,0.0,9.6,0,0,5745.9,rx delay buffers until the estimate reaches 350 ps; six buffers and 351.4 ps routed; whole sign-off passes every check but record
 release_1_2,signoff,35.1,0.0,9.6,0,0,5745.9,release 1.2 at commit 4e31ed1 from a fresh clone; layout of route_6 with the bench of the release; SIGNOFF PASS
 release_1_3,signoff,35.1,0.0,9.6,0,0,5745.9,release 1.3 from a fresh clone; the same layout and figures as release 1.2; SIGNOFF PASS
+release_1_5,signoff,35.1,0.0,9.6,0,0,5745.9,release 1.5 from a fresh clone; the framer changed in an assertion only, so the netlist and layout are release 1.4's; SIGNOFF PASS

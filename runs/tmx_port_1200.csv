@@ -10,3 +10,4 @@ grade_signoff_1,signoff,42.9,0.0,8.3,,0,5741.8,layout of grade_place_7; SIGNOFF 
 grade_place_8,eco,39.2,0.0,10.7,,,,"net_bus, sched_valid, cfg and core reset budgets back at 400 ps, as measured on release 1.3's top"
 grade_signoff_2,signoff,51.5,0.0,10.7,,0,5721.1,"layout of grade_place_8; SIGNOFF PASS; rx_clk arrives at 366.7 ps, outside 350 +- 15, behind 6 delay buffers"
 grade_place_9,eco,53.4,0.0,10.7,,,,"rx delay buffers stop at the count nearest 350 ps: 5 buffers, estimate 349.6 ps"
+release_1_5,signoff,53.9,0.0,10.6,,0,5736.9,release 1.5 from a fresh clone; the same netlist and layout as release 1.4; SIGNOFF PASS

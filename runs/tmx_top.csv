@@ -25,3 +25,4 @@ route_8,eco,--,--,--,65,0,--,scan inputs at 250 ps in functional mode; flat setu
 route_9,eco,21.9,0.0,11.6,633,0,1685.7,net_bus pins midway between the outer partitions; flat setup +8.3 ps; open only on the three tool rows; layout of release 1.2
 release_1_2,signoff,21.9,0.0,11.6,633,0,1685.7,release 1.2 at commit 4e31ed1 from a fresh clone; layout of route_9; SIGNOFF OPEN on the three tool rows alone; own checks 7 of 7
 release_1_3,signoff,21.9,0.0,11.6,633,0,1685.7,frozen top rebuilt in the release 1.3 clone; the same layout and figures as release 1.2; SIGNOFF OPEN on the three tool rows alone
+release_1_5,signoff,22.4,0.0,10.9,322,0,1578.5,laid out again from the RTL with the answer word kept through a core reset; 13062 placed cells; SIGNOFF OPEN on the three tool rows alone

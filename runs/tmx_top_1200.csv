@@ -12,3 +12,5 @@ grade_route_9,eco,,,,,0,,M6 straps 0.608 um at a 4.6 um pitch (0.800 um broke th
 grade_route_10,eco,,,,,,,delay cells of the two faster thresholds among the offset cells; sign-off clocks fails on 68.3 ps of clock slew at TT behind an SLVT HB1; stopped
 grade_route_10b,cts,,,,,,,45 ps slew bound on the offset buffers alone; the large late groups 17 to 24 ps early at the tree step; stopped
 grade_route_11,eco,19.9,0.0,8.5,,0,1629.4,delay cell ahead of each late group's offset buffer; sign-off OPEN on the three tool rows alone; setup +23.4 ps; drop 1.81%; late offsets +57.2 to +61.7 ps; hold buffers 4.26%; SLVT 16.19%
+grade_route_12,eco,,,,,9,,laid out again with the answer-word fix at route_11's settings: -21.1 ps after detailed routing; the final functional pass stopped on 9 routing violations and an extraction fault
+release_1_5,signoff,7.7,0.0,5.0,301,0,1730.1,repair on global routes to 50 ps; SIGNOFF OPEN on the three tool rows alone; flat setup +5.5 ps and hold +5.8 ps
