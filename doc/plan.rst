@@ -1003,10 +1003,10 @@ Targets
 
 Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF. The
 figures come from the whole sign-off of the partition and of the ECO's top
-in release 1.3 and from the project's own checks on the sign-off's netlists
-and parasitics of the same layouts (run record Release 1.3). The frozen top
-of release 1.2, from which the ECO's top is made, gives the same figures
-within 1.1 ps. The flat figures hold the partition's signed-off netlist and
+in release 1.5 and from the project's own checks on the sign-off's netlists
+and parasitics of the same layouts (run record Release 1.5). The top
+``tmx_top``, from which the ECO's top is made, gives the same figures
+within 3 ps. The flat figures hold the partition's signed-off netlist and
 parasitics behind each copy.
 
 .. list-table::
@@ -1021,18 +1021,19 @@ parasitics behind each copy.
      - 1.125 GHz (888 ps), both modes closed
      - setup +35.1 ps (func, SS), hold +9.6 ps (worst of both modes, shift
        at FF)
-     - setup +22.7 ps (func, SS) and shift-mode hold +11.5 ps (FF) at
+     - setup +22.0 ps (func, SS) and shift-mode hold +11.9 ps (FF) at
        sign-off; the rx ports count from the bare clock edge there and are
        timed from the partitions' registers by ``make eco1-check-rx``
-       (passes). Flat: setup +21.3 ps, hold +11.2 ps in both modes
+       (passes). Flat: setup +21.5 ps, hold +8.5 ps (func, FF) and
+       +11.2 ps (shift)
    * - SLVT cells
      - at most 28% of cells, per level
      - 0.40%
-     - 20.21%
+     - 11.18%
    * - hold buffers
      - under 8% of standard-cell area, per level
      - 2.96% (2,010 buffers, 170.0 um2)
-     - 7.05% (1,651 buffers, 118.9 of 1,685.9 um2)
+     - 4.26% (1,020 buffers, 67.2 of 1,578.3 um2)
    * - partition starting utilization
      - 54%
      - 54.09% (section Partition outline)
@@ -1046,20 +1047,20 @@ parasitics behind each copy.
        each within 15 ps
      - own trees from the partition pins: core_clk mean 228.5 to 231.6 ps,
        rx_clk mean 351.4 ps
-     - core_clk mean 595.7 ps over the hierarchy; rx_clk 351.4 ps; hclk
-       356.2 ps
+     - core_clk mean 593.3 ps over the hierarchy; rx_clk 351.4 ps; hclk
+       348.0 ps
    * - skew, offsets excluded
      - 80 ps per partition domain, 100 ps core_clk across the hierarchy
      - core_clk 28.6 ps and rx_clk 9.6 ps in each copy, flat
-     - core_clk 43.0 ps across the hierarchy
+     - core_clk 50.9 ps across the hierarchy
    * - scheduled offsets
      - as listed, each within 15 ps of its target
      - none in the partition
-     - all pass: SRAM pins -49.4 to -59.3 ps, freeze register +61.9 ps
+     - all pass: SRAM pins -49.5 to -70.7 ps, freeze register +64.3 ps
    * - static IR drop
      - 1% in the partition, 2% at the top
      - 0.46% (VDD), 0.57% (VSS)
-     - 1.54% (VDD), 1.84% (VSS, at the history SRAM of partition 2)
+     - 1.52% (VDD), 1.84% (VSS, at the history SRAM of partition 2)
    * - throughput
      - 108 Gb/s on the lowest port, from the workload run
      - 108.11 Gb/s (``workload``, recorded at sign-off) at the bench's 888 ps
@@ -1153,11 +1154,13 @@ link latencies that it runs (``make eco1-hazard``, run record Functional
 ECO 1). The specification supports at most 29. ECO 1 sets the reset value to
 29 on every port and changes nothing else. The change is a patch in ``eco/``,
 which make applies to a copy of ``rtl/`` and ``tb/`` in the ECO's build
-folder, so ``rtl/`` stays as frozen and make still rebuilds release 1.2's
-routed top from it. The ECO's top, ``tmx_top_eco1``, is made from that routed
-top by a scripted stage (``flow/tmx_top_eco1``): 24 cells in, 24 out and 93
-nets routed again, with every other cell, wire and the clock tree as in
-release 1.2. It has a sign-off configuration of its own with the top's
+folder, so ``rtl/`` keeps the reset value of 34 and make builds the routed
+top ``tmx_top`` from it. The ECO's top, ``tmx_top_eco1``, is made from that
+routed top by a scripted stage (``flow/tmx_top_eco1``). On release 1.5's top
+it adds 35 cells (29 of the new cones and 6 buffers that drive routed nets
+read far from their drivers), removes 39 (24 gates and 15 of the layout's
+repair buffers inside the old cones) and routes 121 nets again, with every
+other cell, wire and the clock tree as in ``tmx_top``. It has a sign-off configuration of its own with the top's
 limits, and it is the top that ships from release 1.3 on.
 
 
