@@ -1388,7 +1388,7 @@ registers are therefore clocked late, a third scheduled offset of the grade:
        300 um away. They send on only into hclk, under a bound that ignores
        clock latency, with more than 200 ps to spare.
      - on the register file's own reads into them, which hold repair pays
-     - +57.2 to +61.7 ps
+     - +56.9 to +63.7 ps
 
 Each leaf net of the tree that carries some of them gets one offset buffer
 for its share, so they keep their places on the tree, with a delay cell
@@ -1396,8 +1396,7 @@ ahead of it: the delay cell makes the delay and the buffer drives the
 registers, since a delay cell driving eight clock pins left them over the
 clock slew limit. The flow, the clock check and the offset table count them
 as offset sinks. The achieved offsets are the flat clock check's on the
-sign-off's parasitics of the grade's top (run record Speed grade 1.2 GHz,
-route_11).
+sign-off's parasitics of the grade's top (run record Release 1.5).
 
 Headroom at the top
 ~~~~~~~~~~~~~~~~~~~
@@ -1420,8 +1419,8 @@ closure:
   it reads more than 2%, the reinforcement goes below M7, in straps that
   are not pins.
 
-Achieved on the grade's top (route_11): hold buffers 4.26% of the cell
-area, SLVT 16.19% of the cells, static drop 1.81%. The kept grid read
+Achieved on the grade's top (release 1.5): hold buffers 4.72% of the cell
+area, SLVT 19.56% of the cells, static drop 1.80%. The kept grid read
 2.018% (route_7), so the M6 straps were made 0.608 um wide at a 4.6 um
 pitch in place of 0.544 um at 5.4, the widest that the deck allows.
 
