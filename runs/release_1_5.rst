@@ -159,4 +159,5 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of 7f6f150 with an empty HOME passed 13 of 13
-in 562 s.
+in 562 s, and in a fresh clone of a7c37d5, the commit that added this
+record, 13 of 13 in 549 s.
