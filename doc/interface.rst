@@ -559,9 +559,11 @@ A REPLAY(s) decoded during a resend restarts the walk at s, or ends it when
 s = next. Resend in progress lasts from the REPLAY decode until the walk has
 ended and the TX payload FIFO is empty again, together with the one payload
 that the framer holds staged in front of its CRC. ``sts_resend`` falls at the
-edge that loads the walk's last flit into the TX lane register when no payload
-waits, and otherwise one edge after the last waiting payload leaves as a DATA
-flit. The first resent flit reaches the TX lane registers at most 9 cycles
+first edge at which the walk has ended, no REPLAY(next) or older is decoded,
+and the TX payload FIFO and the staging register were empty before the edge. A
+walk ends at the edge that loads its last flit into the TX lane register, one
+edge later when the port's own REPLAY waits behind that flit, or at the decode
+of the REPLAY(next) that ends it. The first resent flit reaches the TX lane registers at most 9 cycles
 after the REPLAY flit is in the elastic buffer's output register. It takes 4
 cycles, or 7 when the port's own REPLAY flit takes the lane just as the first
 resent flit leaves the history read pipeline. That pipeline cannot stall, so
@@ -702,9 +704,10 @@ window can never reach 16, because TRAIN repeats every 32 cycles and a skew of
 half that period or more would look like a negative one. The tap code is 4
 bits wide. Codes 11 to 15 are never measured and select the line's last word.
 The rx side locks once a TRAIN flit is seen on all four tapped outputs in the
-same cycle. For ``DESKEW_DEPTH`` rx_clk cycles after an rx reset ends, the
-deskew sends all-zero words while its lines refill, so a TRAIN flit that would
-leave it in that time is lost and the link trains on the next one. The taps
+same cycle. After an rx reset the deskew measures its taps on the first TRAIN flit,
+which is lost unless every lane's skew is 0 and it leaves the deskew after its
+lines have refilled, ``DESKEW_DEPTH`` rx_clk cycles after the reset ends. The
+link then trains on the next TRAIN flit. The taps
 are then held until the next rx reset, or until the core side asks for a new
 measurement. It asks after 256 cycles in TRAIN without a good TRAIN flit,
 holds the request for 8 cycles, and asks again every 264 cycles while none
